@@ -1,0 +1,315 @@
+Sleet-SSBTX interface
+=====================
+
+Sleet-SSBTX takes 16 PAM4 symbols from the FEC encoder in every 1 ns core
+cycle and gives the DAC 32 I and 32 Q samples of 6 bits. This page defines
+what is seen at the ports of the block and of its partition, the register
+map, and the outcome wherever two requests meet on one address or resource.
+It is the reference for the testbench. The arithmetic of the samples is
+given in the plan (Function), together with the number formats.
+
+Clocks and resets
+-----------------
+
+==========  =====  ======================================================
+port        dir    description
+==========  =====  ======================================================
+clk         in     core clock, 1.0 ns
+aclk        in     AXI clock, 2.0 ns, rising edges aligned with every
+                   other rising edge of ``clk``
+rst_n       in     core reset, active low, asynchronous at the port
+aresetn     in     AXI reset, active low, synchronous to ``aclk``
+==========  =====  ======================================================
+
+The two clocks come from one source and are timed together, so every path
+between them is a single-cycle path of 1 ns. The testbench runs ``clk`` at
+1.0 ns and ``aclk`` at 2.0 ns with coincident rising edges.
+
+``rst_n`` passes through a two-stage synchronizer. The core reset is
+asserted from the second ``clk`` edge that samples ``rst_n`` low, and is
+held for at least two ``clk`` cycles, so that an ``aclk`` edge always sees
+it. It ends at the third ``clk`` edge after ``rst_n`` is sampled high. A
+one-cycle pulse on ``rst_n`` therefore gives a core reset of two cycles.
+
+``aresetn`` is used directly by the AXI side as a synchronous reset. It must
+be driven from an ``aclk`` register, in assertion as well as release, as the
+integration notes require. The address, data and strobe registers of the
+AXI side have no reset, so an assertion that lands late can drop an access
+but can never change the data of one.
+
+Symbol input
+------------
+
+==============  =====  ===================================================
+port            dir    description
+==============  =====  ===================================================
+sym_data[31:0]  in     16 symbols, symbol k on bits 2k+1:2k, k = 0 first
+                       in time, bit 2k+1 the MSB of the Gray code
+sym_valid       in     the cycle carries symbols
+==============  =====  ===================================================
+
+Symbols are sampled at every ``clk`` edge, with no ready signal and no
+stall. In data mode a cycle with ``sym_valid`` low carries 16 blank symbols,
+whose amplitude is 0. Gray decoding maps 00, 01, 11, 10 to the levels -3,
+-1, +1, +3. With Gray decoding bypassed the two bits are the level index,
+so 00, 01, 10, 11 give -3, -1, +1, +3. While the transmitter is disabled or
+the core is in reset the symbols are ignored and blank symbols enter the
+pipeline instead.
+
+DAC output
+----------
+
+==============  =====  ===================================================
+port            dir    description
+==============  =====  ===================================================
+dac_i[191:0]    out    32 I samples, sample m on bits 6m+5:6m, m = 0 first
+                       in time, two's complement
+dac_q[191:0]    out    32 Q samples, same order
+dac_valid       out    the samples are valid
+==============  =====  ===================================================
+
+The ports are driven from registers. Symbols presented in cycle 0 (sampled
+at edge 1) reach the DAC ports at edge 11, so the latency is 11 cycles.
+Sample m of cycle t is n = 32t + m and belongs to symbol s = 16t + m/2 at
+phase m mod 2.
+
+``dac_valid`` is high for the DAC word of symbol cycle t exactly when the
+transmitter was enabled, and the core out of reset, at the two edges that
+sampled the symbols of cycles t - 1 and t. So after an enable the first
+valid word is the second one, whose pre-emphasis history was computed from
+enabled cycles. ``dac_valid`` falls at the first edge at which a disable or
+a core reset has taken effect. While ``dac_valid`` is low, ``dac_i`` and
+``dac_q`` are 0.
+
+AXI4-Lite slave
+---------------
+
+=====================  =====  ===========================================
+port                   dir    description
+=====================  =====  ===========================================
+s_axi_awaddr[15:0]     in     write address, bytes
+s_axi_awvalid          in
+s_axi_awready          out
+s_axi_wdata[31:0]      in
+s_axi_wstrb[3:0]       in     ignored, every write is a whole word
+s_axi_wvalid           in
+s_axi_wready           out
+s_axi_bresp[1:0]       out    OKAY (00) or SLVERR (10)
+s_axi_bvalid           out
+s_axi_bready           in
+s_axi_araddr[15:0]     in     read address, bytes
+s_axi_arvalid          in
+s_axi_arready          out
+s_axi_rdata[31:0]      out
+s_axi_rresp[1:0]       out    OKAY (00) or SLVERR (10)
+s_axi_rvalid           out
+s_axi_rready           in
+=====================  =====  ===========================================
+
+All ports are on ``aclk``. Address bits 1:0 are ignored. The slave handles
+one access at a time. It accepts a write when both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high, raising ``s_axi_awready`` and ``s_axi_wready``
+together for one cycle. When a read and a write are both waiting while the
+slave is idle, the write is accepted first. A read that is accepted after a
+write's response returns the written value.
+
+Writes are not posted. The response of a write is given only after the core
+has applied it in every partition, and the response of a read carries the
+core's answer. The time from acceptance to response is not fixed. It is
+at most 24 ``aclk`` cycles for a register, and at most 48 for a write of
+``TONE_FREQ`` or ``TONE_AMP``, which waits for the tone constants.
+
+An access ends with SLVERR, and a refused write changes nothing, when:
+
+* the core is in reset when the access is accepted, or a core reset
+  begins while it is outstanding;
+* the address is not in the register map, or is read-only and written;
+* the correction table is accessed while ``CTRL.CORR_EN`` is 1;
+* the pattern memory is accessed while ``CTRL.SOURCE`` selects the pattern;
+* ``PRBS_SEED`` is written with zero.
+
+A write that a core reset cuts while it is applied to the correction
+table may have been applied to some of the 16 copies, and is answered with
+SLVERR. SRAM contents are otherwise kept through every reset.
+
+During an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready`` and ``s_axi_rvalid`` are low from the first ``aclk`` edge
+that samples ``aresetn`` low. An answer that the core gives for an access
+cut by the AXI reset is dropped. An access in the first cycle after the
+reset ends is accepted normally.
+
+Register map
+------------
+
+Registers are 32 bits. Reserved bits read 0 and are ignored on writes.
+Signed fields are sign-extended to 32 bits on reads. Every register is core
+state. A core reset returns it to its reset value, and an AXI reset leaves
+it unchanged.
+
+========  ============  ====  =========  ========================================
+address   name          type  reset      contents
+========  ============  ====  =========  ========================================
+0x0000    ID            RO    0x53534254 identification
+0x0004    PARAMS        RO    see text   bits 7:0 QTAPS, bits 15:8 number of
+                                         partitions (4)
+0x0008    CTRL          RW    0          bit 0 TX_EN, bit 1 CORR_EN,
+                                         bits 3:2 SOURCE (0 data, 1 PRBS13Q,
+                                         2 pattern, 3 reserved and refused),
+                                         bit 4 GRAY_BYPASS
+0x000C    STATUS        RO    0          bit 0 ``dac_valid``, bit 1 TONE_BUSY
+0x0010    PRBS_SEED     RW    0x1FFF     bits 12:0, the PRBS13Q state loaded
+                                         at the next edge; zero is refused
+0x0014    PATTERN_LEN   RW    0x1FF      bits 8:0, index of the last word
+                                         replayed
+0x0018    TONE_FREQ     RW    default    bits 3:0, f
+0x001C    TONE_AMP      RW    default    bits 8:0, amplitude A
+0x0020    SYM_COUNT     RO    0          cycles sampled with ``sym_valid``
+                                         high while transmitting data, wraps
+0x0024    DAC_COUNT     RO    0          DAC words with ``dac_valid`` high,
+                                         wraps
+0x0028    COPY_SEL      RW    0          bits 1:0, the partition whose copy
+                                         answers reads of 0x0100 to 0x02FF
+0x0100    COEF[i]       RW    default    0x0100 + 4i, bits 9:0 signed;
+                                         i = 0 to 15 for hI[i - 8],
+                                         i = 16 to 15 + QTAPS for
+                                         hQ[i - 16 - QTAPS/2]
+0x0200    PRE_I[j]      RW    0,16,0     0x0200 + 4j, j = 0 to 2, bits 5:0
+                                         signed, e0 to e2 of the I rail
+0x020C    PRE_Q[j]      RW    0,16,0     0x020C + 4j, the same for Q
+0x1000    CORR          RW    none       0x1000 + 0x100c + 4w, copy c = 0 to
+                                         15 and word w = 0 to 63, bits 27:0
+0x2000    PATTERN       RW    none       0x2000 + 4w, word w = 0 to 511
+========  ============  ====  =========  ========================================
+
+``default`` marks reset values that come from the reference model's default
+pulse and tone, listed in the plan. The ``COEF`` and ``PRE`` registers are
+written into all four partitions, and ``COPY_SEL`` chooses the copy that
+is read. Addresses in 0x0100 to 0x02FF beyond the last coefficient and
+tap are refused.
+
+The correction table has 16 copies, copy c being SRAM c mod 4 of partition
+c / 4. A write at any copy address writes word w of all 16 copies, and a
+read returns word w of copy c. The word holds the 7-bit signed corrections
+I phase 0 (bits 6:0), I phase 1 (13:7), Q phase 0 (20:14) and Q phase 1
+(27:21). Word w is the correction of symbol s when w = 16 L(s - 1) +
+4 L(s) + L(s + 1), with L the level index 0 to 3 of -3 to +3.
+
+The pattern memory holds words in the format of ``sym_data``. Word w lies
+in SRAM w / 256 at address w mod 256.
+
+Sources and mode changes
+------------------------
+
+``CTRL`` is applied at one ``clk`` edge, and every field takes effect for
+the symbols sampled at the next edge and after.
+
+* Data: ``sym_data`` through Gray decoding, blank in cycles without
+  ``sym_valid``.
+* PRBS13Q: the generator of IEEE 802.3 clause 120. Its state st[12:0] holds
+  the last 13 bits, st[0] the newest. Each bit is st[0] xor st[1] xor st[11]
+  xor st[12] of the state before it, and 32 bits b0 to b31 are made in
+  every cycle, b0 first. Symbol k is the Gray code {b(2k), b(2k+1)}, with
+  b(2k) the MSB, through the same decoding as ``sym_data`` (so
+  ``GRAY_BYPASS`` applies). The generator advances in every cycle in which
+  the source is PRBS13Q and the transmitter is enabled. ``sym_valid`` is
+  ignored.
+* Pattern: word 0 to word ``PATTERN_LEN`` in a loop, one word a cycle,
+  through the same decoding. Replay starts at word 0 in the first cycle with
+  the source selected and the transmitter enabled. ``sym_valid`` is ignored.
+
+Clearing ``CTRL.TX_EN`` makes every later cycle blank and lowers
+``dac_valid`` as above. Setting it starts from a blank symbol history.
+
+Configuration writes while transmitting
+---------------------------------------
+
+A write of ``COEF``, ``PRE`` or the tone registers takes effect in all
+partitions at one clock edge. Every DAC word that leaves the block before
+the write is accepted uses the old value, and every DAC word that leaves 12
+cycles or more after the write response uses the new one. Words in between
+may use either, and for pre-emphasis may mix the two, since the filter
+history spans the change.
+
+The tone constants are recomputed whenever ``TONE_FREQ`` or ``TONE_AMP``
+is written and after each core reset. ``STATUS.TONE_BUSY`` is 1 while that
+takes place (at most 40 cycles), and the write response waits for it.
+
+Resets of one domain
+--------------------
+
+=========================  ==============================================
+event                      outcome
+=========================  ==============================================
+core reset                 every register returns to its reset value, the
+                           datapath is cleared to blank symbols,
+                           ``dac_valid`` and the DAC ports are 0, and
+                           ``sym_`` is ignored. Every outstanding AXI access
+                           ends with SLVERR, as does every access accepted
+                           during the reset. The AXI port keeps working.
+AXI reset                  the AXI outputs are low, a pending answer is
+                           dropped, and the core keeps transmitting with
+                           its configuration.
+first cycle after either   an access is accepted and handled normally, and
+                           gets the register's reset value if it reads one
+=========================  ==============================================
+
+Partition ``ssbtx_part``
+------------------------
+
+Each partition p (``u_part0`` to ``u_part3``) makes samples m = 8p to
+8p + 7 of every cycle. Every input is registered inside the partition, and
+every output is driven from a register.
+
+=====================  =====  ============================================
+port                   dir    description
+=====================  =====  ============================================
+clk                    in     core clock
+rst                    in     synchronous reset, active high, from a top
+                              register
+win_sym[3W-1:0]        in     W = QTAPS/2 + 3 symbols, symbol j on bits
+                              3j+2:3j as {blank, level index}, j = 0 for
+                              symbol 4p + 1 - QTAPS/4 of the centre cycle
+cfg_wr                 in     configuration write
+cfg_rd                 in     configuration read
+cfg_sel                in     this partition takes part in the access
+cfg_addr[9:0]          in     bits 9:8 bank (0 coefficients, 1 taps,
+                              2 tone constants, 3 correction), bits 7:0 the
+                              index in the bank
+cfg_wdata[27:0]        in     write data, the field at bit 0
+cfg_rdata[27:0]        out    read data, zero unless this partition was
+                              selected for the last read
+cfg_tx_en              in     transmitter enabled (datapath clock)
+cfg_corr_en            in     correction enabled
+nbr_in_i[19:0]         in     x of samples 8p - 2 (bits 9:0) and 8p - 1
+                              (bits 19:10), I rail
+nbr_in_q[19:0]         in     the same, Q rail
+nbr_out_i[19:0]        out    x of samples 8p + 6 (bits 9:0) and 8p + 7
+                              (bits 19:10), I rail
+nbr_out_q[19:0]        out    the same, Q rail
+smp_i[47:0]            out    samples 8p to 8p + 7, position j on bits
+                              6j+5:6j
+smp_q[47:0]            out    the same, Q rail
+scan_en                in     scan shift enable
+scan_in[15:0]          in     scan chain inputs
+scan_out[15:0]         out    scan chain outputs
+=====================  =====  ============================================
+
+The partition's configuration banks:
+
+====  ==========================  =========================================
+bank  index                       field
+====  ==========================  =========================================
+0     0 to 15 + QTAPS             coefficient, as ``COEF[i]``, 10 bits
+1     0 to 5                      pre-emphasis tap, as ``PRE_I`` then
+                                  ``PRE_Q``, 6 bits
+2     bit 3 rail (0 I, 1 Q),      tone constant of position 8p + j, 10 bits
+      bits 2:0 position j
+3     bits 7:6 SRAM, 5:0 word     correction word, 28 bits; a write goes to
+                                  all four SRAMs
+====  ==========================  =========================================
+
+A configuration access is one cycle of ``cfg_wr`` or ``cfg_rd`` with
+``cfg_sel`` high. Read data is valid on ``cfg_rdata`` from the fourth edge
+after the edge that drives ``cfg_rd`` from the top, and held until the next
+read. Bank 3 may be accessed only while ``cfg_corr_en`` is 0; the top never
+does otherwise. Bank 2 is written only by the top's tone sequencer.

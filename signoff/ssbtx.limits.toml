@@ -1,0 +1,80 @@
+kind = "block"
+kit = "asap7"
+cells = 22000
+
+[limits]
+ir_drop_pct = 1.5
+clock_slew_ps = 50
+
+[timing]
+max_slew_ns = 0.080
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["aclk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["dac_*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram7_256x32 = 2.5 }
+
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 16
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14

@@ -1,0 +1,25 @@
+include = "signoff/ssbtx_part.limits.toml"
+design = "designs/ssbtx_part.json"
+
+[files]
+synth = "build/synth/ssbtx_part/synth.v"
+def = "build/flow/ssbtx_part/final.def"
+gds = "build/flow/ssbtx_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssbtx_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssbtx_part_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"

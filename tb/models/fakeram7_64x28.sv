@@ -1,0 +1,24 @@
+// Behavioural model of fakeram7_64x28: a write replaces the word, a read
+// returns the old word, and the output is unknown in a cycle without ce_in
+module fakeram7_64x28 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [5:0]        addr_in,
+  input  logic [27:0]       wd_in,
+  output logic [27:0]       rd_out
+);
+
+  logic [27:0] mem [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
