@@ -182,7 +182,8 @@ address   name          type  reset      contents
 ========  ============  ====  =========  ========================================
 
 ``default`` marks reset values that come from the reference model's default
-pulse and tone, listed in the plan. The ``COEF`` and ``PRE`` registers are
+pulse and tone, listed in the reference model page (hI, hQ, f = 0 and
+A = 265 at QTAPS = 32). The ``COEF`` and ``PRE`` registers are
 written into all four partitions, and ``COPY_SEL`` chooses the copy that
 is read. Addresses in 0x0100 to 0x02FF beyond the last coefficient and
 tap are refused.
@@ -200,8 +201,10 @@ in SRAM w / 256 at address w mod 256.
 Sources and mode changes
 ------------------------
 
-``CTRL`` is applied at one ``clk`` edge, and every field takes effect for
-the symbols sampled at the next edge and after.
+``CTRL`` is applied at one ``clk`` edge. ``TX_EN``, ``SOURCE`` and
+``GRAY_BYPASS`` take effect for the symbols sampled at the next edge and
+after. ``CORR_EN`` acts in the partitions, so a change of it follows the
+rule for configuration writes while transmitting, below.
 
 * Data: ``sym_data`` through Gray decoding, blank in cycles without
   ``sym_valid``.
