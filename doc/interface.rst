@@ -128,15 +128,30 @@ An access ends with SLVERR, and a refused write changes nothing, when:
 * the pattern memory is accessed while ``CTRL.SOURCE`` selects the pattern;
 * ``PRBS_SEED`` is written with zero.
 
-A write that a core reset cuts while it is applied to the correction
-table may have been applied to some of the 16 copies, and is answered with
-SLVERR. SRAM contents are otherwise kept through every reset.
+A write to the correction table or the pattern memory that a core reset
+cuts may already have reached some or all of the SRAMs, and is answered
+with SLVERR. Every read that ends with SLVERR returns 0. SRAM contents are otherwise kept through every reset.
 
 During an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_arready`` and ``s_axi_rvalid`` are low from the first ``aclk`` edge
 that samples ``aresetn`` low. An answer that the core gives for an access
 cut by the AXI reset is dropped. An access in the first cycle after the
 reset ends is accepted normally.
+
+Scan
+----
+
+=========================  =====  ========================================
+port                       dir    description
+=========================  =====  ========================================
+scan_en                    in     scan shift enable, 0 in functional use
+scan_in[SCAN_CHAINS-1:0]   in     chain inputs
+scan_out[SCAN_CHAINS-1:0]  out    chain outputs
+=========================  =====  ========================================
+
+Bits below ``TOP_CHAINS`` are the top's own chains, and the 16 bits from
+``TOP_CHAINS + 16p`` are those of partition p. The chains are stitched after
+placement, so in the RTL the outputs are 0.
 
 Register map
 ------------
@@ -156,7 +171,7 @@ address   name          type  reset      contents
                                          bits 3:2 SOURCE (0 data, 1 PRBS13Q,
                                          2 pattern, 3 reserved and refused),
                                          bit 4 GRAY_BYPASS
-0x000C    STATUS        RO    0          bit 0 ``dac_valid``, bit 1 TONE_BUSY
+0x000C    STATUS        RO    see text   bit 0 ``dac_valid``, bit 1 TONE_BUSY
 0x0010    PRBS_SEED     RW    0x1FFF     bits 12:0, the PRBS13Q state loaded
                                          at the next edge; zero is refused
 0x0014    PATTERN_LEN   RW    0x1FF      bits 8:0, index of the last word
@@ -234,8 +249,11 @@ may use either, and for pre-emphasis may mix the two, since the filter
 history spans the change.
 
 The tone constants are recomputed whenever ``TONE_FREQ`` or ``TONE_AMP``
-is written and after each core reset. ``STATUS.TONE_BUSY`` is 1 while that
-takes place (at most 40 cycles), and the write response waits for it.
+is written and after each core reset. They reach the 32 positions one
+at a time, so words inside the window above can mix old and new constants.
+``STATUS.TONE_BUSY`` is 1 while that takes place (at most 80 ``clk``
+cycles), and the write response waits for it. It therefore reads 1 in the
+first accesses after a core reset.
 
 Resets of one domain
 --------------------
