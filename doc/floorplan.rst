@@ -1,0 +1,238 @@
+Sleet-SSBTX floorplan
+=====================
+
+The block is a row of four identical hardened partitions (``ssbtx_part``,
+``u_part0`` to ``u_part3``) on the south edge, over the DAC bus, with the
+top's own logic in a region on the west and in narrow channels around the
+partitions. Symbols enter on the west edge, the AXI port on the north edge
+at its west end, and the DAC samples leave on the south edge under the
+partition that makes them. This page derives the sizes of both levels and
+describes their pins, SRAMs, power grids, clocks and scan chains. The flow
+and its settings are in ``flow/``; figures quoted here name the run in
+``runs/`` that produced them.
+
+Partition
+---------
+
+Data flow
+~~~~~~~~~
+
+A partition turns the symbol window into eight samples per rail and cycle.
+The window enters on the north edge and is registered (P1); each of the
+eight positions selects its tap terms and reduces them (P2, P3), adds the
+correction and the tone (P4), filters (P5 to P6) and registers its six-bit
+samples (P7), which leave on the south edge. The configuration bus enters on
+the north edge too and writes the coefficient, tap and tone registers, which
+feed every position. The neighbour samples of pre-emphasis enter on the west
+edge and leave on the east edge.
+
+So the partition is laid out from north to south: window and configuration
+pins on the north edge, the tap arrays under them, the correction SRAMs at
+the height where the sums meet the correction, and the output stages of
+positions 0 to 7 in sample order along the south edge, each over its own 12
+sample pins.
+
+Each coefficient feeds exactly the four positions of one phase (even or odd
+sample), so the placer puts the tap arrays of one phase side by side in
+sample order in the west half and those of the other phase in the east half,
+with the coefficient registers between them. We let it: fencing each
+position in a column of its own, or the configuration registers in a band
+under the north edge, cost 175 ps and 11 ps of setup slack and left 26,876
+and 2,306 tracks of overflow (runs part-02 and part-03). The partition
+therefore uses no placement fences. Pins and SRAMs alone hold the data flow.
+
+Size
+~~~~
+
+The core is sized so that the placed design fills about 47% of it, which
+leaves the clock tree and hold repair to bring it to the specification's
+48% after routing. It keeps the planned aspect of 81 to 110, so that the top
+stays at 3 to 1.
+
+=======================================  ============  ===============
+item                                     area (um2)    source
+=======================================  ============  ===============
+synthesized cells (31,361 cells)         4,252         first netlist
+scan flops, 3,713 x 0.073                271           SDFHx1 over DFFHQNx1
+timing-driven placement and repair       1,140         run part-03, +25%
+taps                                     52            run part-03
+SRAMs, 4 x 14.63 x 6.00                  351           fakeram7_64x28 LEF
+placed total                             6,066         run part-03
+core at 47%                              12,906
+=======================================  ============  ===============
+
+The core is 97.416 x 132.300 um (1,804 sites by 490 rows) at 1.08 um from
+the die edge, so the die is 99.576 x 134.460 um. With the second netlist
+(31,124 cells, 3,319 flops) the placement fills 45.1% (run part-06).
+
+Pins
+~~~~
+
+Pins lie on M5 on the north and south edges and on M4 on the west and east
+edges, at least 0.192 um apart, on tracks. Each is placed where its logic
+is; the script computes the positions from the core and the port widths.
+
+============  ========================================================
+edge          pins, west to east or north to south
+============  ========================================================
+north         ``win_sym``: symbol j (3 bits) over the middle of the
+              j-th of 19 equal slots, so earlier symbols lie west;
+              ``scan_in[i]`` and ``scan_out[i]`` over the first and last
+              quarter of the i-th of 16 strips; ``rst``, ``scan_en`` and
+              all ``cfg_`` pins spread over the middle half
+south         ``smp_i[6j+5:6j]`` then ``smp_q[6j+5:6j]`` at 0.48 um pitch
+              under the middle of column j (one eighth of the width);
+              ``clk`` at the middle
+west          ``nbr_in_i`` then ``nbr_in_q``, from 1 um under the top of
+              the core down, 0.24 um apart
+east          ``nbr_out_i`` then ``nbr_out_q``, level with ``nbr_in``
+============  ========================================================
+
+The neighbour pins sit at the north ends of their edges, level with each
+other, so that between two partitions they are joined by straight wires
+across the channel, and the wires from partition 3 back to partition 0 reach
+the north channel at once. Inside the partition that costs 60 to 80 um of
+wire to the x registers of positions 6 and 7, and these ports are among the
+worst paths at placement (run part-06).
+
+Correction SRAMs
+~~~~~~~~~~~~~~~~
+
+SRAM k holds the corrections of symbol k, read by positions 2k and 2k + 1.
+It stands unrotated at the east side of the strip of those two columns, so
+that its pins, all on its west edge, face their logic. The SRAMs of symbols
+0 and 2 are centred at 56% of the core height and those of 1 and 3 at 42%,
+which puts their rows between the I tap sums and the x registers of P4 and
+staggers neighbours by 18 um, so that the rows in front of each pin edge
+stay open for hold buffers. Origins lie on a 2.16 um step, common to the
+rows and the M4 tracks of the pins. Rows keep 2 um from every SRAM.
+
+Power grid
+~~~~~~~~~~
+
+=====  =============  ==========  =========================================
+layer  width (um)     pitch (um)  use
+=====  =============  ==========  =========================================
+M1     0.018          0.54        rails along the cell rows
+M2     0.018          0.54        rails along the cell rows
+M5     0.12           5.4         straps over the core
+M5     0.12           1.35        straps over each SRAM, joined to its M4
+                                  supply bars and to M6
+M6     0.288          5.4         straps, the block's supply pins
+=====  =============  ==========  =========================================
+
+The M6 straps are the pins of the abstract; the top reaches them from M7.
+Signals route on M2 to M6.
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the south edge. Behind it stand four clock
+gates, which the placer puts near the centre of the core, close to their
+registers: the datapath gate (2,029 registers of the tap arrays, sample
+steps and filters), the coefficient gate (960), the tone gate (160) and the
+tap gate (54). The other 116 registers (configuration interface, reset and
+read-back) and the SRAMs' clock pins are on the free clock. The trunk is to
+run north on M5 and M6 from the pin to the gates, and the trees fan out from
+there. The clock tree has not been built yet.
+
+Scan
+~~~~
+
+The flops are replaced by their scan twins (SDFH, QN only, so the chains
+invert) after the floorplan, and stitched by place after a first global
+placement. All partition flops are on ``clk``, so the 3,319 flops of run
+part-06 form 16 chains of 207 or 208, each at most 250. The flops are cut
+into 16 strips of equal count from west to east; chain i runs south along
+the west half of strip i and back north along the east half, so that it
+starts and ends under its own pins on the north edge.
+
+Top
+---
+
+Size and regions
+~~~~~~~~~~~~~~~~
+
+The partitions stand in a row over an 8 um south strip, which holds the DAC
+gather registers and the clock trunk. Their origins lie on a 48 nm step so
+that their M4 and M5 pins fall on the top's tracks.
+
+==============================  ==========  ================================
+item                            size (um)
+==============================  ==========  ================================
+west region                     38.016      symbols, sources, pattern SRAMs,
+                                            AXI, bridge, registers, tone
+partitions                      4 x 99.576
+channels between partitions     3 x 5.016
+east strip                      8.000       wires from partition 3 to 0
+die width                       459.368
+south strip                     8.016       DAC gather registers
+partition height                134.460
+north channel                   10.000      window bus, configuration,
+                                            partition 3 to 0 register
+die height                      152.476     3.01 to 1
+==============================  ==========  ================================
+
+No channel is wider than 10 um. The pattern SRAMs (fakeram7_256x32) stand
+mirrored against the west edge, pins facing east, one under and one over the
+symbol pins. Rows keep 1 um from the partitions and the SRAMs, and so does
+the placer: the flow's default halo of 10 um closed the whole south strip
+and every channel to cells (run top-05).
+
+Pins
+~~~~
+
+============  ========================================================
+edge          pins
+============  ========================================================
+south         ``dac_i`` and ``dac_q`` of sample 8p + j under partition
+              p's sample pins of position j, the I and Q bits of each
+              sample side by side; ``clk`` at the foot of the middle
+              channel, the same distance from the four partition clock
+              pins; ``dac_valid`` under the west region
+north         ``aclk``, ``aresetn``, ``scan_en``, the AXI pins and the
+              scan pins of the top's own 8 chains over the west region;
+              the scan pins of each partition's 16 chains straight above
+              that partition's own
+west          ``rst_n``, ``sym_valid``, ``sym_data`` in the middle of the
+              edge, between the two SRAMs
+============  ========================================================
+
+Power grid
+~~~~~~~~~~
+
+The top's cells have the partition's M1 and M2 rails and M5 and M6 straps.
+M7 straps (0.544 um, 10.8 um pitch) run over the whole die and join the
+partitions' M6 pins; M8 (horizontal) and M9 (vertical) straps of 1.6 um at a
+20 um pitch form the mesh, so that each bump of the 40 um grid lands on an
+M9 strap. The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9
+vias 0.114 um, as the kit's rules need. Each pattern SRAM gets M5 straps at
+1.35 um. Signals route on M2 to M7.
+
+Scan
+~~~~
+
+The top's 1,088 flops form its own 8 chains: 1,000 on ``clk`` in 7 chains
+of 142 or 143, and the 88 ``aclk`` flops in one. The first stage of the
+reset synchronizer never ends a chain.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed DEF and the level's flow
+settings to this floorplan: the die as set, every instance placed, the
+partition's placed utilization between 44% and 48%, no cell inside a
+macro's row halo, each pin on its edge and each sample pin under its column,
+SRAMs and partitions in their orientations, top channels of at most 10 um,
+routing up to M6 in the partition and M7 at the top, and full scan in
+chains of at most 250 flops that keep to one clock domain and do not end on
+a synchronizer's first stage, 16 of them in the partition. ``make -f
+flow/flow.mk test-check-floorplan`` runs it on the placed partition and on
+``tests/cases/floorplan_bad_part.def``, which must fail.
+
+The pictures in ``runs/`` are drawn by ``scripts/render_layout.tcl`` from
+each run's placed DEF, with one colour for each position module in the
+partition and for each of the top's modules. All figures on this page come
+from placements with ideal clocks and estimated wires, and the top's rest on
+views of the placed partition, so they are estimates. No level has had its
+clock tree, routing or power analysis yet.

@@ -1,0 +1,52 @@
+# ssbtx_part layout settings for OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = ssbtx_part
+export DESIGN_NICKNAME = ssbtx_part
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ssbtx_part/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ssbtx_part_flow.sdc
+export SSBTX_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export DIE_AREA = 0 0 99.576 134.46
+export CORE_AREA = 1.08 1.08 98.496 133.38
+export PART_COLUMNS = 8
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/part_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_macros.tcl
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_MAX = 250
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

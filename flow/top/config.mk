@@ -1,0 +1,56 @@
+# ssbtx layout settings for OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+PART_VIEWS := $(PROJECT_ROOT)/build/flow/ssbtx_part
+
+export DESIGN_NAME = ssbtx
+export DESIGN_NICKNAME = ssbtx
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ssbtx/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ssbtx_flow.sdc
+export SSBTX_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+# Memories and partitions
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_VIEWS)/ssbtx_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/ssbtx_part_slow.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/ssbtx_part_typical.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/ssbtx_part_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 459.368 152.476
+export CORE_AREA = 1.08 1.08 458.288 151.396
+export TOP_WEST_WIDTH = 38
+export TOP_SOUTH_STRIP = 8
+export TOP_NORTH_CHANNEL = 10
+export TOP_PART_CHANNEL = 5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_MAX = 250
+export SCAN_ASYNC_INPUTS = rst_n
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,13 @@
+run,level,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,cell_area_um2,utilization_pct,change
+part-01,ssbtx_part,1e9574f84ad3,placed,19.5,0.0,2.6,2306,,5806,55.4,first floorplan: core 90.88 x 123.39 um from the synthesized area; configuration registers fenced in a 10 um band
+part-02,ssbtx_part,1e9574f84ad3,placed,-144.8,-4511.6,1.2,26876,,6951,65.6,each position fenced in its own column strip (80% of the strip) under the band
+part-03,ssbtx_part,1e9574f84ad3,placed,30.2,0.0,-2.1,5,,5663,54.1,no fences; pins and SRAMs alone guide the placement
+part-04,ssbtx_part,1e9574f84ad3,placed,11.1,0.0,-10.3,1,,5610,46.7,core resized to 97.42 x 132.30 um from the placed area of part-03
+part-05,ssbtx_part,1e9574f84ad3,placed,25.5,0.0,-1.7,3,,5662,47.1,placement density 0.60 to 0.50
+part-06,ssbtx_part,b1fe86754405,placed,24.3,0.0,-1.3,2,,5405,45.1,new netlist (3319 flops); SRAM halo for the macro placer 2 um
+top-01,ssbtx,e153c628053b,placed,-719.9,-60167.1,-8956.0,75345,,2324,,first floorplan with views of part-05; the flow's default 10 um macro halo
+top-02,ssbtx,e153c628053b,placed,-795.5,-128959.0,-8938.4,351739,,2478,,DAC gather registers held over their pins
+top-03,ssbtx,e153c628053b,placed,-856.0,-105998.3,,,,,,as top-02 with timing-driven placement off
+top-04,ssbtx,e153c628053b,global placement,,,,,,,,as top-02 with the gather logic fenced in the south strip; stopped with GPL-0301
+top-05,ssbtx,e153c628053b,placed,-182.3,-8051.9,-8946.6,2,,1092,,macro halo 1 um; gather registers and fence removed; timing-driven placement on
+top-06,ssbtx,e153c628053b,placed,-199.2,-11846.0,-8968.3,1,,1117,,views of part-06
