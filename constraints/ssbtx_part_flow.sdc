@@ -9,8 +9,3 @@ source [file join $constraints ssbtx_part_func.sdc]
 # With scan_en held, the clock gates pass no edge in the flow's timer and
 # the shift paths behind them go unrepaired, so the flow leaves it free.
 unset_case_analysis [get_ports scan_en]
-
-# scan_en changes only between shift and capture, with the clock at the
-# shift period, so it gets ten cycles.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]

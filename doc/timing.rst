@@ -157,7 +157,11 @@ timer, so the shift paths behind the clock gates would go untimed and
 unrepaired while sign-off times them. The flow therefore reads
 ``ssbtx_part_flow.sdc`` and ``ssbtx_flow.sdc``: the functional constraints
 with ``scan_en`` free, so that shift paths get their hold repair together
-with the functional ones. Only sign-off's modes hold ``scan_en``.
+with the functional ones. Only sign-off's modes hold ``scan_en``. In the
+flow ``scan_en`` is timed as an ordinary input at the core clock. That
+costs a faster buffer tree than shift needs, but a multicycle path from it
+would also apply to the ``aclk`` registers, where it asked for 9 ns of hold
+(run top-06).
 
 The flow reads a copy of its SDC from its own results folder, where the
 files it sources are missing. It names the constraints folder in the
@@ -184,9 +188,6 @@ files                           constraint                                  reas
 ``ssbtx_shift.sdc``                                                         any time, so no hold relation exists
 ``*_flow.sdc``                  ``unset_case_analysis scan_en``             the flow times shift paths behind the
                                                                             clock gates
-``*_flow.sdc``                  ``set_multicycle_path -setup 10``,          ``scan_en`` changes only between
-                                ``-hold 9 -from scan_en``                   shift and capture, at the shift
-                                                                            period
 ==============================  ==========================================  =====================================
 
 There are no clock groups and no other false paths. Each exception has its

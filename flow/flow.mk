@@ -114,3 +114,27 @@ test-check-floorplan: check-floorplan-part
 	for fault in die utilization keep-out pins macros scan; do \
 	  grep -q "^FAIL $$fault:" $(BUILD)/flow/floorplan_bad_part.log || { echo "bad case passed $$fault"; exit 1; }; \
 	done
+
+# The placed level against the flow's hard rules. The log must show no
+# constraint matching nothing, no unconstrained endpoint or unclocked
+# register, no illegal macro and no unconnected supply pin.
+define CHECK_PLACE_RULE
+.PHONY: check-place-$(1)
+check-place-$(1):
+	$$(ORFS_$(1)) run RUN_SCRIPT=$$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=check_place \
+	  CHECK_SDC=$$(abspath $$($(1)_SDC)) > $$(BUILD)/flow/check_place_$(1).log 2>&1 \
+	  || { tail -20 $$(BUILD)/flow/check_place_$(1).log; exit 1; }
+	python3 scripts/check_place_log.py $$(BUILD)/flow/check_place_$(1).log
+endef
+
+$(eval $(call CHECK_PLACE_RULE,part))
+$(eval $(call CHECK_PLACE_RULE,top))
+
+# The check must fail on the bad constraints for both reasons they hold,
+# and pass on the flow's own.
+.PHONY: test-check-place
+test-check-place:
+	! $(MAKE) -f flow/flow.mk check-place-part part_SDC=tests/cases/check_place_bad_part.sdc > $(BUILD)/flow/check_place_bad.log 2>&1
+	grep -q "a constraint matches nothing" $(BUILD)/flow/check_place_bad.log
+	grep -q "unconstrained endpoints" $(BUILD)/flow/check_place_bad.log
+	$(MAKE) -f flow/flow.mk check-place-part

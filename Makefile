@@ -1,0 +1,71 @@
+# Sleet-SSBTX build, check and sign-off targets
+
+BUILD ?= build
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+include tools/synth.mk
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+
+.PHONY: all test model-test grade grade-check function early early-part early-top \
+        place-part place-top views-part picture
+
+all: synth place-part
+
+# Reference model and generated files
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Long-life grade fragment
+grade: constraints/ssbtx_grade.sdc
+
+constraints/ssbtx_grade.sdc: scripts/grade.tcl signoff/ssbtx.limits.toml signoff/ssbtx_part.limits.toml designs/ssbtx.json designs/ssbtx_part.json
+	tclsh scripts/grade.tcl -o $@
+
+grade-check:
+	tclsh scripts/grade.tcl -check
+
+# Sign-off of the function: lock, design description and testbench
+function:
+	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/ssbtx_part.toml --only lock,design --out $(BUILD)/signoff/function_part
+
+# Layout through placement
+place-part: synth-part
+	$(MAKE) -f flow/flow.mk part-place
+
+views-part: place-part
+	$(MAKE) -f flow/flow.mk part-abstract
+
+place-top: synth-top views-part
+	$(MAKE) -f flow/flow.mk top-place
+
+picture:
+	$(MAKE) -f flow/flow.mk part-picture top-picture
+
+# Constraints and taps before routing
+early: early-part early-top
+
+early-part: place-part
+	$(SIGNOFF) run signoff/ssbtx_part.toml --early $(BUILD)/flow/ssbtx_part/placed.def --out $(BUILD)/signoff/early_part
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/ssbtx.toml --early $(BUILD)/synth/ssbtx/synth.v --out $(BUILD)/signoff/early_top
+
+# The continuous-integration suite; every step runs, and the summary line
+# counts them
+test:
+	scripts/run_steps.sh \
+	  "model:$(MAKE) model-test" \
+	  "grade:$(MAKE) grade-check" \
+	  "function:$(MAKE) function" \
+	  "synthesis:$(MAKE) synth" \
+	  "equivalence of synthesis:$(MAKE) eqcheck-part eqcheck-top" \
+	  "placement:$(MAKE) place-part" \
+	  "placed design check:$(MAKE) -f flow/flow.mk test-check-place" \
+	  "floorplan check:$(MAKE) -f flow/flow.mk test-check-floorplan" \
+	  "equivalence of placement:$(MAKE) eqcheck-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
+	  "early sign-off:$(MAKE) early"
