@@ -74,12 +74,14 @@ Sample m of cycle t is n = 32t + m and belongs to symbol s = 16t + m/2 at
 phase m mod 2.
 
 ``dac_valid`` is high for the DAC word of symbol cycle t exactly when the
-transmitter was enabled, and the core out of reset, at the two edges that
-sampled the symbols of cycles t - 1 and t. So after an enable the first
-valid word is the second one, whose pre-emphasis history was computed from
-enabled cycles. ``dac_valid`` falls at the first edge at which a disable or
-a core reset has taken effect. While ``dac_valid`` is low, ``dac_i`` and
-``dac_q`` are 0.
+transmitter was enabled at the two edges that sampled the symbols of cycles
+t - 1 and t (edges t and t + 1), and the core reset was not active at any
+edge from edge t to edge t + 10. The word leaves at edge t + 11. So after
+an enable the first valid word is the second one, whose pre-emphasis
+history was computed from enabled cycles. A disable stops new symbols, and
+the words already sampled leave normally. A core reset makes every word in
+flight invalid, and ``dac_valid`` is 0 from the second edge of the reset
+on. While ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are 0.
 
 AXI4-Lite slave
 ---------------
@@ -235,8 +237,9 @@ rule for configuration writes while transmitting, below.
   through the same decoding. Replay starts at word 0 in the first cycle with
   the source selected and the transmitter enabled. ``sym_valid`` is ignored.
 
-Clearing ``CTRL.TX_EN`` makes every later cycle blank and lowers
-``dac_valid`` as above. Setting it starts from a blank symbol history.
+Clearing ``CTRL.TX_EN`` makes every later cycle blank, and ``dac_valid``
+falls when the last word sampled while enabled has left. Setting it starts
+from a blank symbol history.
 
 Configuration writes while transmitting
 ---------------------------------------
@@ -263,7 +266,8 @@ event                      outcome
 =========================  ==============================================
 core reset                 every register returns to its reset value, the
                            datapath is cleared to blank symbols,
-                           ``dac_valid`` and the DAC ports are 0, and
+                           ``dac_valid`` and the DAC ports are 0 from its
+                           second edge on, and
                            ``sym_`` is ignored. Every outstanding AXI access
                            ends with SLVERR, as does every access accepted
                            during the reset. The AXI port keeps working.
