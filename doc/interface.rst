@@ -199,8 +199,7 @@ address   name          type  reset      contents
 ========  ============  ====  =========  ========================================
 
 ``default`` marks reset values that come from the reference model's default
-pulse and tone, listed in the reference model page (hI, hQ, f = 0 and
-A = 265 at QTAPS = 32). The ``COEF`` and ``PRE`` registers are
+pulse and tone, listed in the reference model page and generated into the RTL. The ``COEF`` and ``PRE`` registers are
 written into all four partitions, and ``COPY_SEL`` chooses the copy that
 is read. Addresses in 0x0100 to 0x02FF beyond the last coefficient and
 tap are refused.

@@ -137,20 +137,21 @@ frequencies the fiber's dispersion causes no noticeable power fading over
 20 km (well under 0.01 dB at 1 GHz for 17 ps/nm/km), which is why the
 suppression figures below are also given above Fs/32.
 
-Default values for QTAPS = 32
+Default values for QTAPS = 28
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``python3 model/ssbtx_model.py report`` gives a common scale of 224.23
-and:
+The design uses QTAPS = 28, the length whose partition comes nearest the
+planned 30,000 cells (see the runs table). The run ``python3
+model/ssbtx_model.py report`` gives a common scale of 228.41 and:
 
 =====================  =====================================================
 register               values
 =====================  =====================================================
-hI[-8..7]              0 -12 0 22 0 -44 0 141 224 141 0 -44 0 22 0 -12
-hQ[-16..-1]            -1 -1 -1 -2 -2 -4 -5 -7 -7 -13 -30 -23 -5 -44 -135 -141
-hQ[0..15]              0 141 135 44 5 23 30 13 7 7 5 4 2 2 1 1
+hI[-8..7]              0 -13 0 23 0 -45 0 144 228 144 0 -45 0 23 0 -13
+hQ[-14..-1]            -1 -1 -1 -2 -3 -5 -5 -11 -27 -22 -5 -44 -136 -144
+hQ[0..13]              0 144 136 44 5 22 27 11 5 5 3 2 1 1
 ``TONE_FREQ``          0
-``TONE_AMP``           265
+``TONE_AMP``           269
 =====================  =====================================================
 
 ``rtl/ssbtx_defaults_pkg.sv`` holds these values as ``COEF_DEFAULT`` (in
@@ -167,20 +168,20 @@ Headroom
 From the same run. The sums are (S + 4) >>> 3 for the worst symbol
 sequences.
 
-=========  ==============  =========================================
-rail       worst sum       worst x
-=========  ==============  =========================================
-I phase 0  +84 / -84
-I phase 1  +164 / -164
-Q phase 0  +139 / -139
-Q phase 1  +176 / -176     176 + 63 + 264 = 503 with the tone on Q
-=========  ==============  =========================================
+=========  ==============
+rail       worst sum
+=========  ==============
+I phase 0  +86 / -85
+I phase 1  +169 / -169
+Q phase 0  +133 / -133
+Q phase 1  +172 / -172
+=========  ==============
 
-With correction and the tone at any frequency, x stays within -504 to 503,
-and at the default tone within -240 to 491. The DAC codes stay within -31 to
-31. On random PAM4 (16,384 symbols, correction off) x spans 103 to 425 on I
-and -161 to 168 on Q, and the DAC codes 6 to 27 on I and -10 to 11 on Q.
-The I rail sits on the carrier at 16.5 codes.
+With the largest correction (+63 / -64) and the tone at any frequency, x
+stays within -504 to 503, and at the default tone within -236 to 500. The
+DAC codes stay within -31 to 31. On random PAM4 (16,384 symbols, correction
+off) x spans 103 to 434 on I and -161 to 167 on Q, and the DAC codes 6 to 27
+on I and -10 to 10 on Q.
 
 Error figures
 -------------
@@ -190,41 +191,41 @@ correction off, against two floating-point references at the same scale.
 The design reference uses the pulses before rounding and a carrier of
 A x 511/512. The exact reference uses the untruncated raised cosine and its
 exact Hilbert transform. Errors are given in DAC codes (x / 16), rms per
-rail, against a signal of 3.70 codes rms per rail. The SNR is the signal
+rail, against a signal of 3.75 codes rms per rail. The SNR is the signal
 power (I + jQ without the carrier) over the error power, over the whole band
 and above Fs/32.
 
 ==========================  ==============  ========  ===============
 error                       rms (codes)     SNR (dB)  above Fs/32 (dB)
 ==========================  ==============  ========  ===============
-coefficient rounding        0.018           46.2      46.4
-sample shift rounding       0.016           47.2      47.3
-tone table                  0.021           44.8      (all at DC)
-x, all of the above         0.030           41.7      43.8
-DAC output                  0.282           22.4      22.3
-design against exact        0.601           15.8      26.3
-DAC output against exact    0.660           15.0      20.8
+coefficient rounding        0.018           46.4      46.6
+sample shift rounding       0.023           44.5      46.5
+tone table                  0.021           45.1      (all at DC)
+x, all of the above         0.026           43.1      43.5
+DAC output                  0.296           22.1      22.0
+design against exact        0.654           15.2      25.0
+DAC output against exact    0.724           14.3      20.2
 ==========================  ==============  ========  ===============
 
 The sideband suppression, wanted over unwanted sideband power for
-independent random symbols, is 19.4 dB over the whole band and 33.6 dB above
-Fs/32 for the integer coefficients. At the DAC output it is 18.2 dB and
-24.7 dB, which is the level of the 6-bit quantization noise that falls into
+independent random symbols, is 18.6 dB over the whole band and 29.9 dB above
+Fs/32 for the integer coefficients. At the DAC output it is 17.5 dB and
+23.8 dB, which is the level of the 6-bit quantization noise that falls into
 the unwanted sideband.
 
 Fixed-point widths
 ------------------
 
-The 6-bit DAC sets the error floor (0.28 codes rms, SNR 22.4 dB), and all the
-arithmetic before it together stays 19 dB below that floor (0.030 codes).
+The 6-bit DAC sets the error floor (0.30 codes rms, SNR 22.1 dB), and all the
+arithmetic before it together stays 21 dB below that floor (0.026 codes).
 The figures therefore support every width of the plan.
 
 =============================  ============================================
 width                          figure
 =============================  ============================================
-sample shift 3                 0.016 codes rms of rounding. The defaults
+sample shift 3                 0.023 codes rms of rounding. The defaults
                                fill x to 503 with coefficients no larger
-                               than 224, so full-scale coefficients still
+                               than 228, so full-scale coefficients still
                                drive x into saturation.
 10-bit coefficients            0.018 codes rms of rounding. The defaults
                                need only 9 bits, but a carrier-to-signal
@@ -266,7 +267,7 @@ by about 2 dB.
 Window, roll-off and carrier ratio
 ----------------------------------
 
-From ``python3 model/ssbtx_model.py compare``, at QTAPS = 32, each line
+From ``python3 model/ssbtx_model.py compare``, at QTAPS = 28, each line
 changing one choice of the default design. Suppression is for the integer
 coefficients, the SNR at the DAC output is against the design reference,
 and the last SNR is against the exact reference above Fs/32.
@@ -274,17 +275,17 @@ and the last SNR is against the exact reference above Fs/32.
 =====================  ======  ===  ===========  ===========  =======  =========  ===========
 variant                scale   A    suppression  above Fs/32  DAC SNR  exact SNR  signal rms
 =====================  ======  ===  ===========  ===========  =======  =========  ===========
-rectangular window     202.16  244  21.9         31.0         21.1     20.1       3.42
-Bartlett window        234.73  268  17.9         24.9         22.3     18.7       3.74
-Hanning window         226.81  268  18.9         31.6         22.0     20.6       3.74
-Hamming window         224.23  265  19.4         33.6         22.4     20.8       3.70
-Blackman window        232.19  271  17.9         27.9         22.1     19.7       3.79
-roll-off 0.1           222.20  266  19.5         31.7         22.2     17.7       3.70
-roll-off 0.3           225.83  264  19.1         35.6         22.4     21.9       3.68
-roll-off 0.5           230.48  261  18.8         36.4         22.0     21.5       3.65
-ratio 6 dB             288.09  215  19.2         33.1         24.4     22.3       4.76
-ratio 8 dB             255.94  240  19.3         33.5         24.4     22.3       4.23
-ratio 12 dB            194.22  289  19.4         33.4         19.5     18.7       3.21
+rectangular window     204.98  247  21.3         29.9         21.8     20.1       3.47
+Bartlett window        235.89  267  17.1         23.5         22.2     18.0       3.73
+Hanning window         230.69  271  18.3         29.2         22.0     19.9       3.78
+Hamming window         228.41  269  18.6         29.9         22.1     20.2       3.75
+Blackman window        233.31  270  17.2         25.4         22.3     18.9       3.78
+roll-off 0.1           223.80  266  18.7         29.0         22.3     17.5       3.71
+roll-off 0.3           230.69  268  18.4         31.9         22.2     21.3       3.74
+roll-off 0.5           234.39  265  18.2         33.6         22.5     21.7       3.70
+ratio 6 dB             295.25  219  18.6         30.2         24.3     21.6       4.85
+ratio 8 dB             260.81  243  18.7         30.5         24.0     21.6       4.28
+ratio 12 dB            197.39  292  18.7         30.4         20.9     19.8       3.24
 =====================  ======  ===  ===========  ===========  =======  =========  ===========
 
 A roll-off of 0.3 would gain about 1 dB against the exact signal, for a

@@ -2,7 +2,7 @@
 package ssbtx_pkg;
 
   // Q filter length, 24 to 40 in steps of 4
-  localparam int QTAPS = 32;
+  localparam int QTAPS = 28;
 
   localparam int NUM_PARTS = 4;
   localparam int NUM_COEFS = 16 + QTAPS;
