@@ -3,7 +3,8 @@
 // Symbols enter at T1, are decoded and chosen from the data port, the
 // PRBS13Q generator or the pattern memory at T2, and wait one cycle at T3,
 // so that the window bus shows each partition its symbols with the ones
-// around them. The four partitions form the samples in seven stages and the
+// around them. The four partitions form the samples in seven stages, on a
+// datapath clock that runs until the last valid word has left them, and the
 // DAC gather register (T4) drives the dac_ ports. The AXI slave on aclk and
 // the register set on clk meet in a level handshake with no synchronizer.
 module ssbtx
@@ -92,6 +93,7 @@ module ssbtx
   logic        pattern_access;
   logic [31:0] pattern_word;
   logic [47:0] symbols;
+  logic        sym_active;
   logic        pair_valid;
   logic        sym_count_inc;
   logic [3*BUS_SYMS-1:0] win_bus;
@@ -109,6 +111,7 @@ module ssbtx
   logic [19:0]  nbr_wrap_q;
   logic [191:0] smp_i;
   logic [191:0] smp_q;
+  logic         part_run;
 
   // core reset
   ssbtx_reset_sync u_reset_sync (
@@ -262,6 +265,7 @@ module ssbtx
     .prbs_word     (prbs_word),
     .pattern_word  (pattern_word),
     .symbols       (symbols),
+    .active        (sym_active),
     .pair_valid    (pair_valid),
     .replay_prev   (replay_prev),
     .sym_count_inc (sym_count_inc)
@@ -292,7 +296,7 @@ module ssbtx
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata[0 +: 28]),
-    .cfg_tx_en   (tx_en),
+    .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_wrap_i),
     .nbr_in_q    (nbr_wrap_q),
@@ -315,7 +319,7 @@ module ssbtx
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata[28 +: 28]),
-    .cfg_tx_en   (tx_en),
+    .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[0]),
     .nbr_in_q    (nbr_q[0]),
@@ -338,7 +342,7 @@ module ssbtx
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata[56 +: 28]),
-    .cfg_tx_en   (tx_en),
+    .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[1]),
     .nbr_in_q    (nbr_q[1]),
@@ -361,7 +365,7 @@ module ssbtx
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata[84 +: 28]),
-    .cfg_tx_en   (tx_en),
+    .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[2]),
     .nbr_in_q    (nbr_q[2]),
@@ -382,9 +386,11 @@ module ssbtx
     .clk        (clk),
     .rst        (core_rst),
     .tx_en      (tx_en),
+    .active     (sym_active),
     .pair_valid (pair_valid),
     .smp_i      (smp_i),
     .smp_q      (smp_q),
+    .run        (part_run),
     .dac_i      (dac_i),
     .dac_q      (dac_q),
     .dac_valid  (dac_valid)

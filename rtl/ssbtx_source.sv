@@ -13,6 +13,7 @@ module ssbtx_source (
   input  logic [31:0] pattern_word,
 
   output logic [47:0] symbols,
+  output logic        active,
   output logic        pair_valid,
   output logic        replay_prev,
   output logic        sym_count_inc
@@ -73,15 +74,16 @@ module ssbtx_source (
     end
   end
 
-  // A DAC word is valid when its own cycle and the one before were sent,
-  // and only while nothing has stopped the transmitter since.
+  // A DAC word is valid when its own cycle and the one before were sent.
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= active_q & active_prev_q & tx_en;
+      pair_valid <= active_q & active_prev_q;
     end
   end
+
+  assign active = active_q;
 
   assign replay_prev = active_q & (source_q == SOURCE_PATTERN);
   assign sym_count_inc = active_q & (source_q == SOURCE_DATA) & valid_q;

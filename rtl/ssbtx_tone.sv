@@ -6,8 +6,7 @@
 // five-stage pipeline forms the phase (f m) mod 32, looks up the
 // quarter-wave table, multiplies by the amplitude in carry-save form and
 // rounds. The whole pipeline holds while an AXI command has the bus, and
-// busy stays up four cycles after the last write so that it has reached
-// every partition.
+// busy stays up until the last constant is in its partition's bank.
 module ssbtx_tone
   import ssbtx_defaults_pkg::*;
 (
@@ -72,7 +71,7 @@ module ssbtx_tone
   logic [1:0]  operand_k;
 
   logic [5:0]  write_count;
-  logic [2:0]  tail;
+  logic [1:0]  tail;
 
   function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
     logic [17:0] sum;
@@ -86,7 +85,7 @@ module ssbtx_tone
     rst_q <= rst;
   end
 
-  assign busy = issuing | valid0 | valid1 | valid2 | valid3 | write_valid | (tail != 3'd0);
+  assign busy = issuing | valid0 | valid1 | valid2 | valid3 | write_valid | (tail != 2'd0);
   assign enable = (busy & ~stall) | start | rst_q;
 
   ssbtx_clock_gate u_gate (
@@ -148,7 +147,7 @@ module ssbtx_tone
       valid3 <= 1'b0;
       write_valid <= 1'b0;
       write_count <= 6'd0;
-      tail <= 3'd0;
+      tail <= 2'd0;
     end else begin
       valid0 <= issuing;
       valid1 <= valid0;
@@ -165,9 +164,9 @@ module ssbtx_tone
         write_count <= write_count + 6'd1;
       end
       if (write_valid & (write_count == 6'd63)) begin
-        tail <= 3'd4;
-      end else if (tail != 3'd0) begin
-        tail <= tail - 3'd1;
+        tail <= 2'd2;
+      end else if (tail != 2'd0) begin
+        tail <= tail - 2'd1;
       end
     end
   end
