@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=prbs",
+      "+test=pattern",
+      "+test=gaps",
+      "+test=switch",
+      "+test=saturate",
+      "+test=tone",
+      "+test=reset_core",
+      "+test=reset_pulse",
+      "+test=reset_axi",
+      "+test=reset_corr",
+      "+test=collide"
     ]
   },
   "spec": "doc/interface.rst",

@@ -132,7 +132,11 @@ An access ends with SLVERR, and a refused write changes nothing, when:
 
 A write to the correction table or the pattern memory that a core reset
 cuts may already have reached some or all of the SRAMs, and is answered
-with SLVERR. Every read that ends with SLVERR returns 0. SRAM contents are otherwise kept through every reset.
+with SLVERR. A register write cut in the same way may have acted before
+the reset, which returns the register to its reset value in any case. A
+core reset that begins at the edge of a response may end that access with
+either code. Every read that ends with SLVERR returns 0. SRAM contents are
+otherwise kept through every reset.
 
 During an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_arready`` and ``s_axi_rvalid`` are low from the first ``aclk`` edge
@@ -174,8 +178,9 @@ address   name          type  reset      contents
                                          2 pattern, 3 reserved and refused),
                                          bit 4 GRAY_BYPASS
 0x000C    STATUS        RO    see text   bit 0 ``dac_valid``, bit 1 TONE_BUSY
-0x0010    PRBS_SEED     RW    0x1FFF     bits 12:0, the PRBS13Q state loaded
-                                         at the next edge; zero is refused
+0x0010    PRBS_SEED     RW    0x1FFF     bits 12:0, the PRBS13Q state, in use
+                                         from two cycles after the response at
+                                         the latest; zero is refused
 0x0014    PATTERN_LEN   RW    0x1FF      bits 8:0, index of the last word
                                          replayed
 0x0018    TONE_FREQ     RW    default    bits 3:0, f
@@ -254,8 +259,11 @@ The tone constants are recomputed whenever ``TONE_FREQ`` or ``TONE_AMP``
 is written and after each core reset. They reach the 32 positions one
 at a time, so words inside the window above can mix old and new constants.
 ``STATUS.TONE_BUSY`` is 1 while that takes place (at most 80 ``clk``
-cycles), and the write response waits for it. It therefore reads 1 in the
-first accesses after a core reset.
+cycles), and the write response waits for it, within the bound of 48
+``aclk`` cycles even when a recomputation after a reset is still running.
+``TONE_BUSY`` reads 1 in an access presented in the first ``aclk`` cycle
+after a core reset ends. DAC words that leave before TONE_BUSY has fallen,
+plus 12 cycles, may use old or new constants.
 
 Resets of one domain
 --------------------

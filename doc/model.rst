@@ -52,7 +52,9 @@ choice to the implementation, the model takes the following view.
 
 * The correction of a symbol is enabled by the ``CORR_EN`` in effect for the
   cycle that holds the symbol, even though its address also uses the first
-  symbol of the next cycle.
+  symbol of the next cycle. The interface lets a change of ``CORR_EN`` act
+  anywhere in the window of a configuration write, so the testbench compares
+  no word inside that window.
 * The tone constants are taken as already computed. After a core reset the
   testbench waits for ``STATUS.TONE_BUSY`` to fall before it compares words.
 * A ``Config`` holds ``COEF``, ``PRE`` and the tone registers, and a new one
