@@ -6,6 +6,7 @@
     "rtl/ssbtx.sv",
     "rtl/ssbtx_axi_slave.sv",
     "rtl/ssbtx_bridge.sv",
+    "rtl/ssbtx_cfg_repeater.sv",
     "rtl/ssbtx_clock_gate.sv",
     "rtl/ssbtx_corr_ram.sv",
     "rtl/ssbtx_dac_gather.sv",

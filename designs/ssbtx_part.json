@@ -32,6 +32,7 @@
       "rtl/ssbtx.sv",
       "rtl/ssbtx_axi_slave.sv",
       "rtl/ssbtx_bridge.sv",
+      "rtl/ssbtx_cfg_repeater.sv",
       "rtl/ssbtx_dac_gather.sv",
       "rtl/ssbtx_pattern.sv",
       "rtl/ssbtx_pattern_ram.sv",

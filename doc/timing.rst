@@ -158,10 +158,12 @@ unrepaired while sign-off times them. The flow therefore reads
 ``ssbtx_part_flow.sdc`` and ``ssbtx_flow.sdc``: the functional constraints
 with ``scan_en`` free, so that shift paths get their hold repair together
 with the functional ones. Only sign-off's modes hold ``scan_en``. In the
-flow ``scan_en`` is timed as an ordinary input at the core clock. That
-costs a faster buffer tree than shift needs, but a multicycle path from it
-would also apply to the ``aclk`` registers, where it asked for 9 ns of hold
-(run top-06).
+flow ``scan_en`` gets ten core cycles, or five ``aclk`` cycles, counted at
+the capturing clock, since it switches only at the 10 ns shift period. Timed
+at the core clock, it cost 577 ps at the top, most of it the partition's own
+scan enable tree (run top-07). The first version counted the hold multiplier
+at the launching clock, the default of the hold check, and asked for 9 ns of
+hold at the ``aclk`` registers (run top-06).
 
 The flow reads a copy of its SDC from its own results folder, where the
 files it sources are missing. It names the constraints folder in the
@@ -188,6 +190,13 @@ files                           constraint                                  reas
 ``ssbtx_shift.sdc``                                                         any time, so no hold relation exists
 ``*_flow.sdc``                  ``unset_case_analysis scan_en``             the flow times shift paths behind the
                                                                             clock gates
+``*_flow.sdc``                  ``set_multicycle_path -end -from scan_en``  ``scan_en`` switches only at the
+                                (setup 10 and hold 9 at ``clk``, 5 and 4    shift period; the scan shift
+                                at ``aclk``)                                simulation holds it there
+``*_flow.sdc``                  ``set_multicycle_path -end`` from           scan ports carry only shift data;
+                                ``scan_in`` and to ``scan_out`` (10 and 9)  timed at the core clock, a top chain
+                                                                            lost 97 ps from its input pin to a
+                                                                            gather flop (run top-07)
 ==============================  ==========================================  =====================================
 
 There are no clock groups and no other false paths. Each exception has its

@@ -104,7 +104,13 @@ module ssbtx
   logic [3:0]   cfg_sel;
   logic [9:0]   cfg_addr;
   logic [27:0]  cfg_wdata;
-  logic [111:0] cfg_rdata;
+  logic [27:0]  cfg_rdata;
+  logic         part_wr;
+  logic         part_rd;
+  logic [3:0]   part_sel;
+  logic [9:0]   part_addr;
+  logic [27:0]  part_wdata;
+  logic [111:0] part_rdata;
   logic [19:0]  nbr_i [4];
   logic [19:0]  nbr_q [4];
   logic [19:0]  nbr_wrap_i;
@@ -211,6 +217,23 @@ module ssbtx
     .cfg_rdata      (cfg_rdata)
   );
 
+  ssbtx_cfg_repeater u_cfg_repeater (
+    .clk        (clk),
+    .rst        (core_rst),
+    .west_wr    (cfg_wr),
+    .west_rd    (cfg_rd),
+    .west_sel   (cfg_sel),
+    .west_addr  (cfg_addr),
+    .west_wdata (cfg_wdata),
+    .west_rdata (cfg_rdata),
+    .east_wr    (part_wr),
+    .east_rd    (part_rd),
+    .east_sel   (part_sel),
+    .east_addr  (part_addr),
+    .east_wdata (part_wdata),
+    .east_rdata (part_rdata)
+  );
+
   ssbtx_tone u_tone (
     .clk         (clk),
     .rst         (core_rst),
@@ -290,12 +313,12 @@ module ssbtx
     .clk         (clk),
     .rst         (part_rst),
     .win_sym     (win_bus[0 +: WIN_BITS]),
-    .cfg_wr      (cfg_wr),
-    .cfg_rd      (cfg_rd),
-    .cfg_sel     (cfg_sel[0]),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[0 +: 28]),
+    .cfg_wr      (part_wr),
+    .cfg_rd      (part_rd),
+    .cfg_sel     (part_sel[0]),
+    .cfg_addr    (part_addr),
+    .cfg_wdata   (part_wdata),
+    .cfg_rdata   (part_rdata[0 +: 28]),
     .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_wrap_i),
@@ -313,12 +336,12 @@ module ssbtx
     .clk         (clk),
     .rst         (part_rst),
     .win_sym     (win_bus[12 +: WIN_BITS]),
-    .cfg_wr      (cfg_wr),
-    .cfg_rd      (cfg_rd),
-    .cfg_sel     (cfg_sel[1]),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[28 +: 28]),
+    .cfg_wr      (part_wr),
+    .cfg_rd      (part_rd),
+    .cfg_sel     (part_sel[1]),
+    .cfg_addr    (part_addr),
+    .cfg_wdata   (part_wdata),
+    .cfg_rdata   (part_rdata[28 +: 28]),
     .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[0]),
@@ -336,12 +359,12 @@ module ssbtx
     .clk         (clk),
     .rst         (part_rst),
     .win_sym     (win_bus[24 +: WIN_BITS]),
-    .cfg_wr      (cfg_wr),
-    .cfg_rd      (cfg_rd),
-    .cfg_sel     (cfg_sel[2]),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[56 +: 28]),
+    .cfg_wr      (part_wr),
+    .cfg_rd      (part_rd),
+    .cfg_sel     (part_sel[2]),
+    .cfg_addr    (part_addr),
+    .cfg_wdata   (part_wdata),
+    .cfg_rdata   (part_rdata[56 +: 28]),
     .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[1]),
@@ -359,12 +382,12 @@ module ssbtx
     .clk         (clk),
     .rst         (part_rst),
     .win_sym     (win_bus[36 +: WIN_BITS]),
-    .cfg_wr      (cfg_wr),
-    .cfg_rd      (cfg_rd),
-    .cfg_sel     (cfg_sel[3]),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[84 +: 28]),
+    .cfg_wr      (part_wr),
+    .cfg_rd      (part_rd),
+    .cfg_sel     (part_sel[3]),
+    .cfg_addr    (part_addr),
+    .cfg_wdata   (part_wdata),
+    .cfg_rdata   (part_rdata[84 +: 28]),
     .cfg_tx_en   (part_run),
     .cfg_corr_en (corr_en),
     .nbr_in_i    (nbr_i[2]),

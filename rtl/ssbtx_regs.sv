@@ -59,7 +59,7 @@ module ssbtx_regs
   output logic [3:0]   cfg_sel,
   output logic [9:0]   cfg_addr,
   output logic [27:0]  cfg_wdata,
-  input  logic [111:0] cfg_rdata
+  input  logic [27:0]  cfg_rdata
 );
 
   localparam logic [3:0] REG_ID = 4'd0;
@@ -200,7 +200,7 @@ module ssbtx_regs
       tone_start <= tone_write;
       if (axi_drive) begin
         cfg_wait <= 1'b1;
-        cfg_count <= 3'd4;
+        cfg_count <= 3'd6;
       end else if (cfg_done) begin
         cfg_wait <= 1'b0;
       end else if (cfg_count != 3'd0) begin
@@ -234,7 +234,7 @@ module ssbtx_regs
 
   // The read data is ORed from partition 3 westwards, so that a single bus
   // can run along the north channel instead of four.
-  assign rdata_or = cfg_rdata[27:0] | (cfg_rdata[55:28] | (cfg_rdata[83:56] | cfg_rdata[111:84]));
+  assign rdata_or = cfg_rdata;
 
   always_comb begin
     case (op_bank)

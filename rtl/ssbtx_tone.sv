@@ -164,7 +164,7 @@ module ssbtx_tone
         write_count <= write_count + 6'd1;
       end
       if (write_valid & (write_count == 6'd63)) begin
-        tail <= 2'd2;
+        tail <= 2'd3;
       end else if (tail != 2'd0) begin
         tail <= tail - 2'd1;
       end
