@@ -30,7 +30,7 @@ grade-check:
 
 # Sign-off of the function: lock, design description and testbench
 function:
-	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 	$(SIGNOFF) run signoff/ssbtx_part.toml --only lock,design --out $(BUILD)/signoff/function_part
 
 # Layout through placement
