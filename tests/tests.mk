@@ -1,0 +1,93 @@
+# Scan shift and four-state reset simulations, included by the Makefile
+
+BUILD ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/sim.mk
+
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RTL_PACKAGES = rtl/ssbtx_pkg.sv rtl/ssbtx_defaults_pkg.sv
+
+.PHONY: scan-sim scan-sim-part scan-sim-top scan-sim-test reset-sim reset-sim-test
+
+# Scan shift simulation
+# Each level's stitched netlist from placement. The top's run puts the
+# placed partition into each partition instance, so that it flushes every
+# chain of the block.
+SCAN_DIR = $(BUILD)/tests/scan
+SCAN_BENCH = tests/scan/scan_flush.sv tests/scan/scan_en_check.sv
+PART_PLACED = $(BUILD)/flow/ssbtx_part/placed.v
+TOP_PLACED = $(BUILD)/flow/ssbtx/placed.v
+
+# $(1) run folder, $(2) bench, $(3) netlists and SRAM models
+define SCAN_PREPARE
+mkdir -p $(1)
+$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(1)/cells.v $(filter %placed.v,$(3))
+printf '%s\n' $(1)/cells.v rtl/ssbtx_pkg.sv $(3) $(SCAN_BENCH) tests/scan/$(2).sv > $(1)/files.f
+endef
+
+scan-sim: scan-sim-part scan-sim-top
+
+scan-sim-part: $(PART_PLACED) $(SCAN_BENCH) tests/scan/scan_part_tb.sv scripts/cell_models.py
+	$(call SCAN_PREPARE,$(SCAN_DIR)/part,scan_part_tb,tb/models/fakeram7_64x28.sv $(PART_PLACED))
+	$(call SIM_RUN,$(SCAN_DIR)/part/files.f,scan_part_tb,$(SCAN_DIR)/part/sim.log,$(SIM_GATE_OPTIONS)) \
+	  || { tail -n 20 $(SCAN_DIR)/part/sim.log; exit 1; }
+	grep '^SCAN' $(SCAN_DIR)/part/sim.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/part/sim.log
+
+scan-sim-top: $(PART_PLACED) $(TOP_PLACED) $(SCAN_BENCH) tests/scan/scan_top_tb.sv scripts/cell_models.py
+	$(call SCAN_PREPARE,$(SCAN_DIR)/top,scan_top_tb,tb/models/fakeram7_64x28.sv tb/models/fakeram7_256x32.sv \
+	  $(PART_PLACED) $(TOP_PLACED))
+	$(call SIM_RUN,$(SCAN_DIR)/top/files.f,scan_top_tb,$(SCAN_DIR)/top/sim.log,$(SIM_GATE_OPTIONS)) \
+	  || { tail -n 20 $(SCAN_DIR)/top/sim.log; exit 1; }
+	grep '^SCAN' $(SCAN_DIR)/top/sim.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/top/sim.log
+
+# Bad cases: the partition with one scan input cut must fail on exactly
+# one chain, and a scan_en that changes 2 ns after the shift edge, well
+# past its input budget, must fail the bench's assertion.
+scan-sim-test: $(PART_PLACED) $(SCAN_BENCH) tests/scan/scan_part_tb.sv tests/scan/cut_chain.py scripts/cell_models.py
+	mkdir -p $(SCAN_DIR)/cut
+	$(PYTHON) tests/scan/cut_chain.py $(PART_PLACED) $(SCAN_DIR)/cut/placed.v
+	$(call SCAN_PREPARE,$(SCAN_DIR)/cut,scan_part_tb,tb/models/fakeram7_64x28.sv $(SCAN_DIR)/cut/placed.v)
+	! $(call SIM_RUN,$(SCAN_DIR)/cut/files.f,scan_part_tb,$(SCAN_DIR)/cut/sim.log,$(SIM_GATE_OPTIONS))
+	grep '^SCAN FAIL' $(SCAN_DIR)/cut/sim.log
+	test "$$(grep -c 'does not come out' $(SCAN_DIR)/cut/sim.log)" -eq 1
+	grep 'no data out' $(SCAN_DIR)/cut/sim.log
+	$(call SCAN_PREPARE,$(SCAN_DIR)/late,scan_part_tb,tb/models/fakeram7_64x28.sv $(PART_PLACED))
+	! $(call SIM_RUN,$(SCAN_DIR)/late/files.f,scan_part_tb,$(SCAN_DIR)/late/sim.log,$(SIM_GATE_OPTIONS) +scan_en_late_ns=2)
+	grep '^SCAN FAIL' $(SCAN_DIR)/late/sim.log
+	grep -m 1 'scan_en: changed at .* after the last clk edge' $(SCAN_DIR)/late/sim.log
+
+# Four-state reset simulation of the whole top's RTL
+# The clock gate cell takes the kit's model, whose latch is four-state.
+RESET_DIR = $(BUILD)/tests/reset
+RESET_RTL = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
+RESET_FILES = $(RESET_DIR)/cells.v tb/models/fakeram7_64x28.sv tb/models/fakeram7_256x32.sv tests/reset/reset_tb.sv
+
+define RESET_PREPARE
+mkdir -p $(RESET_DIR)
+$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(RESET_DIR)/cells.v rtl/ssbtx_clock_gate.sv
+printf '%s\n' $(RESET_RTL) $(RESET_FILES) > $(RESET_DIR)/files.f
+endef
+
+reset-sim: $(RESET_RTL) tests/reset/reset_tb.sv scripts/cell_models.py
+	$(RESET_PREPARE)
+	$(call SIM_RUN,$(RESET_DIR)/files.f,reset_tb,$(RESET_DIR)/sim.log) || { tail -n 20 $(RESET_DIR)/sim.log; exit 1; }
+	grep '^RESET' $(RESET_DIR)/sim.log
+	grep -q '^RESET PASS' $(RESET_DIR)/sim.log
+
+# Bad cases: an RTL copy whose DAC valid pipeline has no reset must leave
+# dac_valid unknown, and one whose coefficient bank's clock gate ignores
+# the reset must read unknown coefficients (design review R3).
+reset-sim-test: $(RESET_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.py scripts/cell_models.py
+	$(RESET_PREPARE)
+	$(PYTHON) tests/reset/drop_reset.py --case dac_valid --list $(RESET_DIR)/files.f --out $(RESET_DIR)/dac_valid
+	! $(call SIM_RUN,$(RESET_DIR)/dac_valid/files.f,reset_tb,$(RESET_DIR)/dac_valid/sim.log)
+	grep '^RESET FAIL' $(RESET_DIR)/dac_valid/sim.log
+	grep -m 1 'dac_valid is unknown' $(RESET_DIR)/dac_valid/sim.log
+	$(PYTHON) tests/reset/drop_reset.py --case coef_gate --list $(RESET_DIR)/files.f --out $(RESET_DIR)/coef_gate
+	! $(call SIM_RUN,$(RESET_DIR)/coef_gate/files.f,reset_tb,$(RESET_DIR)/coef_gate/sim.log)
+	grep '^RESET FAIL' $(RESET_DIR)/coef_gate/sim.log
+	grep -m 1 'COEF\[0\] of copy 0 .* after reset' $(RESET_DIR)/coef_gate/sim.log
