@@ -7,6 +7,7 @@ export TMPDIR ?= /tmp
 
 include tools/synth.mk
 include flow/flow.mk
+include tests/tests.mk
 
 SIGNOFF ?= signoff
 
@@ -68,4 +69,6 @@ test:
 	  "placed design check:$(MAKE) -f flow/flow.mk test-check-place" \
 	  "floorplan check:$(MAKE) -f flow/flow.mk test-check-floorplan" \
 	  "equivalence of placement:$(MAKE) eqcheck-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
+	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
+	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
 	  "early sign-off:$(MAKE) early"
