@@ -196,7 +196,7 @@ files                           constraint                                  reas
 ``*_flow.sdc``                  ``set_multicycle_path -end`` from           scan ports carry only shift data;
                                 ``scan_in`` and to ``scan_out`` (10 and 9)  timed at the core clock, a top chain
                                                                             lost 97 ps from its input pin to a
-                                                                            gather flop (run top-07)
+                                                                            gather flop (run top-08)
 ==============================  ==========================================  =====================================
 
 There are no clock groups and no other false paths. Each exception has its

@@ -11,3 +11,7 @@ top-03,ssbtx,e153c628053b,placed,-856.0,-105998.3,,,,,,as top-02 with timing-dri
 top-04,ssbtx,e153c628053b,global placement,,,,,,,,as top-02 with the gather logic fenced in the south strip; stopped with GPL-0301
 top-05,ssbtx,e153c628053b,placed,-182.3,-8051.9,-8946.6,2,,1092,,macro halo 1 um; gather registers and fence removed; timing-driven placement on
 top-06,ssbtx,e153c628053b,placed,-199.2,-11846.0,-8968.3,1,,1117,,views of part-06
+top-07,ssbtx,,placed,-577.1,-64104.4,-16.0,,,1059,,gather on registered valid copies; scan_en timed at the core clock in the flow
+top-08,ssbtx,,placed,-96.9,-96.9,-16.6,,,1067,,scan_en given the shift period by a multicycle path counted at the capturing clock
+top-09,ssbtx,,placed,-78.2,-146.8,-14.8,,,1075,,scan ports given the shift period
+top-10,ssbtx,f12fc066ce57,placed,62.3,0.0,-15.9,,,1102,,configuration bus registered half way along the north channel
