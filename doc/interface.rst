@@ -167,41 +167,41 @@ Signed fields are sign-extended to 32 bits on reads. Every register is core
 state. A core reset returns it to its reset value, and an AXI reset leaves
 it unchanged.
 
-========  ============  ====  =========  ========================================
-address   name          type  reset      contents
-========  ============  ====  =========  ========================================
-0x0000    ID            RO    0x53534254 identification
-0x0004    PARAMS        RO    see text   bits 7:0 QTAPS, bits 15:8 number of
-                                         partitions (4)
-0x0008    CTRL          RW    0          bit 0 TX_EN, bit 1 CORR_EN,
-                                         bits 3:2 SOURCE (0 data, 1 PRBS13Q,
-                                         2 pattern, 3 reserved and refused),
-                                         bit 4 GRAY_BYPASS
-0x000C    STATUS        RO    see text   bit 0 ``dac_valid``, bit 1 TONE_BUSY
-0x0010    PRBS_SEED     RW    0x1FFF     bits 12:0, the PRBS13Q state, in use
-                                         from two cycles after the response at
-                                         the latest; zero is refused
-0x0014    PATTERN_LEN   RW    0x1FF      bits 8:0, index of the last word
-                                         replayed
-0x0018    TONE_FREQ     RW    default    bits 3:0, f
-0x001C    TONE_AMP      RW    default    bits 8:0, amplitude A
-0x0020    SYM_COUNT     RO    0          cycles sampled with ``sym_valid``
-                                         high while transmitting data, wraps
-0x0024    DAC_COUNT     RO    0          DAC words with ``dac_valid`` high,
-                                         wraps
-0x0028    COPY_SEL      RW    0          bits 1:0, the partition whose copy
-                                         answers reads of 0x0100 to 0x02FF
-0x0100    COEF[i]       RW    default    0x0100 + 4i, bits 9:0 signed;
-                                         i = 0 to 15 for hI[i - 8],
-                                         i = 16 to 15 + QTAPS for
-                                         hQ[i - 16 - QTAPS/2]
-0x0200    PRE_I[j]      RW    0,16,0     0x0200 + 4j, j = 0 to 2, bits 5:0
-                                         signed, e0 to e2 of the I rail
-0x020C    PRE_Q[j]      RW    0,16,0     0x020C + 4j, the same for Q
-0x1000    CORR          RW    none       0x1000 + 0x100c + 4w, copy c = 0 to
-                                         15 and word w = 0 to 63, bits 27:0
-0x2000    PATTERN       RW    none       0x2000 + 4w, word w = 0 to 511
-========  ============  ====  =========  ========================================
+========  ============  ====  ==========  ========================================
+address   name          type  reset       contents
+========  ============  ====  ==========  ========================================
+0x0000    ID            RO    0x53534254  identification
+0x0004    PARAMS        RO    see text    bits 7:0 QTAPS, bits 15:8 number of
+                                          partitions (4)
+0x0008    CTRL          RW    0           bit 0 TX_EN, bit 1 CORR_EN,
+                                          bits 3:2 SOURCE (0 data, 1 PRBS13Q,
+                                          2 pattern, 3 reserved and refused),
+                                          bit 4 GRAY_BYPASS
+0x000C    STATUS        RO    see text    bit 0 ``dac_valid``, bit 1 TONE_BUSY
+0x0010    PRBS_SEED     RW    0x1FFF      bits 12:0, the PRBS13Q state, in use
+                                          from two cycles after the response at
+                                          the latest; zero is refused
+0x0014    PATTERN_LEN   RW    0x1FF       bits 8:0, index of the last word
+                                          replayed
+0x0018    TONE_FREQ     RW    default     bits 3:0, f
+0x001C    TONE_AMP      RW    default     bits 8:0, amplitude A
+0x0020    SYM_COUNT     RO    0           cycles sampled with ``sym_valid``
+                                          high while transmitting data, wraps
+0x0024    DAC_COUNT     RO    0           DAC words with ``dac_valid`` high,
+                                          wraps
+0x0028    COPY_SEL      RW    0           bits 1:0, the partition whose copy
+                                          answers reads of 0x0100 to 0x02FF
+0x0100    COEF[i]       RW    default     0x0100 + 4i, bits 9:0 signed;
+                                          i = 0 to 15 for hI[i - 8],
+                                          i = 16 to 15 + QTAPS for
+                                          hQ[i - 16 - QTAPS/2]
+0x0200    PRE_I[j]      RW    0,16,0      0x0200 + 4j, j = 0 to 2, bits 5:0
+                                          signed, e0 to e2 of the I rail
+0x020C    PRE_Q[j]      RW    0,16,0      0x020C + 4j, the same for Q
+0x1000    CORR          RW    none        0x1000 + 0x100c + 4w, copy c = 0 to
+                                          15 and word w = 0 to 63, bits 27:0
+0x2000    PATTERN       RW    none        0x2000 + 4w, word w = 0 to 511
+========  ============  ====  ==========  ========================================
 
 ``default`` marks reset values that come from the reference model's default
 pulse and tone, listed in the reference model page and generated into the RTL. The ``COEF`` and ``PRE`` registers are

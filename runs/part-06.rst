@@ -28,7 +28,7 @@ term selects) into the P2 carry-save tree of position 2.
 figure                      part-05   part-06
 ==========================  ========  ========
 setup WNS (ps)              25.5      24.3
-hold WNS, ideal clocks (ps) -1.7      -1.3
+hold WNS, ideal clocks, ps  -1.7      -1.3
 trial route overflow        3         2
 cell area (um2)             5,662     5,405
 utilization                 47.1%     45.1%

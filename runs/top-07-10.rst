@@ -41,7 +41,7 @@ figure                      top-07    top-08    top-09    top-10
 ==========================  ========  ========  ========  ========
 setup WNS (ps)              -577.1    -96.9     -78.2     +62.3
 setup TNS (ps)              -64,104   -97       -147      0
-hold WNS, ideal clocks (ps) -16.0     -16.6     -14.8     -15.9
+hold WNS, ideal clocks, ps  -16.0     -16.6     -14.8     -15.9
 cell area (um2)             1,059     1,067     1,075     1,102
 ==========================  ========  ========  ========  ========
 
