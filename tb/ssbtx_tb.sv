@@ -225,9 +225,13 @@ module ssbtx_tb;
   logic       prev_rready;
   logic [1:0] prev_rresp;
   logic [31:0] prev_rdata;
+  int          writes_open;
+  int          reads_open;
 
   initial begin
     monitor_on = 1'b0;
+    writes_open = 0;
+    reads_open = 0;
     prev_bvalid = 1'b0;
     prev_bready = 1'b0;
     prev_bresp = 2'b00;
@@ -273,6 +277,27 @@ module ssbtx_tb;
           prev_rready = s_axi_rready;
           prev_rresp = s_axi_rresp;
           prev_rdata = s_axi_rdata;
+
+          // one response for each accepted access, and one access at a time
+          if (aresetn) begin
+            if (s_axi_bvalid && writes_open == 0)
+              fail("write response with no write outstanding");
+            if (s_axi_rvalid && reads_open == 0)
+              fail("read response with no read outstanding");
+            if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready)
+              writes_open++;
+            if (s_axi_arvalid && s_axi_arready)
+              reads_open++;
+            if (s_axi_bvalid && s_axi_bready)
+              writes_open--;
+            if (s_axi_rvalid && s_axi_rready)
+              reads_open--;
+            if (writes_open + reads_open > 1)
+              fail($sformatf("%0d writes and %0d reads outstanding at once", writes_open, reads_open));
+          end else begin
+            writes_open = 0;
+            reads_open = 0;
+          end
         end
       end
     end
@@ -2076,6 +2101,7 @@ module ssbtx_tb;
 
   // Pattern replay
   task automatic test_pattern();
+    logic [4:0] steps [$];
 
     load_corr_table(1'b0);
     load_pattern(0, 300);
@@ -2115,6 +2141,16 @@ module ssbtx_tb;
     run_cycles(120);
     set_ctrl(TX);
     run_cycles(40);
+    checkpoint();
+
+    // CTRL writes back to back: leave and re-enter the pattern source, enable
+    // with the pattern already selected, and select it while enabled
+    steps = '{TX | SRC_PATTERN, TX, TX | SRC_PATTERN, SRC_PATTERN, TX | SRC_PATTERN, TX | SRC_PRBS,
+              TX | SRC_PATTERN, TX | SRC_PATTERN | BYPASS, 5'h0, SRC_PATTERN, TX | SRC_PATTERN, TX};
+    stim_mode = STIM_RANDOM;
+    foreach (steps[n])
+      set_ctrl(steps[n]);
+    run_cycles(20);
     checkpoint();
 
     // a word written while not replayed is replayed; one-word loop
@@ -2192,6 +2228,28 @@ module ssbtx_tb;
       run_cycles(30 + $urandom_range(40));
       if (n % 5 == 4)
         checkpoint();
+    end
+
+    // CTRL writes back to back: the shortest enables and pauses, a disable
+    // right after an enable, and enables while the last words drain. The
+    // generator is seeded first, because a CTRL write whose words fell in a
+    // configuration window may have been placed a few edges off, which moves
+    // the PRBS13Q state without showing until the source is used again.
+    write_reg(A_SEED, 32'h0ACE);
+    steps = '{TX, 5'h0, TX, 5'h0, TX | SRC_PRBS, SRC_PRBS, TX | SRC_PRBS, TX | BYPASS, 5'h0, TX, TX | CORR, TX, 5'h0};
+    stim_valid_pct = 100;
+    foreach (steps[n])
+      set_ctrl(steps[n]);
+    run_cycles(20);
+    checkpoint();
+
+    // Each pre-emphasis tap takes the values 9i (i = 0 to 7), whose three-bit
+    // windows give every pattern at every bit position, on random symbols.
+    set_ctrl(TX);
+    for (int round = 0; round < 8; round++) begin
+      for (int j = 0; j < 6; j++)
+        write_reg(A_PRE + 16'(4 * j), 32'($signed(6'(9 * ((round + 3 * j) % 8)))));
+      run_cycles(40);
     end
     read_reg(A_STATUS);
     stim_mode = STIM_BLANK;
@@ -2796,13 +2854,15 @@ module ssbtx_tb;
     write_reg(coef_addr(13), 32'h0000_0077);
     read_reg(coef_addr(13));
 
-    // slow bready and rready
-    ready_delay_max = 5;
-    for (int n = 0; n < 8; n++) begin
+    // slow bready and rready, each read right after a write's response
+    ready_delay_max = 12;
+    for (int n = 0; n < 12; n++) begin
       write_reg(coef_addr(n), 32'($signed(10'($urandom))));
       read_reg(coef_addr(n));
+      write_reg(A_COPY, n % NUM_PARTS);
       read_reg(A_ID);
     end
+    write_reg(A_COPY, 0);
     ready_delay_max = 0;
 
     // accesses while transmitting with the correction off
@@ -2813,11 +2873,14 @@ module ssbtx_tb;
     stim_mode = STIM_RANDOM;
     set_ctrl(TX);
     for (int n = 0; n < 6; n++) begin
+      ready_delay_max = (n % 2 == 0) ? 0 : 8;
       write_reg(corr_addr($urandom_range(15), $urandom_range(63)), {4'h0, random_corr()});
       write_reg(coef_addr($urandom_range(NUM_COEFS - 1)), 32'($signed(10'($urandom))));
       read_reg(coef_addr($urandom_range(NUM_COEFS - 1)));
+      read_reg(A_SYMCOUNT);
       run_cycles(30);
     end
+    ready_delay_max = 0;
     set_ctrl(TX | CORR);
     run_cycles(100);
     expect_write(corr_addr(0, 1), 32'h0, SLVERR);
