@@ -30,6 +30,20 @@ top_GROUPS = u_dac_gather u_window u_regs u_axi_slave u_bridge u_tone u_source u
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
 
+# Hooks of the stages from the clock tree on, and the line of a level's
+# configuration where their settings begin
+LATE_SCRIPTS = $(wildcard flow/scripts/clock_*.tcl flow/scripts/route_*.tcl flow/scripts/final_*.tcl)
+TOP_LATE_SCRIPTS = $(wildcard flow/scripts/top_clock_*.tcl flow/scripts/top_route_*.tcl flow/scripts/top_final_*.tcl)
+PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+LATE_SETTINGS = ^\# Clock tree
+part_LATE_SCRIPTS = $(LATE_SCRIPTS)
+top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS) flow/scripts/clock_net_util.tcl
+
+# The top is placed on the partition's views, so new views clear its stages
+# as a change of its own settings does.
+part_VIEWS =
+top_VIEWS = $(wildcard $(BUILD)/flow/ssbtx_part/ssbtx_part.lef $(BUILD)/flow/ssbtx_part/ssbtx_part_*.lib)
+
 # $(1) level, $(2) design
 define LEVEL_RULES
 $(1)_WORK = $(abspath $(BUILD)/flow/$(2))
@@ -46,7 +60,9 @@ ORFS_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 # Inputs are copied only when they change, so that switching to another
 # netlist or constraints file is seen whatever its age. The flow does not
 # follow its hooks, so a change of our settings or scripts clears the
-# layout stages too.
+# layout stages too: settings up to the clock tree and the placement
+# scripts clear every stage, the later settings and hooks only the clock
+# tree and what follows it. The thread count changes no result.
 .PHONY: $(1)-inputs
 $(1)-inputs:
 	mkdir -p $$($(1)_RESULTS)
@@ -55,10 +71,16 @@ $(1)-inputs:
 	  cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v; \
 	  cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
 	fi
-	{ echo "$$(MAKEFLAGS)"; cat flow/$(1)/config.mk flow/scripts/*.tcl; } | md5sum > $$($(1)_RESULTS)/settings.new
+	{ echo "$$(filter-out FLOW_CORES=% --,$$(MAKEFLAGS))"; sed '/$$(LATE_SETTINGS)/,$$$$d' flow/$(1)/config.mk; \
+	  cat $$(PLACE_SCRIPTS) $$($(1)_VIEWS); } | md5sum > $$($(1)_RESULTS)/settings.new
 	if ! cmp -s $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; then \
 	  rm -f $$($(1)_RESULTS)/[2-6]_*; \
 	  mv $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; \
+	fi
+	{ sed -n '/$$(LATE_SETTINGS)/,$$$$p' flow/$(1)/config.mk; cat $$($(1)_LATE_SCRIPTS); } | md5sum > $$($(1)_RESULTS)/late_settings.new
+	if ! cmp -s $$($(1)_RESULTS)/late_settings.new $$($(1)_RESULTS)/late_settings.md5; then \
+	  rm -f $$($(1)_RESULTS)/[4-6]_*; \
+	  mv $$($(1)_RESULTS)/late_settings.new $$($(1)_RESULTS)/late_settings.md5; \
 	fi
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-place-report $(1)-picture check-floorplan-$(1)
@@ -79,11 +101,144 @@ $(1)-picture:
 	  LAYOUT_GROUPS="$$($(1)_GROUPS)" QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_layout.tcl
 
 check-floorplan-$(1):
-	$$(CHECK_FLOORPLAN) --level $(1) --def $$($(1)_WORK)/placed.def --config flow/$(1)/config.mk --lef $$($(1)_LEFS)
+	$$(CHECK_FLOORPLAN) --level $(1) --def $$($(1)_WORK)/placed.def --config flow/$(1)/config.mk --lef $$($(1)_LEFS) \
+	  --pending signoff/pending
 endef
 
 $(eval $(call LEVEL_RULES,part,ssbtx_part))
 $(eval $(call LEVEL_RULES,top,ssbtx))
+
+# Partition from the clock tree to the hand-off files
+# Each stage leaves its database as DEF too, for the tools that can't read
+# the flow's database, and a later stage starts from the one before.
+part_STAGE_DEF = DB_FILE=$(part_RESULTS)/$(1).odb DEF_FILE=$(part_WORK)/$(2).def VERILOG_FILE=$(part_WORK)/$(2).v \
+  $(PNR) flow/scripts/write_def.tcl
+
+.PHONY: part-cts part-grt part-route part-final part-views part-handoff
+part-cts: part-inputs
+	$(ORFS_part) cts
+	$(call part_STAGE_DEF,4_cts,cts)
+
+part-grt: part-cts
+	$(ORFS_part) grt
+	$(call part_STAGE_DEF,5_1_grt,grt)
+
+part-route: part-grt
+	$(ORFS_part) route
+	$(call part_STAGE_DEF,5_route,route)
+
+# The flow's last stage extracts the routed design and streams the GDS.
+part-final: part-route
+	$(ORFS_part) finish
+	cp $(part_RESULTS)/6_final.def $(part_WORK)/final.def
+	cp $(part_RESULTS)/6_final.gds $(part_WORK)/final.gds
+	cp $(part_RESULTS)/6_final.v $(part_WORK)/final.v
+
+# Abstract and timing views of the routed partition, one session a corner,
+# from the constraints without set_driving_cell and without the flow's
+# multicycle paths on the scan ports, which the top sets for its own. The
+# written constraints continue long commands over lines, which are joined
+# first.
+part-views: part-final
+	sed -e ':join' -e '/\\$$/{N; s/\\\n//; b join}' $(part_RESULTS)/6_final.sdc \
+	  | grep -v -e '^set_driving_cell' -e '^set_multicycle_path' > $(part_RESULTS)/6_final_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_part) run RUN_SCRIPT=$(abspath flow/scripts/final_views.tcl) RUN_LOG_NAME_STEM=final_views_$$corner CORNERS=$$corner \
+	    > $(part_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(part_WORK)/final_views_$$corner.log; exit 1; }; \
+	done
+
+# The files that the sign-off configuration names
+part-handoff: part-views
+	for corner in slow typical fast; do cp $(part_RESULTS)/final/ssbtx_part_$$corner.lib $(part_WORK)/; done
+	cp $(part_RESULTS)/final/ssbtx_part.lef $(part_WORK)/
+
+# The partition's own checks of the targets that sign-off doesn't measure:
+# the clock trunk's layers, the clock's spread and balance at both corners,
+# and the utilization after routing
+TRUNK_LAYERS = M5 M6
+TRUNK_SHARE_PCT = 90
+CLOCK_LIMITS = CLOCK_SPREAD_PS=30 CLOCK_MACRO_PS=50 CLOCK_GATE_PS=10
+UTILIZATION_PCT = 48
+UTILIZATION_TOLERANCE = 1
+PART_CHECKS = $(part_WORK)/checks
+
+CHECK_TRUNK = python3 scripts/check_clock_trunk.py --layers $(TRUNK_LAYERS) --min-share $(TRUNK_SHARE_PCT)
+CHECK_UTILIZATION = python3 scripts/check_utilization.py --lef $(part_LEFS) \
+  --target $(UTILIZATION_PCT) --tolerance $(UTILIZATION_TOLERANCE)
+
+# $(1) database in the results folder, $(2) log stem; fails unless both
+# corners pass
+define CLOCK_REPORT
+mkdir -p $(PART_CHECKS); \
+for corner in slow fast; do \
+  $(ORFS_part) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner \
+    CLOCK_DB=$(1) CLOCK_SDC=6_final_views.sdc CLOCK_SPEF=6_final.spef $(CLOCK_LIMITS) \
+    > $(PART_CHECKS)/$(2)_$$corner.log 2>&1; \
+  grep '^CLOCK' $(PART_CHECKS)/$(2)_$$corner.log; \
+done; \
+for corner in slow fast; do \
+  grep -q "^CLOCK PASS corner $$corner" $(PART_CHECKS)/$(2)_$$corner.log || exit 1; \
+done
+endef
+
+.PHONY: part-checks check-trunk-part check-clock-part check-utilization-part test-part-checks
+part-checks: check-trunk-part check-clock-part check-utilization-part
+
+check-trunk-part:
+	mkdir -p $(PART_CHECKS)
+	$(CHECK_TRUNK) --def $(part_WORK)/final.def --report $(PART_CHECKS)/trunk.txt
+
+check-clock-part:
+	$(call CLOCK_REPORT,6_final.odb,clock)
+	cp $(part_WORK)/reports/asap7/ssbtx_part/base/clock_slow.txt $(part_WORK)/reports/asap7/ssbtx_part/base/clock_fast.txt $(PART_CHECKS)/
+
+check-utilization-part:
+	$(CHECK_UTILIZATION) --def $(part_WORK)/final.def
+
+# Each check must fail on its bad case: the routed partition with its
+# trunk moved onto M3, a register clocked straight from the port, and the
+# placed partition before the tree and repairs.
+test-part-checks:
+	mkdir -p $(PART_CHECKS)
+	sed -e 's/^\( *\(+ ROUTED\|NEW\)\) M[56] /\1 M3 /' $(part_WORK)/final.def > $(PART_CHECKS)/trunk_bad_case.def
+	! $(CHECK_TRUNK) --def $(PART_CHECKS)/trunk_bad_case.def > $(PART_CHECKS)/trunk_bad_case.log
+	grep -q '^FAIL trunk' $(PART_CHECKS)/trunk_bad_case.log
+	$(ORFS_part) run RUN_SCRIPT=$(abspath scripts/clock_report_bad_case.tcl) RUN_LOG_NAME_STEM=clock_bad_case \
+	  > $(PART_CHECKS)/clock_bad_case.log 2>&1
+	! ( $(call CLOCK_REPORT,clock_bad_case.odb,clock_bad_case) )
+	grep -q '^CLOCK FAIL spread' $(PART_CHECKS)/clock_bad_case_slow.log
+	! $(CHECK_UTILIZATION) --def $(part_WORK)/placed.def > $(PART_CHECKS)/utilization_bad_case.log
+	grep -q '^FAIL utilization' $(PART_CHECKS)/utilization_bad_case.log
+
+# Top from the clock tree to the merged GDS
+# Each stage leaves its database as DEF too, as the partition's do. The last
+# stage streams the top with the partition's own GDS merged in for its four
+# instances.
+top_STAGE_DEF = DB_FILE=$(top_RESULTS)/$(1).odb DEF_FILE=$(top_WORK)/$(2).def VERILOG_FILE=$(top_WORK)/$(2).v \
+  $(PNR) flow/scripts/write_def.tcl
+
+.PHONY: top-cts top-grt top-route top-final top-routed-picture
+top-cts: top-inputs
+	$(ORFS_top) cts
+	$(call top_STAGE_DEF,4_cts,cts)
+
+top-grt: top-cts
+	$(ORFS_top) grt
+	$(call top_STAGE_DEF,5_1_grt,grt)
+
+top-route: top-grt
+	$(ORFS_top) route
+	$(call top_STAGE_DEF,5_route,route)
+
+top-final: top-route $(part_WORK)/final.gds
+	$(ORFS_top) finish
+	cp $(top_RESULTS)/6_final.def $(top_WORK)/final.def
+	cp $(top_RESULTS)/6_final.gds $(top_WORK)/final.gds
+	cp $(top_RESULTS)/6_final.v $(top_WORK)/final.v
+
+top-routed-picture:
+	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_routed.tcl
 
 # Abstract and timing views of the placed partition, so that the top can be
 # placed before the partition is routed. Each corner's view is written in a

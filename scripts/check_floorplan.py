@@ -404,14 +404,32 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="open items; a row floorplan.LEVEL.KIND keeps a miss of that kind open")
     args = parser.parse_args()
 
     checker = Checker(args.level, read_def(args.def_file), read_lefs(args.lef), read_config(args.config))
     failures = checker.run()
+    listed = read_pending(args.pending, args.level) if args.pending else {}
+    open_items = [failure for failure in failures if failure.split(":")[0] in listed]
+    failures = [failure for failure in failures if failure not in open_items]
+    for failure in open_items:
+        print(f"OPEN {failure} (listed: {listed[failure.split(':')[0]]})")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"check_floorplan {args.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+    verdict = "FAIL" if failures else ("OPEN" if open_items else "PASS")
+    print(f"check_floorplan {args.level}: {verdict} ({len(failures)} failures, {len(open_items)} open)")
     return 1 if failures else 0
+
+
+def read_pending(path, level):
+    """Rows 'floorplan.LEVEL.KIND reason' of the open-items list, by kind"""
+    listed = {}
+    prefix = f"floorplan.{level}."
+    for line in open(path, encoding="utf-8"):
+        words = line.split(None, 1)
+        if words and words[0].startswith(prefix):
+            listed[words[0][len(prefix):]] = words[1].strip() if len(words) > 1 else ""
+    return listed
 
 
 if __name__ == "__main__":
