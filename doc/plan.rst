@@ -75,3 +75,60 @@ For each rail, with 6-bit signed taps e0, e1, e2::
 
 clip6 limits to -32 .. 31. The defaults are e0 = 0, e1 = 16 and e2 = 0, so
 the filter delays by one sample and maps the range of x onto the DAC's.
+
+Pipeline and latency
+--------------------
+
+===== ========= ====================================================
+stage place     work
+===== ========= ====================================================
+T1    top west  ``sym_`` input register, with the ``CTRL`` fields that
+                apply to the sampled symbols
+T2    top west  Gray decoding, source select, blanking
+T3    top west  symbol history; the window bus waits one cycle for the
+                symbols after the centre cycle, which T2 already holds
+P1    partition window register, SRAM addresses
+P2    partition term select and carry-save reduction, SRAM read
+P3    partition carry-propagate sums, correction word registered
+P4    partition x with correction, tone and saturation; ``nbr_out``
+P5    partition ``nbr_in`` registered, own x delayed to match
+P6    partition pre-emphasis partial products, carry-save sum
+P7    partition round, clip, ``smp_`` register
+T4    top south DAC gather register on ``dac_``
+===== ========= ====================================================
+
+A symbol sampled at edge 1 leaves at edge 11, against 14 allowed. The
+window of centre cycle t spans symbols ``1 - QTAPS/4`` to ``15 + QTAPS/4``
+(QTAPS = 28: -6 to 22), so one shared bus of 29 symbols of 3 bits runs
+along the north channel, and partition p takes the 17 symbols from
+``4p - 6``. The path from partition 3 to partition 0 passes one top
+register, which gives partition 0 the samples of the cycle before.
+
+Configuration path
+------------------
+
+The AXI slave and its handshake run on ``aclk``, everything it configures
+on ``clk``. The two sides meet in a four-phase level handshake: the AXI
+side raises a request with address and data in registers and holds it
+until it sees the core's answer, and the core holds the answer until the
+request falls. Both clocks are timed together, so this needs no
+synchronizer and no multicycle path. The core's register set drives one
+configuration bus to the four partitions, with a select for each, through
+a repeater stage half way along the north channel, and collects their ORed
+read data through the same stage. Register accesses take 2 to 7 ``aclk``
+cycles and a tone write about 40.
+
+Sizes
+-----
+
+The Q filter length sets the partition's size. The first synthesis gave
+27,929, 29,204, 31,124, 31,602 and 33,951 cells at QTAPS = 24 to 40 in
+steps of 4, so QTAPS = 28 comes nearest the planned 30,000 cells, and
+costs about 1 dB of sideband suppression at the DAC against 32 (reference
+model page). With the RTL as it stands the partition synthesizes to 29,903
+cells with 3,209 flip-flops and the top to 3,964 cells with 1,088
+flip-flops (1,000 on ``clk``, 88 on ``aclk``). The top is far below the
+planned 11,000 because its datapath is registers and multiplexers; we keep
+its function as planned and add nothing to reach the estimate. The
+partition has 16 scan chains of 200 or 201 flip-flops, and the top 8 (7 on
+``clk`` of 142 or 143, 1 on ``aclk`` of 88), so the block has 72.
