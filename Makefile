@@ -47,6 +47,14 @@ place-top: synth-top views-part
 picture:
 	$(MAKE) -f flow/flow.mk part-picture top-picture
 
+# SLVT share of each placed level; the bad case must fail
+.PHONY: vt-check test-vt-check
+vt-check:
+	$(PYTHON) scripts/check_vt_mix.py $(BUILD)/flow/ssbtx_part/placed.def
+
+test-vt-check: vt-check
+	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_bad.v
+
 # Constraints and taps before routing
 early: early-part early-top
 
@@ -68,6 +76,7 @@ test:
 	  "placement:$(MAKE) place-part" \
 	  "placed design check:$(MAKE) -f flow/flow.mk test-check-place" \
 	  "floorplan check:$(MAKE) -f flow/flow.mk test-check-floorplan" \
+	  "Vt mix:$(MAKE) test-vt-check" \
 	  "equivalence of placement:$(MAKE) eqcheck-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
 	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
