@@ -17,9 +17,3 @@ set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk
 set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks aclk]
 set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks aclk]
-
-# Scan ports carry only shift data, which moves at the same 10 ns period
-set_multicycle_path -setup -end 10 -from [get_ports scan_in*]
-set_multicycle_path -hold -end 9 -from [get_ports scan_in*]
-set_multicycle_path -setup -end 10 -to [get_ports scan_out*]
-set_multicycle_path -hold -end 9 -to [get_ports scan_out*]

@@ -15,9 +15,3 @@ unset_case_analysis [get_ports scan_en]
 # mode and never times it.
 set_multicycle_path -setup -end 10 -from [get_ports scan_en]
 set_multicycle_path -hold -end 9 -from [get_ports scan_en]
-
-# Scan ports carry only shift data, which moves at the same 10 ns period
-set_multicycle_path -setup -end 10 -from [get_ports scan_in*]
-set_multicycle_path -hold -end 9 -from [get_ports scan_in*]
-set_multicycle_path -setup -end 10 -to [get_ports scan_out*]
-set_multicycle_path -hold -end 9 -to [get_ports scan_out*]

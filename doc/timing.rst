@@ -163,7 +163,12 @@ the capturing clock, since it switches only at the 10 ns shift period. Timed
 at the core clock, it cost 577 ps at the top, most of it the partition's own
 scan enable tree (run top-07). The first version counted the hold multiplier
 at the launching clock, the default of the hold check, and asked for 9 ns of
-hold at the ``aclk`` registers (run top-06).
+hold at the ``aclk`` registers (run top-06). The scan ports, on the other
+hand, keep their functional budgets in the flow: sign-off times the paths
+from ``scan_in`` to the scan inputs of the flip-flops and from the last flop
+of each chain to ``scan_out`` in the functional mode too, and a flow that
+gave them the shift period left them 49 ps short at sign-off (run
+part-08).
 
 The flow reads a copy of its SDC from its own results folder, where the
 files it sources are missing. It names the constraints folder in the
@@ -193,10 +198,6 @@ files                           constraint                                  reas
 ``*_flow.sdc``                  ``set_multicycle_path -end -from scan_en``  ``scan_en`` switches only at the
                                 (setup 10 and hold 9 at ``clk``, 5 and 4    shift period; the scan shift
                                 at ``aclk``)                                simulation holds it there
-``*_flow.sdc``                  ``set_multicycle_path -end`` from           scan ports carry only shift data;
-                                ``scan_in`` and to ``scan_out`` (10 and 9)  timed at the core clock, a top chain
-                                                                            lost 97 ps from its input pin to a
-                                                                            gather flop (run top-08)
 ==============================  ==========================================  =====================================
 
 There are no clock groups and no other false paths. Each exception has its
