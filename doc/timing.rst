@@ -166,9 +166,9 @@ at the launching clock, the default of the hold check, and asked for 9 ns of
 hold at the ``aclk`` registers (run top-06). The scan ports, on the other
 hand, keep their functional budgets in the flow: sign-off times the paths
 from ``scan_in`` to the scan inputs of the flip-flops and from the last flop
-of each chain to ``scan_out`` in the functional mode too, and a flow that
-gave them the shift period left them 49 ps short at sign-off (run
-part-08).
+of each chain to ``scan_out`` in the functional mode too, so a flow that
+gave them the shift period would leave them unrepaired (``scan_out[11]``
+was 51 ps short after the clock tree of run part-08).
 
 The flow reads a copy of its SDC from its own results folder, where the
 files it sources are missing. It names the constraints folder in the

@@ -15,4 +15,4 @@ top-07,ssbtx,,placed,-577.1,-64104.4,-16.0,,,1059,,gather on registered valid co
 top-08,ssbtx,,placed,-96.9,-96.9,-16.6,,,1067,,scan_en given the shift period by a multicycle path counted at the capturing clock
 top-09,ssbtx,,placed,-78.2,-146.8,-14.8,,,1075,,scan ports given the shift period
 top-10,ssbtx,f12fc066ce57,placed,62.3,0.0,-15.9,,,1102,,configuration bus registered half way along the north channel
-part-07,ssbtx_part,8b8d9ab2e3fa,placed,9.9,0.0,-1.4,,,5150,43.1,QTAPS 28 netlist on the core sized for QTAPS 32 (CI's placement of commit e5e33b5)
+ci-part-01,ssbtx_part,8b8d9ab2e3fa,placed,9.9,0.0,-1.4,,,5150,43.1,QTAPS 28 netlist on the core sized for QTAPS 32 (CI's placement of commit e5e33b5)

@@ -24,11 +24,11 @@ open item. The figures below are from the commits that carry the runs named.
 |---|---|---|---|
 | throughput | 16 symbols a cycle | 16 | bench `+test=workload` |
 | latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` |
-| core clock at SS with the grade's derates | 1.0 GHz | placed: partition +9.9 ps, top +62.3 ps worst setup slack (ideal clocks) | part-07, top-10 |
+| core clock at SS with the grade's derates | 1.0 GHz | placed: partition +9.9 ps, top +62.3 ps worst setup slack (ideal clocks) | ci-part-01, top-10 |
 | partition size | about 30,000 cells | 29,903 after synthesis (QTAPS = 28) | synthesis |
 | top size | about 11,000 cells | 3,964 after synthesis | synthesis |
 | SLVT share | 32% at most | 6.1% partition, 1.5% top, after synthesis | synthesis |
-| partition utilization | 48% | 43.1% placed (core sized for QTAPS = 32; open) | part-07 |
+| partition utilization | 48% | 43.1% placed (core sized for QTAPS = 32; open) | ci-part-01 |
 | top channels | 10 um at most | 10 um north, 5 um between partitions | top-10 |
 | scan chains | 250 flops at most | 200 and 201 (partition), 88 to 143 (top) | scan simulation |
 | maximum transition | 80 ps signal, 50 ps clock | not measured yet (no clock tree) | |
