@@ -32,12 +32,15 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
 
 # Hooks of the stages from the clock tree on, and the line of a level's
 # configuration where their settings begin
+# Each level's hash leaves out the scripts that only the other level reads.
 LATE_SCRIPTS = $(wildcard flow/scripts/clock_*.tcl flow/scripts/route_*.tcl flow/scripts/final_*.tcl)
 TOP_LATE_SCRIPTS = $(wildcard flow/scripts/top_clock_*.tcl flow/scripts/top_route_*.tcl flow/scripts/top_final_*.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 LATE_SETTINGS = ^\# Clock tree
+part_PLACE_SCRIPTS = $(filter-out flow/scripts/top_%,$(PLACE_SCRIPTS))
+top_PLACE_SCRIPTS = $(filter-out flow/scripts/part_%,$(PLACE_SCRIPTS))
 part_LATE_SCRIPTS = $(LATE_SCRIPTS)
-top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS) flow/scripts/clock_net_util.tcl
+top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS)
 
 # The top is placed on the partition's views, so new views clear its stages
 # as a change of its own settings does.
@@ -72,7 +75,7 @@ $(1)-inputs:
 	  cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
 	fi
 	{ echo "$$(filter-out FLOW_CORES=% --,$$(MAKEFLAGS))"; sed '/$$(LATE_SETTINGS)/,$$$$d' flow/$(1)/config.mk; \
-	  cat $$(PLACE_SCRIPTS) $$($(1)_VIEWS); } | md5sum > $$($(1)_RESULTS)/settings.new
+	  cat $$($(1)_PLACE_SCRIPTS) $$($(1)_VIEWS); } | md5sum > $$($(1)_RESULTS)/settings.new
 	if ! cmp -s $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; then \
 	  rm -f $$($(1)_RESULTS)/[2-6]_*; \
 	  mv $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; \
@@ -114,8 +117,8 @@ $(eval $(call LEVEL_RULES,top,ssbtx))
 part_STAGE_DEF = DB_FILE=$(part_RESULTS)/$(1).odb DEF_FILE=$(part_WORK)/$(2).def VERILOG_FILE=$(part_WORK)/$(2).v \
   $(PNR) flow/scripts/write_def.tcl
 
-.PHONY: part-cts part-grt part-route part-final part-views part-handoff
-part-cts: part-inputs
+.PHONY: part-cts part-grt part-route part-final part-views part-handoff part-picture-routed
+part-cts: part-place
 	$(ORFS_part) cts
 	$(call part_STAGE_DEF,4_cts,cts)
 
@@ -146,6 +149,11 @@ part-views: part-final
 	  $(ORFS_part) run RUN_SCRIPT=$(abspath flow/scripts/final_views.tcl) RUN_LOG_NAME_STEM=final_views_$$corner CORNERS=$$corner \
 	    > $(part_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(part_WORK)/final_views_$$corner.log; exit 1; }; \
 	done
+
+# Picture of the routed partition with its clock nets
+part-picture-routed:
+	LAYOUT_LEFS="$(part_LEFS)" LAYOUT_DEF=$(part_WORK)/final.def LAYOUT_PNG=$(part_WORK)/routed.png LAYOUT_PIXEL=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_routed.tcl
 
 # The files that the sign-off configuration names
 part-handoff: part-views
@@ -239,6 +247,107 @@ top-final: top-route $(part_WORK)/final.gds
 top-routed-picture:
 	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_routed.tcl
+
+# The top's own checks of the targets that sign-off doesn't measure: the
+# channel widths, the clock trunk's layers, and the clock's skew and
+# insertion delays at both corners, here on the final layout.
+TOP_TRUNK_LAYERS = M6 M7
+TOP_CLOCK_LIMITS = PIN_SKEW_PS=10 BALANCE_PS=15 SPREAD_PS=30 MATCH_PS=15
+TOP_CHECKS = $(top_WORK)/checks
+CHECK_TRUNK_TOP = python3 scripts/check_top_trunk.py --ports clk aclk --layers $(TOP_TRUNK_LAYERS) --min-share $(TRUNK_SHARE_PCT)
+CHECK_CHANNELS = python3 scripts/check_top_channels.py --lef $(top_LEFS) --max-width 10
+
+# $(1) database, $(2) its constraints, $(3) its parasitics or empty for
+# global routes, $(4) report stem; fails unless both corners pass. The
+# written constraints name the slow library for the input drivers, which
+# the fast corner alone doesn't load, so a copy leaves the library out.
+define TOP_CLOCK_REPORT
+mkdir -p $(TOP_CHECKS); \
+sed 's/^set_driving_cell -library [^ ]*/set_driving_cell/' $(top_RESULTS)/$(2) > $(top_RESULTS)/$(4).sdc; \
+for corner in slow fast; do \
+  $(ORFS_top) run RUN_SCRIPT=$(abspath scripts/top_clock_report.tcl) RUN_LOG_NAME_STEM=$(4)_$$corner CORNERS=$$corner \
+    CLOCK_DB=$(1) CLOCK_SDC=$(4).sdc CLOCK_SPEF=$(3) CLOCK_REPORT=$(TOP_CHECKS)/$(4)_$$corner.txt $(TOP_CLOCK_LIMITS) \
+    > $(TOP_CHECKS)/$(4)_$$corner.log 2>&1; \
+  grep '^CLOCK' $(TOP_CHECKS)/$(4)_$$corner.log; \
+done; \
+for corner in slow fast; do \
+  grep -q "^CLOCK PASS corner $$corner" $(TOP_CHECKS)/$(4)_$$corner.log || exit 1; \
+done
+endef
+
+.PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt
+top-checks: check-channels-top check-trunk-top check-clock-top check-flat
+
+check-channels-top:
+	$(CHECK_CHANNELS) --def $(top_WORK)/final.def
+
+check-trunk-top:
+	mkdir -p $(TOP_CHECKS)
+	$(CHECK_TRUNK_TOP) --def $(top_WORK)/final.def --report $(TOP_CHECKS)/trunk.txt
+
+check-clock-top:
+	$(call TOP_CLOCK_REPORT,6_final.odb,6_final.sdc,6_final.spef,clock)
+
+check-clock-top-grt:
+	$(call TOP_CLOCK_REPORT,5_1_grt.odb,5_1_grt.sdc,,clock_grt)
+
+# Flat timing of the top with the four partitions, their final netlists
+# and each partition's parasitics read for its instance, at SS and FF, in
+# both modes. The timing views leave the partitions' own paths out of the
+# top's sign-off; this puts them back.
+FLAT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_CELLS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+FLAT_LIBS_SS = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLAT_NLDM)/asap7sc7p5t_,$(subst %,$(vt)_SS,$(FLAT_CELLS))))
+FLAT_LIBS_FF = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLAT_NLDM)/asap7sc7p5t_,$(subst %,$(vt)_FF,$(FLAT_CELLS))))
+FLAT_MACROS = $(FLAT_NLDM)/fakeram7_256x32.lib $(FLAT_NLDM)/fakeram7_64x28.lib
+FLAT_TOP = $(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef
+FLAT_PART = $(part_RESULTS)/6_final.v $(part_RESULTS)/6_final.spef
+STA ?= sta
+
+# $(1) corner, $(2) mode
+define FLAT_RUN
+@FLAT_LIBS="$(FLAT_LIBS_$(1)) $(FLAT_MACROS)" FLAT_TOP="$(FLAT_TOP)" FLAT_PART="$(FLAT_PART)" \
+  FLAT_SDC=constraints/ssbtx_$(2).sdc FLAT_NAME="$(2) $(1)" FLAT_REPORT=$(TOP_CHECKS)/flat_$(2)_$(1).txt \
+  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_$(2)_$(1).log 2>&1; \
+grep '^FLAT' $(TOP_CHECKS)/flat_$(2)_$(1).log
+endef
+
+.PHONY: check-flat
+check-flat:
+	mkdir -p $(TOP_CHECKS)
+	$(call FLAT_RUN,SS,func)
+	$(call FLAT_RUN,FF,func)
+	$(call FLAT_RUN,SS,shift)
+	$(call FLAT_RUN,FF,shift)
+	! grep -L '^FLAT PASS' $(TOP_CHECKS)/flat_func_SS.log $(TOP_CHECKS)/flat_func_FF.log \
+	  $(TOP_CHECKS)/flat_shift_SS.log $(TOP_CHECKS)/flat_shift_FF.log | grep .
+
+# Each of the top's checks must fail on its bad case: partition 3 moved
+# 6 um east, which widens its channel to 11 um; the trunk moved onto M3;
+# aclk's registers clocked without their delay line; and the partitions'
+# wires at 30 times their capacitance.
+.PHONY: test-top-checks
+test-top-checks:
+	mkdir -p $(TOP_CHECKS)
+	awk '/^COMPONENTS/{c=1} c && $$2 == "u_part3" {$$(NF-4) += 6000} /^END COMPONENTS/{c=0} {print}' \
+	  $(top_WORK)/final.def > $(TOP_CHECKS)/channels_bad_case.def
+	! $(CHECK_CHANNELS) --def $(TOP_CHECKS)/channels_bad_case.def > $(TOP_CHECKS)/channels_bad_case.log
+	grep -q '^FAIL channels' $(TOP_CHECKS)/channels_bad_case.log
+	sed -e 's/^\( *\(+ ROUTED\|NEW\)\) M[67] /\1 M3 /' $(top_WORK)/final.def > $(TOP_CHECKS)/trunk_bad_case.def
+	! $(CHECK_TRUNK_TOP) --def $(TOP_CHECKS)/trunk_bad_case.def > $(TOP_CHECKS)/trunk_bad_case.log
+	grep -q '^FAIL trunk' $(TOP_CHECKS)/trunk_bad_case.log
+	$(ORFS_top) run RUN_SCRIPT=$(abspath scripts/top_clock_bad_case.tcl) RUN_LOG_NAME_STEM=clock_bad_case \
+	  > $(TOP_CHECKS)/clock_bad_case.log 2>&1
+	! ( $(call TOP_CLOCK_REPORT,clock_bad_case.odb,6_final.sdc,6_final.spef,clock_bad_case) )
+	grep -q '^CLOCK FAIL aclk' $(TOP_CHECKS)/clock_bad_case_slow.log
+	awk '/^\*CAP/{c=1; print; next} /^\*(RES|END)/{c=0} c && NF >= 3 {$$NF *= 30} {print}' \
+	  $(part_RESULTS)/6_final.spef > $(TOP_CHECKS)/flat_bad_case.spef
+	FLAT_LIBS="$(FLAT_LIBS_SS) $(FLAT_MACROS)" FLAT_TOP="$(FLAT_TOP)" \
+	  FLAT_PART="$(part_RESULTS)/6_final.v $(TOP_CHECKS)/flat_bad_case.spef" FLAT_SDC=constraints/ssbtx_func.sdc \
+	  FLAT_NAME="func SS, bad case" FLAT_REPORT=$(TOP_CHECKS)/flat_bad_case.txt \
+	  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_bad_case.log 2>&1
+	grep -q '^FLAT FAIL' $(TOP_CHECKS)/flat_bad_case.log
 
 # Abstract and timing views of the placed partition, so that the top can be
 # placed before the partition is routed. Each corner's view is written in a

@@ -16,3 +16,8 @@ top-08,ssbtx,,placed,-96.9,-96.9,-16.6,,,1067,,scan_en given the shift period by
 top-09,ssbtx,,placed,-78.2,-146.8,-14.8,,,1075,,scan ports given the shift period
 top-10,ssbtx,f12fc066ce57,placed,62.3,0.0,-15.9,,,1102,,configuration bus registered half way along the north channel
 ci-part-01,ssbtx_part,8b8d9ab2e3fa,placed,9.9,0.0,-1.4,,,5150,43.1,QTAPS 28 netlist on the core sized for QTAPS 32 (CI's placement of commit e5e33b5)
+part-07,ssbtx_part,3a769879b457,placed,-78.9,-13193.2,-1.7,0,,5059,42.4,QTAPS 28 netlist with the settings of part-06; scan_en timed at the budget of every port
+part-08,ssbtx_part,3a769879b457,clock tree,-130.7,-110661.8,5.8,,,5262,44.0,first clock tree; SRAM clock pins hung on the register tree; timing repair in the tree hook
+part-09,ssbtx_part,3a769879b457,sign-off,4.8,0.0,11.7,0,0,5214,43.6,scan_en two cycles and scan outputs on own buffers in the flow; SRAM clock buffers; routed; IR drop 0.85%
+part-10,ssbtx_part,949151d628fc,sign-off,-49.2,-91.8,9.4,0,0,5254,43.9,new netlist; SRAM supply straps before global routing; BUFx12 SRAM clock buffers; scan ports at the shift period in the flow
+part-11,ssbtx_part,949151d628fc,sign-off,9.8,0.0,13.3,0,0,5329,44.5,scan ports at their functional budgets in the flow; sign-off passes

@@ -50,3 +50,27 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The stock repair after the tree is replaced by the tree hook's own, which
+# reads the constraints again once the tree stands, so that the port budgets
+# follow it. The flow unsets SDC_FILE before the tree, so the hook gets the
+# path under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export PART_SDC = $(SDC_FILE)
+export CLOCK_TRUNK_LAYERS = M5-M6
+
+# Repair
+# Hold is repaired 15 ps past zero, for the top's flat timing, which reads
+# hold inside a block a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_post.tcl
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

@@ -1,0 +1,233 @@
+Clock trees
+===========
+
+Partition
+---------
+
+The partition ``ssbtx_part`` has one clock, ``clk``, which enters at the
+middle of its south edge and clocks 3,209 registers and the clock pins of
+the four correction SRAMs. Four clock gates sit behind the pin: the datapath
+gate and the coefficient, tone and tap gates of the configuration banks. The
+tree is built by the router's tree builder on the placed partition, with
+hooks of our own before and after it (``flow/scripts/clock_tree_pre.tcl``,
+``clock_tree_post.tcl``) and one in global routing
+(``route_global_pre.tcl``). Figures on this page come from run part-11
+(``runs/part-10-11.rst``), with the extracted layout.
+
+Structure
+~~~~~~~~~
+
+===========================  =========  ===================================
+branch                       sinks      registers
+===========================  =========  ===================================
+free clock                   116 + 4    configuration interface, reset,
+                                        read-back; the four SRAMs
+datapath gate                1,999      tap arrays, sample steps, filters
+coefficient gate             880        coefficient registers
+tone gate                    160        tone constants
+tap gate                     54         pre-emphasis taps
+===========================  =========  ===================================
+
+A root buffer stands at the pin, and one trunk wire runs from it straight
+north on M5 for about 70 um to the middle of the core. The tree builder
+places the datapath gate there, at (47, 62) um, and the three configuration
+gates on the first branches north and south of it, between 39 and 98 um up
+the core. From the middle the trunk fans out on M5 and M6 to the leaf
+buffers, which sit among their register clusters in the position columns.
+The tree of run part-11 has 201 buffers, 167 of them at the leaves, and 7 to
+9 levels from the pin to a register.
+
+Three settings shape the tree:
+
+- Clock wires are estimated with the resistance and capacitance of M5
+  (``set_wire_rc -clock -layer M5``). The platform's default is the average
+  of all layers, which prices the trunk at almost three times the
+  resistance it has on M5 and makes the tree deeper than it needs to be.
+- In global routing the clock layers are set to M5 and M6. That range binds
+  only nets that drive cells of the tree, so the trunk keeps to M5 and M6
+  while the leaf nets at the registers take the signal layers like any
+  other net.
+- The tree builder balances the gated branches against the free one. At SS
+  the clock reaches the datapath gate after 66 ps and the configuration
+  gates after 126 to 189 ps, against 291 ps at the registers, so their
+  enable paths have 100 to 225 ps less time than a register path. Their
+  enable logic is short enough for that.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The tree builder would put the SRAMs on a macro tree of their own, balanced
+apart from the registers. So their clock pins are disconnected before the
+tree is built and reconnected after it: each SRAM gets its own BUFx12,
+placed beside the nearest leaf buffer of the free clock and fed from that
+buffer's input net. The SRAM clock pin loads 25 fF at the end of a wire of
+10 to 32 um, so the buffer must be strong, and BUFx12 has the smallest input
+load among the strong buffers. With a BUFx12f, which has twice that input
+load, the free clock's registers lagged the datapath's by 10.3 ps at SS (run
+part-09), and by 6 ps with the BUFx12.
+
+The SRAMs receive the clock about 35 ps after the registers at SS and 12 ps
+after them at FF. That costs hold at their inputs, whose hold time is
+50 ps, and the flow's hold repair covers it there.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals are the late ones of rising edges at the clock pins, with the
+grade's derates (``scripts/clock_report.tcl``, one session per corner).
+
+===================================  ============  ============
+figure                               SS            FF
+===================================  ============  ============
+register insertion delay, mean       290.7 ps      161.3 ps
+register insertion delay, range      282.8-301.7   154.8-166.6
+skew at the registers                18.9 ps       11.8 ps
+SRAM clock pins, mean                324.2 ps      173.3 ps
+datapath gate against free clock     -6.5 ps       +4.5 ps
+coefficient gate against free clock  -0.8 ps       +5.5 ps
+tone gate against free clock         +1.0 ps       +7.0 ps
+tap gate against free clock          -1.2 ps       +0.2 ps
+===================================  ============  ============
+
+Sign-off reads a clock latency of 272 ps, a skew of 17 ps and a port skew
+of 10 ps, with at most 26 ps of slew at a clock pin. The timing views of the
+routed partition carry its insertion delay (``max_clock_tree_path``), which
+the top balances its own registers to.
+
+Constraints after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own timing repair after the tree is replaced by the tree hook's.
+It sets ``clock_tree_built`` and reads the flow's constraints again, so that
+the port budgets count from the mean arrival at the registers as built, and
+then repairs setup and hold and legalizes. Those constraints give
+``scan_en`` the 10 ns shift period, which sign-off never times in the
+functional mode, and time the scan ports with the budget of every other
+port, as sign-off does. With the shift period on the scan ports as well,
+``scan_out[11]`` missed by 49 ps at sign-off (run part-10).
+
+Each scan output is driven by a buffer of its own beside the last flop of
+its chain. The stitching connects a chain's end to the flop's functional
+net, which for a window register runs through a deep buffer tree.
+
+Checks
+~~~~~~
+
+Two of the partition's own checks cover the tree. ``make -f flow/flow.mk
+check-trunk-part`` runs ``scripts/check_clock_trunk.py`` on the routed DEF:
+at least 90% of the wire of the trunk, which is every clock net that drives
+a buffer, an inverter or a clock gate, must lie on M5 and M6. Run part-11
+has 2,036 um of trunk wire, 98.1% of it on M5 and M6. ``make -f
+flow/flow.mk check-clock-part`` runs ``scripts/clock_report.tcl`` at SS and
+FF and writes the table above. Every register must lie within 30 ps of the
+registers' mean arrival, the limit that sign-off sets for the registers on
+port paths, every SRAM within 50 ps (5% of the period), and the registers
+behind each clock gate within 10 ps, on the mean, of those on the free
+clock.
+
+``make -f flow/flow.mk test-part-checks`` shows that each check fails on a
+bad case: the routed DEF with its trunk moved to M3, and the routed database
+with one register clocked straight from the port.
+
+Top
+---
+
+The top has two clocks. ``clk`` enters on the south edge at the foot of
+the middle channel and clocks the four partition clock pins, the top's
+1,072 core registers and the two pattern SRAMs. ``aclk`` enters on the north
+edge over the west region and clocks the 88 registers of the AXI slave,
+which lie under it. The top's registers are spread over three regions:
+the DAC gather registers along the south strip, the window, configuration
+repeater and partition 3 to 0 registers along the north channel, and the
+sources, register set, bridge and tone logic in the west region, 195 of
+them behind four clock gates.
+
+The tree is built in the tree hook (``flow/scripts/top_clock_tree_pre.tcl``)
+before the flow's own tree step, which only keeps it. Figures on this page
+come from run top-15 (``runs/top-11-15.rst``), with the extracted layout.
+
+Trunk
+~~~~~
+
+Four lines of BUFx16f repeaters start beside the clock pin, with no more
+than about 55 um of wire to a stage, so that the edges stay well inside the
+50 ps limit on the long wires.
+
+==================  ==============================  =========================
+line                route                           drives
+==================  ==============================  =========================
+west, east          M6 along the south strip to     one buffer for each
+                    the foot of the outer channels  partition's clock pin
+north               M7 up the middle channel        the north channel's tap
+feed                M6 along the south strip, M7    the west region's taps
+                    north into the west region
+==================  ==============================  =========================
+
+The buffers at the foot of each outer channel stand half way between two
+partition clock pins, so every partition clock pin is three buffers and
+157 um of wire from the clock pin. Everything below the trunk hangs on a
+tap: one for each partition's share of the south strip, beside that
+partition's clock pin, one for the north channel at the top of the middle
+channel, and in the west region one for the free registers, one for each
+clock gate and one for each SRAM, each beside what it clocks. The tree
+builder builds trees only below the taps (``clock_tree_synthesis
+-clk_nets``), so the trunk stays as drawn. In global routing the nets that
+drive cells of the tree keep to M6 and M7.
+
+Balance
+~~~~~~~
+
+A partition's registers are clocked at its clock pin's arrival plus the
+latency of its timing view, which the hook reads from the view at the pin's
+slew: ``max_clock_tree_path`` late at SS and ``min_clock_tree_path`` early
+at FF. Each tap then gets a line of delay buffers in front of it. Its
+length is set from the measured delay of one stage, and the three buffers
+nearest the tap are sized so that the mean arrival of the tap's registers
+misses the partitions' by as little as possible at the worse of the two
+corners. ``aclk``'s tap gets the same treatment against the mean of the
+core clock's registers. The estimates use the extraction rules, so that
+the balance still holds on the routed layout: with the placement's own
+wire values, ``aclk`` came out 18 ps late at SS after routing (run
+top-11).
+
+The lines are plain buffers. Delay cells (HB) would tune in both
+directions, but they slow down more than the trees do from FF to SS, and a
+line of them that meets the target at SS misses it at FF. A line of
+buffers has the same trouble in a smaller measure: ``aclk``'s line of ten
+stages is all gates, while the core clock's paths are partly wire, so
+``aclk`` ends up 8 ps late at SS and 11 ps early at FF.
+
+===============================================  ==========  ==========
+figure                                           SS          FF
+===============================================  ==========  ==========
+partition clock pins, arrival                    146-147 ps  83 ps
+skew between the partition clock pins            1.1 ps      0.7 ps
+partition registers (pin and view latency)       452.3 ps    249.4 ps
+top core registers, mean                         453.1 ps    250.3 ps
+top core registers, farthest from the mean       7.6 ps      8.0 ps
+``aclk`` registers against the core registers    +7.8 ps     -11.0 ps
+===============================================  ==========  ==========
+
+The tree has 13 trunk buffers, 4 partition buffers, 13 taps, 46 delay
+buffers and 64 buffers that the tree builder added below the taps. Of its
+2,080 um of trunk wire, 96.7% lies on M6 and M7.
+
+Checks
+~~~~~~
+
+``make -f flow/flow.mk check-clock-top`` runs ``scripts/top_clock_report.tcl``
+at SS and FF on the routed top and writes the table above. The partition
+clock pins must lie within 10 ps of each other, the mean of the top's core
+registers within 15 ps of the partitions' registers, every core register
+and SRAM clock pin within 30 ps of that mean (the limit that sign-off sets
+for registers on port paths), and the mean of the ``aclk`` registers within
+15 ps of it. ``make -f flow/flow.mk check-trunk-top`` runs
+``scripts/check_top_trunk.py``: at least 90% of the trunk wire of both
+clocks together must lie on M6 and M7. ``aclk`` alone has 56 um of trunk,
+a delay line whose pin stubs on M2 to M5 leave 83% on M6 and M7.
+
+``make -f flow/flow.mk test-top-checks`` shows that these checks, the
+channel check and the flat timing fail on their bad cases: partition 3
+moved 6 um east, the trunk moved to M3, the ``aclk`` registers clocked
+without their delay line, and the partitions' wires at 30 times their
+capacitance.
