@@ -65,6 +65,35 @@ The core is 97.416 x 132.300 um (1,804 sites by 490 rows) at 1.08 um from
 the die edge, so the die is 99.576 x 134.460 um. With the second netlist
 (31,124 cells, 3,319 flops) the placement fills 45.1% (run part-06).
 
+At QTAPS = 28 the netlist is smaller (29,903 cells, 3,209 flops), and the
+routed partition that signs off fills 44.5% of this core (run part-11). The
+core is therefore too large by about 8%, and the miss is listed among the
+open items.
+
+Outline proposed for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the frozen core from the routed partition of run part-11, with the
+same aspect and margins.
+
+=======================================  ============  ===============
+item                                     area (um2)    source
+=======================================  ============  ===============
+routed cells, taps and SRAMs             5,735         run part-11, 44.5%
+                                                       of 12,888
+core at 48%                              11,948
+proposed core, 93.798 x 127.440          11,954        1,737 sites by
+                                                       472 rows
+=======================================  ============  ===============
+
+The die of the proposed partition is 95.958 x 129.600 um. A trial of the
+flow on that core reached 48.4% after routing, with +11.4 ps of setup and
++14.0 ps of hold in the flow, 2 tracks of global-route overflow and no
+router violation; it has had no sign-off run. With the top's strips and
+channels unchanged, the top die becomes 444.896 x 147.616 um (4 x 95.958
+plus 61.064 of west region, channels and east strip, by 129.600 plus 18.016
+of south strip and north channel), 3.01 to 1 and 65,675 um2.
+
 Pins
 ~~~~
 
@@ -235,4 +264,5 @@ each run's placed DEF, with one colour for each position module in the
 partition and for each of the top's modules. All figures on this page come
 from placements with ideal clocks and estimated wires, and the top's rest on
 views of the placed partition, so they are estimates. No level has had its
-clock tree, routing or power analysis yet.
+clock tree, routing or power analysis yet. The routed partition is
+described in the clock page and the run records part-09 to part-11.
