@@ -11,7 +11,7 @@ include tests/tests.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all test model-test grade grade-check function early early-part early-top \
+.PHONY: signoff all test model-test grade grade-check function early early-part early-top \
         place-part place-top views-part picture
 
 all: synth place-part
@@ -41,7 +41,9 @@ place-part: synth-part
 views-part: place-part
 	$(MAKE) -f flow/flow.mk part-abstract
 
-place-top: synth-top views-part
+# The top takes the partition's views as they are, from the routed partition
+# once it exists, else from its placement
+place-top: synth-top
 	$(MAKE) -f flow/flow.mk top-place
 
 picture:
@@ -81,3 +83,20 @@ test:
 	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
 	  "early sign-off:$(MAKE) early"
+
+# Every level from the netlist to GDS, the sign-off command on each, and the
+# project's own checks of the targets that it doesn't measure. It runs
+# outside CI; every step runs, and its failures are the next work.
+signoff:
+	scripts/run_steps.sh \
+	  "synthesis:$(MAKE) synth" \
+	  "partition layout:$(MAKE) -f flow/flow.mk part-handoff" \
+	  "partition sign-off:$(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
+	  "partition checks:$(MAKE) -f flow/flow.mk part-checks test-part-checks" \
+	  "top placement:$(MAKE) place-top" \
+	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
+	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
+	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks" \
+	  "Vt mix:$(MAKE) vt-check" \
+	  "scan simulation:$(MAKE) scan-sim scan-sim-test" \
+	  "reset simulation:$(MAKE) reset-sim reset-sim-test"
