@@ -47,8 +47,7 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 3000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# rst_n is asynchronous at the port and only feeds the two-stage reset
-# synchronizer, so it is bounded to one core cycle without the clock tree
-# and has no hold requirement.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high while it shifts. The synchronizer's flops
+# are on the chains and take their scan inputs then, so rst_n reaches no
+# flop in this mode.
+set_case_analysis 1 [get_ports rst_n]

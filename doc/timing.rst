@@ -187,12 +187,16 @@ files                           constraint                                  reas
                                                                             mode
 ``*_shift.sdc``                 ``set_case_analysis 1 scan_en``             shift: scan inputs selected, clock
                                                                             gates open
-``ssbtx_func.sdc``,             ``set_max_delay -ignore_clock_latency``     ``rst_n`` is asynchronous and feeds
-``ssbtx_shift.sdc``             ``1000 -from rst_n``                        only the two-stage synchronizer; it
+``ssbtx_func.sdc``              ``set_max_delay -ignore_clock_latency``     ``rst_n`` is asynchronous and feeds
+                                ``1000 -from rst_n``                        only the two-stage synchronizer; it
                                                                             must reach it within one core cycle,
                                                                             the specification's longest bound
-``ssbtx_func.sdc``,             ``set_false_path -hold -from rst_n``        the synchronizer takes ``rst_n`` at
-``ssbtx_shift.sdc``                                                         any time, so no hold relation exists
+``ssbtx_func.sdc``              ``set_false_path -hold -from rst_n``        the synchronizer takes ``rst_n`` at
+                                                                            any time, so no hold relation exists
+``ssbtx_shift.sdc``             ``set_case_analysis 1 rst_n``               the tester holds the reset off while
+                                                                            shifting; with the shift mode's 3 ns
+                                                                            input delay the 1 ns bound failed by
+                                                                            2.5 ns (run top-16's sign-off)
 ``*_flow.sdc``                  ``unset_case_analysis scan_en``             the flow times shift paths behind the
                                                                             clock gates
 ``*_flow.sdc``                  ``set_multicycle_path -end -from scan_en``  ``scan_en`` switches only at the
