@@ -144,7 +144,7 @@ them behind four clock gates.
 
 The tree is built in the tree hook (``flow/scripts/top_clock_tree_pre.tcl``)
 before the flow's own tree step, which only keeps it. Figures on this page
-come from run top-15 (``runs/top-11-15.rst``), with the extracted layout.
+come from run top-16 (``runs/top-11-16.rst``), with the extracted layout.
 
 Trunk
 ~~~~~
@@ -185,32 +185,34 @@ length is set from the measured delay of one stage, and the three buffers
 nearest the tap are sized so that the mean arrival of the tap's registers
 misses the partitions' by as little as possible at the worse of the two
 corners. ``aclk``'s tap gets the same treatment against the mean of the
-core clock's registers. The estimates use the extraction rules, so that
-the balance still holds on the routed layout: with the placement's own
-wire values, ``aclk`` came out 18 ps late at SS after routing (run
-top-11).
+core clock's registers. The estimates follow the extraction rules, so
+that the balance still holds on the routed layout: with the placement's
+own wire values, ``aclk`` came out 18 ps late at SS after routing (run
+top-11). How the router is told so is its own affair, in the fragment that
+``ESTIMATES_TCL`` names (see ``tools/``).
 
 The lines are plain buffers. Delay cells (HB) would tune in both
 directions, but they slow down more than the trees do from FF to SS, and a
 line of them that meets the target at SS misses it at FF. A line of
-buffers has the same trouble in a smaller measure: ``aclk``'s line of ten
+buffers has the same trouble in a smaller measure: ``aclk``'s line of eleven
 stages is all gates, while the core clock's paths are partly wire, so
-``aclk`` ends up 8 ps late at SS and 11 ps early at FF.
+``aclk`` ends up 9 ps late at SS and 13 ps early at FF.
 
 ===============================================  ==========  ==========
 figure                                           SS          FF
 ===============================================  ==========  ==========
-partition clock pins, arrival                    146-147 ps  83 ps
-skew between the partition clock pins            1.1 ps      0.7 ps
-partition registers (pin and view latency)       452.3 ps    249.4 ps
-top core registers, mean                         453.1 ps    250.3 ps
-top core registers, farthest from the mean       7.6 ps      8.0 ps
-``aclk`` registers against the core registers    +7.8 ps     -11.0 ps
+partition clock pins, arrival                    146-148 ps  83-84 ps
+skew between the partition clock pins            1.5 ps      0.8 ps
+partition registers (pin and view latency)       453.0 ps    249.9 ps
+top core registers, mean                         449.8 ps    252.2 ps
+top core registers, farthest from the mean       8.0 ps      11.0 ps
+``aclk`` registers against the core registers    +9.4 ps     -13.2 ps
 ===============================================  ==========  ==========
 
-The tree has 13 trunk buffers, 4 partition buffers, 13 taps, 46 delay
-buffers and 64 buffers that the tree builder added below the taps. Of its
-2,080 um of trunk wire, 96.7% lies on M6 and M7.
+The tree has 13 trunk buffers, 4 partition buffers, 13 taps, 55 delay
+buffers and 60 buffers that the tree builder added below the taps, all of
+them buffers (``-buf_list``), so that every level keeps the edge's sense.
+Of its 1,980 um of trunk wire, 95.8% lies on M6 and M7.
 
 Checks
 ~~~~~~
@@ -224,7 +226,7 @@ for registers on port paths), and the mean of the ``aclk`` registers within
 15 ps of it. ``make -f flow/flow.mk check-trunk-top`` runs
 ``scripts/check_top_trunk.py``: at least 90% of the trunk wire of both
 clocks together must lie on M6 and M7. ``aclk`` alone has 56 um of trunk,
-a delay line whose pin stubs on M2 to M5 leave 83% on M6 and M7.
+a delay line whose pin stubs on M2 to M5 leave 79% on M6 and M7.
 
 ``make -f flow/flow.mk test-top-checks`` shows that these checks, the
 channel check and the flat timing fail on their bad cases: partition 3

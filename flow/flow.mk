@@ -244,6 +244,14 @@ top-final: top-route $(part_WORK)/final.gds
 	cp $(top_RESULTS)/6_final.gds $(top_WORK)/final.gds
 	cp $(top_RESULTS)/6_final.v $(top_WORK)/final.v
 
+# The sign-off configuration's supply sources: the bumps' pad footprints on
+# the M9 straps of the routed top. At 40 um the drop at the partitions was
+# 1.56% (run top-15), against 1.5%.
+BUMP_PITCH = 30
+.PHONY: top-bumps
+top-bumps:
+	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output signoff/ssbtx.bumps.toml
+
 top-routed-picture:
 	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_routed.tcl

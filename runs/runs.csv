@@ -21,3 +21,9 @@ part-08,ssbtx_part,3a769879b457,clock tree,-130.7,-110661.8,5.8,,,5262,44.0,firs
 part-09,ssbtx_part,3a769879b457,sign-off,4.8,0.0,11.7,0,0,5214,43.6,scan_en two cycles and scan outputs on own buffers in the flow; SRAM clock buffers; routed; IR drop 0.85%
 part-10,ssbtx_part,949151d628fc,sign-off,-49.2,-91.8,9.4,0,0,5254,43.9,new netlist; SRAM supply straps before global routing; BUFx12 SRAM clock buffers; scan ports at the shift period in the flow
 part-11,ssbtx_part,949151d628fc,sign-off,9.8,0.0,13.3,0,0,5329,44.5,scan ports at their functional budgets in the flow; sign-off passes
+top-11,ssbtx,f12fc066ce57,routed,50.7,0.0,8.2,0,0,,,hand-built clock trunk and taps balanced on the placement's wire estimates; views of part-09
+top-12,ssbtx,f12fc066ce57,routed,54.4,0.0,9.0,0,0,1369.5,81.3,estimates after the extraction rules; delay lines of plain buffers tuned at SS and FF
+top-13,ssbtx,f12fc066ce57,routed,47.0,0.0,11.2,0,0,1388.9,81.3,tree nets named apart from their buffers; views of part-11
+top-14,ssbtx,f12fc066ce57,routed,28.1,0.0,10.4,0,0,,,M8 and M9 straps every 10 um for each net; a bump column over the west SRAMs
+top-15,ssbtx,f12fc066ce57,routed,44.9,0.0,10.2,0,0,1369.2,,west region's taps a feed stage earlier
+top-16,ssbtx,f12fc066ce57,routed,35.8,0.0,9.2,0,0,1412.7,81.4,tree builder given buffers only; estimates from the router's fragment; bumps on a 30 um grid

@@ -1,5 +1,9 @@
-include = "signoff/ssbtx.limits.toml"
+include = ["signoff/ssbtx.limits.toml", "signoff/ssbtx.bumps.toml"]
 design = "designs/ssbtx.json"
+
+# aclk is divided from the same source as clk, its rising edges on every
+# other edge of clk.
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/synth/ssbtx/synth.v"
@@ -39,3 +43,15 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and passes a two-stage synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register is a whole 32-bit word: the two low address bits select no byte, and every write takes all four bytes, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
+

@@ -54,3 +54,32 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The hook builds the trunk, the taps and their trees and balances them, so
+# the flow's own tree step only keeps that tree. The stock repair after the
+# tree is replaced by the hook's own, which reads the constraints again once
+# the tree stands, so that the port budgets follow it. The flow unsets
+# SDC_FILE before the tree, so the hook gets the path under a name of its
+# own.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_pre.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_post.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# The router's own fragment that has estimates follow the extraction rules
+export ESTIMATES_TCL ?= $(PROJECT_ROOT)/tools/estimates.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_global_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_global_post.tcl
+
+# Final
+export ADDITIONAL_GDS = $(PART_VIEWS)/final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report_post.tcl
