@@ -9,32 +9,42 @@ three-tap pre-emphasis filter per rail. It is built on ASAP7 for the
 long-life grade (SS, 0.63 V, 100 C, 6% end-of-life derate on top of 5% OCV)
 as a top level and four identical hardened partitions.
 
-![Placed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip](doc/layout.png)
+![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the placed top of run top-10, drawn by
-`scripts/render_layout.tcl` and scaled down.
+The picture is the routed top of run top-16 (`runs/top-16-routed.png`,
+drawn by `scripts/render_routed.tcl`, scaled down); `runs/part-11-routed.png`
+shows the routed partition.
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz. Clock trees,
-routing and the whole sign-off run are open; `signoff/pending` lists every
-open item. The figures below are from the commits that carry the runs named.
+**Status: not signed off as a whole.** The sign-off command gives SIGNOFF
+PASS on the routed partition (run part-11) and on the routed top (run
+top-16), each at its own level (`runs/signoff-part-11.txt`,
+`runs/signoff-top-16.txt`). One target of the specification is still
+missed: the partition fills 44.5% of its core after routing, against 48%,
+because the core was sized for the first, larger netlist. The outline
+proposed for RTL freeze is in the floorplan page. `make signoff` has not yet
+been run end to end from a clean checkout: the two runs were built stage by
+stage with the same flow targets. `signoff/pending` lists every open item.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-16's sign-off |
 | latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` |
-| core clock at SS with the grade's derates | 1.0 GHz | placed: partition +9.9 ps, top +62.3 ps worst setup slack (ideal clocks) | ci-part-01, top-10 |
-| partition size | about 30,000 cells | 29,903 after synthesis (QTAPS = 28) | synthesis |
-| top size | about 11,000 cells | 3,964 after synthesis | synthesis |
-| SLVT share | 32% at most | 6.1% partition, 1.5% top, after synthesis | synthesis |
-| partition utilization | 48% | 43.1% placed (core sized for QTAPS = 32; open) | ci-part-01 |
-| top channels | 10 um at most | 10 um north, 5 um between partitions | top-10 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 88 to 143 (top) | scan simulation |
-| maximum transition | 80 ps signal, 50 ps clock | not measured yet (no clock tree) | |
-| clock trunk layers | 90% on M5-M6 / M6-M7 | not measured yet | |
-| static IR drop | 2% per rail (0.5% + 1.5%) | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +9.8 ps, hold +13.3 ps; top: setup +33.2 ps, hold +9.3 ps, with the partitions by their views | part-11, top-16 sign-off |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock pins at most 26 ps at TT in the partition | part-11, top-16 |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.1%, 95.8% | part-11, top-16 |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.43% + 1.23% = 1.66% | part-11, top-16 sign-off |
+| partition utilization | 48% after routing | 44.5% (open) | part-11 |
+| top channels | 10 um at most | 10 um north, 5 um between partitions | floorplan check |
+| SLVT share | 32% at most | 4.3% partition, 11.8% top, routed | part-11, top-16 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 88 to 143 (top), 72 chains | scan simulation |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | part-11, top-16 sign-off |
+| size | about 30,000 cells a partition, 11,000 top | 29,903 and 3,964 after synthesis (QTAPS = 28); 120,162 placed in all levels | synthesis, top-16 |
+
+Every figure is from the sign-off command or the project's own scripts on
+the named run. Paths through the SRAMs rest on their typical-only timing
+views, so those figures are estimates.
 
 ## Layout of the repository
 
@@ -65,6 +75,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model tests, grade check, lock, design, bench and mutants, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks of the targets it doesn't measure |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench and mutants checks |
