@@ -232,9 +232,9 @@ Power grid
 
 The top's cells have the partition's M1 and M2 rails and M5 and M6 straps.
 M7 straps (0.544 um, 10.8 um pitch) run over the whole die and join the
-partitions' M6 pins; M8 (horizontal) and M9 (vertical) straps of 1.6 um at a
-20 um pitch form the mesh, so that each bump of the 40 um grid lands on an
-M9 strap. The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9
+partitions' M6 pins; M8 (horizontal) and M9 (vertical) straps of 1.6 um,
+one for each net every 10 um, form the mesh, so that each bump of the 30 um
+grid lands on an M9 strap of its net (run top-14 and top-16). The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9
 vias 0.114 um, as the kit's rules need. Each pattern SRAM gets M5 straps at
 1.35 um. Signals route on M2 to M7.
 
@@ -263,6 +263,6 @@ The pictures in ``runs/`` are drawn by ``scripts/render_layout.tcl`` from
 each run's placed DEF, with one colour for each position module in the
 partition and for each of the top's modules. All figures on this page come
 from placements with ideal clocks and estimated wires, and the top's rest on
-views of the placed partition, so they are estimates. No level has had its
-clock tree, routing or power analysis yet. The routed partition is
-described in the clock page and the run records part-09 to part-11.
+views of the placed partition, so they are estimates. The routed levels,
+their clock trees and power analysis are described in the clock page and
+the run records part-09 to part-11 and top-11 to top-16.

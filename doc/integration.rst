@@ -13,8 +13,11 @@ chain of the DAC sample clock, with the rising edges of ``aclk`` on every
 other rising edge of ``clk``. The block times every path between them as a
 single-cycle path of 1 ns and has no synchronizer between them, so the two
 clock pins may be at most 20 ps apart. The constraints carry that skew as
-extra uncertainty on the paths between the clocks. Both pins are on the
-south edge at the foot of the middle channel.
+extra uncertainty on the paths between the clocks. ``clk`` enters on the
+south edge at the foot of the middle channel, and ``aclk`` on the north
+edge with the AXI pins. Inside the block ``aclk``'s tree is built to
+``clk``'s insertion delay, within 9.4 ps at SS and 13.2 ps at FF (run
+top-16).
 
 Resets
 ------
@@ -57,8 +60,10 @@ north edge directly above the partition.
 Power
 -----
 
-The block is fed from flip-chip bumps on the M9 straps, on a grid of 40 um
-or less. Each bump's pad footprint on the straps is a source of the IR-drop
+The block is fed from flip-chip bumps on the M9 straps, on a grid of 30 um
+(15 by 5 bumps, VDD and VSS alternating, pads of 16 um). At 40 um the drop
+at the partitions was 1.56% (run top-15). Each bump's pad footprint on the
+straps is a source of the IR-drop
 analysis. The static drop is budgeted as 0.5% inside a partition and 1.5% at
 the top, 2% of the supply in all.
 
