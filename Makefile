@@ -57,6 +57,15 @@ vt-check:
 test-vt-check: vt-check
 	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_bad.v
 
+# Static IR drop of both levels added, from their sign-off reports; a
+# top report with 1.6% must fail
+.PHONY: ir-check test-ir-check
+ir-check:
+	$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx/report.json
+
+test-ir-check: ir-check
+	! $(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json tests/cases/ir_bad_report.json
+
 # Constraints and taps before routing
 early: early-part early-top
 
@@ -98,5 +107,6 @@ signoff:
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks" \
 	  "Vt mix:$(MAKE) vt-check" \
+	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test"
