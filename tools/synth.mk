@@ -20,7 +20,7 @@ SYNTH_ssbtx_CLOCKS := clk aclk
 PLACED_ssbtx_part ?=
 PLACED_ssbtx ?=
 
-.PHONY: synth synth-part synth-top eqcheck-part eqcheck-top eqcheck-part-placed eqcheck-top-placed
+.PHONY: synth synth-part synth-top equiv-part equiv-top equiv-part-placed equiv-top-placed
 
 synth: synth-part synth-top
 synth-part: $(SYNTH_DIR)/ssbtx_part/synth.v
@@ -56,12 +56,12 @@ define eqcheck_run
 	  grep -E 'Verdict|diagnosis' eqcheck.out; exit $$status; }
 endef
 
-eqcheck-part: $(SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/synth.yaml.in
+equiv-part: $(SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/synth.yaml.in
 	$(call eqcheck_job,$(realpath $(SYNTH_DIR))/ssbtx_part/eqcheck,ssbtx_part,tools/eqcheck/synth.yaml.in)
 	cp $(SYNTH_DIR)/ssbtx_part/ref.v $(SYNTH_DIR)/ssbtx_part/synth.v $(SYNTH_DIR)/ssbtx_part/eqcheck/in/
 	$(call eqcheck_run,$(realpath $(SYNTH_DIR))/ssbtx_part/eqcheck)
 
-eqcheck-top: $(SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
+equiv-top: $(SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
 	$(call eqcheck_job,$(realpath $(SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in)
 	cp $(SYNTH_DIR)/ssbtx/ref.v $(SYNTH_DIR)/ssbtx/synth.v $(SYNTH_DIR)/ssbtx/eqcheck/in/
 	$(call eqcheck_run,$(realpath $(SYNTH_DIR))/ssbtx/eqcheck)
@@ -79,8 +79,8 @@ define eqcheck_placed
 	$(call eqcheck_run,$(realpath $(SYNTH_DIR))/$(1)/eqcheck_placed)
 endef
 
-eqcheck-part-placed: $(SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/placed.yaml.in tools/eqcheck/drop_ports.tcl
+equiv-part-placed: $(SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/placed.yaml.in tools/eqcheck/drop_ports.tcl
 	$(call eqcheck_placed,ssbtx_part)
 
-eqcheck-top-placed: $(SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/placed.yaml.in tools/eqcheck/drop_ports.tcl
+equiv-top-placed: $(SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/placed.yaml.in tools/eqcheck/drop_ports.tcl
 	$(call eqcheck_placed,ssbtx)
