@@ -83,12 +83,12 @@ test:
 	  "grade:$(MAKE) grade-check" \
 	  "function:$(MAKE) function" \
 	  "synthesis:$(MAKE) synth" \
-	  "equivalence of synthesis:$(MAKE) eqcheck-part eqcheck-top" \
+	  "equivalence of synthesis:$(MAKE) equiv-part equiv-top" \
 	  "placement:$(MAKE) place-part" \
 	  "placed design check:$(MAKE) -f flow/flow.mk test-check-place" \
 	  "floorplan check:$(MAKE) -f flow/flow.mk test-check-floorplan" \
 	  "Vt mix:$(MAKE) test-vt-check" \
-	  "equivalence of placement:$(MAKE) eqcheck-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
+	  "equivalence of placement:$(MAKE) equiv-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
 	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
 	  "early sign-off:$(MAKE) early"
