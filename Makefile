@@ -106,6 +106,7 @@ signoff:
 	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks" \
+	  "hand-off views:$(MAKE) -f flow/flow.mk handoff" \
 	  "Vt mix:$(MAKE) vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test" \

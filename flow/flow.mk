@@ -1,7 +1,7 @@
 # Layout flow of the partition and the top, on OpenROAD-flow-scripts with our own hooks
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 BUILD ?= build
 
 include tools/flow.mk
@@ -65,7 +65,8 @@ ORFS_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 # follow its hooks, so a change of our settings or scripts clears the
 # layout stages too: settings up to the clock tree and the placement
 # scripts clear every stage, the later settings and hooks only the clock
-# tree and what follows it. The thread count changes no result.
+# tree and what follows it. The thread count is left out of the hash; runs
+# repeat exactly only at one count, and the recorded runs use 8.
 .PHONY: $(1)-inputs
 $(1)-inputs:
 	mkdir -p $$($(1)_RESULTS)
@@ -251,6 +252,39 @@ BUMP_PITCH = 30
 .PHONY: top-bumps
 top-bumps:
 	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output signoff/ssbtx.bumps.toml
+
+# Abstract and timing views of the routed top, for the chip that takes it,
+# written as the partition's are: one session a corner, from the written
+# constraints without set_driving_cell and without the flow's multicycle
+# paths on the scan ports.
+.PHONY: top-views
+top-views: top-final
+	sed -e ':join' -e '/\\$$/{N; s/\\\n//; b join}' $(top_RESULTS)/6_final.sdc \
+	  | grep -v -e '^set_driving_cell' -e '^set_multicycle_path' > $(top_RESULTS)/6_final_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_top) run RUN_SCRIPT=$(abspath flow/scripts/final_views.tcl) RUN_LOG_NAME_STEM=final_views_$$corner CORNERS=$$corner \
+	    > $(top_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(top_WORK)/final_views_$$corner.log; exit 1; }; \
+	done
+
+# The hand-off set of both levels in one folder: GDS, abstract, timing view
+# of each corner, netlist, parasitics and the constraints of each mode. The
+# top's GDS holds the partitions' layout.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: top-views
+	mkdir -p $(HANDOFF)
+	for level in part top; do \
+	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS);; top) design=ssbtx; results=$(top_RESULTS);; esac; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$design.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$design.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$design.spef; \
+	  cp $$results/final/$$design.lef $(HANDOFF)/; \
+	  for corner in slow typical fast; do cp $$results/final/$${design}_$$corner.lib $(HANDOFF)/; done; \
+	  for mode in func shift; do cp constraints/$${design}_$$mode.sdc $(HANDOFF)/; done; \
+	done
+	cp constraints/ssbtx_grade.sdc $(HANDOFF)/
+	cd $(HANDOFF) && ls -1 | grep -v '^MANIFEST' | xargs md5sum > MANIFEST.md5
+	@echo "hand-off views in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST.md5
 
 top-routed-picture:
 	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \

@@ -55,3 +55,14 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
 
+
+# Outline frozen with the RTL (floorplan page, outline at RTL freeze).
+[[goal]]
+figure = "die_width_um"
+min = 444.895
+max = 444.897
+
+[[goal]]
+figure = "die_height_um"
+min = 147.615
+max = 147.617

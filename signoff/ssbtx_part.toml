@@ -39,3 +39,21 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline frozen with the RTL (floorplan page, outline at RTL freeze): the
+# die that the top is placed around, and the area it was derived from.
+# The specification's utilization after routing: cells, taps and SRAMs over
+# the core.
+[[goal]]
+figure = "utilisation_pct"
+min = 48.0
+
+[[goal]]
+figure = "die_width_um"
+min = 95.957
+max = 95.959
+
+[[goal]]
+figure = "die_height_um"
+min = 129.599
+max = 129.601

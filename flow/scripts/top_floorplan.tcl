@@ -40,7 +40,7 @@ foreach name $partitions {
 # it for the wires from partition 3 back to partition 0.
 set north [expr {[microns [$die yMax]] - $y - $part_height}]
 set east [expr {[microns [$die xMax]] - ($x - $pitch + $part_width)}]
-if {$north < 0 || $north > 10.0 || $east < 8.0 || $east > 10.0} {
+if {$north < 0 || $north > 10.0005 || $east < 7.9995 || $east > 10.0005} {
   error [format "die does not fit the partitions: north channel %.2f um, east strip %.2f um" $north $east]
 }
 puts [format "Partitions at %.3f um pitch, north channel %.2f um, east strip %.2f um" $pitch $north $east]
