@@ -321,8 +321,14 @@ class Checker:
             return self.clock_root(driver, inputs[0], depth + 1)
         return None
 
-    def scan_successors(self, net, depth=0):
-        """Scan inputs and ports that a net reaches through buffers."""
+    def scan_successors(self, net, visited=None):
+        """Scan inputs and ports that a net reaches through buffers, however
+        many; a loop of buffers is followed once."""
+        if visited is None:
+            visited = set()
+        if net in visited:
+            return []
+        visited.add(net)
         found = []
         for inst, pin in self.design["nets"].get(net, []):
             if inst == "PIN":
@@ -332,11 +338,11 @@ class Checker:
                 found.append((inst, pin))
             elif self.master(inst)["class"].startswith("BLOCK") and pin.startswith("scan_in"):
                 found.append((inst, pin))
-            elif (BUFFERS.match(self.design["components"][inst]["master"]) and depth < 16
+            elif (BUFFERS.match(self.design["components"][inst]["master"])
                   and self.master(inst)["pins"].get(pin) == "INPUT"):
                 for out, direction in self.master(inst)["pins"].items():
                     if direction == "OUTPUT" and (inst, out) in self.pin_net:
-                        found += self.scan_successors(self.pin_net[(inst, out)], depth + 1)
+                        found += self.scan_successors(self.pin_net[(inst, out)], visited)
         return found
 
     def check_chains(self):
