@@ -29,10 +29,11 @@ constraints/ssbtx_grade.sdc: scripts/grade.tcl signoff/ssbtx.limits.toml signoff
 grade-check:
 	tclsh scripts/grade.tcl -check
 
-# Sign-off of the function: lock, design description and testbench
+# Sign-off of the function: lock, design description, testbench, mutants
+# and, since the RTL was frozen, coverage
 function:
-	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
-	$(SIGNOFF) run signoff/ssbtx_part.toml --only lock,design --out $(BUILD)/signoff/function_part
+	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/ssbtx_part.toml --only lock,design,coverage --out $(BUILD)/signoff/function_part
 
 # Layout through placement
 place-part: synth-part
@@ -105,7 +106,7 @@ signoff:
 	  "top placement:$(MAKE) place-top" \
 	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
-	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks" \
+	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
 	  "hand-off views:$(MAKE) -f flow/flow.mk handoff" \
 	  "Vt mix:$(MAKE) vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \

@@ -6,6 +6,13 @@ BUILD ?= build
 
 include tools/flow.mk
 
+# Run with no target, the file only says how it is used, so that no
+# level's stages are cleared by accident.
+.DEFAULT_GOAL := flow-help
+.PHONY: flow-help
+flow-help:
+	@echo "make -f flow/flow.mk TARGET: part-place, part-handoff, top-place, top-final, handoff, part-checks, top-checks, ..."
+
 # The platform lists its own cells to avoid and overwrites a list set in a
 # design's configuration, so ours goes on the command line. It adds the
 # negative-edge scan flops and the one plain flop that has no scan twin.
