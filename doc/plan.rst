@@ -132,3 +132,14 @@ planned 11,000 because its datapath is registers and multiplexers; we keep
 its function as planned and add nothing to reach the estimate. The
 partition has 16 scan chains of 200 or 201 flip-flops, and the top 8 (7 on
 ``clk`` of 142 or 143, 1 on ``aclk`` of 88), so the block has 72.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline: the commit that set the partition core
+to 93.798 x 127.440 um and the top die to 444.896 x 147.616 um (floorplan
+page, outline at RTL freeze) holds the frozen RTL, and the sign-off
+configurations bound both dies to that outline. The layout runs before the
+freeze called for no RTL change. From the freeze on, CI runs sign-off's
+coverage check as well, and an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
