@@ -59,13 +59,14 @@ test-vt-check: vt-check
 	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_bad.v
 
 # Static IR drop of both levels added, from their sign-off reports; a
-# top report with 1.6% must fail
+# partition report at 0.5% with a top report at 1.6%, each within its own
+# share or near it, must fail together
 .PHONY: ir-check test-ir-check
 ir-check:
 	$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx/report.json
 
 test-ir-check: ir-check
-	! $(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json tests/cases/ir_bad_report.json
+	! $(PYTHON) scripts/check_ir_total.py tests/cases/ir_bad_part_report.json tests/cases/ir_bad_report.json
 
 # Constraints and taps before routing
 early: early-part early-top
