@@ -73,4 +73,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_post.tcl
 
 # Final
+# A late clock gate's branch is brought in by threshold voltage on the
+# routed layout (final_report_pre.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
+export CLOCK_VT_PS = 5.0
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

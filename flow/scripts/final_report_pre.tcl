@@ -1,0 +1,124 @@
+# Clock gate balance on the routed partition, by threshold voltage
+#
+# The tree builder balances each clock gate's branch against the free clock
+# on its own estimates, which price every clock wire at M5's resistance.
+# Routed, the leaf nets run on the signal layers, and a branch whose
+# registers lie far apart comes out late: on the frozen outline the tone
+# gate's 160 registers were clocked 11.4 ps after the free clock's at SS
+# (run part-12), against the partition clock check's 10 ps. Splitting its
+# leaf nets before routing made it worse (+17.1 ps), since the branch's
+# first buffer then drove twice the load. A cell of the same size in
+# another threshold voltage has the same footprint and pins, so the routed
+# layout stays as it is: the gate of a branch that is more than
+# CLOCK_VT_PS late at SS on the extracted layout is swapped to its LVT
+# flavor, and then, while still late, each level of its branch's buffers
+# from the gate down. Each step is timed again.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The extracted parasitics, for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_final_pre.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+
+# The clock gate in front of a register clock pin, or free
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return undriven
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return free
+}
+
+# Register clock pins by gate, and each group's mean late arrival at SS
+set pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && ![[$iterm getInst] isBlock]} {
+    dict lappend pins [gate_of $iterm] $pin
+  }
+}
+# With the slow and fast corners loaded, the late arrival is the slow one.
+set slow [lindex $::env(CORNERS) 0]
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The buffer levels of a gate's branch, from the gate down
+proc branch_levels {gate} {
+  set levels {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend level $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+proc to_lvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L lvt]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $lvt]
+  return 1
+}
+
+set limit $::env(CLOCK_VT_PS)
+set free_mean [mean_arrival [dict get $pins free] $slow]
+dict for {name group} $pins {
+  if {$name eq "free" || $name eq "undriven"} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set steps [concat [list [list $gate]] [branch_levels $gate]]
+  set offset [expr {[mean_arrival $group $slow] - $free_mean}]
+  puts [format "Clock gate %s: %d registers %+.1f ps from the free clock at %s" $name [llength $group] $offset $slow]
+  foreach step $steps {
+    if {$offset <= $limit} {
+      break
+    }
+    set swapped 0
+    foreach inst $step {
+      incr swapped [to_lvt $inst]
+    }
+    set offset [expr {[mean_arrival $group $slow] - $free_mean}]
+    puts [format "  %d cells to LVT, from %s: %+.1f ps" $swapped [[lindex $step 0] getName] $offset]
+  }
+}
+file delete $spef
