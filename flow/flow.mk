@@ -324,8 +324,14 @@ for corner in slow fast; do \
 done
 endef
 
-.PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt
-top-checks: check-channels-top check-trunk-top check-clock-top check-flat
+.PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt check-bumps-top
+top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top
+
+# The committed supply sources must be the ones that the routed top gives.
+check-bumps-top:
+	mkdir -p $(TOP_CHECKS)
+	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output $(TOP_CHECKS)/bumps.toml
+	cmp $(TOP_CHECKS)/bumps.toml signoff/ssbtx.bumps.toml && echo "PASS bumps: signoff/ssbtx.bumps.toml matches the routed top"
 
 check-channels-top:
 	$(CHECK_CHANNELS) --def $(top_WORK)/final.def
@@ -374,11 +380,15 @@ check-flat:
 
 # Each of the top's checks must fail on its bad case: partition 3 moved
 # 6 um east, which widens its channel to 11 um; the trunk moved onto M3;
-# aclk's registers clocked without their delay line; and the partitions'
-# wires at 30 times their capacitance.
+# aclk's registers clocked without their delay line; the partitions'
+# wires at 30 times their capacitance; and the die 30 um taller, which adds
+# a row to the bump grid.
 .PHONY: test-top-checks
 test-top-checks:
 	mkdir -p $(TOP_CHECKS)
+	awk '/^DIEAREA/{$$8 += 30000} {print}' $(top_WORK)/final.def > $(TOP_CHECKS)/bumps_bad_case.def
+	! ( python3 scripts/bump_sources.py --def $(TOP_CHECKS)/bumps_bad_case.def --pitch $(BUMP_PITCH) \
+	      --output $(TOP_CHECKS)/bumps_bad_case.toml && cmp $(TOP_CHECKS)/bumps_bad_case.toml signoff/ssbtx.bumps.toml )
 	awk '/^COMPONENTS/{c=1} c && $$2 == "u_part3" {$$(NF-4) += 6000} /^END COMPONENTS/{c=0} {print}' \
 	  $(top_WORK)/final.def > $(TOP_CHECKS)/channels_bad_case.def
 	! $(CHECK_CHANNELS) --def $(TOP_CHECKS)/channels_bad_case.def > $(TOP_CHECKS)/channels_bad_case.log
