@@ -50,10 +50,15 @@ place-top: synth-top
 picture:
 	$(MAKE) -f flow/flow.mk part-picture top-picture
 
-# SLVT share of each placed level; the bad case must fail
-.PHONY: vt-check test-vt-check
+# SLVT share of the placed partition (CI) and of both routed levels (make
+# signoff); the bad case must fail
+.PHONY: vt-check vt-check-routed test-vt-check
 vt-check:
 	$(PYTHON) scripts/check_vt_mix.py $(BUILD)/flow/ssbtx_part/placed.def
+
+vt-check-routed:
+	$(PYTHON) scripts/check_vt_mix.py $(BUILD)/flow/ssbtx_part/final.def
+	$(PYTHON) scripts/check_vt_mix.py $(BUILD)/flow/ssbtx/final.def
 
 test-vt-check: vt-check
 	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_bad.v
@@ -109,7 +114,7 @@ signoff:
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
 	  "hand-off views:$(MAKE) -f flow/flow.mk handoff" \
-	  "Vt mix:$(MAKE) vt-check" \
+	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
-	  "scan simulation:$(MAKE) scan-sim scan-sim-test" \
+	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test"

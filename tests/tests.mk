@@ -12,18 +12,20 @@ RTL_PACKAGES = rtl/ssbtx_pkg.sv rtl/ssbtx_defaults_pkg.sv
 .PHONY: scan-sim scan-sim-part scan-sim-top scan-sim-test reset-sim reset-sim-test
 
 # Scan shift simulation
-# Each level's stitched netlist from placement. The top's run puts the
-# placed partition into each partition instance, so that it flushes every
-# chain of the block.
+# Each level's stitched netlist from placement (CI), or the routed netlists
+# with their clock trees, hold buffers and scan output drivers (make
+# signoff, through PART_PLACED and TOP_PLACED). The top's run puts the
+# partition's netlist into each partition instance, so that it flushes
+# every chain of the block.
 SCAN_DIR = $(BUILD)/tests/scan
 SCAN_BENCH = tests/scan/scan_flush.sv tests/scan/scan_en_check.sv
-PART_PLACED = $(BUILD)/flow/ssbtx_part/placed.v
-TOP_PLACED = $(BUILD)/flow/ssbtx/placed.v
+PART_PLACED ?= $(BUILD)/flow/ssbtx_part/placed.v
+TOP_PLACED ?= $(BUILD)/flow/ssbtx/placed.v
 
 # $(1) run folder, $(2) bench, $(3) netlists and SRAM models
 define SCAN_PREPARE
 mkdir -p $(1)
-$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(1)/cells.v $(filter %placed.v,$(3))
+$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(1)/cells.v $(filter-out tb/models/%,$(3))
 printf '%s\n' $(1)/cells.v rtl/ssbtx_pkg.sv $(3) $(SCAN_BENCH) tests/scan/$(2).sv > $(1)/files.f
 endef
 
