@@ -11,8 +11,10 @@ gate and the coefficient, tone and tap gates of the configuration banks. The
 tree is built by the router's tree builder on the placed partition, with
 hooks of our own before and after it (``flow/scripts/clock_tree_pre.tcl``,
 ``clock_tree_post.tcl``) and one in global routing
-(``route_global_pre.tcl``). Figures on this page come from run part-11
-(``runs/part-10-11.rst``), with the extracted layout.
+(``route_global_pre.tcl``), and one on the routed layout before the flow's
+final report (``final_report_pre.tcl``). Figures on this page come from run
+part-13 on the frozen outline (``runs/part-12-13.rst``), with the extracted
+layout, unless they name another run.
 
 Structure
 ~~~~~~~~~
@@ -79,18 +81,41 @@ grade's derates (``scripts/clock_report.tcl``, one session per corner).
 ===================================  ============  ============
 figure                               SS            FF
 ===================================  ============  ============
-register insertion delay, mean       290.7 ps      161.3 ps
-register insertion delay, range      282.8-301.7   154.8-166.6
-skew at the registers                18.9 ps       11.8 ps
-SRAM clock pins, mean                324.2 ps      173.3 ps
-datapath gate against free clock     -6.5 ps       +4.5 ps
-coefficient gate against free clock  -0.8 ps       +5.5 ps
-tone gate against free clock         +1.0 ps       +7.0 ps
-tap gate against free clock          -1.2 ps       +0.2 ps
+register insertion delay, mean       281.8 ps      156.0 ps
+register insertion delay, range      273.4-294.8   150.1-163.0
+skew at the registers                21.4 ps       12.9 ps
+SRAM clock pins, mean                307.4 ps      164.1 ps
+datapath gate against free clock     -5.5 ps       +1.6 ps
+coefficient gate against free clock  -0.9 ps       +5.9 ps
+tone gate against free clock         +2.7 ps       +6.4 ps
+tap gate against free clock          +3.4 ps       +4.2 ps
 ===================================  ============  ============
 
-Sign-off reads a clock latency of 272 ps, a skew of 17 ps and a port skew
-of 10 ps, with at most 26 ps of slew at a clock pin. The timing views of the
+Gate balance on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each gate's branch on its own estimates, which
+price every clock wire at M5's resistance. Once routed, the leaf nets run
+on the signal layers, and a branch whose registers lie far apart comes out
+late. On the frozen outline the tone gate's 160 registers, which feed all
+eight positions, were clocked 11.4 ps after the free clock's at SS and
+9.2 ps after them at FF (run part-12), against the check's 10 ps; the
+estimate after the tree had shown 5.5 ps. Splitting the branch's four leaf
+nets before routing made it +17.1 ps, because the branch's first buffer
+then drove eight leaf buffers instead of four.
+
+The hook before the final report therefore works on the routed layout. It
+extracts it, times each gate's registers against the free clock's at SS,
+and swaps the gate of a branch more than 5 ps late (``CLOCK_VT_PS``) to its
+LVT flavor of the same size, then, while the branch is still late, each
+level of its buffers from the gate down, timing it again after each step.
+A flavor has the same footprint and pins, so placement and routing stay as
+they are. In run part-13 the tone gate alone went from ICGx2 RVT to LVT,
+which brought its registers to +2.7 ps at SS and +6.4 ps at FF; no other
+gate was late.
+
+Sign-off reads a clock latency of 264 ps, a skew of 18 ps and a port skew
+of 11 ps, with at most 28 ps of slew at a clock pin (run part-13). The timing views of the
 routed partition carry its insertion delay (``max_clock_tree_path``), which
 the top balances its own registers to.
 
@@ -116,8 +141,8 @@ Checks
 Two of the partition's own checks cover the tree. ``make -f flow/flow.mk
 check-trunk-part`` runs ``scripts/check_clock_trunk.py`` on the routed DEF:
 at least 90% of the wire of the trunk, which is every clock net that drives
-a buffer, an inverter or a clock gate, must lie on M5 and M6. Run part-11
-has 2,036 um of trunk wire, 98.1% of it on M5 and M6. ``make -f
+a buffer, an inverter or a clock gate, must lie on M5 and M6. Run part-13
+has 2,017 um of trunk wire, 98.5% of it on M5 and M6. ``make -f
 flow/flow.mk check-clock-part`` runs ``scripts/clock_report.tcl`` at SS and
 FF and writes the table above. Every register must lie within 30 ps of the
 registers' mean arrival, the limit that sign-off sets for the registers on
@@ -144,7 +169,9 @@ them behind four clock gates.
 
 The tree is built in the tree hook (``flow/scripts/top_clock_tree_pre.tcl``)
 before the flow's own tree step, which only keeps it. Figures on this page
-come from run top-16 (``runs/top-11-16.rst``), with the extracted layout.
+come from run top-16 (``runs/top-11-16.rst``), with the extracted layout,
+the last before the outline was frozen; ``runs/top-17.rst`` gives those of
+the top on the frozen outline.
 
 Trunk
 ~~~~~

@@ -44,10 +44,10 @@ therefore uses no placement fences. Pins and SRAMs alone hold the data flow.
 Size
 ~~~~
 
-The core is sized so that the placed design fills about 47% of it, which
-leaves the clock tree and hold repair to bring it to the specification's
-48% after routing. It keeps the planned aspect of 81 to 110, so that the top
-stays at 3 to 1.
+The first core was sized so that the placed design filled about 47% of it,
+which left the clock tree and hold repair to bring it to the
+specification's 48% after routing, with the planned aspect of 81 to 110, so
+that the top stays at 3 to 1.
 
 =======================================  ============  ===============
 item                                     area (um2)    source
@@ -61,19 +61,17 @@ placed total                             6,066         run part-03
 core at 47%                              12,906
 =======================================  ============  ===============
 
-The core is 97.416 x 132.300 um (1,804 sites by 490 rows) at 1.08 um from
-the die edge, so the die is 99.576 x 134.460 um. With the second netlist
-(31,124 cells, 3,319 flops) the placement fills 45.1% (run part-06).
+That core was 97.416 x 132.300 um (1,804 sites by 490 rows) at 1.08 um from
+the die edge, a die of 99.576 x 134.460 um. With the second netlist (31,124
+cells, 3,319 flops) the placement filled 45.1% (run part-06). At QTAPS = 28
+the netlist is smaller (29,204 cells, 3,209 flops), and the routed
+partition that signed off on that core filled 44.5% of it (run part-11):
+the core was about 8% too large.
 
-At QTAPS = 28 the netlist is smaller (29,903 cells, 3,209 flops), and the
-routed partition that signs off fills 44.5% of this core (run part-11). The
-core is therefore too large by about 8%, and the miss is listed among the
-open items.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
-Outline proposed for RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-We size the frozen core from the routed partition of run part-11, with the
+The frozen core is sized from the routed partition of run part-11, with the
 same aspect and margins.
 
 =======================================  ============  ===============
@@ -82,17 +80,18 @@ item                                     area (um2)    source
 routed cells, taps and SRAMs             5,735         run part-11, 44.5%
                                                        of 12,888
 core at 48%                              11,948
-proposed core, 93.798 x 127.440          11,954        1,737 sites by
+frozen core, 93.798 x 127.440            11,954        1,737 sites by
                                                        472 rows
 =======================================  ============  ===============
 
-The die of the proposed partition is 95.958 x 129.600 um. A trial of the
-flow on that core reached 48.4% after routing, with +11.4 ps of setup and
-+14.0 ps of hold in the flow, 2 tracks of global-route overflow and no
-router violation; it has had no sign-off run. With the top's strips and
-channels unchanged, the top die becomes 444.896 x 147.616 um (4 x 95.958
-plus 61.064 of west region, channels and east strip, by 129.600 plus 18.016
-of south strip and north channel), 3.01 to 1 and 65,675 um2.
+The partition's die is 95.958 x 129.600 um (12,436 um2). With the top's
+strips and channels as planned, the top die is 444.896 x 147.616 um (4 x
+95.958 plus 61.064 of west region, channels and east strip, by 129.600 plus
+18.016 of south strip and north channel), 3.01 to 1 and 65,675 um2. Both
+sign-off configurations bound their die's width and height to this
+outline, and the partition's utilization to at least 48%. On it the placed
+partition fills 46.6% of the core (CI's placement) and the routed one
+48.4% (run part-13, sign-off's figure 48.4%).
 
 Pins
 ~~~~
@@ -191,15 +190,15 @@ item                            size (um)
 ==============================  ==========  ================================
 west region                     38.016      symbols, sources, pattern SRAMs,
                                             AXI, bridge, registers, tone
-partitions                      4 x 99.576
-channels between partitions     3 x 5.016
-east strip                      8.000       wires from partition 3 to 0
-die width                       459.368
+partitions                      4 x 95.958
+channels between partitions     3 x 4.986
+east strip                      8.090       wires from partition 3 to 0
+die width                       444.896
 south strip                     8.016       DAC gather registers
-partition height                134.460
+partition height                129.600
 north channel                   10.000      window bus, configuration,
                                             partition 3 to 0 register
-die height                      152.476     3.01 to 1
+die height                      147.616     3.01 to 1
 ==============================  ==========  ================================
 
 No channel is wider than 10 um. The pattern SRAMs (fakeram7_256x32) stand
@@ -241,8 +240,9 @@ vias 0.114 um, as the kit's rules need. Each pattern SRAM gets M5 straps at
 Scan
 ~~~~
 
-The top's 1,088 flops form its own 8 chains: 1,000 on ``clk`` in 7 chains
-of 142 or 143, and the 88 ``aclk`` flops in one. The first stage of the
+The top's 1,160 flops form its own 8 chains: 1,072 on ``clk`` in 7 chains
+of 153 or 154, and the 88 ``aclk`` flops in one (scan simulation of run
+top-17). The first stage of the
 reset synchronizer never ends a chain.
 
 Checks
@@ -265,4 +265,4 @@ partition and for each of the top's modules. All figures on this page come
 from placements with ideal clocks and estimated wires, and the top's rest on
 views of the placed partition, so they are estimates. The routed levels,
 their clock trees and power analysis are described in the clock page and
-the run records part-09 to part-11 and top-11 to top-16.
+the run records part-09 to part-13 and top-11 to top-17.

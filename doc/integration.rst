@@ -16,8 +16,8 @@ clock pins may be at most 20 ps apart. The constraints carry that skew as
 extra uncertainty on the paths between the clocks. ``clk`` enters on the
 south edge at the foot of the middle channel, and ``aclk`` on the north
 edge with the AXI pins. Inside the block ``aclk``'s tree is built to
-``clk``'s insertion delay, within 9.4 ps at SS and 13.2 ps at FF (run
-top-16).
+``clk``'s insertion delay, within 10.3 ps at SS and 13.0 ps at FF (run
+top-17).
 
 Resets
 ------

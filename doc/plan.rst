@@ -125,13 +125,13 @@ The Q filter length sets the partition's size. The first synthesis gave
 27,929, 29,204, 31,124, 31,602 and 33,951 cells at QTAPS = 24 to 40 in
 steps of 4, so QTAPS = 28 comes nearest the planned 30,000 cells, and
 costs about 1 dB of sideband suppression at the DAC against 32 (reference
-model page). With the RTL as it stands the partition synthesizes to 29,903
-cells with 3,209 flip-flops and the top to 3,964 cells with 1,088
-flip-flops (1,000 on ``clk``, 88 on ``aclk``). The top is far below the
+model page). The frozen RTL synthesizes to 29,204 cells with 3,209
+flip-flops for the partition and 4,099 cells with 1,160 flip-flops (1,072 on
+``clk``, 88 on ``aclk``) for the top. The top is far below the
 planned 11,000 because its datapath is registers and multiplexers; we keep
 its function as planned and add nothing to reach the estimate. The
 partition has 16 scan chains of 200 or 201 flip-flops, and the top 8 (7 on
-``clk`` of 142 or 143, 1 on ``aclk`` of 88), so the block has 72.
+``clk`` of 153 or 154, 1 on ``aclk`` of 88), so the block has 72.
 
 RTL freeze
 ----------

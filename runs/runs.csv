@@ -27,3 +27,6 @@ top-13,ssbtx,f12fc066ce57,routed,47.0,0.0,11.2,0,0,1388.9,81.3,tree nets named a
 top-14,ssbtx,f12fc066ce57,routed,28.1,0.0,10.4,0,0,,,M8 and M9 straps every 10 um for each net; a bump column over the west SRAMs
 top-15,ssbtx,f12fc066ce57,routed,44.9,0.0,10.2,0,0,1369.2,,west region's taps a feed stage earlier
 top-16,ssbtx,f12fc066ce57,routed,35.8,0.0,9.2,0,0,1412.7,81.4,tree builder given buffers only; estimates from the router's fragment; bumps on a 30 um grid
+part-12,ssbtx_part,8b8d9ab2e3fa,sign-off,12.9,0.0,13.2,1,0,5384,48.4,frozen outline (core 93.798 x 127.440 um) by make signoff from a clean checkout; clock check fails: tone gate +11.4 ps at SS; record figures moved
+part-13,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,1,0,5384,48.4,tone gate's ICG to LVT on the routed layout; sign-off passes and is recorded
+top-17,ssbtx,482d68897829,sign-off,61.0,0.0,9.1,0,0,1376.9,80.8,frozen outline (die 444.896 x 147.616 um) with the views of part-13; sign-off passes and is recorded
