@@ -93,3 +93,13 @@ Not checked here: DRC ran on 36 of the die's 130 windows, as sign-off draws
 them; the SRAM timing views are typical only, so paths through the SRAMs
 are estimates; the LVT swap was judged at SS only, and FF is read by the
 clock check afterwards.
+
+Reproduced from clean checkouts
+-------------------------------
+
+``make signoff`` from clean checkouts of commit b57e1c0 and of commit
+d2c4952 (which also reads the SLVT share of both routed levels and
+flushes the chains through the routed netlists) gave the same sign-off
+figures as part-13 and top-17, SIGNOFF PASS at both levels with ``record``
+and ``levels`` passing, and 13 of 13 steps
+(``runs/make-signoff-d2c4952.txt``).

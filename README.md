@@ -11,40 +11,66 @@ as a top level and four identical hardened partitions.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the routed top of run top-16 (`runs/top-16-routed.png`,
-drawn by `scripts/render_routed.tcl`, scaled down); `runs/part-11-routed.png`
-shows the routed partition.
+The picture is the routed top of run top-17 (`runs/top-17-routed.png`,
+drawn by `scripts/render_routed.tcl`); `runs/part-13-routed.png` shows the
+routed partition.
 
-**Status: not signed off as a whole.** The sign-off command gives SIGNOFF
-PASS on the routed partition (run part-11) and on the routed top (run
-top-16), each at its own level (`runs/signoff-part-11.txt`,
-`runs/signoff-top-16.txt`). One target of the specification is still
-missed: the partition fills 44.5% of its core after routing, against 48%,
-because the core was sized for the first, larger netlist. The outline
-proposed for RTL freeze is in the floorplan page. `make signoff` has not yet
-been run end to end from a clean checkout: the two runs were built stage by
-stage with the same flow targets. `signoff/pending` lists every open item.
+**Status: signed off.** `make signoff`, run from a clean checkout of
+commit d2c4952, rebuilt both levels from the RTL to GDS and gave SIGNOFF
+PASS on the partition (run part-13) and on the top (run top-17), and every
+one of the project's own checks passed (13 of 13 steps,
+`runs/make-signoff-d2c4952.txt`). Excerpts of the two reports are in
+`runs/signoff-part-13.txt` and `runs/signoff-top-17.txt`.
+The RTL is frozen with the outline of the floorplan page (partition die
+95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which both
+sign-off configurations bound. `signoff/pending` lists what stays open:
+the locked cell-count limits, which misstate the specification, and the
+asynchronous assertion of `aresetn`, which the block does not accept.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-16's sign-off |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-17's sign-off |
 | latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +9.8 ps, hold +13.3 ps; top: setup +33.2 ps, hold +9.3 ps, with the partitions by their views | part-11, top-16 sign-off |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock pins at most 26 ps at TT in the partition | part-11, top-16 |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.1%, 95.8% | part-11, top-16 |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.43% + 1.23% = 1.66% | part-11, top-16 sign-off |
-| partition utilization | 48% after routing | 44.5% (open) | part-11 |
-| top channels | 10 um at most | 10 um north, 5 um between partitions | floorplan check |
-| SLVT share | 32% at most | 4.3% partition, 11.8% top, routed | part-11, top-16 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 88 to 143 (top), 72 chains | scan simulation |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | part-11, top-16 sign-off |
-| size | about 30,000 cells a partition, 11,000 top | 29,903 and 3,964 after synthesis (QTAPS = 28); 120,162 placed in all levels | synthesis, top-16 |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +61.0 ps, hold +9.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +9.2 ps | part-13, top-17 sign-off; flat timing in top-17's checks |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 30.7 ps (top) | part-13, top-17 |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.1% | part-13, top-17 |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-13 clock check |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.36% = 1.73% | part-13, top-17 sign-off |
+| partition utilization | 48% after routing | 48.4% | part-13 (sign-off and own check) |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-17 channel check |
+| SLVT share | 32% at most | 5.8% partition, 11.5% top, routed | part-13, top-17 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 88 and 153 to 154 (top); 72 chains, 13,996 flops, flushed through the routed netlists | top-17 scan simulation |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-13, top-17 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | part-13, top-17 sign-off |
+| size | about 30,000 cells a partition, 11,000 top | 29,204 and 4,099 synthesized cells as sign-off counts them (QTAPS = 28); 120,147 placed in all levels | part-13, top-17 sign-off |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
+
+## Open items and limits
+
+- `signoff/pending` keeps three rows. The locked cell limits plan 60,000
+  cells for the partition and 22,000 for the top, twice the
+  specification's 30,000 and 11,000 (synthesis gives 29,204 and 4,099).
+  The AXI rules allow `aresetn` to be asserted asynchronously; the block
+  takes it as a synchronous `aclk` input (integration notes), so a
+  metastable assertion is not handled.
+- Mutants that survive in the sign-off runs: in the partition, 4 (the tap
+  gate's clock inverted, which loads new taps half a cycle early, inside
+  the window the interface allows for a write while transmitting) and 6 (a
+  pre-emphasis register's reset, whose effect is flushed while the outputs
+  are muted after a reset); in the top, 10 and 109, which need two control
+  changes closer together than the AXI slave can apply. Both bars pass.
+- The SRAMs have typical-only timing views and no layout: paths and IR drop
+  at them are estimates.
+- DRC runs on a sample of windows, as the sign-off command draws them (36
+  of 130 in the partition, 135 of 675 in the top).
+- A late clock gate's branch is brought in by threshold voltage on the
+  routed partition (`flow/scripts/final_report_pre.tcl`); the hook judges
+  it at SS only, and the clock check reads FF afterwards.
 
 ## Layout of the repository
 
@@ -74,11 +100,12 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model tests, grade check, lock, design, bench and mutants, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels |
+| `make test` | the CI suite: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks of the targets it doesn't measure |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
-| `make function` | sign-off's lock, design, bench and mutants checks |
+| `make function` | sign-off's lock, design, bench, mutants and coverage checks |
+| `make -f flow/flow.mk handoff` | the hand-off set in `build/handoff/`: GDS, abstract LEF, Liberty for each corner, netlist and SPEF of both levels, the constraints of each mode, and a checksum list |
 | `make early` | sign-off's early checks of both levels |
 
 The test command is `make test`.
