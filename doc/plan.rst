@@ -115,7 +115,7 @@ request falls. Both clocks are timed together, so this needs no
 synchronizer and no multicycle path. The core's register set drives one
 configuration bus to the four partitions, with a select for each, through
 a repeater stage half way along the north channel, and collects their ORed
-read data through the same stage. Register accesses take 2 to 7 ``aclk``
+read data through the same stage. Register accesses take 3 to 8 ``aclk``
 cycles and a tone write about 40.
 
 Sizes
@@ -126,12 +126,21 @@ The Q filter length sets the partition's size. The first synthesis gave
 steps of 4, so QTAPS = 28 comes nearest the planned 30,000 cells, and
 costs about 1 dB of sideband suppression at the DAC against 32 (reference
 model page). The frozen RTL synthesizes to 29,204 cells with 3,209
-flip-flops for the partition and 4,099 cells with 1,160 flip-flops (1,072 on
-``clk``, 88 on ``aclk``) for the top. The top is far below the
-planned 11,000 because its datapath is registers and multiplexers; we keep
-its function as planned and add nothing to reach the estimate. The
-partition has 16 scan chains of 200 or 201 flip-flops, and the top 8 (7 on
-``clk`` of 153 or 154, 1 on ``aclk`` of 88), so the block has 72.
+flip-flops for the partition. The top gave 4,099 cells with 1,160
+flip-flops at the freeze, and 4,109 cells with 1,163 flip-flops (1,072 on
+``clk``, 91 on ``aclk``) with the AXI reset synchronizer added after it
+(AXI reset change below). The top holds every unit the specification lists
+and has no sizing parameter. Its datapath is registers and multiplexers,
+so its planned count is corrected from 11,000 to about 4,100, from its
+synthesis at the freeze. We add nothing to reach an estimate and cut no
+function to meet one.
+
+The cell limit of each level is the plan's size ceiling, twice its planned
+count, because synthesis settings alone move the count by half: 60,000
+for the partition and 8,200 for the top. Sign-off's size bar is 1.5 times
+the ceiling. The partition has 16 scan chains of 200 or 201 flip-flops,
+and the top 8 (7 on ``clk`` of 153 or 154, 1 on ``aclk``), so the block has
+72.
 
 RTL freeze
 ----------
@@ -143,3 +152,21 @@ configurations bound both dies to that outline. The layout runs before the
 freeze called for no RTL change. From the freeze on, CI runs sign-off's
 coverage check as well, and an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+AXI reset change
+----------------
+
+The first RTL change after the freeze lets ``aresetn`` be asserted
+asynchronously, as the AXI rules allow. Its reasons are review case S3 and
+the open sign-off item on it. The design review page lists the findings
+of the change's review (A1 to A4) with the runs that cover them.
+
+``aresetn`` now passes a two-stage ``aclk`` synchronizer of the same kind
+as ``rst_n``'s before it resets any state, and every flip-flop keeps its
+synchronous reset. Since the master's valid, ready, address and data can
+fall at the same moment, the slave sends an access to the core only from a
+decision registered at the handshake edge and raises the request one edge
+later, so a register access takes one ``aclk`` cycle more. ``aresetn`` must
+stay low for three ``aclk`` cycles, and the interface page gives the outputs
+edge by edge. The partition is unchanged, and the top was taken through the
+flow and sign-off again.

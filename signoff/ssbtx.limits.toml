@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+# Size ceiling: twice the top's planned 4,100 cells, since synthesis settings
+# alone move the count by half.
+cells = 8200
 
 [limits]
 ir_drop_pct = 1.5
@@ -78,3 +80,9 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 444.896 x 147.616 um, from the partition die at 48%
+# utilization and the top's strips and channels.
+[[goal]]
+figure = "die_area_um2"
+max = 65675

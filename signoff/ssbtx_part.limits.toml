@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# Size ceiling: twice the partition's planned 30,000 cells, since synthesis
+# settings alone move the count by half.
 cells = 60000
 
 [limits]
@@ -27,3 +29,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x28 = 1.2 }
+
+# Outline at RTL freeze: die 95.958 x 129.600 um, core sized for 48%
+# utilization after routing.
+[[goal]]
+figure = "die_area_um2"
+max = 12437

@@ -44,7 +44,7 @@ asynchronous assertion of `aresetn`, which the block does not accept.
 | scan chains | 250 flops at most | 200 and 201 (partition), 88 and 153 to 154 (top); 72 chains, 13,996 flops, flushed through the routed netlists | top-17 scan simulation |
 | coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-13, top-17 sign-off |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | part-13, top-17 sign-off |
-| size | about 30,000 cells a partition, 11,000 top | 29,204 and 4,099 synthesized cells as sign-off counts them (QTAPS = 28); 120,147 placed in all levels | part-13, top-17 sign-off |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,099 synthesized cells as sign-off counts them (QTAPS = 28); 120,147 placed in all levels | part-13, top-17 sign-off |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
