@@ -44,8 +44,8 @@ set_input_delay {*}$core -min 0 [get_ports sym_*]
 set_output_delay {*}$core -max 400 [get_ports dac_*]
 set_output_delay {*}$core -min 0 [get_ports dac_*]
 
-# AXI, with aresetn timed as one of its inputs
-set axi_inputs [get_ports {s_axi_* aresetn} -filter "direction == input"]
+# AXI
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 set_input_delay {*}$axi -max 1000 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
@@ -63,3 +63,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # and has no hold requirement.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# aresetn may fall at any time and only feeds the two-stage aclk
+# synchronizer, so it is bounded like rst_n on the 450 ps input row, which
+# leaves the wire from the north edge real time, and has no hold check.
+set_input_delay {*}$axi -max 450 [get_ports aresetn]
+set_input_delay {*}$axi -min 0 [get_ports aresetn]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]

@@ -47,7 +47,8 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 3000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# The tester holds rst_n high while it shifts. The synchronizer's flops
-# are on the chains and take their scan inputs then, so rst_n reaches no
-# flop in this mode.
+# The tester holds rst_n and aresetn high while it shifts. The
+# synchronizers' flops are on the chains and take their scan inputs then,
+# so neither reset reaches a flop in this mode.
 set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports aresetn]

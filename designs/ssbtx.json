@@ -48,7 +48,7 @@
     {
       "port": "aresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -94,8 +94,8 @@ test or run that covers it.
    * - S3
      - minor
      - An ``aresetn`` asserted late in a cycle could reset a write's data while its request flag stayed set, and the core would write zero.
-     - The AXI side's address and data registers have no reset, so a late reset can drop an access but never change its data. ``aresetn`` must be driven from an ``aclk`` register (integration notes).
-     - bench ``reset_axi``: no coefficient is ever read back as zero
+     - Fixed after the RTL freeze: ``aresetn`` may be asserted at any time and passes a two-stage ``aclk`` synchronizer before it resets any state (AXI reset change, A1 to A4 below). The address and data registers still have no reset.
+     - bench ``reset_async`` and ``reset_axi``: no coefficient ever takes a value but the old or the written one
    * - S4
      - serious
      - No sign-off check was given the 6% end-of-life derate, so a path could pass at 1.05 and fail at 1.113.
@@ -106,3 +106,40 @@ test or run that covers it.
      - The top's IR-drop analysis had no load for the four partitions.
      - The top's analysis takes each partition's own run's power, sign-off's default for a hardened block; the report's total current is checked against the whole block.
      - sign-off ir at the top (not run yet)
+
+AXI reset change
+----------------
+
+The change that lets ``aresetn`` be asserted asynchronously was reviewed
+against the plan and the frozen design, in the same way. Its findings are
+fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - The master's valid, ready, address and data fall with ``aresetn`` while the slave runs on for two or three edges. A ready raised before the fall still sent an access that was never handed over to the core, a valid falling in a setup window could load half of an address, and a ready falling there could split the state bits and send the last access again.
+     - The slave sends an access to the core only from a decision registered at the handshake edge, and raises the request one edge later. Each decision taken from a port is sampled by one flip-flop, and the slave has no state register to split. Register accesses take one ``aclk`` cycle more, within the bounds of the interface page.
+     - bench ``reset_async``: ``aresetn`` and the master's outputs falling together at several offsets in each slave state
+   * - A2
+     - serious
+     - A one-cycle pulse released the master before the synchronized reset acted, so a pending read answered the master's first new read with stale data.
+     - ``aresetn`` must stay low for at least three ``aclk`` cycles, derived from the synchronizer's latency (interface page and integration notes). A shorter pulse is outside the interface.
+     - bench ``reset_async``: the minimum pulse at both ``aclk`` phases and inside a setup window, with a response pending and a read in the first cycle after release
+   * - A3
+     - minor
+     - With synchronous resets the ready and valid outputs keep their values for up to three edges after the assertion, four inside a setup window.
+     - The interface page states the outputs edge by edge from the assertion. The response valids are not gated by the port.
+     - bench ``reset_async`` and ``reset_axi`` check the stated outputs at every edge
+   * - A4
+     - minor
+     - Timed with the AXI input budget of 1000 ps under a bound of 1000 ps, the wire from the north-edge pin to the first stage had no time.
+     - ``aresetn`` has the 450 ps input row and a bound of 1000 ps with no hold check (timing page), and sign-off's crossing configuration names its synchronizer.
+     - sign-off timing and crossings of the top in func mode (run top-18)

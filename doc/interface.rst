@@ -18,7 +18,8 @@ clk         in     core clock, 1.0 ns
 aclk        in     AXI clock, 2.0 ns, rising edges aligned with every
                    other rising edge of ``clk``
 rst_n       in     core reset, active low, asynchronous at the port
-aresetn     in     AXI reset, active low, synchronous to ``aclk``
+aresetn     in     AXI reset, active low, asserted at any time,
+                   released synchronously to ``aclk``
 ==========  =====  ======================================================
 
 The two clocks come from one source and are timed together, so every path
@@ -31,11 +32,11 @@ held for at least two ``clk`` cycles, so that an ``aclk`` edge always sees
 it. It ends at the third ``clk`` edge after ``rst_n`` is sampled high. A
 one-cycle pulse on ``rst_n`` therefore gives a core reset of two cycles.
 
-``aresetn`` is used directly by the AXI side as a synchronous reset. It must
-be driven from an ``aclk`` register, in assertion as well as release, as the
-integration notes require. The address, data and strobe registers of the
-AXI side have no reset, so an assertion that lands late can drop an access
-but can never change the data of one.
+``aresetn`` may fall at any time and must rise synchronously to ``aclk``,
+as the AXI rules allow. It passes a two-stage ``aclk`` synchronizer of the
+same kind. It must stay low for at least three ``aclk`` cycles. What the AXI
+side does from its assertion to the first access after its release is
+given under AXI reset below.
 
 Symbol input
 ------------
@@ -109,9 +110,12 @@ s_axi_rready           in
 =====================  =====  ===========================================
 
 All ports are on ``aclk``. Address bits 1:0 are ignored. The slave handles
-one access at a time. It accepts a write when both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are high, raising ``s_axi_awready`` and ``s_axi_wready``
-together for one cycle. When a read and a write are both waiting while the
+one access at a time. It offers to take a write when it samples both
+``s_axi_awvalid`` and ``s_axi_wvalid`` high while idle, raising
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and a read
+likewise with ``s_axi_arready``. The access is accepted at the next edge,
+its handshake, where valid and ready are both high; the request reaches the
+core one ``aclk`` cycle later. When a read and a write are both waiting while the
 slave is idle, the write is accepted first. A read that is accepted after a
 write's response returns the written value.
 
@@ -138,11 +142,68 @@ core reset that begins at the edge of a response may end that access with
 either code. Every read that ends with SLVERR returns 0. SRAM contents are
 otherwise kept through every reset.
 
-During an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
-``s_axi_arready`` and ``s_axi_rvalid`` are low from the first ``aclk`` edge
-that samples ``aresetn`` low. An answer that the core gives for an access
-cut by the AXI reset is dropped. An access in the first cycle after the
-reset ends is accepted normally.
+AXI reset
+~~~~~~~~~
+
+``aresetn`` may fall at any moment, and the master's valid, ready, address
+and data outputs may fall at the same moment. Its release must meet the
+setup and hold of ``aclk`` at the port, as from an ``aclk`` register. The
+slave sees it through a two-stage synchronizer, so its effect follows the
+``aclk`` edges after the assertion. Let E1 be the first rising edge of
+``aclk`` after ``aresetn`` falls, and E2, E3, E4 the edges after it. If
+``aresetn`` falls inside the setup window of E1, E1 may miss it, and every
+step below then comes one edge later.
+
+=====  ==================================================================
+edge   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+=====  ==================================================================
+E1     as in normal operation, on the inputs that E1 samples
+E2     as in normal operation, on the inputs that E2 samples
+E3     the synchronized reset acts: all five are low after E3
+=====  ==================================================================
+
+In normal operation a ready is high for one cycle only, and only after an
+edge at which the slave was idle and sampled the valid high. A response
+valid, once high, stays high until an edge samples its ready high. So,
+with the master's outputs low from the assertion on: a ready that is high
+before E1 falls after E1; a ready rises after E1 only where E1 still
+sampled a valid high, and falls again after E2; a response valid that is
+high before E1 stays high until E3, unless E1 still sampled its ready high,
+which completes that response at E1; and a response valid can rise after E1
+or E2 for an access that the core answers then. After E3 all five stay low
+until the reset ends.
+
+An access is carried out whole in the core or not at all, never with other
+data or at another address:
+
+* An access whose ready was high at an edge that sampled its valid low had
+  no handshake and is never carried out.
+* An access whose handshake (valid and ready high) came before the
+  synchronized reset acts, and that has no response by then, is carried
+  out in every partition or in none. Which of the two is not specified.
+  It gets no response: the core's answer to it is dropped.
+* An access that completed before E1 is not affected.
+
+The register set, the SRAM contents and the core's transmission are not
+affected by an AXI reset.
+
+``aresetn`` must stay low for at least three ``aclk`` cycles (6 ns). Then at
+least three edges sample it low, besides an edge in whose setup window it
+fell, so the synchronized reset has acted by the edge at which ``aresetn``
+rises: the five outputs are low at every edge that the master samples after
+its own reset, and no response of an earlier access reaches it. A shorter
+pulse is outside the interface.
+
+Let R be the ``aclk`` edge after which ``aresetn`` is high, so that R + 1 is
+the first edge that samples it high. The synchronized reset holds the
+outputs low through edge R + 3. An access whose valid is high from the first
+cycle after R is offered ready after edge R + 4 and its handshake is at
+edge R + 5.
+
+A core reset and an AXI reset are independent. Accesses to core resources
+during a core reset end with SLVERR as stated above, and an AXI reset
+during a core reset, or the reverse, obeys both rules.
 
 Scan
 ----
@@ -278,11 +339,14 @@ core reset                 every register returns to its reset value, the
                            ``sym_`` is ignored. Every outstanding AXI access
                            ends with SLVERR, as does every access accepted
                            during the reset. The AXI port keeps working.
-AXI reset                  the AXI outputs are low, a pending answer is
-                           dropped, and the core keeps transmitting with
-                           its configuration.
+AXI reset                  the AXI outputs are low from the edge at which
+                           the synchronized reset acts (AXI reset above),
+                           a pending answer is dropped, and the core keeps
+                           transmitting with its configuration.
 first cycle after either   an access is accepted and handled normally, and
-                           gets the register's reset value if it reads one
+                           gets the register's reset value if it reads one;
+                           after an AXI reset the slave offers ready from
+                           the fourth edge after the release
 =========================  ==============================================
 
 Partition ``ssbtx_part``

@@ -96,15 +96,17 @@ ports                                     clock  input max, min   output max, mi
 ========================================  =====  ===============  ===============  ==========
 ``sym_data``, ``sym_valid``               clk    450, 0 ps
 ``dac_i``, ``dac_q``, ``dac_valid``       clk                     400, 0 ps        10 fF
-``s_axi_*``, ``aresetn``                  aclk   1000, 0 ps       1000, 0 ps       5 fF
+``s_axi_*``                               aclk   1000, 0 ps       1000, 0 ps       5 fF
+``aresetn``                               aclk   450, 0 ps
 ``scan_en``, ``scan_in``, ``rst_n``       clk    450, 0 ps
 ``scan_out``                              clk                     400, 0 ps        5 fF
 ========================================  =====  ===============  ===============  ==========
 
 Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_R.
-``aresetn`` is synchronous to ``aclk`` and is timed as one of the AXI inputs.
-``rst_n`` is asynchronous and has a bound instead (see Exceptions); its input
-delay only keeps the timer from listing it as unconstrained. In shift mode
+``rst_n`` and ``aresetn`` are asserted asynchronously and have a bound
+instead (see Exceptions), each on the 450 ps input row of its clock. With
+the AXI budget of 1000 ps under a bound of 1000 ps, the wire from
+``aresetn``'s north-edge pin to its synchronizer would have had no time. In shift mode
 every port has 3000 ps in and out, on the clock of its side.
 
 Partition ports
@@ -193,6 +195,12 @@ files                           constraint                                  reas
                                                                             the specification's longest bound
 ``ssbtx_func.sdc``              ``set_false_path -hold -from rst_n``        the synchronizer takes ``rst_n`` at
                                                                             any time, so no hold relation exists
+``ssbtx_func.sdc``              ``set_max_delay -ignore_clock_latency``     ``aresetn`` may fall at any time and
+                                ``1000 -from aresetn``, ``set_false_path``  feeds only the two-stage ``aclk``
+                                ``-hold -from aresetn``                     synchronizer, so it is bounded and
+                                                                            has no hold check, like ``rst_n``
+``ssbtx_shift.sdc``             ``set_case_analysis 1 aresetn``             the tester holds the AXI reset off
+                                                                            while shifting, like ``rst_n``
 ``ssbtx_shift.sdc``             ``set_case_analysis 1 rst_n``               the tester holds the reset off while
                                                                             shifting; with the shift mode's 3 ns
                                                                             input delay the 1 ns bound failed by

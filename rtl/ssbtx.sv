@@ -50,6 +50,7 @@ module ssbtx
   // resets
   logic core_rst;
   logic part_rst;
+  logic axi_rst;
 
   // bridge
   logic        req;
@@ -130,10 +131,19 @@ module ssbtx
     part_rst <= core_rst;
   end
 
+  // AXI reset: aresetn may fall at any time and passes a two-stage aclk
+  // synchronizer before it resets any state, so that no assertion inside
+  // a setup window can reset some flip-flops an edge before others.
+  ssbtx_reset_sync u_axi_reset_sync (
+    .clk         (aclk),
+    .rst_n_async (aresetn),
+    .rst_sync    (axi_rst)
+  );
+
   // configuration path
   ssbtx_axi_slave u_axi_slave (
     .aclk          (aclk),
-    .aresetn       (aresetn),
+    .arst          (axi_rst),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

@@ -6,9 +6,18 @@
 // reset, whether at the handshake or while the access waits. The core
 // answer is a level too, so both sides sample each other's registers at
 // their own edges and no pulse can be missed.
+//
+// The master's outputs can fall with an asynchronous aresetn while we run on
+// for two edges, so each decision taken from a port is sampled by one flop
+// alone and the rest follow from registers. The address and data are
+// loaded at the first edge that sees a valid, the handshake edge registers
+// in hs whether the valid was still there, and the request rises one edge
+// later from hs. There is no state register: the phase follows from the
+// ready, decision, request and response flops, which a port can clear only
+// one at a time.
 module ssbtx_axi_slave (
   input  logic        aclk,
-  input  logic        aresetn,
+  input  logic        arst,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -39,83 +48,71 @@ module ssbtx_axi_slave (
   output logic [31:0] req_wdata
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    ACCEPT,
-    WAIT,
-    RESPOND
-  } state_t;
+  logic ready_w;   // awready and wready: a write is offered this cycle
+  logic ready_r;   // arready: a read is offered this cycle
+  logic decide;    // the last edge was a handshake edge
+  logic hs;        // at that edge the valid was still high
+  logic hs_rst;    // and the core was in reset
+  logic resp_err;
+  logic idle;
+  logic take_write;
+  logic take_read;
+  logic go;
+  logic finish;
 
-  state_t state;
-  logic   resp_err;
-  logic   finish;
-  logic   take_write;
-  logic   take_read;
-
+  assign idle = ~(ready_w | ready_r | decide | req | s_axi_bvalid | s_axi_rvalid);
   assign take_write = s_axi_awvalid & s_axi_wvalid;
   assign take_read = s_axi_arvalid & ~take_write;
 
+  // A decided access goes to the core, unless the core was in reset at the
+  // handshake or is now, which answers it at once.
+  assign go = decide & hs & ~hs_rst & ~core_rst;
+
   // The core reset wins over an answer sampled at the same edge, because
   // the reset may already have undone what the answer reports.
-  assign finish = (state == ACCEPT & core_rst) | (state == WAIT & (core_rst | core_ack));
+  assign finish = (decide & hs & (hs_rst | core_rst)) | (req & (core_rst | core_ack));
 
   // control
   always_ff @(posedge aclk) begin
-    if (!aresetn) begin
-      state <= IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+    if (arst) begin
+      ready_w <= 1'b0;
+      ready_r <= 1'b0;
+      decide <= 1'b0;
+      hs <= 1'b0;
+      hs_rst <= 1'b0;
+      req <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
       resp_err <= 1'b0;
-      req <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (take_write | take_read) begin
-            state <= ACCEPT;
-          end
-          s_axi_awready <= take_write;
-          s_axi_wready <= take_write;
-          s_axi_arready <= take_read;
-        end
-        ACCEPT: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          s_axi_arready <= 1'b0;
-          if (core_rst) begin
-            state <= RESPOND;
-          end else begin
-            state <= WAIT;
-            req <= 1'b1;
-          end
-        end
-        WAIT: begin
-          if (finish) begin
-            state <= RESPOND;
-            req <= 1'b0;
-          end
-        end
-        default: begin
-          if ((s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready)) begin
-            state <= IDLE;
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-          end
-        end
-      endcase
+      ready_w <= idle & take_write;
+      ready_r <= idle & take_read;
+      decide <= ready_w | ready_r;
+      hs <= (ready_w & s_axi_awvalid & s_axi_wvalid) | (ready_r & s_axi_arvalid);
+      hs_rst <= core_rst;
+      if (go) begin
+        req <= 1'b1;
+      end else if (finish) begin
+        req <= 1'b0;
+      end
       if (finish) begin
         s_axi_bvalid <= req_write;
         s_axi_rvalid <= ~req_write;
-        resp_err <= core_rst | core_err;
+        resp_err <= hs_rst | core_rst | core_err;
+      end else begin
+        if (s_axi_bready) begin
+          s_axi_bvalid <= 1'b0;
+        end
+        if (s_axi_rready) begin
+          s_axi_rvalid <= 1'b0;
+        end
       end
     end
   end
 
   // address and data, without reset
   always_ff @(posedge aclk) begin
-    if (state == IDLE) begin
+    if (idle) begin
       if (take_write) begin
         req_write <= 1'b1;
         req_addr <= s_axi_awaddr[15:2];
@@ -130,6 +127,9 @@ module ssbtx_axi_slave (
     end
   end
 
+  assign s_axi_awready = ready_w;
+  assign s_axi_wready = ready_w;
+  assign s_axi_arready = ready_r;
   assign s_axi_bresp = {resp_err, 1'b0};
   assign s_axi_rresp = {resp_err, 1'b0};
 

@@ -44,6 +44,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and passes a two-stage synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["aresetn"]
+to = ["u_axi_reset_sync.stage1"]
+modes = ["func"]
+reason = "aresetn may be asserted at any time and passes the two-stage aclk synchronizer u_axi_reset_sync before it resets any state"
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",

@@ -42,7 +42,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 250
-export SCAN_ASYNC_INPUTS = rst_n
+export SCAN_ASYNC_INPUTS = rst_n aresetn
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Routing layers
