@@ -77,4 +77,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_post.tcl
 # routed layout (final_report_pre.tcl).
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
 export CLOCK_VT_PS = 5.0
+export CLOCK_GATE_PS = 10.0
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

@@ -12,7 +12,9 @@
 # layout stays as it is: the gate of a branch that is more than
 # CLOCK_VT_PS late at SS on the extracted layout is swapped to its LVT
 # flavor, and then, while still late, each level of its branch's buffers
-# from the gate down. Each step is timed again.
+# from the gate down. A swap speeds the branch at FF too, so each step is
+# timed again at both corners, and a step that would leave the branch more
+# than CLOCK_GATE_PS from the free clock at FF, either way, is undone.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -56,12 +58,29 @@ foreach pin [all_registers -clock_pins] {
     dict lappend pins [gate_of $iterm] $pin
   }
 }
-# With the slow and fast corners loaded, the late arrival is the slow one.
+# Late arrivals at each corner. With both corners loaded, a pin's arrival
+# property is the worst of the two, so the fast one is read from the
+# arrival report of its scene.
 set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+set ::vt_slow_corner $slow
+proc arrival {pin corner} {
+  if {$corner eq $::vt_slow_corner} {
+    return [get_property $pin arrival_max_rise]
+  }
+  sta::redirect_string_begin
+  sta::report_arrival -scene $corner [get_full_name $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no late arrival at [get_full_name $pin] for $corner: $text"
+  }
+  return $late
+}
+
 proc mean_arrival {pins corner} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [arrival $pin $corner]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -90,17 +109,19 @@ proc branch_levels {gate} {
   return $levels
 }
 
-proc to_lvt {inst} {
+proc swap_vt {inst from to} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L lvt]} {
+  if {![regsub "_ASAP7_75t_${from}\$" $name _ASAP7_75t_$to other]} {
     return 0
   }
-  $inst swapMaster [[ord::get_db] findMaster $lvt]
+  $inst swapMaster [[ord::get_db] findMaster $other]
   return 1
 }
 
 set limit $::env(CLOCK_VT_PS)
+set fast_limit $::env(CLOCK_GATE_PS)
 set free_mean [mean_arrival [dict get $pins free] $slow]
+set free_fast [mean_arrival [dict get $pins free] $fast]
 dict for {name group} $pins {
   if {$name eq "free" || $name eq "undriven"} {
     continue
@@ -108,17 +129,33 @@ dict for {name group} $pins {
   set gate [$block findInst $name]
   set steps [concat [list [list $gate]] [branch_levels $gate]]
   set offset [expr {[mean_arrival $group $slow] - $free_mean}]
-  puts [format "Clock gate %s: %d registers %+.1f ps from the free clock at %s" $name [llength $group] $offset $slow]
+  set fast_offset [expr {[mean_arrival $group $fast] - $free_fast}]
+  puts [format "Clock gate %s: %d registers %+.1f ps from the free clock at %s, %+.1f ps at %s" \
+    $name [llength $group] $offset $slow $fast_offset $fast]
   foreach step $steps {
     if {$offset <= $limit} {
       break
     }
-    set swapped 0
+    set swapped {}
     foreach inst $step {
-      incr swapped [to_lvt $inst]
+      if {[swap_vt $inst R L]} {
+        lappend swapped $inst
+      }
     }
-    set offset [expr {[mean_arrival $group $slow] - $free_mean}]
-    puts [format "  %d cells to LVT, from %s: %+.1f ps" $swapped [[lindex $step 0] getName] $offset]
+    set new_offset [expr {[mean_arrival $group $slow] - $free_mean}]
+    set new_fast [expr {[mean_arrival $group $fast] - $free_fast}]
+    if {abs($new_fast) > $fast_limit} {
+      foreach inst $swapped {
+        swap_vt $inst L R
+      }
+      puts [format "  %d cells to LVT, from %s: %+.1f ps at %s but %+.1f ps at %s, undone" \
+        [llength $swapped] [[lindex $step 0] getName] $new_offset $slow $new_fast $fast]
+      break
+    }
+    set offset $new_offset
+    set fast_offset $new_fast
+    puts [format "  %d cells to LVT, from %s: %+.1f ps at %s, %+.1f ps at %s" \
+      [llength $swapped] [[lindex $step 0] getName] $offset $slow $fast_offset $fast]
   }
 }
 file delete $spef
