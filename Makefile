@@ -12,13 +12,21 @@ include tests/tests.mk
 SIGNOFF ?= signoff
 
 .PHONY: signoff all test model-test grade grade-check function early early-part early-top \
-        place-part place-top views-part picture
+        place-part place-top views-part picture handoff
 
 all: synth place-part
 
 # Reference model and generated files
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
+
+# Hand-off set in build/handoff/, from the routed levels, which it builds
+# if they are missing (integration notes, hand-off set)
+handoff:
+	$(MAKE) synth
+	$(MAKE) -f flow/flow.mk part-handoff
+	$(MAKE) place-top
+	$(MAKE) -f flow/flow.mk handoff
 
 # Long-life grade fragment
 grade: constraints/ssbtx_grade.sdc
@@ -113,7 +121,7 @@ signoff:
 	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
-	  "hand-off views:$(MAKE) -f flow/flow.mk handoff" \
+	  "hand-off set:$(MAKE) -f flow/flow.mk handoff" \
 	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \

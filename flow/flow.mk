@@ -273,25 +273,35 @@ top-views: top-final
 	    > $(top_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(top_WORK)/final_views_$$corner.log; exit 1; }; \
 	done
 
-# The hand-off set of both levels in one folder: GDS, abstract, timing view
-# of each corner, netlist, parasitics and the constraints of each mode. The
-# top's GDS holds the partitions' layout.
+# The hand-off set of both levels in one folder: the routed database and its
+# DEF, GDS, abstract, timing view of each corner, netlist, parasitics and
+# the constraints of each mode, with the grade fragment and its script,
+# the clock trunk reports of the own checks and the reference model. The
+# top's GDS holds the partitions' layout. The model reads QTAPS from the
+# RTL package, so the package goes beside it as the model expects.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: top-views
-	mkdir -p $(HANDOFF)
+handoff: top-views check-trunk-part check-trunk-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/model $(HANDOFF)/rtl
 	for level in part top; do \
-	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS);; top) design=ssbtx; results=$(top_RESULTS);; esac; \
+	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS); checks=$(PART_CHECKS);; \
+	    top) design=ssbtx; results=$(top_RESULTS); checks=$(TOP_CHECKS);; esac; \
+	  cp $$results/6_final.odb $(HANDOFF)/$$design.odb; \
+	  cp $$results/6_final.def $(HANDOFF)/$$design.def; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$design.gds; \
 	  cp $$results/6_final.v $(HANDOFF)/$$design.v; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$design.spef; \
 	  cp $$results/final/$$design.lef $(HANDOFF)/; \
 	  for corner in slow typical fast; do cp $$results/final/$${design}_$$corner.lib $(HANDOFF)/; done; \
 	  for mode in func shift; do cp constraints/$${design}_$$mode.sdc $(HANDOFF)/; done; \
+	  cp $$checks/trunk.txt $(HANDOFF)/$${design}_trunk.txt; \
 	done
-	cp constraints/ssbtx_grade.sdc $(HANDOFF)/
-	cd $(HANDOFF) && ls -1 | grep -v '^MANIFEST' | xargs md5sum > MANIFEST.md5
-	@echo "hand-off views in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST.md5
+	cp constraints/ssbtx_grade.sdc scripts/grade.tcl $(HANDOFF)/
+	cp model/ssbtx_model.py $(HANDOFF)/model/
+	cp rtl/ssbtx_pkg.sv $(HANDOFF)/rtl/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
+	@echo "hand-off set in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST.md5
 
 top-routed-picture:
 	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \
@@ -377,6 +387,30 @@ check-flat:
 	$(call FLAT_RUN,FF,shift)
 	! grep -L '^FLAT PASS' $(TOP_CHECKS)/flat_func_SS.log $(TOP_CHECKS)/flat_func_FF.log \
 	  $(TOP_CHECKS)/flat_shift_SS.log $(TOP_CHECKS)/flat_shift_FF.log | grep .
+
+# Worst setup and hold slack through the partitions' ports in function, at
+# SS and FF, with the partitions flat and on their timing views, for the
+# views' error at the boundary. It is a report with no limit, but a run
+# that finds no figure fails.
+PORT_PART_flat = $(FLAT_PART)
+PORT_PART_model_SS = $(part_WORK)/ssbtx_part_slow.lib
+PORT_PART_model_FF = $(part_WORK)/ssbtx_part_fast.lib
+
+# $(1) flat or model, $(2) corner, $(3) the partition's files
+define PORT_RUN
+@PORT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_MACROS)" PORT_SETUP=$(1) PORT_TOP="$(FLAT_TOP)" PORT_PART="$(3)" \
+  PORT_SDC=constraints/ssbtx_func.sdc PORT_NAME="func $(2)" PORT_REPORT=$(TOP_CHECKS)/port_slack_$(1)_$(2).txt \
+  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/partition_port_slack.tcl > $(TOP_CHECKS)/port_slack_$(1)_$(2).log 2>&1; \
+status=$$?; grep -e '^PORTSLACK' -e '^Error' $(TOP_CHECKS)/port_slack_$(1)_$(2).log; exit $$status
+endef
+
+.PHONY: port-slack
+port-slack:
+	mkdir -p $(TOP_CHECKS)
+	$(call PORT_RUN,flat,SS,$(PORT_PART_flat))
+	$(call PORT_RUN,flat,FF,$(PORT_PART_flat))
+	$(call PORT_RUN,model,SS,$(PORT_PART_model_SS))
+	$(call PORT_RUN,model,FF,$(PORT_PART_model_FF))
 
 # Each of the top's checks must fail on its bad case: partition 3 moved
 # 6 um east, which widens its channel to 11 um; the trunk moved onto M3;

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""List the windows that a sign-off drc run checked, and its verdict."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as kdb
+
+
+import math
+
+WINDOW_UM = 10.0
+
+
+# The die is cut into columns and rows of about 10 um. A window's GDS holds
+# the shapes around one tile, clipped with a margin, and long wires whole,
+# so its tile is the one under the centre of the smallest bounding box of a
+# layer with many shapes.
+def window_tile(path, tile_width, tile_height):
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    best = None
+    for index in layout.layer_indexes():
+        region = kdb.Region(top.begin_shapes_rec(index))
+        if region.count() >= 20:
+            box = region.bbox().to_dtype(layout.dbu)
+            if best is None or box.area() < best.area():
+                best = box
+    if best is None:
+        raise ValueError(f"{path}: empty window")
+    centre = best.center()
+    return int(centre.x // tile_width), int(centre.y // tile_height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    args = parser.parse_args()
+
+    failed = False
+    for run in map(Path, args.runs):
+        report = json.loads((run / "report.json").read_text())
+        drc = report["checks"].get("drc")
+        if not drc or drc.get("status") not in ("pass", "fail"):
+            print(f"{run}: no drc verdict")
+            failed = True
+            continue
+        windows = sorted((run / "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
+        if not windows:
+            print(f"{run}: no windows")
+            failed = True
+            continue
+        notes = "; ".join(drc.get("notes", []))
+        violations = drc["figures"]["drc_violations"]["value"]
+        print(f"{report['name']} ({run.name}): drc {drc['status']}, {violations} violations, {len(windows)} windows; {notes}")
+        width = report["figures"]["die_width_um"]
+        height = report["figures"]["die_height_um"]
+        columns = math.ceil(width / WINDOW_UM)
+        rows = math.ceil(height / WINDOW_UM)
+        tile_width = width / columns
+        tile_height = height / rows
+        tiles = sorted(window_tile(path, tile_width, tile_height) for path in windows)
+        if len(set(tiles)) != len(tiles):
+            print(f"  note: {len(tiles) - len(set(tiles))} windows fall in a tile already listed")
+        print(f"  tiles (column, row) of {columns} x {rows}, each {tile_width:.3f} x {tile_height:.3f} um,"
+              " from the die's lower left corner:")
+        for start in range(0, len(tiles), 10):
+            print("   " + " ".join(f"({c:2d},{r:2d})" for c, r in tiles[start:start + 10]))
+        failed |= drc["status"] != "pass"
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
