@@ -62,9 +62,9 @@
       "+test=saturate",
       "+test=tone",
       "+test=reset_core",
-      "+test=reset_pulse",
       "+test=reset_axi",
       "+test=reset_corr",
+      "+test=reset_async",
       "+test=collide"
     ]
   },

@@ -85,7 +85,7 @@ test or run that covers it.
      - serious
      - A one-cycle ``rst_n`` pulse gave a core reset that no ``aclk`` edge sampled, so an outstanding read never got its answer.
      - The synchronized core reset lasts at least two ``clk`` cycles, so the AXI side always sees it and ends the access with SLVERR.
-     - bench ``reset_pulse`` (both ``aclk`` phases, six kinds of access)
+     - bench ``reset_core``, its pulse sweep (both ``aclk`` phases, six kinds of access)
    * - S2
      - serious
      - The default Q pulse left 21 codes for tone and correction, so the tone clipped at the Q peaks.

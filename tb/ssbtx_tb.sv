@@ -15,6 +15,7 @@ module ssbtx_tb;
   localparam int TONE_LIMIT = 48;
   localparam int TONE_BUSY_LIMIT = 80;
   localparam int MAX_VECTOR = 16384;
+  localparam int AXI_RESET_MIN = 3;
 
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_PARAMS = 16'h0004;
@@ -172,8 +173,6 @@ module ssbtx_tb;
   int   reset_start;
   int   reset_end;
   int   busy_allowed_until;
-  int   last_axi_reset_edge;
-  logic arst_sampled;
   logic monitor_on;
 
   // Core reset as the registers see it: rst_n through the two-stage
@@ -183,8 +182,6 @@ module ssbtx_tb;
     reset_start = 0;
     reset_end = 0;
     busy_allowed_until = 0;
-    last_axi_reset_edge = -1;
-    arst_sampled = 1'b0;
     forever begin
       @(posedge clk);
       edge_count++;
@@ -200,10 +197,6 @@ module ssbtx_tb;
         in_reset[edge_count] = 1'b1;
       else
         in_reset[edge_count] = !rec_rstn[edge_count - 2] || !rec_rstn[edge_count - 3];
-      if (aclk)
-        arst_sampled = aresetn;
-      if (aclk && !aresetn)
-        last_axi_reset_edge = edge_count;
       if (edge_count >= 4 && in_reset[edge_count] && !in_reset[edge_count - 1]) begin
         reset_start = edge_count;
         core_reset_begins();
@@ -218,27 +211,8 @@ module ssbtx_tb;
   // ------------------------------------------------------------------
   // AXI monitor and DAC sampling at the falling edge of clk
 
-  logic       prev_bvalid;
-  logic       prev_bready;
-  logic [1:0] prev_bresp;
-  logic       prev_rvalid;
-  logic       prev_rready;
-  logic [1:0] prev_rresp;
-  logic [31:0] prev_rdata;
-  int          writes_open;
-  int          reads_open;
-
   initial begin
     monitor_on = 1'b0;
-    writes_open = 0;
-    reads_open = 0;
-    prev_bvalid = 1'b0;
-    prev_bready = 1'b0;
-    prev_bresp = 2'b00;
-    prev_rvalid = 1'b0;
-    prev_rready = 1'b0;
-    prev_rresp = 2'b00;
-    prev_rdata = '0;
     forever begin
       @(negedge clk);
       obs_valid[edge_count] = dac_valid;
@@ -250,58 +224,279 @@ module ssbtx_tb;
         obs_dac_count[edge_count] = obs_dac_count[edge_count - 1] + (dac_valid ? 1 : 0);
 
       if (monitor_on) begin
-        if (!arst_sampled) begin
-          if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
-            fail($sformatf("AXI reset: ready/valid outputs not low (awready %b wready %b bvalid %b arready %b rvalid %b)",
-                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
-        end
         if (s_axi_awready !== s_axi_wready)
           fail($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
         if (s_axi_awvalid && !s_axi_wvalid && s_axi_awready)
           fail("awready high while only the write address is presented");
         if (s_axi_wvalid && !s_axi_awvalid && s_axi_wready)
           fail("wready high while only the write data is presented");
-
-        // a response once given stays until it is taken
-        if (!aclk) begin
-          if (arst_sampled && aresetn) begin
-            if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp !== prev_bresp))
-              fail("write response withdrawn or changed before bready");
-            if (prev_rvalid && !prev_rready && (!s_axi_rvalid || s_axi_rresp !== prev_rresp || s_axi_rdata !== prev_rdata))
-              fail("read response withdrawn or changed before rready");
-          end
-          prev_bvalid = s_axi_bvalid;
-          prev_bready = s_axi_bready;
-          prev_bresp = s_axi_bresp;
-          prev_rvalid = s_axi_rvalid;
-          prev_rready = s_axi_rready;
-          prev_rresp = s_axi_rresp;
-          prev_rdata = s_axi_rdata;
-
-          // one response for each accepted access, and one access at a time
-          if (aresetn) begin
-            if (s_axi_bvalid && writes_open == 0)
-              fail("write response with no write outstanding");
-            if (s_axi_rvalid && reads_open == 0)
-              fail("read response with no read outstanding");
-            if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready)
-              writes_open++;
-            if (s_axi_arvalid && s_axi_arready)
-              reads_open++;
-            if (s_axi_bvalid && s_axi_bready)
-              writes_open--;
-            if (s_axi_rvalid && s_axi_rready)
-              reads_open--;
-            if (writes_open + reads_open > 1)
-              fail($sformatf("%0d writes and %0d reads outstanding at once", writes_open, reads_open));
-          end else begin
-            writes_open = 0;
-            reads_open = 0;
-          end
-        end
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // AXI port record, one entry per aclk edge: the inputs that the edge
+  // samples, and the outputs after it, read 1.5 clk periods later
+
+  localparam int MAX_AXI_EDGES = MAX_EDGES / 2 + 8;
+
+  // The bench takes a fall of aresetn this close before an aclk edge as
+  // inside its setup window, where the edge may miss it.
+  localparam real SETUP_WINDOW_NS = 0.05;
+
+  typedef struct packed {
+    logic aresetn;
+    logic awvalid;
+    logic wvalid;
+    logic bready;
+    logic arvalid;
+    logic rready;
+  } axi_in_t;
+
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic        arready;
+    logic        rvalid;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+  } axi_out_t;
+
+  typedef enum int {AXI_IDLE, AXI_ACCEPTING, AXI_WAITING, AXI_RESPONDING} axi_phase_t;
+
+  int       aclk_count;
+  realtime  aclk_time [MAX_AXI_EDGES];
+  int       aclk_clk_edge [MAX_AXI_EDGES];
+  axi_in_t  axi_in [MAX_AXI_EDGES];
+  axi_out_t axi_out [MAX_AXI_EDGES];
+  int       writes_open;
+  int       reads_open;
+  int       readies_dropped;
+
+  // last handshake, response and completed response of each kind, as the
+  // clk edge of the aclk edge
+  int          port_write_acc;
+  int          port_write_resp;
+  logic [1:0]  port_write_code;
+  int          port_write_done;
+  int          port_read_acc;
+  int          port_read_resp;
+  logic [1:0]  port_read_code;
+  logic [31:0] port_read_data;
+  int          port_read_done;
+
+  // AXI reset in progress, from the fall of aresetn to edge R + 4
+  logic       axi_reset_on;
+  logic       axi_power_on;
+  realtime    axi_fall_time;
+  int         axi_fall_edge;
+  logic       axi_fall_late;
+  int         axi_release_edge;
+  axi_phase_t axi_fall_phase;
+  int         axi_first_acc;
+  int         axi_first_handshake;
+  int         axi_late_falls;
+
+  // assertions that the bench drove, and the last one's time
+  int         axi_resets;
+  realtime    axi_assert_time;
+
+  initial begin
+    aclk_count = 0;
+    writes_open = 0;
+    reads_open = 0;
+    readies_dropped = 0;
+    port_write_acc = -1;
+    port_write_resp = -1;
+    port_write_code = 2'b00;
+    port_write_done = -1;
+    port_read_acc = -1;
+    port_read_resp = -1;
+    port_read_code = 2'b00;
+    port_read_data = '0;
+    port_read_done = -1;
+    axi_reset_on = 1'b1;
+    axi_power_on = 1'b1;
+    axi_fall_time = 0;
+    axi_fall_edge = 0;
+    axi_fall_late = 1'b0;
+    axi_release_edge = -1;
+    axi_fall_phase = AXI_IDLE;
+    axi_first_acc = -1;
+    axi_first_handshake = -1;
+    axi_late_falls = 0;
+    axi_resets = 0;
+    axi_assert_time = 0;
+    forever begin
+      @(posedge aclk);
+      aclk_count++;
+      aclk_time[aclk_count] = $realtime;
+      axi_in[aclk_count] = '{aresetn, s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready};
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge aresetn);
+      if ($realtime > 0 && aclk_count > 0) begin
+        axi_reset_on = 1'b1;
+        axi_power_on = 1'b0;
+        axi_fall_time = $realtime;
+        axi_fall_edge = aclk_count;
+        axi_fall_late = (aclk_time[aclk_count] + 2.0 * period_ns - $realtime <= SETUP_WINDOW_NS);
+        axi_release_edge = -1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (!aclk && aclk_count > 0)
+        axi_edge(aclk_count);
+    end
+  end
+
+  function automatic string axi_outputs(axi_out_t out);
+    return $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b",
+                     out.awready, out.wready, out.bvalid, out.arready, out.rvalid);
+  endfunction
+
+  function automatic bit axi_any_high(axi_out_t out);
+    return out.awready || out.wready || out.bvalid || out.arready || out.rvalid;
+  endfunction
+
+  function automatic string axi_where(int k, int step);
+    if (axi_power_on)
+      return $sformatf("AXI reset at power-on: after the aclk edge at clk edge %0d", aclk_clk_edge[k]);
+    return $sformatf("AXI reset (aresetn fell at %0t, E1 at clk edge %0d): after E%0d (clk edge %0d)",
+                     axi_fall_time, aclk_clk_edge[axi_fall_edge] + 2, step, aclk_clk_edge[k]);
+  endfunction
+
+  // Normal operation from the outputs before an edge, the inputs it
+  // samples and the accesses outstanding; empty when the outputs after it
+  // are allowed
+  function automatic string axi_normal(axi_out_t pre, axi_out_t post, axi_in_t in);
+    bit idle;
+    bit write_valid;
+    idle = !pre.awready && !pre.arready && !pre.bvalid && !pre.rvalid && writes_open == 0 && reads_open == 0;
+    write_valid = in.awvalid && in.wvalid;
+    if (post.awready !== post.wready)
+      return "awready and wready differ";
+    if (post.awready && !(idle && write_valid))
+      return "awready raised without a write sampled while idle";
+    if (post.arready && !(idle && in.arvalid && !write_valid))
+      return "arready raised without a read sampled alone while idle";
+    if (pre.bvalid && !in.bready && (!post.bvalid || post.bresp !== pre.bresp))
+      return "write response withdrawn or changed before bready";
+    if (pre.rvalid && !in.rready && (!post.rvalid || post.rresp !== pre.rresp || post.rdata !== pre.rdata))
+      return "read response withdrawn or changed before rready";
+    if (post.bvalid && !(pre.bvalid && !in.bready) && writes_open == 0)
+      return "write response with no write outstanding";
+    if (post.rvalid && !(pre.rvalid && !in.rready) && reads_open == 0)
+      return "read response with no read outstanding";
+    return "";
+  endfunction
+
+  function automatic void axi_edge(int k);
+    axi_in_t  in;
+    axi_out_t pre;
+    axi_out_t post;
+    string    normal;
+    int       step;
+    bit       write_valid;
+    bit       new_write_resp;
+    bit       new_read_resp;
+
+    in = axi_in[k];
+    post = '{s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+             s_axi_bresp, s_axi_rresp, s_axi_rdata};
+    axi_out[k] = post;
+    aclk_clk_edge[k] = edge_count - 1;
+    if (k < 3)
+      return;
+    pre = axi_out[k - 1];
+    step = k - axi_fall_edge;
+    normal = axi_normal(pre, post, in);
+
+    // the slave's phase as the fall of aresetn finds it
+    if (axi_reset_on && !axi_power_on && step == 1) begin
+      if (pre.awready || pre.arready)
+        axi_fall_phase = AXI_ACCEPTING;
+      else if (pre.bvalid || pre.rvalid)
+        axi_fall_phase = AXI_RESPONDING;
+      else if (writes_open + reads_open > 0)
+        axi_fall_phase = AXI_WAITING;
+      else
+        axi_fall_phase = AXI_IDLE;
+    end
+
+    if (!axi_reset_on || (!axi_power_on && step <= 2)) begin
+      if (normal != "")
+        fail(axi_reset_on ? {axi_where(k, step), ": ", normal} : $sformatf("AXI port after aclk edge at clk edge %0d: %s", aclk_clk_edge[k], normal));
+    end else if (!axi_power_on && step == 3 && axi_any_high(post)) begin
+      // a fall inside the setup window of E1 may reach the slave an edge later
+      if (axi_fall_late && normal == "")
+        axi_late_falls++;
+      else
+        fail($sformatf("%s: %s, expected all five low", axi_where(k, step), axi_outputs(post)));
+    end else if (axi_release_edge < 0 || k <= axi_release_edge + 3) begin
+      if (step >= 3 && axi_any_high(post))
+        fail($sformatf("%s: %s, expected all five low until R + 3", axi_where(k, step), axi_outputs(post)));
+    end else begin
+      // R + 4: the slave offers ready to a valid that this edge samples
+      write_valid = in.awvalid && in.wvalid;
+      if (post.awready !== write_valid || post.wready !== write_valid || post.arready !== (in.arvalid && !write_valid)
+          || post.bvalid || post.rvalid)
+        fail($sformatf("%s, edge R + 4 with R at clk edge %0d: %s with awvalid %b wvalid %b arvalid %b sampled",
+                       axi_where(k, step), aclk_clk_edge[axi_release_edge], axi_outputs(post), in.awvalid, in.wvalid, in.arvalid));
+      axi_first_acc = aclk_clk_edge[k] + 2;
+      axi_first_handshake = -1;
+      axi_reset_on = 1'b0;
+      axi_power_on = 1'b0;
+      writes_open = 0;
+      reads_open = 0;
+    end
+    if (axi_reset_on && axi_release_edge < 0 && in.aresetn && !axi_in[k - 1].aresetn)
+      axi_release_edge = k - 1;
+
+    // handshakes and responses
+    if (pre.awready && !(in.awvalid && in.wvalid))
+      readies_dropped++;
+    if (pre.arready && !in.arvalid)
+      readies_dropped++;
+    new_write_resp = post.bvalid && !(pre.bvalid && !in.bready);
+    new_read_resp = post.rvalid && !(pre.rvalid && !in.rready);
+    if (pre.awready && pre.wready && in.awvalid && in.wvalid) begin
+      port_write_acc = aclk_clk_edge[k];
+      writes_open++;
+    end
+    if (pre.arready && in.arvalid) begin
+      port_read_acc = aclk_clk_edge[k];
+      reads_open++;
+    end
+    if (axi_first_handshake < 0 && ((pre.awready && in.awvalid && in.wvalid) || (pre.arready && in.arvalid)))
+      axi_first_handshake = aclk_clk_edge[k];
+    if (pre.bvalid && in.bready) begin
+      port_write_done = aclk_clk_edge[k];
+      writes_open--;
+    end
+    if (pre.rvalid && in.rready) begin
+      port_read_done = aclk_clk_edge[k];
+      reads_open--;
+    end
+    if (new_write_resp) begin
+      port_write_resp = aclk_clk_edge[k];
+      port_write_code = post.bresp;
+    end
+    if (new_read_resp) begin
+      port_read_resp = aclk_clk_edge[k];
+      port_read_code = post.rresp;
+      port_read_data = post.rdata;
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // Symbol stimulus, driven a quarter period after each clk edge
@@ -541,6 +736,10 @@ module ssbtx_tb;
   count_read_t   count_reads [$];
 
   task automatic core_reset_begins();
+    // a write that an AXI reset cut may have acted before this reset
+    for (int i = 0; i < REG_WORDS; i++)
+      if (reg_unsure[i] && config_register(i))
+        push_config_event(reg_unsure_acc[i], reset_start + 12, edge_count);
     for (int i = 0; i < REG_WORDS; i++) begin
       reg_saved[i] = reg_value[i];
       reg_saved_unsure[i] = reg_unsure[i];
@@ -936,6 +1135,14 @@ module ssbtx_tb;
   } axi_result_t;
 
   int ready_delay_max;
+  int ready_delay_fixed;
+
+  // aclk cycles that the master holds its bready or rready low after a response appears
+  function automatic int ready_delay();
+    if (ready_delay_fixed >= 0)
+      return ready_delay_fixed;
+    return (ready_delay_max > 0) ? $urandom_range(ready_delay_max) : 0;
+  endfunction
 
   task automatic clear_result(output axi_result_t res);
     res.pres = edge_count;
@@ -947,68 +1154,110 @@ module ssbtx_tb;
     res.dropped = 1'b0;
   endtask
 
+  // The master's outputs fall with aresetn, so an access that an AXI reset
+  // cuts is given up at once and never driven again. After the release its
+  // handshake, and any response that the slave still gave, are taken from
+  // the port record. The pulse is at least three aclk cycles, so the record
+  // holds every such response by then.
+  task automatic take_cut(input bit write, inout axi_result_t res);
+    wait (aresetn);
+    res.acc = -1;
+    res.resp = -1;
+    res.done = -1;
+    if (write) begin
+      if (port_write_acc > res.pres)
+        res.acc = port_write_acc;
+      if (res.acc >= 0 && port_write_resp > res.acc) begin
+        res.resp = port_write_resp;
+        res.code = port_write_code;
+      end
+      if (res.resp >= 0 && port_write_done > res.resp)
+        res.done = port_write_done;
+    end else begin
+      if (port_read_acc > res.pres)
+        res.acc = port_read_acc;
+      if (res.acc >= 0 && port_read_resp > res.acc) begin
+        res.resp = port_read_resp;
+        res.code = port_read_code;
+        res.data = port_read_data;
+      end
+      if (res.resp >= 0 && port_read_done > res.resp)
+        res.done = port_read_done;
+    end
+    res.dropped = (res.done < 0);
+  endtask
+
   task automatic write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            input int limit, output axi_result_t res);
     int start;
     int wait_count;
     int delay;
+    int resets;
+    while (!aresetn)
+      next_clk();
     clear_result(res);
+    resets = axi_resets;
     start = edge_count;
     s_axi_awaddr = addr;
     s_axi_wdata = data;
     s_axi_wstrb = strb;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
-    while (res.acc < 0 && !res.dropped) begin
+    while (res.acc < 0 && axi_resets == resets) begin
       @(negedge clk);
-      if (aclk)
+      if (aclk || axi_resets != resets)
         continue;
-      if (!aresetn) begin
-        res.dropped = 1'b1;
-        if (s_axi_awready && s_axi_wready)
-          res.acc = edge_count + 1;
-      end else if (s_axi_awready && s_axi_wready) begin
+      if (s_axi_awready && s_axi_wready) begin
         res.acc = edge_count + 1;
       end else if (edge_count - start > 2 * ACCEPT_LIMIT) begin
         fail($sformatf("write of %h to %h not accepted in %0d aclk cycles", data, addr, ACCEPT_LIMIT));
         finish_run();
       end
     end
-    next_clk();
+    if (axi_resets == resets)
+      next_clk();
+    if (axi_resets != resets) begin
+      take_cut(1'b1, res);
+      return;
+    end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 16'($urandom);
     s_axi_wdata = $urandom;
-    if (res.dropped)
-      return;
 
-    delay = (ready_delay_max > 0) ? $urandom_range(ready_delay_max) : 0;
+    delay = ready_delay();
     s_axi_bready = (delay == 0);
     wait_count = 0;
-    while (res.done < 0 && !res.dropped) begin
+    while (res.done < 0 && axi_resets == resets) begin
       @(negedge clk);
+      if (axi_resets != resets)
+        continue;
       if (s_axi_bvalid && res.resp < 0) begin
         res.resp = edge_count;
         res.code = s_axi_bresp;
       end
       if (aclk)
         continue;
-      if (!aresetn) begin
-        res.dropped = 1'b1;
-      end else if (s_axi_bvalid && s_axi_bready) begin
+      if (s_axi_bvalid && s_axi_bready) begin
         res.done = edge_count + 1;
       end else if (res.resp >= 0) begin
         wait_count++;
         if (wait_count >= delay) begin
           next_clk();
-          s_axi_bready = 1'b1;
+          if (axi_resets == resets)
+            s_axi_bready = 1'b1;
         end
       end else if (edge_count - res.acc > 2 * limit + 8) begin
         fail($sformatf("write of %h to %h accepted at edge %0d: no response in %0d aclk cycles", data, addr, res.acc, limit + 4));
         finish_run();
       end
     end
-    next_clk();
+    if (axi_resets == resets)
+      next_clk();
+    if (axi_resets != resets) begin
+      take_cut(1'b1, res);
+      return;
+    end
     s_axi_bready = 1'b1;
   endtask
 
@@ -1016,36 +1265,41 @@ module ssbtx_tb;
     int start;
     int wait_count;
     int delay;
+    int resets;
+    while (!aresetn)
+      next_clk();
     clear_result(res);
+    resets = axi_resets;
     start = edge_count;
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
-    while (res.acc < 0 && !res.dropped) begin
+    while (res.acc < 0 && axi_resets == resets) begin
       @(negedge clk);
-      if (aclk)
+      if (aclk || axi_resets != resets)
         continue;
-      if (!aresetn) begin
-        res.dropped = 1'b1;
-        if (s_axi_arready)
-          res.acc = edge_count + 1;
-      end else if (s_axi_arready) begin
+      if (s_axi_arready) begin
         res.acc = edge_count + 1;
       end else if (edge_count - start > 2 * ACCEPT_LIMIT) begin
         fail($sformatf("read of %h not accepted in %0d aclk cycles", addr, ACCEPT_LIMIT));
         finish_run();
       end
     end
-    next_clk();
+    if (axi_resets == resets)
+      next_clk();
+    if (axi_resets != resets) begin
+      take_cut(1'b0, res);
+      return;
+    end
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 16'($urandom);
-    if (res.dropped)
-      return;
 
-    delay = (ready_delay_max > 0) ? $urandom_range(ready_delay_max) : 0;
+    delay = ready_delay();
     s_axi_rready = (delay == 0);
     wait_count = 0;
-    while (res.done < 0 && !res.dropped) begin
+    while (res.done < 0 && axi_resets == resets) begin
       @(negedge clk);
+      if (axi_resets != resets)
+        continue;
       if (s_axi_rvalid && res.resp < 0) begin
         res.resp = edge_count;
         res.code = s_axi_rresp;
@@ -1053,22 +1307,26 @@ module ssbtx_tb;
       end
       if (aclk)
         continue;
-      if (!aresetn) begin
-        res.dropped = 1'b1;
-      end else if (s_axi_rvalid && s_axi_rready) begin
+      if (s_axi_rvalid && s_axi_rready) begin
         res.done = edge_count + 1;
       end else if (res.resp >= 0) begin
         wait_count++;
         if (wait_count >= delay) begin
           next_clk();
-          s_axi_rready = 1'b1;
+          if (axi_resets == resets)
+            s_axi_rready = 1'b1;
         end
       end else if (edge_count - res.acc > 2 * limit + 8) begin
         fail($sformatf("read of %h accepted at edge %0d: no response in %0d aclk cycles", addr, res.acc, limit + 4));
         finish_run();
       end
     end
-    next_clk();
+    if (axi_resets == resets)
+      next_clk();
+    if (axi_resets != resets) begin
+      take_cut(1'b0, res);
+      return;
+    end
     s_axi_rready = 1'b1;
   endtask
 
@@ -1209,7 +1467,9 @@ module ssbtx_tb;
     write_raw(addr, data, strb, limit, res);
     refuse = refused(1'b1, addr, data, shadow_at(res.resp, 2)[4:0]);
 
-    if (res.dropped) begin
+    // Writes are not posted, so a response that the master's reset kept it
+    // from taking still tells the outcome.
+    if (res.dropped && res.resp < 0) begin
       if (res.acc >= 0)
         mark_unsure_write(addr, data, res.acc, 1'b1);
       return;
@@ -1303,6 +1563,15 @@ module ssbtx_tb;
       end
       AREA_NONE: ;
       default: begin
+        if (in_reset[acc])
+          return;
+        // A core reset that began since returns the register to its reset
+        // value in any case, but the words before it may use either value.
+        if (reset_start > acc) begin
+          if (config_register(word))
+            push_config_event(acc, reset_start + 12, edge_count);
+          return;
+        end
         if (!refused(1'b1, addr, data, ctrl_value())) begin
           if (word == 2 || word == 4)
             fail("bench: a CTRL or PRBS_SEED write was cut by an AXI reset, which the checker cannot place");
@@ -1359,7 +1628,7 @@ module ssbtx_tb;
     previous = expected_read(addr, known_previous);
     read_raw(addr, REG_LIMIT, res);
     refuse = refused(1'b0, addr, '0, shadow_at(res.resp, 2)[4:0]);
-    if (res.dropped)
+    if (res.dropped && res.resp < 0)
       return;
 
     if (res.resp - res.acc > 2 * REG_LIMIT)
@@ -1438,7 +1707,7 @@ module ssbtx_tb;
       if (res.data === reg_unsure_new[word] && res.data !== reg_unsure_old[word]) begin
         reg_value[word] = res.data;
         if (config_register(word))
-          push_config_event(reg_unsure_acc[word], res.resp + 12 + TONE_BUSY_LIMIT, edge_count);
+          push_config_event(reg_unsure_acc[word], res.resp + 12 + (word == 6 || word == 7 ? TONE_BUSY_LIMIT : 0), edge_count);
         if (word == 5)
           length_events.push_back('{edge_at: res.resp, value: int'(res.data)});
       end
@@ -1527,9 +1796,15 @@ module ssbtx_tb;
   axi_result_t read_result;
   int          check_request;
   logic        check_pending;
+  int          write_tickets;
+  int          write_turn;
+  int          read_tickets;
+  int          read_turn;
 
   initial begin
     write_pending = 1'b0;
+    write_tickets = 0;
+    write_turn = 0;
     forever begin
       wait (write_pending);
       serve_write(write_request_addr, write_request_data, write_request_strb, write_result);
@@ -1539,6 +1814,8 @@ module ssbtx_tb;
 
   initial begin
     read_pending = 1'b0;
+    read_tickets = 0;
+    read_turn = 0;
     forever begin
       wait (read_pending);
       serve_read(read_request_addr, read_result);
@@ -1555,23 +1832,34 @@ module ssbtx_tb;
     end
   end
 
+  // Requests are served in the order they are posted. An access cut by an
+  // AXI reset ends at the release, in the same time step as a test posts
+  // its first access after it, so each caller waits for its turn.
   task automatic write_access(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                               output axi_result_t res);
-    wait (!write_pending);
+    int ticket;
+    ticket = write_tickets++;
+    while (write_turn != ticket || write_pending)
+      @(write_turn or write_pending);
     write_request_addr = addr;
     write_request_data = data;
     write_request_strb = strb;
     write_pending = 1'b1;
     wait (!write_pending);
     res = write_result;
+    write_turn++;
   endtask
 
   task automatic read_access(input logic [15:0] addr, output axi_result_t res);
-    wait (!read_pending);
+    int ticket;
+    ticket = read_tickets++;
+    while (read_turn != ticket || read_pending)
+      @(read_turn or read_pending);
     read_request_addr = addr;
     read_pending = 1'b1;
     wait (!read_pending);
     res = read_result;
+    read_turn++;
   endtask
 
   // Convenience forms
@@ -1647,19 +1935,59 @@ module ssbtx_tb;
       fail("bench: core reset end not where the synchronizer puts it");
   endtask
 
-  // aresetn low for the given number of aclk cycles, driven from aclk;
-  // returns just after the edge that samples it high
-  task automatic pulse_axi_reset(int cycles);
-    if (!aclk)
-      next_aclk();
+  // aresetn falls at this moment; the master gives up its accesses in
+  // flight, and its outputs stay as they are until axi_master_reset
+  function automatic void axi_reset_fall();
     aresetn = 1'b0;
-    repeat (cycles)
-      next_aclk();
+    axi_assert_time = $realtime;
+    axi_resets++;
+  endfunction
+
+  function automatic void axi_master_reset();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_araddr = '0;
+  endfunction
+
+  // aresetn and every output of the master fall together, at this moment
+  function automatic void axi_reset_assert();
+    axi_reset_fall();
+    axi_master_reset();
+  endfunction
+
+  // aresetn rises just after the first aclk edge by which it has been low
+  // for the given number of aclk cycles, as from an aclk register, and the
+  // master's readies rise with it; returns at that moment, so that an
+  // access posted next is presented in the first cycle after the release
+  task automatic axi_reset_release(int cycles);
+    do
+      next_aclk();
+    while ($realtime - axi_assert_time < 2.0 * period_ns * cycles - 0.0005);
     aresetn = 1'b1;
-    next_aclk();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    s_axi_wstrb = 4'hF;
+  endtask
+
+  // aresetn low for the given number of aclk cycles from just after an aclk edge
+  task automatic pulse_axi_reset(int cycles);
+    if (!aclk)
+      next_aclk();
+    axi_reset_assert();
+    axi_reset_release(cycles);
+  endtask
+
+  // Every register that a cut write left unsure is read back
+  task automatic resolve_unsure();
+    for (int word = 0; word < REG_WORDS; word++)
+      if (reg_unsure[word])
+        read_reg(16'(4 * word));
   endtask
 
   task automatic wait_tone_idle();
@@ -1755,6 +2083,7 @@ module ssbtx_tb;
     vector_limit = 0;
     total_stats = '0;
     ready_delay_max = 0;
+    ready_delay_fixed = -1;
     for (int e = 0; e < MAX_EDGES; e++) begin
       mark_ctrl[e] = 1'b0;
       mark_seed[e] = 1'b0;
@@ -2543,13 +2872,25 @@ module ssbtx_tb;
     checkpoint();
   endtask
 
+  // The first read after an AXI reset, presented in the first cycle after
+  // the release, has its handshake at edge R + 5, unless another access
+  // presented with it takes that edge
+  task automatic read_after_axi_reset(logic [15:0] addr);
+    axi_result_t res;
+    read_access(addr, res);
+    if (res.acc != axi_first_acc && !(axi_first_handshake == axi_first_acc && res.acc > axi_first_acc))
+      fail($sformatf("read of %h presented in the first cycle after the AXI reset: handshake at edge %0d, expected %0d (R + 5)",
+                     addr, res.acc, axi_first_acc));
+  endtask
+
   // AXI reset alone: the core keeps transmitting with its configuration
   task automatic test_reset_axi();
     axi_result_t cut;
-    int          cut_at_reset;
+    int          refused_at_handshake;
     int          cut_later;
+    int          dropped_before;
 
-    cut_at_reset = 0;
+    refused_at_handshake = 0;
     cut_later = 0;
 
     load_corr_table(1'b0);
@@ -2569,7 +2910,7 @@ module ssbtx_tb;
         while (s_axi_arvalid)
           next_clk();
         pulse_axi_reset(6);
-        read_reg(A_COPY);
+        read_after_axi_reset(A_COPY);
       end
     join
     if (!cut.dropped && cut.done > 0)
@@ -2577,7 +2918,7 @@ module ssbtx_tb;
     check_all_registers();
     run_cycles(50);
 
-    // One-cycle AXI resets at every cycle of a coefficient write and read.
+    // The shortest AXI reset at every cycle of a coefficient write and read.
     // Old and new values are never zero, so that a write whose data was
     // cleared by the reset shows, and every partition's copy is read back.
     for (int d = 0; d < 24; d++) begin
@@ -2589,20 +2930,19 @@ module ssbtx_tb;
       do
         value = 10'($urandom);
       while (value == '0 || value == reg_value[64 + index][9:0]);
+      dropped_before = readies_dropped;
       fork
         write_access(coef_addr(index), 32'($signed(value)), 4'hF, cut);
         begin
           repeat (d) next_aclk();
-          pulse_axi_reset(1);
-          read_reg(A_CTRL);
+          pulse_axi_reset(AXI_RESET_MIN);
+          read_after_axi_reset(A_CTRL);
         end
       join
-      if (cut.dropped && cut.acc >= 0) begin
-        if (cut.acc == last_axi_reset_edge)
-          cut_at_reset++;
-        else
-          cut_later++;
-      end
+      if (readies_dropped != dropped_before)
+        refused_at_handshake++;
+      else if (cut.dropped && cut.acc >= 0)
+        cut_later++;
       for (int copy = 0; copy < NUM_PARTS; copy++) begin
         write_reg(A_COPY, copy);
         read_reg(coef_addr(index));
@@ -2612,16 +2952,16 @@ module ssbtx_tb;
         read_access(coef_addr(d % NUM_COEFS), cut);
         begin
           repeat (d) next_aclk();
-          pulse_axi_reset(1);
-          read_reg(coef_addr((d + 1) % NUM_COEFS));
+          pulse_axi_reset(AXI_RESET_MIN);
+          read_after_axi_reset(coef_addr((d + 1) % NUM_COEFS));
         end
       join
       run_cycles(4);
     end
-    $display("reset_axi: coefficient writes accepted at the AXI reset edge %0d, cut after acceptance %0d",
-             cut_at_reset, cut_later);
-    if (cut_at_reset + cut_later == 0)
-      fail("bench: no AXI reset landed on an accepted coefficient write");
+    $display("reset_axi: coefficient writes whose valid fell while ready was high %0d, cut after the handshake %0d",
+             refused_at_handshake, cut_later);
+    if (refused_at_handshake == 0 || cut_later == 0)
+      fail("bench: the AXI resets did not land both on a ready and after the handshake of a coefficient write");
     run_cycles(60);
     read_reg(A_STATUS);
     check_all_registers();
@@ -2699,7 +3039,7 @@ module ssbtx_tb;
         write_access(corr_addr(d % 16, target), {4'h0, random_corr()}, 4'hF, res);
         begin
           repeat (d) next_aclk();
-          pulse_axi_reset(1);
+          pulse_axi_reset(AXI_RESET_MIN);
           read_reg(corr_addr((d + 5) % 16, other));
         end
       join
@@ -2713,7 +3053,7 @@ module ssbtx_tb;
         read_access(corr_addr(d % 16, target), res);
         begin
           repeat (d) next_aclk();
-          pulse_axi_reset(1);
+          pulse_axi_reset(AXI_RESET_MIN);
           read_reg(corr_addr((d + 3) % 16, other));
         end
       join
@@ -2721,6 +3061,402 @@ module ssbtx_tb;
     end
     $display("reset_corr: AXI reset in a write: %0d before acceptance, %0d cut, %0d answered; in a read: %0d, %0d, %0d",
              outcome[5], outcome[6], outcome[7], outcome[8], outcome[9], outcome[10]);
+    stim_mode = STIM_BLANK;
+    set_ctrl(0);
+    checkpoint();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Asynchronous AXI reset
+
+  typedef enum int {CUT_NEVER, CUT_EITHER, CUT_DONE} cut_outcome_t;
+
+  logic async_over;
+  logic traffic_stop;
+  int   traffic_counts [3];
+
+  // A nonzero coefficient value other than the one the register holds
+  function automatic logic [31:0] new_coef(int index);
+    logic [9:0] value;
+    do
+      value = 10'($urandom);
+    while (value == '0 || value == reg_value[64 + index][9:0]);
+    return 32'($signed(value));
+  endfunction
+
+  function automatic logic [31:0] new_seed();
+    logic [12:0] value;
+    do
+      value = 13'($urandom);
+    while (value == '0 || value == reg_value[4][12:0]);
+    return 32'(value);
+  endfunction
+
+  function automatic cut_outcome_t cut_outcome(axi_result_t res);
+    if (res.acc < 0)
+      return CUT_NEVER;
+    if (res.dropped && res.resp < 0)
+      return CUT_EITHER;
+    return CUT_DONE;
+  endfunction
+
+  // kind 0 a coefficient write, 1 a coefficient read, 2 a PRBS_SEED write
+  task automatic async_access(int kind, int index, logic [31:0] value, output axi_result_t res);
+    case (kind)
+      0: write_access(coef_addr(index), value, 4'hF, res);
+      1: read_access(coef_addr(index), res);
+      default: write_access(A_SEED, value, 4'hF, res);
+    endcase
+  endtask
+
+  // An access presented just after an aclk edge A, and aresetn falling at
+  // A + position aclk cycles + offset ns, for the shortest pulse. The
+  // master's outputs fall with it, or, with a lag, just after the lag-th
+  // aclk edge after it, as from the master's own reset register. The first
+  // access after the release reads the written register, or for a read
+  // another coefficient with a different value, so that a stale response
+  // shows.
+  task automatic async_case(input int kind, input int index, input int position, input real offset,
+                            input int lag, output axi_result_t res, output axi_phase_t phase);
+    int          other;
+    logic [31:0] value;
+    logic [15:0] first;
+    realtime     presented;
+
+    other = (index + 1) % NUM_COEFS;
+    case (kind)
+      0: begin
+        value = new_coef(index);
+        first = coef_addr(index);
+      end
+      1: begin
+        if (reg_value[64 + other] == reg_value[64 + index])
+          write_reg(coef_addr(other), new_coef(other));
+        value = '0;
+        first = coef_addr(other);
+      end
+      default: begin
+        value = new_seed();
+        first = A_SEED;
+      end
+    endcase
+
+    next_aclk();
+    presented = $realtime - settle_ns;
+    async_over = 1'b0;
+    fork
+      begin
+        async_access(kind, index, value, res);
+        async_over = 1'b1;
+      end
+      begin
+        #(presented + 2.0 * period_ns * position + offset - $realtime);
+        axi_reset_fall();
+        repeat (lag)
+          next_aclk();
+        axi_master_reset();
+        axi_reset_release(AXI_RESET_MIN);
+        wait (async_over);
+        read_after_axi_reset(first);
+      end
+    join
+    phase = axi_fall_phase;
+
+    // a cut coefficient write whose outcome the bench cannot know must
+    // read back alike through every partition's copy
+    if (kind == 0 && cut_outcome(res) == CUT_EITHER) begin
+      for (int copy = 0; copy < NUM_PARTS; copy++) begin
+        write_reg(A_COPY, copy);
+        read_reg(coef_addr(index));
+      end
+      write_reg(A_COPY, 0);
+    end
+  endtask
+
+  // A master that sees its reset late presents a new access just after E1,
+  // which E2 samples, and drops its outputs just after E2. The slave may
+  // offer ready after E2, but the reset acts at E3, so the access is never
+  // carried out.
+  task automatic async_late_access(int kind, int index, real offset);
+    logic [31:0] value;
+    int          other;
+    realtime     edge_time;
+    other = (index + 1) % NUM_COEFS;
+    if (kind == 1 && reg_value[64 + other] == reg_value[64 + index])
+      write_reg(coef_addr(other), new_coef(other));
+    value = new_coef(index);
+    next_aclk();
+    edge_time = $realtime - settle_ns;
+    #(edge_time + offset - $realtime);
+    axi_reset_fall();
+    next_aclk();
+    if (kind == 0) begin
+      s_axi_awaddr = coef_addr(index);
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = coef_addr(index);
+      s_axi_arvalid = 1'b1;
+    end
+    next_aclk();
+    axi_master_reset();
+    axi_reset_release(AXI_RESET_MIN);
+    read_after_axi_reset(coef_addr(kind == 0 ? index : other));
+  endtask
+
+  // Coefficient writes and reads until traffic_stop, each cut write read
+  // back before the next access
+  task automatic async_traffic();
+    axi_result_t res;
+    int          n;
+    n = 0;
+    while (!traffic_stop) begin
+      case (n % 3)
+        0: write_access(coef_addr(n % 4), new_coef(n % 4), 4'hF, res);
+        1: read_access(coef_addr((n + 1) % 4), res);
+        default: read_access(A_CTRL, res);
+      endcase
+      if (res.dropped)
+        traffic_counts[2]++;
+      else
+        traffic_counts[res.code == OKAY ? 0 : 1]++;
+      if (res.dropped && res.resp < 0)
+        resolve_unsure();
+      n++;
+    end
+  endtask
+
+  task automatic test_reset_async();
+    axi_result_t res;
+    axi_result_t probe;
+    axi_phase_t  phase;
+    cut_outcome_t outcome;
+    real         offsets [4];
+    real         phases [3];
+    int          span [3];
+    int          answer [3];
+    int          seen [2][4];
+    int          outcomes [3][3];
+    int          lag_outcomes [2][3];
+    int          positions [$];
+    int          index;
+    int          start_late;
+    realtime     pulse;
+    string       names [4] = '{"idle", "accepting", "waiting", "responding"};
+    string       kinds [2] = '{"coefficient write", "coefficient read"};
+
+    offsets = '{0.25 * period_ns, period_ns, 1.75 * period_ns, 2.0 * period_ns - 0.001};
+    foreach (seen[k, p])
+      seen[k][p] = 0;
+    foreach (outcomes[k, o])
+      outcomes[k][o] = 0;
+    foreach (lag_outcomes[k, o])
+      lag_outcomes[k][o] = 0;
+    start_late = axi_late_falls;
+
+    // nonzero coefficients, so that a write that lost its data shows
+    for (int i = 0; i < NUM_COEFS; i++)
+      write_reg(coef_addr(i), new_coef(i));
+    wait_tone_idle();
+    stim_valid_pct = 100;
+    stim_mode = STIM_RANDOM;
+    set_ctrl(TX | SRC_PRBS);
+    run_cycles(40);
+
+    // unperturbed aclk cycles from presentation to the response and to
+    // its completion, with the master's ready held low for three cycles
+    ready_delay_fixed = 3;
+    for (int kind = 0; kind < 3; kind++) begin
+      next_aclk();
+      async_access(kind, 7, kind == 2 ? new_seed() : new_coef(7), probe);
+      answer[kind] = (probe.resp - probe.pres) / 2;
+      span[kind] = (probe.done - probe.pres) / 2;
+    end
+    $display("reset_async: aclk cycles from presentation to response and completion: coefficient write %0d %0d, read %0d %0d, PRBS_SEED write %0d %0d",
+             answer[0], span[0], answer[1], span[1], answer[2], span[2]);
+    checkpoint();
+
+    // aresetn and the master's outputs falling at four offsets in every
+    // aclk cycle of a coefficient write and read, from before the first
+    // edge that samples the valid to after the completion
+    index = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int position = 0; position <= span[kind] + 1; position++)
+        foreach (offsets[o]) begin
+          async_case(kind, index, position, offsets[o], 0, res, phase);
+          index = (index + 5) % NUM_COEFS;
+          seen[kind][phase]++;
+          outcomes[kind][cut_outcome(res)]++;
+        end
+    checkpoint();
+
+    // The same with the master's outputs falling one or two aclk edges
+    // after aresetn, so that E1 and E2 still sample them
+    for (int kind = 0; kind < 2; kind++)
+      for (int lag = 1; lag <= 2; lag++)
+        for (int position = 0; position <= span[kind] + 1; position++)
+          for (int o = 0; o < 4; o += 3) begin
+            async_case(kind, index, position, offsets[o], lag, res, phase);
+            index = (index + 5) % NUM_COEFS;
+            lag_outcomes[kind][cut_outcome(res)]++;
+          end
+    checkpoint();
+
+    // a new access presented after aresetn fell
+    for (int kind = 0; kind < 2; kind++)
+      for (int o = 0; o < 4; o += 3) begin
+        async_late_access(kind, index, offsets[o]);
+        index = (index + 5) % NUM_COEFS;
+      end
+
+    // PRBS_SEED writes restart the sequence, so one carried out twice, or
+    // one carried out although its valid fell before the handshake, shows
+    // in the DAC words. Only cuts whose outcome is known are made: before
+    // the handshake, and once the response is given.
+    positions = '{0, 1};
+    for (int position = answer[2]; position <= span[2] + 1; position++)
+      positions.push_back(position);
+    foreach (positions[n])
+      foreach (offsets[o]) begin
+        async_case(2, 0, positions[n], offsets[o], 0, res, phase);
+        outcomes[2][cut_outcome(res)]++;
+        run_cycles(20);
+      end
+    checkpoint();
+
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("reset_async: %s cut in phase idle %0d, accepting %0d, waiting %0d, responding %0d; before the handshake %0d, after it with no response %0d, after the response %0d",
+               kinds[kind], seen[kind][0], seen[kind][1], seen[kind][2], seen[kind][3],
+               outcomes[kind][CUT_NEVER], outcomes[kind][CUT_EITHER], outcomes[kind][CUT_DONE]);
+      foreach (names[p])
+        if (seen[kind][p] == 0)
+          fail($sformatf("bench: no AXI reset found the slave %s in a %s", names[p], kinds[kind]));
+    end
+    for (int kind = 0; kind < 2; kind++)
+      $display("reset_async: %s with the master's outputs falling later: cut before the handshake %0d, after it with no response %0d, after the response %0d",
+               kinds[kind], lag_outcomes[kind][CUT_NEVER], lag_outcomes[kind][CUT_EITHER], lag_outcomes[kind][CUT_DONE]);
+    $display("reset_async: PRBS_SEED writes never carried out %0d, carried out %0d", outcomes[2][CUT_NEVER], outcomes[2][CUT_DONE]);
+    if (outcomes[0][CUT_NEVER] == 0 || outcomes[0][CUT_EITHER] == 0 || outcomes[2][CUT_NEVER] == 0 || outcomes[2][CUT_DONE] == 0)
+      fail("bench: the sweep missed an outcome of a cut write");
+
+    // The shortest pulse from the first and the second clk cycle of an
+    // aclk cycle and from inside the setup window of the next edge, with a
+    // response waiting for the master's ready
+    phases = '{settle_ns, period_ns + settle_ns, 2.0 * period_ns - 0.001};
+    ready_delay_fixed = 1000;
+    for (int kind = 0; kind < 2; kind++)
+      foreach (phases[n]) begin
+        int          other;
+        logic [31:0] value;
+        index = (index + 5) % NUM_COEFS;
+        other = (index + 1) % NUM_COEFS;
+        if (kind == 1 && reg_value[64 + other] == reg_value[64 + index])
+          write_reg(coef_addr(other), new_coef(other));
+        value = new_coef(index);
+        async_over = 1'b0;
+        fork
+          begin
+            async_access(kind, index, value, res);
+            async_over = 1'b1;
+          end
+          begin
+            do
+              next_clk();
+            while (!(kind == 0 ? s_axi_bvalid : s_axi_rvalid));
+            next_aclk();
+            #(phases[n] - settle_ns);
+            axi_reset_assert();
+            axi_reset_release(AXI_RESET_MIN);
+            pulse = $realtime - axi_assert_time;
+            wait (async_over);
+            read_after_axi_reset(coef_addr(kind == 0 ? index : other));
+          end
+        join
+        $display("reset_async: %s with its response waiting, aresetn low for %0.3f ns from %0.3f ns after an aclk edge",
+                 kinds[kind], pulse, phases[n]);
+        if (axi_fall_phase != AXI_RESPONDING || res.resp < 0 || !res.dropped)
+          fail("bench: the shortest AXI reset did not find a response waiting");
+      end
+    ready_delay_fixed = -1;
+    if (axi_late_falls == start_late)
+      $display("reset_async: every fall inside a setup window was taken by the next edge");
+    checkpoint();
+
+    // Both resets with traffic: together, each starting while the other is
+    // low, and one ending as the other begins
+    traffic_counts = '{0, 0, 0};
+    for (int scenario = 0; scenario < 5; scenario++) begin
+      realtime edge_time;
+      wait_tone_idle();
+      set_ctrl(TX | SRC_PRBS);
+      run_cycles(40);
+      traffic_stop = 1'b0;
+      fork
+        async_traffic();
+        begin
+          run_cycles(7 + 3 * scenario);
+          next_aclk();
+          edge_time = $realtime - settle_ns;
+          #(edge_time + 0.75 * period_ns - $realtime);
+          case (scenario)
+            0: begin
+              rst_n = 1'b0;
+              axi_reset_assert();
+              axi_reset_release(AXI_RESET_MIN);
+              rst_n = 1'b1;
+            end
+            1: begin
+              axi_reset_assert();
+              #(2.5 * period_ns);
+              rst_n = 1'b0;
+              axi_reset_release(AXI_RESET_MIN);
+              #(8.3 * period_ns);
+              rst_n = 1'b1;
+            end
+            2: begin
+              rst_n = 1'b0;
+              #(2.5 * period_ns);
+              axi_reset_assert();
+              #(2.0 * period_ns);
+              rst_n = 1'b1;
+              axi_reset_release(AXI_RESET_MIN);
+            end
+            3: begin
+              axi_reset_assert();
+              axi_reset_release(AXI_RESET_MIN);
+              rst_n = 1'b0;
+              run_cycles(12);
+              #(0.3 * period_ns);
+              rst_n = 1'b1;
+            end
+            default: begin
+              rst_n = 1'b0;
+              #(4.5 * period_ns);
+              rst_n = 1'b1;
+              axi_reset_assert();
+              axi_reset_release(AXI_RESET_MIN);
+            end
+          endcase
+          run_cycles(60);
+          traffic_stop = 1'b1;
+        end
+      join
+      $display("reset_async: scenario %0d, the AXI reset found the slave %s", scenario, names[axi_fall_phase]);
+      resolve_unsure();
+      for (int i = 0; i < 4; i++)
+        read_reg(coef_addr(i));
+    end
+    $display("reset_async: traffic beside both resets: %0d accesses OKAY, %0d SLVERR, %0d cut by the AXI reset after the presentation",
+             traffic_counts[0], traffic_counts[1], traffic_counts[2]);
+    if (traffic_counts[1] == 0 || traffic_counts[2] == 0)
+      fail("bench: the traffic beside both resets was never cut or refused");
+    check_all_registers();
+    check_all_copies();
+    wait_tone_idle();
+    set_ctrl(TX | SRC_PRBS);
+    run_cycles(60);
     stim_mode = STIM_BLANK;
     set_ctrl(0);
     checkpoint();
@@ -2905,10 +3641,13 @@ module ssbtx_tb;
       "switch": test_switch();
       "saturate": test_saturate();
       "tone": test_tone();
-      "reset_core": test_reset_core();
-      "reset_pulse": test_reset_pulse();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_pulse();
+      end
       "reset_axi": test_reset_axi();
       "reset_corr": test_reset_corr();
+      "reset_async": test_reset_async();
       "collide": test_collide();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -137,13 +137,24 @@ module reset_tb;
     end
   end
 
-  // AXI reset: the outputs are low from the first aclk edge that samples
-  // aresetn low, and known from then on.
+  // AXI reset: aresetn passes a two-stage synchronizer, so the outputs are
+  // low from the third aclk edge after it falls (E3) through the third edge
+  // after the last edge that samples it low (R + 3), and known from E3 on.
+  // The power-on reset falls before the first edge.
+  longint aclk_edges = 0;
+  longint fall_edge = 0;
+  longint low_edge = -8;
   bit axi_checked = 0;
   bit axi_in_reset = 0;
 
+  always @(negedge aresetn)
+    fall_edge = aclk_edges;
+
   always @(posedge aclk) begin
-    axi_in_reset = aresetn === 1'b0;
+    aclk_edges++;
+    if (aresetn === 1'b0)
+      low_edge = aclk_edges;
+    axi_in_reset = aclk_edges >= fall_edge + 3 && aclk_edges <= low_edge + 3;
     if (axi_in_reset)
       axi_checked = 1;
   end
@@ -224,9 +235,13 @@ module reset_tb;
       fail($sformatf("write of 0x%04h not answered in %0d aclk cycles", addr, ANSWER_LIMIT));
   endtask
 
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+  // A read at the release of an AXI reset is presented at the release edge
+  // R and must be accepted at R + 5.
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          input bit at_release = 0);
     int cycles = 0;
-    @(posedge aclk);
+    if (!at_release)
+      @(posedge aclk);
     s_axi_araddr <= addr;
     s_axi_arvalid <= 1'b1;
     do begin
@@ -234,6 +249,9 @@ module reset_tb;
       cycles++;
     end while (s_axi_arready !== 1'b1 && cycles < ACCEPT_LIMIT);
     s_axi_arvalid <= 1'b0;
+    if (at_release && cycles != 5)
+      fail($sformatf("read of 0x%04h presented at the AXI reset's release accepted %0d aclk edges later, not 5",
+                     addr, cycles));
     if (cycles >= ACCEPT_LIMIT) begin
       fail($sformatf("read of 0x%04h not accepted in %0d aclk cycles", addr, ACCEPT_LIMIT));
       data = 'x;
@@ -305,12 +323,19 @@ module reset_tb;
     rst_n = 1'b1;
   endtask
 
+  // aresetn may fall at any time, so it changes between clock edges, and it
+  // is released at the first aclk edge after at least the given number of
+  // aclk cycles, as from an aclk register. Returns at the release edge.
   task automatic axi_reset(input int cycles);
+    realtime fall;
     @(posedge aclk);
-    aresetn <= 1'b0;
+    #0.3;
+    aresetn = 1'b0;
+    fall = $realtime;
     resets++;
-    repeat (cycles)
+    do
       @(posedge aclk);
+    while ($realtime - fall < 2.0 * cycles);
     aresetn <= 1'b1;
   endtask
 
@@ -380,9 +405,9 @@ module reset_tb;
       @(posedge clk);
     check_reset_values();
 
-    // AXI reset alone, then an access in its first cycle after
+    // The shortest AXI reset alone, then an access in its first cycle after
     axi_reset(3);
-    axi_read(A_ID, data, resp);
+    axi_read(A_ID, data, resp, 1'b1);
     if (resp !== OKAY || data !== ID_VALUE)
       fail($sformatf("ID reads 0x%08h with %b after the AXI reset", data, resp));
 
