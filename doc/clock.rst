@@ -110,9 +110,13 @@ and swaps the gate of a branch more than 5 ps late (``CLOCK_VT_PS``) to its
 LVT flavor of the same size, then, while the branch is still late, each
 level of its buffers from the gate down, timing it again after each step.
 A flavor has the same footprint and pins, so placement and routing stay as
-they are. In run part-13 the tone gate alone went from ICGx2 RVT to LVT,
-which brought its registers to +2.7 ps at SS and +6.4 ps at FF; no other
-gate was late.
+they are. A swap speeds the branch at FF too, so each step is timed at both
+corners, and a step that would leave the branch more than 10 ps from the
+free clock at FF (the clock check's limit) is undone. In runs part-13 and
+part-14 the tone gate alone went from ICGx2 RVT to LVT, which brought its
+registers from +11.4 to +2.7 ps at SS and from +9.2 to +6.4 ps at FF; no
+other gate was late. With the FF limit set to 2 ps the hook undid that
+swap (``runs/part-14.rst``).
 
 Sign-off reads a clock latency of 264 ps, a skew of 18 ps and a port skew
 of 11 ps, with at most 28 ps of slew at a clock pin (run part-13). The timing views of the
@@ -171,7 +175,8 @@ The tree is built in the tree hook (``flow/scripts/top_clock_tree_pre.tcl``)
 before the flow's own tree step, which only keeps it. Figures on this page
 come from run top-16 (``runs/top-11-16.rst``), with the extracted layout,
 the last before the outline was frozen; ``runs/top-17.rst`` gives those of
-the top on the frozen outline.
+the top on the frozen outline and ``runs/top-18.rst`` those with the AXI
+reset change.
 
 Trunk
 ~~~~~

@@ -1,9 +1,39 @@
 Integration notes
 =================
 
-These notes are for the team that places Sleet-SSBTX in the transceiver.
-Ports and registers are in the interface page, and the budgets behind the
-numbers below in the timing page.
+Sleet-SSBTX is delivered as a hardened block, ``ssbtx``, of 444.896 x
+147.616 um on ASAP7, which holds four instances of the hardened partition
+``ssbtx_part`` (95.958 x 129.600 um). These notes are for the team that
+places it in the transceiver. Ports and registers are in the interface
+page, and the budgets behind the numbers below in the timing page. Every
+figure names the run that gave it; the runs table is in ``runs.csv``.
+
+Pins and budgets
+----------------
+
+All pins are on M5 (north and south edges) or M4 (west edge). The
+floorplan page lists them edge by edge.
+
+===============  =======  ======  =================================  ===================
+interface        edge     clock   budget outside the block           driver and load
+===============  =======  ======  =================================  ===================
+``sym_``         west     clk     450 ps input delay                 BUFx4
+``dac_``         south    clk     400 ps output delay                10 fF
+``s_axi_``       north    aclk    1000 ps input and output delay     BUFx4, 5 fF
+``rst_n``        west     clk     asynchronous, 450 ps input row     BUFx4
+``aresetn``      north    aclk    asynchronous, 450 ps input row     BUFx4
+``scan_en``      north    clk     450 ps input delay                 BUFx4
+``scan_in``      north    clk     450 ps input delay                 BUFx4
+``scan_out``     north    clk     400 ps output delay                5 fF
+===============  =======  ======  =================================  ===================
+
+Delays count from the mean clock arrival at the block's registers, as the
+sign-off constraints define them (``at_mean_arrival``), so the budget holds
+however long the chip's clock tree is, as long as the block's clock pins
+see the clock the constraints assume. The two resets only feed their
+synchronizers. Each is bounded to 1000 ps from its port with the 450 ps row
+outside, which leaves the wire to the first stage 550 ps, and has no hold
+check. In shift mode every port has 3000 ps in and out on a 10 ns period.
 
 Clocks
 ------
@@ -13,63 +43,164 @@ chain of the DAC sample clock, with the rising edges of ``aclk`` on every
 other rising edge of ``clk``. The block times every path between them as a
 single-cycle path of 1 ns and has no synchronizer between them, so the two
 clock pins may be at most 20 ps apart. The constraints carry that skew as
-extra uncertainty on the paths between the clocks. ``clk`` enters on the
-south edge at the foot of the middle channel, and ``aclk`` on the north
-edge with the AXI pins. Inside the block ``aclk``'s tree is built to
-``clk``'s insertion delay, within 10.3 ps at SS and 13.0 ps at FF (run
-top-17).
+50 ps of setup and 30 ps of hold uncertainty on the paths between the
+clocks. ``clk`` enters on the south edge at the foot of the middle
+channel, and ``aclk`` on the north edge with the AXI pins.
+
+Inside the block ``aclk``'s tree is built to ``clk``'s insertion delay.
+The measured figures are in the table (top's clock check, run top-18).
+
+====================================================  ===========  ===========
+figure                                                SS           FF
+====================================================  ===========  ===========
+``clk`` insertion delay to the top's registers        435.9 ps     245.1 ps
+``aclk`` registers against ``clk`` registers          +7.1 ps      -14.6 ps
+skew between the four partition clock pins            1.8 ps       1.3 ps
+====================================================  ===========  ===========
 
 Resets
 ------
 
 ``rst_n`` may be asserted and released at any time. It passes a two-stage
-synchronizer, and the core reset lasts at least two ``clk`` cycles even for
-a one-cycle pulse.
+synchronizer. The core reset is asserted from the second ``clk`` edge that
+samples ``rst_n`` low, lasts at least two ``clk`` cycles even for a
+one-cycle pulse, and ends at the third edge after ``rst_n`` is sampled high.
+It clears the datapath and every register, mutes the DAC outputs and
+ignores ``sym_``. AXI accesses to core resources during it end with SLVERR.
+SRAM contents are kept.
 
-``aresetn`` is taken as a synchronous input of the ``aclk`` domain, in
-assertion as well as release, with the AXI input budget of 1.0 ns. It must
-be driven from an ``aclk`` register. An asynchronous assertion, which the
-AXI rules allow but this block does not accept, could leave some AXI
-registers reset one edge before the others. The block keeps the address and
-data registers of the AXI side out of reset, so such an assertion can drop
-an access but not change the data of a write.
+``aresetn`` may be asserted at any time, as the AXI rules allow, and must be
+released synchronously to ``aclk``. It must stay low for at least three
+``aclk`` cycles (6 ns). It passes a two-stage ``aclk`` synchronizer, whose
+reset acts at the third ``aclk`` edge after the assertion (the fourth if the
+assertion falls in an edge's setup window), so a pulse of three cycles has
+reset the slave before the master's first access after the release. That
+access is accepted at the fifth edge after the release. An AXI reset
+leaves the core transmitting with its configuration. An access taken
+before the reset acts is carried out whole in the core or not at all. The
+interface page gives the outputs edge by edge.
 
-Port budgets
-------------
-
-================  =========================  =============================
-ports             budget outside the block   driver and load
-================  =========================  =============================
-``sym_``          450 ps input delay         BUFx4, from the FEC encoder
-``dac_``          400 ps output delay        10 fF
-``s_axi_``        1.0 ns input and output    BUFx4, 5 fF
-other ports       450 ps in, 400 ps out      BUFx4, 5 fF
-================  =========================  =============================
-
-Delays count from the mean clock arrival at the block's registers, as the
-sign-off constraints define them.
-
-Test
-----
-
-``scan_en`` selects the scan input of every flip-flop and opens every clock
-gate. Both clocks run at 10 ns in shift mode. The chains are listed in the
-interface page. Each partition's 16 chains have their ports on the top's
-north edge directly above the partition.
+The two resets are independent and may overlap in any order.
 
 Power
 -----
 
-The block is fed from flip-chip bumps on the M9 straps, on a grid of 30 um
-(15 by 5 bumps, VDD and VSS alternating, pads of 16 um). At 40 um the drop
-at the partitions was 1.56% (run top-15). Each bump's pad footprint on the
-straps is a source of the IR-drop
-analysis. The static drop is budgeted as 0.5% inside a partition and 1.5% at
-the top, 2% of the supply in all.
+The block has one supply, VDD and VSS at 0.7 V. It is fed from flip-chip
+bumps whose pads (16 um) sit on the M9 straps on a grid of 30 um, 15 by 5
+bumps with VDD and VSS alternating, as listed in ``signoff/ssbtx.bumps.toml``.
+The chip's bump map must keep that grid over the block. Each bump's pad
+footprint on the straps is a source of the IR-drop analysis. The static
+drop is budgeted as 0.5% inside a partition and 1.5% at the top, 2% of the
+supply in all.
 
-Views
------
+=======================  =================  ===========  =========================
+level                    power at TT        IR drop      run
+=======================  =================  ===========  =========================
+``ssbtx_part`` (each)    24.4 mW            0.37%        part-14 sign-off
+``ssbtx``, all levels    112.4 mW           1.33%        top-18 sign-off
+sum of the two drops                        1.70%        own check of both reports
+=======================  =================  ===========  =========================
 
-The SRAM models of the kit have typical timing only. Every figure that
-rests on them is an estimate, and the constraints derate them by 10%
-rather than 5%.
+Power is sign-off's estimate at the typical corner from the activity of
+the testbench runs. The IR-drop analysis loads the SRAMs with the figures
+of the plan (1.2 mW for each 64x28 and 2.5 mW for each 256x32). The top's
+figure includes the four partitions.
+
+Test
+----
+
+Every flip-flop is on a scan chain of at most 250 flip-flops, each chain on
+one clock. The block has 72 chains: ``scan_in[7:0]`` and ``scan_out[7:0]``
+are the top's own (7 on ``clk`` of 153 or 154 flip-flops, 1 on ``aclk``), and
+the 16 bits from ``8 + 16p`` are those of partition p (200 or 201 each).
+The scan ports of each partition's chains are on the north edge directly
+above it.
+
+``scan_en`` at 1 selects the scan input of every flip-flop and opens every
+clock gate. Both clocks run at 10 ns in shift mode, with ``rst_n`` and
+``aresetn`` held high. ``scan_en`` must change only at a shift-period
+boundary, within 450 ps after a common rising edge of ``clk`` and
+``aclk``: the flow times its own paths over ten core cycles. Each scan flop
+drives the next from its inverting output, so a chain of odd length
+inverts its data. The chains are stitched after placement, so the RTL has
+the scan ports with their outputs at 0.
+
+Long-life grade
+---------------
+
+The block is closed at SS, 0.63 V and 100 C, with 5% on-chip variation and
+6% end-of-life slowdown on late cell delays (1.113), 5% on nets and 0.95
+early, and 10% on the SRAMs, whose views are typical only. The slews are
+held to 80 ps on data and 50 ps on clocks. ``scripts/grade.tcl`` writes
+these as ``ssbtx_grade.sdc`` from the installed kit and the sign-off
+limits. The chip's own constraints must source that fragment after their
+clocks and loads, as the block's do, so that the block's paths are timed
+under the same grade. ``tclsh grade.tcl -check`` compares the fragment with
+what the script would write now.
+
+Hand-off set
+------------
+
+``make handoff`` builds the set into ``build/handoff/`` from a clean
+checkout, running synthesis and both layouts first where they are missing,
+and writes ``MANIFEST.md5`` with a checksum of every file. Nothing in it is
+committed.
+
+================================  ========================================================
+file                              contents and how it is made
+================================  ========================================================
+``ssbtx.odb``, ``ssbtx_part.odb``  routed database of each level as the flow saves it
+                                  after its final stage
+``ssbtx.def``, ``ssbtx_part.def``  the same layouts as DEF
+``ssbtx.gds``, ``ssbtx_part.gds``  GDS of each level, streamed by the flow; the top's holds
+                                  the partitions' layout
+``ssbtx.lef``, ``ssbtx_part.lef``  abstract of each level: outline, pins, obstructions
+``*_slow.lib``, ``*_typical.lib``,  timing model of each level at SS, TT and FF, each written
+``*_fast.lib``                    in a session of its own from the routed layout and its
+                                  extracted parasitics, with constraints that have no
+                                  ``set_driving_cell``
+``ssbtx.v``, ``ssbtx_part.v``      final netlist of each level, with scan and the tree
+``ssbtx.spef``, ``ssbtx_part.spef``  extracted parasitics of each level
+``*_func.sdc``, ``*_shift.sdc``    sign-off constraints of each level and mode
+``ssbtx_grade.sdc``, ``grade.tcl``  the long-life grade fragment and the script that writes it
+``ssbtx_trunk.txt``,              the own checks' reports of the clock trunk's layers
+``ssbtx_part_trunk.txt``
+``model/ssbtx_model.py``,          bit-exact reference model, which reads QTAPS from the
+``rtl/ssbtx_pkg.sv``               package beside it
+================================  ========================================================
+
+Estimates and model error
+-------------------------
+
+These figures rest on estimates:
+
+- The SRAMs have typical-only timing views and no layout, so the paths
+  through them and the IR drop at them are estimates. The constraints
+  derate them by 10% rather than 5%.
+- DRC runs on a sample of 10 um windows as sign-off draws them (36 of 130
+  in the partition, 135 of 675 in the top), and on two further draws of
+  each level for the release (runs/drc-seeds.txt).
+- The partition's timing model is an abstraction of its routed layout. The
+  table gives the worst slack of the paths through the partition's pins,
+  timed flat with the partition's netlist and parasitics and timed through
+  its Liberty model (``make -f flow/flow.mk port-slack``, on run top-18).
+
+==================  ===========  ===========  ===========  ===========
+worst slack, ps     SS flat      SS model     FF flat      FF model
+==================  ===========  ===========  ===========  ===========
+input setup         105.9        105.8        358.3        355.7
+input hold          48.1         54.5         13.9         17.2
+output setup        124.6        122.5        427.0        427.9
+output hold         102.5        102.2        49.4         49.2
+==================  ===========  ===========  ===========  ===========
+
+On paths between registers the model is within 2.1 ps of flat timing and
+at most 0.1 ps optimistic. Its clock-to-output arcs are up to 2.5 ps slower
+than flat, since the top derates the whole arc by the cell factor of 1.113
+where flat timing derates the partition's own wires by 1.05. The larger
+differences, up to 6.4 ps optimistic on input hold, are on paths from the
+top's scan ports, whose budgets count from the mean register arrival: flat
+timing averages over the partitions' registers as well, the model sees
+only its clock pin. Neither analysis includes crosstalk. The table is from
+the ``port-slack`` report on the layouts of run top-18 (function mode,
+worst over the four partitions).

@@ -30,3 +30,5 @@ top-16,ssbtx,f12fc066ce57,routed,35.8,0.0,9.2,0,0,1412.7,81.4,tree builder given
 part-12,ssbtx_part,8b8d9ab2e3fa,sign-off,12.9,0.0,13.2,1,0,5384,48.4,frozen outline (core 93.798 x 127.440 um) by make signoff from a clean checkout; clock check fails: tone gate +11.4 ps at SS; record figures moved
 part-13,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,1,0,5384,48.4,tone gate's ICG to LVT on the routed layout; sign-off passes and is recorded
 top-17,ssbtx,482d68897829,sign-off,61.0,0.0,9.1,0,0,1376.9,80.8,frozen outline (die 444.896 x 147.616 um) with the views of part-13; sign-off passes and is recorded
+part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,1,0,5384,48.4,final stage again with the clock-gate hook reading FF; same swap and figures; recorded with the new bench's power
+top-18,ssbtx,e73e83efef99,sign-off,43.8,0.0,10.1,0,0,1393.6,80.9,AXI reset change: aclk synchronizer on aresetn and a slave that decides at the handshake edge; sign-off passes and is recorded

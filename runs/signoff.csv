@@ -1,19 +1,19 @@
 name,figure,value
 ssbtx,bench_latency_cycles,11
 ssbtx,bench_symbols_per_cycle,16
-ssbtx,cell_area_um2,1376.88
+ssbtx,cell_area_um2,1393.6
 ssbtx,core_area_um2,64305.4
 ssbtx,die_area_um2,65673.8
-ssbtx,excepted_endpoints,2
-ssbtx,exceptions,5
-ssbtx,hold_slack_ns,0.009072
+ssbtx,excepted_endpoints,4
+ssbtx,exceptions,8
+ssbtx,hold_slack_ns,0.010145
 ssbtx,max_delays_ns,1
 ssbtx,period_ns,1
-ssbtx,power_mw,113.932
-ssbtx,setup_slack_ns,0.061035
-ssbtx,synth_cells,4099
-ssbtx,timed_endpoints,7015
-ssbtx,wire_length_um,118838
+ssbtx,power_mw,112.37
+ssbtx,setup_slack_ns,0.043787
+ssbtx,synth_cells,4109
+ssbtx,timed_endpoints,7026
+ssbtx,wire_length_um,118786
 ssbtx_part,bench_latency_cycles,11
 ssbtx_part,bench_symbols_per_cycle,16
 ssbtx_part,cell_area_um2,5383.8
@@ -23,7 +23,7 @@ ssbtx_part,excepted_endpoints,0
 ssbtx_part,exceptions,2
 ssbtx_part,hold_slack_ns,0.013473
 ssbtx_part,period_ns,1
-ssbtx_part,power_mw,24.7933
+ssbtx_part,power_mw,24.4042
 ssbtx_part,setup_slack_ns,0.013069
 ssbtx_part,synth_cells,29204
 ssbtx_part,timed_endpoints,13476

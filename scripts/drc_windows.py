@@ -38,11 +38,19 @@ def window_tile(path, tile_width, tile_height):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("runs", nargs="+",
+                        help="sign-off output folders of drc runs; a run with --only drc takes the die"
+                             " of an earlier whole run of the same design")
     args = parser.parse_args()
+
+    dies = {}
 
     failed = False
     for run in map(Path, args.runs):
+        if not (run / "report.json").is_file():
+            print(f"{run}: no report.json")
+            failed = True
+            continue
         report = json.loads((run / "report.json").read_text())
         drc = report["checks"].get("drc")
         if not drc or drc.get("status") not in ("pass", "fail"):
@@ -57,8 +65,14 @@ def main():
         notes = "; ".join(drc.get("notes", []))
         violations = drc["figures"]["drc_violations"]["value"]
         print(f"{report['name']} ({run.name}): drc {drc['status']}, {violations} violations, {len(windows)} windows; {notes}")
-        width = report["figures"]["die_width_um"]
-        height = report["figures"]["die_height_um"]
+        figures = report["figures"]
+        if "die_width_um" in figures:
+            dies[report["name"]] = (figures["die_width_um"], figures["die_height_um"])
+        if report["name"] not in dies:
+            print(f"{run}: no die size; list a whole run of {report['name']} first")
+            failed = True
+            continue
+        width, height = dies[report["name"]]
         columns = math.ceil(width / WINDOW_UM)
         rows = math.ceil(height / WINDOW_UM)
         tile_width = width / columns
