@@ -164,8 +164,9 @@ Top
 The top has two clocks. ``clk`` enters on the south edge at the foot of
 the middle channel and clocks the four partition clock pins, the top's
 1,072 core registers and the two pattern SRAMs. ``aclk`` enters on the north
-edge over the west region and clocks the 88 registers of the AXI slave,
-which lie under it. The top's registers are spread over three regions:
+edge over the west region and clocks the 91 registers of the AXI slave
+and its reset synchronizer, which lie under it (88 before the AXI reset
+change). The top's registers are spread over three regions:
 the DAC gather registers along the south strip, the window, configuration
 repeater and partition 3 to 0 registers along the north channel, and the
 sources, register set, bridge and tone logic in the west region, 195 of

@@ -240,10 +240,10 @@ vias 0.114 um, as the kit's rules need. Each pattern SRAM gets M5 straps at
 Scan
 ~~~~
 
-The top's 1,160 flops form its own 8 chains: 1,072 on ``clk`` in 7 chains
-of 153 or 154, and the 88 ``aclk`` flops in one (scan simulation of run
-top-17). The first stage of the
-reset synchronizer never ends a chain.
+The top's 1,163 flops form its own 8 chains: 1,072 on ``clk`` in 7 chains
+of 153 or 154, and the 91 ``aclk`` flops in one (scan simulation of run
+top-18). The first stage of either reset synchronizer never ends a
+chain.
 
 Checks
 ------
@@ -265,4 +265,4 @@ partition and for each of the top's modules. All figures on this page come
 from placements with ideal clocks and estimated wires, and the top's rest on
 views of the placed partition, so they are estimates. The routed levels,
 their clock trees and power analysis are described in the clock page and
-the run records part-09 to part-13 and top-11 to top-17.
+the run records part-09 to part-14 and top-11 to top-18.

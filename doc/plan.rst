@@ -115,8 +115,10 @@ request falls. Both clocks are timed together, so this needs no
 synchronizer and no multicycle path. The core's register set drives one
 configuration bus to the four partitions, with a select for each, through
 a repeater stage half way along the north channel, and collects their ORed
-read data through the same stage. Register accesses take 3 to 8 ``aclk``
-cycles and a tone write about 40.
+read data through the same stage. In the bench's ``reset_async`` run a
+``PRBS_SEED`` write took 5 ``aclk`` cycles from presentation to response and
+a coefficient access, which goes out to the partitions, 9. A tone write
+takes about 40.
 
 Sizes
 -----

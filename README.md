@@ -11,40 +11,48 @@ as a top level and four identical hardened partitions.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the routed top of run top-17 (`runs/top-17-routed.png`,
+The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
 drawn by `scripts/render_routed.tcl`); `runs/part-13-routed.png` shows the
-routed partition.
+routed partition, whose layout runs part-13 and part-14 share.
 
-**Status: signed off.** `make signoff`, run from a clean checkout of
-commit d2c4952, rebuilt both levels from the RTL to GDS and gave SIGNOFF
-PASS on the partition (run part-13) and on the top (run top-17), and every
-one of the project's own checks passed (13 of 13 steps,
-`runs/make-signoff-d2c4952.txt`). Excerpts of the two reports are in
-`runs/signoff-part-13.txt` and `runs/signoff-top-17.txt`.
-The RTL is frozen with the outline of the floorplan page (partition die
-95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which both
-sign-off configurations bound. `signoff/pending` lists what stays open:
-the locked cell-count limits, which misstate the specification, and the
-asynchronous assertion of `aresetn`, which the block does not accept.
+**Status: signed off, with the release bars.** `make signoff`, run from a
+clean checkout of commit 90a4ada, rebuilt both levels from the RTL to GDS
+and gave SIGNOFF PASS on the partition (run part-14) and on the top (run
+top-18), and every one of the project's own checks passed (13 of 13
+steps in 36 min, `runs/make-signoff-90a4ada.txt`). On that build `signoff run
+signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
+--release` both gave SIGNOFF PASS. Excerpts of the reports are in
+`runs/signoff-part-14.txt` and `runs/signoff-top-18.txt`. `signoff/pending`
+is empty.
+
+The RTL was frozen with the outline of the floorplan page (partition die
+95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which the
+locked limits and both sign-off configurations bound. One change followed
+the freeze: `aresetn` may now be asserted at any time and passes a
+two-stage `aclk` synchronizer (plan page, AXI reset change; design review
+page, A1 to A4).
 
 ## Targets
 
-| target | specification | measured | run |
+| target | specification | measured | run (commit 90a4ada) |
 |---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-17's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +61.0 ps, hold +9.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +9.2 ps | part-13, top-17 sign-off; flat timing in top-17's checks |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 30.7 ps (top) | part-13, top-17 |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.1% | part-13, top-17 |
-| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-13 clock check |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.36% = 1.73% | part-13, top-17 sign-off |
-| partition utilization | 48% after routing | 48.4% | part-13 (sign-off and own check) |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-17 channel check |
-| SLVT share | 32% at most | 5.8% partition, 11.5% top, routed | part-13, top-17 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 88 and 153 to 154 (top); 72 chains, 13,996 flops, flushed through the routed netlists | top-17 scan simulation |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-13, top-17 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | part-13, top-17 sign-off |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,099 synthesized cells as sign-off counts them (QTAPS = 28); 120,147 placed in all levels | part-13, top-17 sign-off |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-18's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in top-18's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.8 ps | part-14, top-18 sign-off; flat timing in top-18's checks |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-18 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-18 checks |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check |
+| `clk` and `aclk` at the top | `aclk`'s registers within 15 ps of `clk`'s | +7.1 ps at SS, -14.6 ps at FF | top-18 clock check |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, top-18 sign-off |
+| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-18 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-18 channel check |
+| SLVT share | 32% at most | 5.8% partition, 9.0% top, routed | part-14, top-18 (make signoff) |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 and 153 to 154 (top); 72 chains, 13,999 flops, flushed through the routed netlists | top-18 scan simulation |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-18 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-18 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, top-18 sign-off; `runs/drc-seeds.txt` |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,109 synthesized cells as sign-off counts them (QTAPS = 28); 120,156 placed in all levels | part-14, top-18 sign-off |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
@@ -52,25 +60,33 @@ views, so those figures are estimates.
 
 ## Open items and limits
 
-- `signoff/pending` keeps three rows. The locked cell limits plan 60,000
-  cells for the partition and 22,000 for the top, twice the
-  specification's 30,000 and 11,000 (synthesis gives 29,204 and 4,099).
-  The AXI rules allow `aresetn` to be asserted asynchronously; the block
-  takes it as a synchronous `aclk` input (integration notes), so a
-  metastable assertion is not handled.
-- Mutants that survive in the sign-off runs: in the partition, 4 (the tap
-  gate's clock inverted, which loads new taps half a cycle early, inside
-  the window the interface allows for a write while transmitting) and 6 (a
-  pre-emphasis register's reset, whose effect is flushed while the outputs
-  are muted after a reset); in the top, 10 and 109, which need two control
-  changes closer together than the AXI slave can apply. Both bars pass.
+- `signoff/pending` is empty, and both levels pass the release bars.
+- Mutants that survive in the sign-off runs (both bars pass): in the
+  partition, 4 (the tap gate's clock inverted, which loads new taps half a
+  cycle early, inside the window the interface allows for a write while
+  transmitting) and 6 (a pre-emphasis register's reset, whose effect is
+  flushed while the outputs are muted after a reset); in the top, 10 and
+  112, which need two control changes closer together than the AXI slave
+  can apply. None is observable at the ports within the interface as
+  specified. Hand-made mutants of the AXI slave that drop the reset of its
+  handshake flags or of its response code also survive: the first two are
+  never seen at an output, and the response code is only seen while its
+  valid is low, which the interface leaves free.
+- The testbench does not model metastability. An `aresetn` falling 1 ps
+  before an edge is sampled by that edge, so the interface's case of an
+  assertion missed by the first stage, and a split load of the address and
+  data, are covered by the design's structure and not by a run.
 - The SRAMs have typical-only timing views and no layout: paths and IR drop
   at them are estimates.
 - DRC runs on a sample of windows, as the sign-off command draws them (36
-  of 130 in the partition, 135 of 675 in the top).
-- A late clock gate's branch is brought in by threshold voltage on the
-  routed partition (`flow/scripts/final_report_pre.tcl`); the hook judges
-  it at SS only, and the clock check reads FF afterwards.
+  of 130 in the partition, 135 of 675 in the top); two further draws at
+  each level were clean too.
+- `aclk`'s registers sit 14.6 ps before `clk`'s at FF, against the clock
+  check's 15 ps.
+- The partition's Liberty model reads the paths through its pins within
+  2.1 ps of flat timing on register-to-register paths, and up to 6.4 ps
+  optimistic on hold from the top's scan ports (integration notes).
+- The flow's results repeat exactly only at the pinned thread count (8).
 
 ## Layout of the repository
 
@@ -105,7 +121,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
-| `make -f flow/flow.mk handoff` | the hand-off set in `build/handoff/`: GDS, abstract LEF, Liberty for each corner, netlist and SPEF of both levels, the constraints of each mode, and a checksum list |
+| `make handoff` | the hand-off set in `build/handoff/` (integration notes, hand-off set), building what it needs |
 | `make early` | sign-off's early checks of both levels |
+| `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
 The test command is `make test`.
