@@ -119,6 +119,13 @@ endef
 $(eval $(call LEVEL_RULES,part,ssbtx_part))
 $(eval $(call LEVEL_RULES,top,ssbtx))
 
+# A built file is copied on only when its content changed, so that the
+# stages that read it are not redone for a new date alone: the flow streams
+# its GDS again at every final stage, and writes the views at every call. A
+# GDS is compared without the dates that each stream stamps into it.
+UPDATE = cmp -s $(1) $(2) || cp $(1) $(2)
+UPDATE_GDS = python3 scripts/same_gds.py $(1) $(2) || cp $(1) $(2)
+
 # Partition from the clock tree to the hand-off files
 # Each stage leaves its database as DEF too, for the tools that can't read
 # the flow's database, and a later stage starts from the one before.
@@ -141,9 +148,9 @@ part-route: part-grt
 # The flow's last stage extracts the routed design and streams the GDS.
 part-final: part-route
 	$(ORFS_part) finish
-	cp $(part_RESULTS)/6_final.def $(part_WORK)/final.def
-	cp $(part_RESULTS)/6_final.gds $(part_WORK)/final.gds
-	cp $(part_RESULTS)/6_final.v $(part_WORK)/final.v
+	$(call UPDATE,$(part_RESULTS)/6_final.def,$(part_WORK)/final.def)
+	$(call UPDATE_GDS,$(part_RESULTS)/6_final.gds,$(part_WORK)/final.gds)
+	$(call UPDATE,$(part_RESULTS)/6_final.v,$(part_WORK)/final.v)
 
 # Abstract and timing views of the routed partition, one session a corner,
 # from the constraints without set_driving_cell and without the flow's
@@ -165,8 +172,10 @@ part-picture-routed:
 
 # The files that the sign-off configuration names
 part-handoff: part-views
-	for corner in slow typical fast; do cp $(part_RESULTS)/final/ssbtx_part_$$corner.lib $(part_WORK)/; done
-	cp $(part_RESULTS)/final/ssbtx_part.lef $(part_WORK)/
+	for corner in slow typical fast; do \
+	  $(call UPDATE,$(part_RESULTS)/final/ssbtx_part_$$corner.lib,$(part_WORK)/ssbtx_part_$$corner.lib); \
+	done
+	$(call UPDATE,$(part_RESULTS)/final/ssbtx_part.lef,$(part_WORK)/ssbtx_part.lef)
 
 # The partition's own checks of the targets that sign-off doesn't measure:
 # the clock trunk's layers, the clock's spread and balance at both corners,
@@ -248,9 +257,9 @@ top-route: top-grt
 
 top-final: top-route $(part_WORK)/final.gds
 	$(ORFS_top) finish
-	cp $(top_RESULTS)/6_final.def $(top_WORK)/final.def
-	cp $(top_RESULTS)/6_final.gds $(top_WORK)/final.gds
-	cp $(top_RESULTS)/6_final.v $(top_WORK)/final.v
+	$(call UPDATE,$(top_RESULTS)/6_final.def,$(top_WORK)/final.def)
+	$(call UPDATE_GDS,$(top_RESULTS)/6_final.gds,$(top_WORK)/final.gds)
+	$(call UPDATE,$(top_RESULTS)/6_final.v,$(top_WORK)/final.v)
 
 # The sign-off configuration's supply sources: the bumps' pad footprints on
 # the M9 straps of the routed top. At 40 um the drop at the partitions was
@@ -273,8 +282,8 @@ top-views: top-final
 	    > $(top_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(top_WORK)/final_views_$$corner.log; exit 1; }; \
 	done
 
-# The hand-off set of both levels in one folder: the routed database and its
-# DEF, GDS, abstract, timing view of each corner, netlist, parasitics and
+# The hand-off set of both levels in one folder: the routed database, and
+# the DEF, GDS and netlist that sign-off read, abstract, timing view of each corner, netlist, parasitics and
 # the constraints of each mode, with the grade fragment and its script,
 # the clock trunk reports of the own checks and the reference model. The
 # top's GDS holds the partitions' layout. The model reads QTAPS from the
@@ -285,12 +294,12 @@ handoff: top-views check-trunk-part check-trunk-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/model $(HANDOFF)/rtl
 	for level in part top; do \
-	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS); checks=$(PART_CHECKS);; \
-	    top) design=ssbtx; results=$(top_RESULTS); checks=$(TOP_CHECKS);; esac; \
+	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS); work=$(part_WORK); checks=$(PART_CHECKS);; \
+	    top) design=ssbtx; results=$(top_RESULTS); work=$(top_WORK); checks=$(TOP_CHECKS);; esac; \
 	  cp $$results/6_final.odb $(HANDOFF)/$$design.odb; \
-	  cp $$results/6_final.def $(HANDOFF)/$$design.def; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$design.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$design.v; \
+	  cp $$work/final.def $(HANDOFF)/$$design.def; \
+	  cp $$work/final.gds $(HANDOFF)/$$design.gds; \
+	  cp $$work/final.v $(HANDOFF)/$$design.v; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$design.spef; \
 	  cp $$results/final/$$design.lef $(HANDOFF)/; \
 	  for corner in slow typical fast; do cp $$results/final/$${design}_$$corner.lib $(HANDOFF)/; done; \
@@ -451,9 +460,9 @@ part-abstract:
 	grep -v '^set_driving_cell' $(part_RESULTS)/3_place.sdc > $(part_RESULTS)/3_place_views.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS_part) run RUN_SCRIPT=$(abspath flow/scripts/part_views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
-	  cp $(part_RESULTS)/ssbtx_part_$$corner.lib $(part_WORK)/; \
+	  $(call UPDATE,$(part_RESULTS)/ssbtx_part_$$corner.lib,$(part_WORK)/ssbtx_part_$$corner.lib); \
 	done
-	cp $(part_RESULTS)/ssbtx_part.lef $(part_WORK)/
+	$(call UPDATE,$(part_RESULTS)/ssbtx_part.lef,$(part_WORK)/ssbtx_part.lef)
 
 .PHONY: top-inputs
 top-inputs: $(part_WORK)/ssbtx_part.lef
