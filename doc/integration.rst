@@ -6,7 +6,7 @@ Sleet-SSBTX is delivered as a hardened block, ``ssbtx``, of 444.896 x
 ``ssbtx_part`` (95.958 x 129.600 um). These notes are for the team that
 places it in the transceiver. Ports and registers are in the interface
 page, and the budgets behind the numbers below in the timing page. Every
-figure names the run that gave it; the runs table is in ``runs.csv``.
+figure names the run that gave it; the runs table is ``runs/runs.csv``.
 
 Pins and budgets
 ----------------
@@ -135,7 +135,8 @@ held to 80 ps on data and 50 ps on clocks. ``scripts/grade.tcl`` writes
 these as ``ssbtx_grade.sdc`` from the installed kit and the sign-off
 limits. The chip's own constraints must source that fragment after their
 clocks and loads, as the block's do, so that the block's paths are timed
-under the same grade. ``tclsh grade.tcl -check`` compares the fragment with
+under the same grade. The script reads the kit and the sign-off limits
+of the repository, where ``make grade-check`` compares the fragment with
 what the script would write now.
 
 Hand-off set

@@ -16,14 +16,17 @@ drawn by `scripts/render_routed.tcl`); `runs/part-13-routed.png` shows the
 routed partition, whose layout runs part-13 and part-14 share.
 
 **Status: signed off, with the release bars.** `make signoff`, run from a
-clean checkout of commit 90a4ada, rebuilt both levels from the RTL to GDS
+clean checkout of commit e8a7656, rebuilt both levels from the RTL to GDS
 and gave SIGNOFF PASS on the partition (run part-14) and on the top (run
 top-18), and every one of the project's own checks passed (13 of 13
-steps in 36 min, `runs/make-signoff-90a4ada.txt`). On that build `signoff run
-signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
---release` both gave SIGNOFF PASS. Excerpts of the reports are in
-`runs/signoff-part-14.txt` and `runs/signoff-top-18.txt`. `signoff/pending`
-is empty.
+steps in 41 min, `runs/make-signoff-e8a7656.txt`). On that build `signoff
+run signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
+--release` both gave SIGNOFF PASS, and `make handoff` then wrote the
+hand-off set without placing or routing anything again. Excerpts of the
+release reports are in `runs/signoff-part-14.txt` and
+`runs/signoff-top-18.txt`. The same runs on commit 90a4ada, before the
+change to how the flow copies its layouts on, gave the same verdicts and
+figures (`runs/make-signoff-90a4ada.txt`). `signoff/pending` is empty.
 
 The RTL was frozen with the outline of the floorplan page (partition die
 95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which the
@@ -34,7 +37,7 @@ page, A1 to A4).
 
 ## Targets
 
-| target | specification | measured | run (commit 90a4ada) |
+| target | specification | measured | run (commit e8a7656) |
 |---|---|---|---|
 | throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-18's sign-off |
 | latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in top-18's sign-off |
@@ -42,7 +45,7 @@ page, A1 to A4).
 | maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-18 sign-off |
 | clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-18 checks |
 | clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check |
-| `clk` and `aclk` at the top | `aclk`'s registers within 15 ps of `clk`'s | +7.1 ps at SS, -14.6 ps at FF | top-18 clock check |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +7.1 ps at SS, -14.6 ps at FF | top-18 clock check |
 | static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, top-18 sign-off |
 | partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) |
 | outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-18 sign-off goals |
