@@ -147,28 +147,28 @@ checkout, running synthesis and both layouts first where they are missing,
 and writes ``MANIFEST.md5`` with a checksum of every file. Nothing in it is
 committed.
 
-================================  ========================================================
-file                              contents and how it is made
-================================  ========================================================
-``ssbtx.odb``, ``ssbtx_part.odb``  routed database of each level as the flow saves it
-                                  after its final stage
-``ssbtx.def``, ``ssbtx_part.def``  the same layouts as DEF
-``ssbtx.gds``, ``ssbtx_part.gds``  GDS of each level, streamed by the flow; the top's holds
-                                  the partitions' layout
-``ssbtx.lef``, ``ssbtx_part.lef``  abstract of each level: outline, pins, obstructions
-``*_slow.lib``, ``*_typical.lib``,  timing model of each level at SS, TT and FF, each written
-``*_fast.lib``                    in a session of its own from the routed layout and its
-                                  extracted parasitics, with constraints that have no
-                                  ``set_driving_cell``
-``ssbtx.v``, ``ssbtx_part.v``      final netlist of each level, with scan and the tree
-``ssbtx.spef``, ``ssbtx_part.spef``  extracted parasitics of each level
-``*_func.sdc``, ``*_shift.sdc``    sign-off constraints of each level and mode
-``ssbtx_grade.sdc``, ``grade.tcl``  the long-life grade fragment and the script that writes it
-``ssbtx_trunk.txt``,              the own checks' reports of the clock trunk's layers
+=====================================  ==========================================================
+file                                   contents and how it is made
+=====================================  ==========================================================
+``ssbtx.odb``, ``ssbtx_part.odb``      routed database of each level as the flow saves it
+                                       after its final stage
+``ssbtx.def``, ``ssbtx_part.def``      the same layouts as DEF
+``ssbtx.gds``, ``ssbtx_part.gds``      GDS of each level, streamed by the flow; the top's holds
+                                       the partitions' layout
+``ssbtx.lef``, ``ssbtx_part.lef``      abstract of each level: outline, pins, obstructions
+``*_slow.lib``, ``*_typical.lib``,     timing model of each level at SS, TT and FF, each written
+``*_fast.lib``                         in a session of its own from the routed layout and its
+                                       extracted parasitics, with constraints that have no
+                                       ``set_driving_cell``
+``ssbtx.v``, ``ssbtx_part.v``          final netlist of each level, with scan and the tree
+``ssbtx.spef``, ``ssbtx_part.spef``    extracted parasitics of each level
+``*_func.sdc``, ``*_shift.sdc``        sign-off constraints of each level and mode
+``ssbtx_grade.sdc``, ``grade.tcl``     the long-life grade fragment and the script that writes it
+``ssbtx_trunk.txt``,                   the own checks' reports of the clock trunk's layers
 ``ssbtx_part_trunk.txt``
-``model/ssbtx_model.py``,          bit-exact reference model, which reads QTAPS from the
-``rtl/ssbtx_pkg.sv``               package beside it
-================================  ========================================================
+``model/ssbtx_model.py``,              bit-exact reference model, which reads QTAPS from the
+``rtl/ssbtx_pkg.sv``                   package beside it
+=====================================  ==========================================================
 
 Estimates and model error
 -------------------------

@@ -1,0 +1,200 @@
+Release notes: Sleet-SSBTX 1.0
+==============================
+
+What release 1.0 is
+-------------------
+
+Release 1.0 is the first release of the block ``ssbtx`` for chip
+integration: the single-sideband transmit DSP, 16 PAM4 symbols in and 32 I
+and 32 Q samples of 6 bits out in every 1 ns cycle, as a top level with
+four identical hardened partitions ``ssbtx_part``, on ASAP7 under the
+long-life grade (SS, 0.63 V, 100 C, 6% end-of-life derate on late cell
+delays on top of 5% on-chip variation, hold at FF). It consists of:
+
+- this repository at the release commit: RTL with QTAPS = 28, the
+  reference model, the testbench, the constraints and grade script, the
+  layout flow with its hooks, the sign-off configurations with the locked
+  limits, and the project's own checks;
+- the hand-off set that ``make handoff`` builds from a clean checkout of
+  that commit (Integration notes, Hand-off set): routed databases, DEF,
+  GDS, netlists and SPEF of both levels, their abstracts and Liberty
+  models at SS, TT and FF, the constraints by mode, the grade fragment and
+  its script, both levels' clock-trunk reports and the reference model,
+  28 files with a checksum manifest.
+
+The RTL was frozen together with the outline of the floorplan (Floorplan,
+Outline). One change came after the freeze: ``aresetn`` may be asserted
+at any time and passes a two-stage ``aclk`` synchronizer (Plan, AXI reset
+change; Design review, A1 to A4). Nothing of the function was cut and
+nothing was added to reach a size.
+
+Release commit and runs
+-----------------------
+
+Release 1.0 is signed off on the runs part-14 (partition) and top-18
+(top). The layouts repeat exactly from the committed files at the flow's
+pinned thread count of 8: ``make signoff`` from clean checkouts of commits
+90a4ada and e8a7656 rebuilt both levels from the RTL and gave the same
+layouts, verdicts and figures (``runs/make-signoff-90a4ada.txt``,
+``runs/make-signoff-e8a7656.txt``).
+
+The release run is made from a clean checkout of the release commit, the
+first commit that carries this page: ``make signoff``, then ``signoff run
+signoff/ssbtx_part.toml --release`` and ``signoff run signoff/ssbtx.toml
+--release`` on that build (each with its own output folder), then ``make
+handoff``. Its step summary and the excerpts of the two release reports
+are recorded in ``runs/`` by the commit that follows the release commit,
+and the next section is brought up to date with them there.
+
+Verdicts and main figures
+-------------------------
+
+From the sign-off command on runs part-14 and top-18 (commit e8a7656),
+except where a row names one of the project's own checks. ``make signoff``
+passed 13 of 13 steps in 41 minutes.
+
+========================================  ====================  ====================
+figure                                    partition             top
+========================================  ====================  ====================
+``signoff run`` (default bars)            SIGNOFF PASS          SIGNOFF PASS
+``signoff run --release``                 SIGNOFF PASS          SIGNOFF PASS
+checks passed                             29                    30
+checks not applicable                     frozen, antenna,      frozen, antenna,
+                                          rebuilt, levels,      rebuilt, faults
+                                          faults
+setup slack, SS with the grade            +13.1 ps              +43.8 ps
+hold slack, FF                            +13.5 ps              +10.1 ps
+clock latency (SS), skew, port skew       264, 18, 11 ps        406, 28, 12 ps
+clock slew at TT                          28.1 ps               25.5 ps
+trunk share (own check)                   98.5% on M5-M6        96.4% on M6-M7
+static IR drop                            0.37%                 1.33%
+power at TT                               24.4 mW               112.4 mW with the
+                                                                partitions
+utilization                               48.4%                 80.9%
+die, um                                   95.958 x 129.600      444.896 x 147.616
+cells synthesized                         29,204                4,109
+cells as the size check counts them       29,015                4,096
+cells placed                              46,464                11,897
+SLVT share, routed (own check)            5.8%                  9.0%
+DRC markers judged                        0                     0
+router violations                         0                     0
+coverage, lines and branches              100%, 98.5%           100%, 99.5%
+mutants caught, all and control           93.3%, 95.0%          96.7%, 95.0%
+scan chains (own scan simulation)         16 of 200 or 201      7 of 153 or 154 on
+                                          flip-flops            ``clk``, 1 of 91 on
+                                                                ``aclk``
+========================================  ====================  ====================
+
+Across both levels: the two IR drops add to 1.70% (own check of both
+reports); flat timing of the top with the partitions' netlists and
+parasitics gives setup +14.2 ps at SS and hold +10.8 ps at FF (own check);
+``aclk``'s registers sit +7.1 ps at SS and -14.6 ps at FF from ``clk``'s
+(own clock check); the bench measures 16 symbols a cycle and a latency of
+11 cycles from the symbol port to the DAC port.
+
+The size check counts cells with buffers and ties aside and compares them
+with the planned 60,000 and 8,200; on that count the block has 120,156
+cells in all levels, four partitions and the top.
+
+Hand-off set
+------------
+
+``make handoff`` writes the 28 files and ``MANIFEST.md5`` into
+``build/handoff/``. The Integration notes list each file with what it holds
+and how it is made. On the build of ``make signoff`` it places and routes
+nothing again, and its GDS, LEF and Liberty files are the ones the
+sign-off runs read. The set is built, not committed.
+
+Open items
+----------
+
+No item is open against a target: ``signoff/pending`` is empty, and both
+levels pass the default and the release bars. What follows is every
+remaining limit of the release, stated as it stands.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs leave these mutants alive; both bars pass with them. None
+changes a port within the interface as specified, and the bench checks
+only ports, because the same bench also runs on the gate-level netlists,
+where internal names are not kept. No port-level test that kills them was
+found.
+
+- Partition 4: the clock of the tap registers' gate inverted. New taps
+  load half a cycle early, inside the window the interface allows for a
+  configuration write while transmitting.
+- Partition 6: the reset of a pre-emphasis register removed. Its content
+  is flushed while the outputs are muted after a core reset.
+- Partition 108 (control): the reset value of the read pipeline's first
+  flag set to 1. After a reset the read-data register reloads once with
+  the value of the last selection, which is zero unless a read was in
+  flight across the reset, and the top takes a partition's read data only
+  at the fixed latency after a read of its own, which reloads it.
+- Top 10: one input of the term that holds the partitions' datapath clock
+  on, inverted. Its effect is that the partitions stay clocked while idle,
+  which changes power, not a port; it would drop the clock early only for
+  an enable window of two cycles, which needs two control writes
+  closer together than the one-access AXI slave can make.
+- Top 112 (control): the pattern memory's clock-gate term for the cycle
+  after replay stops, inverted. The replay address returns to word 0 one
+  cycle later than designed, still long before the next replay can start,
+  since a restart needs another control write.
+- Hand-made mutants of the AXI slave that drop the reset of its handshake
+  flags (``hs``, ``hs_rst``) or of its response code survive too: the flags
+  are never seen at an output, and the response code is seen only while its
+  valid is low, which the interface leaves free.
+
+Estimates
+~~~~~~~~~
+
+- The SRAMs (16 of 64x28 in the partitions, 2 of 256x32 at the top) have
+  typical-only timing views and no layout. Paths through them are timed on
+  those views with a 10% derate, their power is the plan's figure, and
+  DRC and LVS take them as black boxes with their LEF pins. Their paths
+  and the IR drop at them are estimates.
+- DRC runs on sampled windows as the sign-off command draws them (36 of
+  the partition's 130, 135 of the top's 675). Two further draws at each
+  level were clean (``runs/drc-seeds.txt``); about 77 and 236 distinct
+  windows were checked over the three draws.
+- Power is from the testbench's activity without cell delays, so glitch
+  power is left out. The kit has no antenna rules and no LVS deck: LVS
+  traced the GDS's metal and vias to the cells' pins and extracted no
+  device. One set of RC rules serves the slow and the fast corner, and no
+  analysis includes crosstalk.
+- The partition's Liberty model reads paths through its pins within
+  2.1 ps of flat timing between registers, and up to 6.4 ps optimistic on
+  hold from the top's scan ports (Integration notes, Estimates and model
+  error).
+
+Other limits
+~~~~~~~~~~~~
+
+- ``aclk``'s registers sit 14.6 ps before ``clk``'s at FF, against the
+  clock check's 15 ps: 0.4 ps to spare.
+- The worst setup path at the top is ``rst_n``'s asynchronous bound
+  (+43.8 ps). The bound of one ``aclk`` period for ``aresetn`` cannot be
+  used under the locked ``max_delay_ns`` of 1.0 ns, so ``aresetn`` has the
+  450 ps input row under a 1000 ps bound, like ``rst_n``.
+- The testbench does not model metastability: an ``aresetn`` falling 1 ps
+  before an edge is sampled by that edge, so the interface's case of an
+  assertion missed by the first stage, and a split load of address and
+  data, rest on the design's structure (one flop per port decision), not on
+  a run. The bench allows the one-edge-later case for a fall within 50 ps
+  of an edge, a window of its own, since the interface gives none.
+- A coefficient written twice with the same data is invisible to the
+  bench; repeated writes are caught through PRBS seed writes and
+  unexpected responses.
+- The bench places a ``CTRL`` change at the earliest edge that explains
+  the outputs; a later test that reuses PRBS after a configuration window
+  without reseeding could be misjudged.
+- ``scan_en``'s own paths get ten core cycles in the flow's constraints;
+  the sign-off constraints hold it constant in both modes, and the scan
+  simulation's assertion holds it to shift-period boundaries (it fails on
+  a change 2 ns after an edge).
+- Sign-off's equivalence checks compare with ``scan_en`` at 0; the chains
+  are checked by the project's scan simulation, which flushes all 72
+  chains (13,999 flip-flops) through the routed netlists.
+- The flow's results repeat exactly only at the pinned thread count (8),
+  which the stage hash leaves out. The sign-off mutants check uses about
+  6 cores and has no thread option.

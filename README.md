@@ -7,33 +7,15 @@ the FEC encoder and gives the DAC 32 I and 32 Q samples of 6 bits (16 GBd,
 transform, with a per-symbol pattern correction, a carrier tone and a
 three-tap pre-emphasis filter per rail. It is built on ASAP7 for the
 long-life grade (SS, 0.63 V, 100 C, 6% end-of-life derate on top of 5% OCV)
-as a top level and four identical hardened partitions.
+as a top level and four identical hardened partitions. This is release
+1.0, signed off at both levels by the sign-off command and the release
+bars; the section Release 1.0 below gives its runs.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
 The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
 drawn by `scripts/render_routed.tcl`); `runs/part-13-routed.png` shows the
 routed partition, whose layout runs part-13 and part-14 share.
-
-**Status: signed off, with the release bars.** `make signoff`, run from a
-clean checkout of commit e8a7656, rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS on the partition (run part-14) and on the top (run
-top-18), and every one of the project's own checks passed (13 of 13
-steps in 41 min, `runs/make-signoff-e8a7656.txt`). On that build `signoff
-run signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
---release` both gave SIGNOFF PASS, and `make handoff` then wrote the
-hand-off set without placing or routing anything again. Excerpts of the
-release reports are in `runs/signoff-part-14.txt` and
-`runs/signoff-top-18.txt`. The same runs on commit 90a4ada, before the
-change to how the flow copies its layouts on, gave the same verdicts and
-figures (`runs/make-signoff-90a4ada.txt`). `signoff/pending` is empty.
-
-The RTL was frozen with the outline of the floorplan page (partition die
-95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which the
-locked limits and both sign-off configurations bound. One change followed
-the freeze: `aresetn` may now be asserted at any time and passes a
-two-stage `aclk` synchronizer (plan page, AXI reset change; design review
-page, A1 to A4).
 
 ## Targets
 
@@ -55,11 +37,37 @@ page, A1 to A4).
 | coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-18 sign-off |
 | mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-18 sign-off |
 | DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, top-18 sign-off; `runs/drc-seeds.txt` |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,109 synthesized cells as sign-off counts them (QTAPS = 28); 120,156 placed in all levels | part-14, top-18 sign-off |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,109 synthesized cells; 29,015 and 4,096 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,156 in all levels on that count | part-14, top-18 sign-off |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
+
+## Release 1.0
+
+The release notes (in `doc/`) say what the release
+is, the runs that sign it off, the hand-off set and every open limit.
+Release 1.0 is signed off on runs part-14 (partition) and top-18 (top):
+`make signoff`, run from a clean checkout of commit e8a7656, rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS on each, and every one of
+the project's own checks passed (13 of 13 steps in 41 min,
+`runs/make-signoff-e8a7656.txt`). On that build `signoff run
+signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
+--release` both gave SIGNOFF PASS, and `make handoff` then wrote the
+hand-off set without placing or routing anything again. Excerpts of the
+release reports are in `runs/signoff-part-14.txt` and
+`runs/signoff-top-18.txt`. The layouts repeat exactly at the flow's pinned
+thread count: the same runs on commit 90a4ada gave the same verdicts and
+figures (`runs/make-signoff-90a4ada.txt`). The release run of the release
+commit itself, the first commit with the release notes, is recorded in
+`runs/` by the commit after it. `signoff/pending` is empty.
+
+The RTL was frozen with the outline of the floorplan page (partition die
+95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which the
+locked limits and both sign-off configurations bound. One change followed
+the freeze: `aresetn` may now be asserted at any time and passes a
+two-stage `aclk` synchronizer (plan page, AXI reset change; design review
+page, A1 to A4).
 
 ## Open items and limits
 
@@ -67,14 +75,20 @@ views, so those figures are estimates.
 - Mutants that survive in the sign-off runs (both bars pass): in the
   partition, 4 (the tap gate's clock inverted, which loads new taps half a
   cycle early, inside the window the interface allows for a write while
-  transmitting) and 6 (a pre-emphasis register's reset, whose effect is
-  flushed while the outputs are muted after a reset); in the top, 10 and
-  112, which need two control changes closer together than the AXI slave
-  can apply. None is observable at the ports within the interface as
-  specified. Hand-made mutants of the AXI slave that drop the reset of its
-  handshake flags or of its response code also survive: the first two are
-  never seen at an output, and the response code is only seen while its
-  valid is low, which the interface leaves free.
+  transmitting), 6 (a pre-emphasis register's reset, whose effect is
+  flushed while the outputs are muted after a reset) and 108 (control: the
+  read pipeline's first flag reset to 1, which reloads the read data once
+  after a reset with zero unless a read was in flight); in the top, 10 (the
+  partitions' clock enable held on while idle, which changes power and not
+  a port; it would cut the clock early only for a two-cycle enable window,
+  which the one-access AXI slave cannot make) and 112 (control: the pattern
+  address returns to word 0 one cycle later after a replay stops). None is
+  observable at the ports within the interface as specified, and the bench
+  checks ports only, since it also runs on the gate-level netlists.
+  Hand-made mutants of the AXI slave that drop the reset of its handshake
+  flags or of its response code also survive: the first two are never seen
+  at an output, and the response code is only seen while its valid is low,
+  which the interface leaves free.
 - The testbench does not model metastability. An `aresetn` falling 1 ps
   before an edge is sampled by that edge, so the interface's case of an
   assertion missed by the first stage, and a split load of the address and
@@ -89,7 +103,17 @@ views, so those figures are estimates.
 - The partition's Liberty model reads the paths through its pins within
   2.1 ps of flat timing on register-to-register paths, and up to 6.4 ps
   optimistic on hold from the top's scan ports (integration notes).
-- The flow's results repeat exactly only at the pinned thread count (8).
+- Power leaves out glitches (activity from a run without cell delays); the
+  kit has no antenna rules and no LVS deck (LVS traces metal and vias to
+  the cells' pins); one set of RC rules serves both corners; no analysis
+  includes crosstalk.
+- The bench places a `CTRL` change at the earliest edge that explains the
+  outputs, and does not see a coefficient written twice with the same data.
+- `scan_en`'s own paths get ten core cycles in the flow's constraints; the
+  scan simulation's assertion holds it to shift-period boundaries.
+- The flow's results repeat exactly only at the pinned thread count (8),
+  which the stage hash leaves out; the sign-off mutants check uses about 6
+  cores and has no thread option.
 
 ## Layout of the repository
 
@@ -104,7 +128,7 @@ views, so those figures are estimates.
 | `scripts/` | grade script, own checks, pictures |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface, model, timing, floorplan, integration notes, design review |
+| `doc/` | plan, interface, model, timing, floorplan, clock, integration notes, design review, release notes |
 | `runs/` | runs table and records of the deciding runs |
 | `tools/` | everything that names the synthesizer, the router, the simulator and the equivalence checker |
 
