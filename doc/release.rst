@@ -31,27 +31,38 @@ nothing was added to reach a size.
 Release commit and runs
 -----------------------
 
-Release 1.0 is signed off on the runs part-14 (partition) and top-18
-(top). The layouts repeat exactly from the committed files at the flow's
-pinned thread count of 8: ``make signoff`` from clean checkouts of commits
-90a4ada and e8a7656 rebuilt both levels from the RTL and gave the same
-layouts, verdicts and figures (``runs/make-signoff-90a4ada.txt``,
-``runs/make-signoff-e8a7656.txt``).
+Release 1.0 is commit dccd9e6. Its release run was made from a clean
+checkout of that commit with an empty build folder:
 
-The release run is made from a clean checkout of the release commit, the
-first commit that carries this page: ``make signoff``, then ``signoff run
-signoff/ssbtx_part.toml --release`` and ``signoff run signoff/ssbtx.toml
---release`` on that build (each with its own output folder), then ``make
-handoff``. Its step summary and the excerpts of the two release reports
-are recorded in ``runs/`` by the commit that follows the release commit,
-and the next section is brought up to date with them there.
+- ``make signoff``: 13 of 13 steps passed in 35 minutes. It synthesized
+  both levels, laid out the partition (run part-14) and the top (run
+  top-18) to GDS, gave SIGNOFF PASS on each (29 and 30 checks passed), and
+  every one of the project's own checks passed.
+- On that build, ``signoff run signoff/ssbtx_part.toml --release`` and
+  ``signoff run signoff/ssbtx.toml --release``, each with its own output
+  folder: SIGNOFF PASS at both levels.
+- Then ``make handoff``: it placed and routed nothing again and wrote the
+  28 files of the hand-off set with ``MANIFEST.md5``.
+
+Records: ``runs/release-1.0.txt`` (step summary and verdicts),
+``runs/signoff-release-part.txt`` and ``runs/signoff-release-top.txt``
+(excerpts of the two release reports, by ``scripts/signoff_excerpt.py``).
+
+The layouts repeat exactly from the committed files at the flow's pinned
+thread count of 8. The release run's DEF and netlists of both levels are
+byte for byte those of ``make signoff`` on commit e8a7656, its GDS differ
+only in their date stamps (``scripts/same_gds.py``), and every sign-off
+figure is equal; the runs on commits 90a4ada and e8a7656 gave the same
+(``runs/make-signoff-90a4ada.txt``, ``runs/make-signoff-e8a7656.txt``).
+Run names part-14 and top-18 therefore stand for these layouts in the
+runs table and the other pages.
 
 Verdicts and main figures
 -------------------------
 
-From the sign-off command on runs part-14 and top-18 (commit e8a7656),
-except where a row names one of the project's own checks. ``make signoff``
-passed 13 of 13 steps in 41 minutes.
+From the sign-off command in the release run of commit dccd9e6 (runs
+part-14 and top-18), except where a row names one of the project's own
+checks in that run.
 
 ========================================  ====================  ====================
 figure                                    partition             top
@@ -104,6 +115,16 @@ Hand-off set
 and how it is made. On the build of ``make signoff`` it places and routes
 nothing again, and its GDS, LEF and Liberty files are the ones the
 sign-off runs read. The set is built, not committed.
+
+ECOs
+----
+
+The routed databases get one scripted change: the partition's final stage
+swaps the tone gate to its LVT flavor, which keeps the footprint and pins,
+so no wire is rerouted (Clock trees, Partition, Gate balance on the
+routed layout).
+No timing ECO was needed: both levels met setup and hold after routing, at
+sign-off and in flat timing.
 
 Open items
 ----------

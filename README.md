@@ -19,7 +19,7 @@ routed partition, whose layout runs part-13 and part-14 share.
 
 ## Targets
 
-| target | specification | measured | run (commit e8a7656) |
+| target | specification | measured | run (release run of commit dccd9e6) |
 |---|---|---|---|
 | throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-18's sign-off |
 | latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in top-18's sign-off |
@@ -45,22 +45,23 @@ views, so those figures are estimates.
 
 ## Release 1.0
 
-The release notes (in `doc/`) say what the release
-is, the runs that sign it off, the hand-off set and every open limit.
-Release 1.0 is signed off on runs part-14 (partition) and top-18 (top):
-`make signoff`, run from a clean checkout of commit e8a7656, rebuilt both
-levels from the RTL to GDS and gave SIGNOFF PASS on each, and every one of
-the project's own checks passed (13 of 13 steps in 41 min,
-`runs/make-signoff-e8a7656.txt`). On that build `signoff run
-signoff/ssbtx_part.toml --release` and `signoff run signoff/ssbtx.toml
---release` both gave SIGNOFF PASS, and `make handoff` then wrote the
-hand-off set without placing or routing anything again. Excerpts of the
-release reports are in `runs/signoff-part-14.txt` and
-`runs/signoff-top-18.txt`. The layouts repeat exactly at the flow's pinned
-thread count: the same runs on commit 90a4ada gave the same verdicts and
-figures (`runs/make-signoff-90a4ada.txt`). The release run of the release
-commit itself, the first commit with the release notes, is recorded in
-`runs/` by the commit after it. `signoff/pending` is empty.
+Release 1.0 is commit dccd9e6. The release notes (in `doc/`) say what it
+holds, its runs and figures, the hand-off set and every open limit with
+its reason.
+
+Its release run, from a clean checkout of dccd9e6 with an empty build
+folder: `make signoff` passed 13 of 13 steps in 35 minutes, rebuilding both
+levels from the RTL to GDS, with SIGNOFF PASS on the partition (run
+part-14) and on the top (run top-18) and every one of the project's own
+checks passing; on that build `signoff run signoff/ssbtx_part.toml
+--release` and `signoff run signoff/ssbtx.toml --release` both gave
+SIGNOFF PASS; `make handoff` then wrote the hand-off set without placing or
+routing again. Records: `runs/release-1.0.txt`, and the release reports'
+excerpts `runs/signoff-release-part.txt` and `runs/signoff-release-top.txt`.
+Every figure in the table above is that run's. Its DEF and netlists are
+byte for byte those of `make signoff` on commit e8a7656, its GDS equal
+apart from date stamps, and its figures equal those of the same runs on
+commits 90a4ada and e8a7656, so the run names part-14 and top-18 stand.
 
 The RTL was frozen with the outline of the floorplan page (partition die
 95.958 x 129.600 um, top die 444.896 x 147.616 um, 65,675 um2), which the
@@ -69,51 +70,27 @@ the freeze: `aresetn` may now be asserted at any time and passes a
 two-stage `aclk` synchronizer (plan page, AXI reset change; design review
 page, A1 to A4).
 
-## Open items and limits
+## Closed and open
 
-- `signoff/pending` is empty, and both levels pass the release bars.
-- Mutants that survive in the sign-off runs (both bars pass): in the
-  partition, 4 (the tap gate's clock inverted, which loads new taps half a
-  cycle early, inside the window the interface allows for a write while
-  transmitting), 6 (a pre-emphasis register's reset, whose effect is
-  flushed while the outputs are muted after a reset) and 108 (control: the
-  read pipeline's first flag reset to 1, which reloads the read data once
-  after a reset with zero unless a read was in flight); in the top, 10 (the
-  partitions' clock enable held on while idle, which changes power and not
-  a port; it would cut the clock early only for a two-cycle enable window,
-  which the one-access AXI slave cannot make) and 112 (control: the pattern
-  address returns to word 0 one cycle later after a replay stops). None is
-  observable at the ports within the interface as specified, and the bench
-  checks ports only, since it also runs on the gate-level netlists.
-  Hand-made mutants of the AXI slave that drop the reset of its handshake
-  flags or of its response code also survive: the first two are never seen
-  at an output, and the response code is only seen while its valid is low,
-  which the interface leaves free.
-- The testbench does not model metastability. An `aresetn` falling 1 ps
-  before an edge is sampled by that edge, so the interface's case of an
-  assertion missed by the first stage, and a split load of the address and
-  data, are covered by the design's structure and not by a run.
-- The SRAMs have typical-only timing views and no layout: paths and IR drop
-  at them are estimates.
-- DRC runs on a sample of windows, as the sign-off command draws them (36
-  of 130 in the partition, 135 of 675 in the top); two further draws at
-  each level were clean too.
-- `aclk`'s registers sit 14.6 ps before `clk`'s at FF, against the clock
-  check's 15 ps.
-- The partition's Liberty model reads the paths through its pins within
-  2.1 ps of flat timing on register-to-register paths, and up to 6.4 ps
-  optimistic on hold from the top's scan ports (integration notes).
-- Power leaves out glitches (activity from a run without cell delays); the
-  kit has no antenna rules and no LVS deck (LVS traces metal and vias to
-  the cells' pins); one set of RC rules serves both corners; no analysis
+Closed: every target in the table, at the default and the release bars of
+the sign-off command and in the project's own checks; `signoff/pending` is
+empty. Open, each with its reason in the release notes:
+
+- Surviving mutants, none observable at the ports within the interface:
+  partition 4, 6 and 108 (control), top 10 and 112 (control), and
+  hand-made mutants of the AXI slave's flag and response-code resets.
+- Estimates: the SRAMs have typical-only timing views and no layout; DRC
+  runs on sampled windows (two further draws at each level were clean);
+  power leaves out glitches; the kit has no antenna rules and no LVS
+  deck, so LVS traces metal and vias to the cells' pins; no analysis
   includes crosstalk.
-- The bench places a `CTRL` change at the earliest edge that explains the
-  outputs, and does not see a coefficient written twice with the same data.
-- `scan_en`'s own paths get ten core cycles in the flow's constraints; the
-  scan simulation's assertion holds it to shift-period boundaries.
-- The flow's results repeat exactly only at the pinned thread count (8),
-  which the stage hash leaves out; the sign-off mutants check uses about 6
-  cores and has no thread option.
+- Small margins: `aclk`'s registers sit 14.6 ps before `clk`'s at FF
+  against the clock check's 15 ps; the partition's Liberty model is up to
+  6.4 ps optimistic on hold from the top's scan ports (integration notes).
+- Bench: no metastability model; a `CTRL` change is placed at the earliest
+  edge that explains the outputs; a coefficient written twice with the
+  same data is not seen.
+- Flow: results repeat exactly only at the pinned thread count (8).
 
 ## Layout of the repository
 
