@@ -44,8 +44,8 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_RTL) constraints/%_flow.sdc constraints/%_func.s
 # runs in the real build folder, with its inputs copied one folder below.
 define eqcheck_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	cp -r $(SYNTH_DIR)/$(2)/ref.v.boxes $(SYNTH_DIR)/$(2)/stages $(1)/in/
-	libraries=$$(sed "s/.*/'&'/" $(SYNTH_DIR)/$(2)/liberty.txt | paste -sd, - | sed 's/,/, /g'); \
+	cp -r $(if $(4),$(4),$(SYNTH_DIR))/$(2)/ref.v.boxes $(if $(4),$(4),$(SYNTH_DIR))/$(2)/stages $(1)/in/
+	libraries=$$(sed "s/.*/'&'/" $(if $(4),$(4),$(SYNTH_DIR))/$(2)/liberty.txt | paste -sd, - | sed 's/,/, /g'); \
 	clocks=$$(echo $(SYNTH_$(2)_CLOCKS) | sed "s/[^ ]*/'&'/g; s/ /, /g"); \
 	sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$$libraries|" -e "s|@CLOCKS@|$$clocks|" $(3) > $(1)/job.yaml
 	if [ "$(words $(SYNTH_$(2)_CLOCKS))" -gt 1 ]; then echo "control_rule: off" >> $(1)/job.yaml; fi
@@ -84,3 +84,28 @@ equiv-part-placed: $(SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/placed.yaml.in 
 
 equiv-top-placed: $(SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/placed.yaml.in tools/eqcheck/drop_ports.tcl
 	$(call eqcheck_placed,ssbtx)
+
+# Release 1.1: the patched RTL of the ECO, from the copy of the tree that
+# eco/eco.mk writes
+ECO_TREE ?= build/eco/tree
+ECO_SYNTH_DIR := build/eco/synth
+ECO_RTL = $(wildcard $(ECO_TREE)/rtl/*.sv)
+
+.PHONY: eco-synth equiv-eco
+eco-synth: $(ECO_SYNTH_DIR)/ssbtx/synth.v
+
+$(ECO_SYNTH_DIR)/ssbtx/synth.v: $(ECO_RTL) constraints/ssbtx_flow.sdc constraints/ssbtx_func.sdc constraints/ssbtx_grade.sdc tools/synth.tcl
+	@test -n "$(ECO_RTL)" || { echo "no patched RTL in $(ECO_TREE): make -f eco/eco.mk eco-tree first"; exit 1; }
+	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl top=ssbtx out=$(@D) rtl=$(ECO_TREE)/rtl \
+	  sdc=constraints/ssbtx_flow.sdc keep='$(SYNTH_ssbtx_KEEP)' blackbox='$(SYNTH_ssbtx_BLACKBOX)' \
+	  macros='$(SYNTH_ssbtx_MACROS)' $(addprefix $(ECO_TREE)/,$(SYNTH_PACKAGES)) $(ECO_TREE)/rtl/ssbtx.sv \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|PROOF-001' $(@D)/synth.log
+	cat $(@D)/counts.txt
+
+equiv-eco: $(ECO_SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
+	$(call eqcheck_job,$(realpath $(ECO_SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in,$(ECO_SYNTH_DIR))
+	cp $(ECO_SYNTH_DIR)/ssbtx/ref.v $(ECO_SYNTH_DIR)/ssbtx/synth.v $(ECO_SYNTH_DIR)/ssbtx/eqcheck/in/
+	$(call eqcheck_run,$(realpath $(ECO_SYNTH_DIR))/ssbtx/eqcheck)
