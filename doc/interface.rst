@@ -64,7 +64,8 @@ DAC output
 port            dir    description
 ==============  =====  ===================================================
 dac_i[191:0]    out    32 I samples, sample m on bits 6m+5:6m, m = 0 first
-                       in time, two's complement
+                       in time, in the format that ``DAC_FORMAT``
+                       selects
 dac_q[191:0]    out    32 Q samples, same order
 dac_valid       out    the samples are valid
 ==============  =====  ===================================================
@@ -82,7 +83,42 @@ an enable the first valid word is the second one, whose pre-emphasis
 history was computed from enabled cycles. A disable stops new symbols, and
 the words already sampled leave normally. A core reset makes every word in
 flight invalid, and ``dac_valid`` is 0 from the second edge of the reset
-on. While ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are 0.
+on. While ``dac_valid`` is low, ``dac_i`` and ``dac_q`` carry the zero of
+the format in use on every sample.
+
+DAC data format
+~~~~~~~~~~~~~~~
+
+Each 6-bit sample is two's complement (``DAC_FORMAT.OFFSET`` = 0, the only
+format of release 1.0) or offset binary (``OFFSET`` = 1). An offset-binary
+sample is the two's complement sample with its MSB inverted, so its
+analog zero is code 100000. The format applies to both rails and to
+muted words too.
+
+==========================  ======================  =====================
+sample                      two's complement        offset binary
+==========================  ======================  =====================
++31                         011111                  111111
+0                           000000                  100000
+-1                          111111                  011111
+-32                         100000                  000000
+muted (``dac_valid`` low)   000000                  100000
+==========================  ======================  =====================
+
+A change of the setting is applied at one ``clk`` edge for all 64 samples
+of a word, valid or muted. Every DAC word that leaves the block at the
+first ``clk`` edge after the ``aclk`` edge at which ``s_axi_bvalid`` rises
+for the OKAY response of the write, and every later word, uses the new
+setting. Every word that leaves at that ``aclk`` edge or earlier uses the
+old one. Counted from the write's handshake edge, the first word in the new
+format leaves at the seventh ``clk`` edge.
+
+Because the setting follows the write's response while ``TX_EN`` acts on
+the symbols sampled just after its own write, software should select the
+format before it sets ``TX_EN``. If ``TX_EN`` is written first and
+``DAC_FORMAT`` right after it, the first valid words leave in the old
+format (the first two when the second write is offered as soon as the
+first response is taken).
 
 AXI4-Lite slave
 ---------------
@@ -137,7 +173,8 @@ An access ends with SLVERR, and a refused write changes nothing, when:
 A write to the correction table or the pattern memory that a core reset
 cuts may already have reached some or all of the SRAMs, and is answered
 with SLVERR. A register write cut in the same way may have acted before
-the reset, which returns the register to its reset value in any case. A
+the reset, which returns the register to its reset value in any case,
+except ``DAC_FORMAT``, which then holds the old or the new value. A
 core reset that begins at the edge of a response may end that access with
 either code. Every read that ends with SLVERR returns 0. SRAM contents are
 otherwise kept through every reset.
@@ -225,8 +262,10 @@ Register map
 
 Registers are 32 bits. Reserved bits read 0 and are ignored on writes.
 Signed fields are sign-extended to 32 bits on reads. Every register is core
-state. A core reset returns it to its reset value, and an AXI reset leaves
-it unchanged.
+state, so an access during a core reset ends with SLVERR. A core reset
+returns every register but ``DAC_FORMAT`` to its reset value, and an AXI
+reset leaves every register unchanged. ``DAC_FORMAT`` is reset only while
+both resets are asserted together (Resets below).
 
 ========  ============  ====  ==========  ========================================
 address   name          type  reset       contents
@@ -252,6 +291,10 @@ address   name          type  reset       contents
                                           wraps
 0x0028    COPY_SEL      RW    0           bits 1:0, the partition whose copy
                                           answers reads of 0x0100 to 0x02FF
+0x002C    DAC_FORMAT    RW    see text    bit 0 OFFSET (0 two's complement,
+                                          1 offset binary); from release 1.1,
+                                          which release 1.0 refuses with
+                                          SLVERR
 0x0100    COEF[i]       RW    default     0x0100 + 4i, bits 9:0 signed;
                                           i = 0 to 15 for hI[i - 8],
                                           i = 16 to 15 + QTAPS for
@@ -268,7 +311,30 @@ address   name          type  reset       contents
 pulse and tone, listed in the reference model page and generated into the RTL. The ``COEF`` and ``PRE`` registers are
 written into all four partitions, and ``COPY_SEL`` chooses the copy that
 is read. Addresses in 0x0100 to 0x02FF beyond the last coefficient and
-tap are refused.
+tap are refused. ``CTRL`` is the same in both releases, and its reserved
+bits 31:5 still select nothing, so a driver that sets them cannot change
+the DAC format.
+
+Lower sideband
+~~~~~~~~~~~~~~
+
+The block makes the upper sideband. Software selects the lower one by
+negating the three ``PRE_Q`` taps, since the tone and the correction are
+added into x ahead of the pre-emphasis filter: the whole Q rail is
+negated, tone and correction included. With the default taps that is one
+write, ``PRE_Q[1]`` = -16 (0x30 in bits 5:0, or 0xFFFFFFF0 sign-extended), which takes
+effect at one edge for whole words as every tap write does. Two limits
+follow from the taps:
+
+* A tap of -32 has no negative in 6 bits.
+* A change of two or more non-zero taps while transmitting takes several
+  writes, and the words between them mix the old and new taps.
+
+The negated rail is not an exact mirror in two places. The pre-emphasis
+rounds exact halves upwards, ``(acc + 128) >> 8``, and clip6 limits to
++31 and -32. With e1 = 16 and x = 8 the upper sideband gives +1
+(128 / 256 rounded up) and the lower gives 0, not -1. A Q sample that
+clips at -32 in the upper sideband gives +31 in the lower.
 
 The correction table has 16 copies, copy c being SRAM c mod 4 of partition
 c / 4. A write at any copy address writes word w of all 16 copies, and a
@@ -326,28 +392,41 @@ cycles), and the write response waits for it, within the bound of 48
 after a core reset ends. DAC words that leave before TONE_BUSY has fallen,
 plus 12 cycles, may use old or new constants.
 
-Resets of one domain
---------------------
+Resets
+------
 
 =========================  ==============================================
 event                      outcome
 =========================  ==============================================
-core reset                 every register returns to its reset value, the
+core reset                 every register but ``DAC_FORMAT`` returns to
+                           its reset value, the
                            datapath is cleared to blank symbols,
-                           ``dac_valid`` and the DAC ports are 0 from its
-                           second edge on, and
+                           ``dac_valid`` is 0 and the DAC ports carry the
+                           zero of the format in use from its second edge
+                           on, and
                            ``sym_`` is ignored. Every outstanding AXI access
                            ends with SLVERR, as does every access accepted
                            during the reset. The AXI port keeps working.
 AXI reset                  the AXI outputs are low from the edge at which
                            the synchronized reset acts (AXI reset above),
                            a pending answer is dropped, and the core keeps
-                           transmitting with its configuration.
+                           transmitting with its configuration, the DAC
+                           format included.
+both together              ``DAC_FORMAT`` is cleared (two's complement) at
+                           every ``clk`` edge at which the core reset and
+                           the synchronized AXI reset are both in effect;
+                           otherwise each reset acts as alone.
 first cycle after either   an access is accepted and handled normally, and
                            gets the register's reset value if it reads one;
                            after an AXI reset the slave offers ready from
                            the fourth edge after the release
 =========================  ==============================================
+
+At power-up ``rst_n`` and ``aresetn`` must be low together for at least
+three ``aclk`` cycles (6 ns), which clears ``DAC_FORMAT``. With a shorter
+overlap it may keep any value. From then until the register is written
+the DAC gets two's complement zeros, so a DAC that takes offset binary
+must be held off until software has set ``OFFSET``.
 
 Partition ``ssbtx_part``
 ------------------------
