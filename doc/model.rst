@@ -215,6 +215,67 @@ Fs/32 for the integer coefficients. At the DAC output it is 17.5 dB and
 23.8 dB, which is the level of the 6-bit quantization noise that falls into
 the unwanted sideband.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the DAC data format select. The model of release 1.0
+stays as it is, and the release 1.1 model is that file with
+``eco/dac_format_model.patch`` applied (``patch -p1`` from the top of a
+copy of the tree, as the build does). Its commands and tests are the same,
+and they are run from the top of the patched copy. Release 1.1 has 54
+self-tests.
+
+Output formats
+~~~~~~~~~~~~~~
+
+``Transmitter.offset_binary`` stands for ``DAC_FORMAT.OFFSET`` and is
+False by default, which gives exactly the words of release 1.0. With True
+the MSB of every sample on both rails is inverted, so a valid sample's code
+is its two's complement value plus 32, and a muted word carries 100000 on
+all 64 samples. ``dac_valid`` does not change. The setting can be changed
+between two calls of ``step`` and applies to the word that the next call
+returns. The model has no register timing, so the testbench maps the edge
+given in the interface page onto the words. ``run`` takes
+``--offset-binary`` for the same setting.
+
+The tests compare every sample of both formats on the default
+configuration, valid and muted (at start-up and after a disable), with the
+format changed between calls, and check one short case in both formats
+against typed-in hex words.
+
+Lower sideband
+~~~~~~~~~~~~~~
+
+A ``Config`` whose three ``PRE_Q`` taps are negated gives the lower
+sideband (with the default taps, ``pre_q = (0, -16, 0)``), because the tone
+and the correction are added into x ahead of the pre-emphasis. The model
+rounds as the RTL does, ``(acc + 128) >> 8``, so exact halves round upwards
+in both sidebands. With e1 = 16 and x = 8 the upper sideband gives +1 and
+the lower gives 0, not -1. clip6 limits to +31 and -32, so a sample that
+clips at -32 in the upper sideband gives +31 in the lower, and a tap of -32
+has no negative. The tests check that I is unchanged and that every Q
+sample is the negated upper-sideband sample except at exact halves (about
+one Q sample in 16 at the default taps, each one code higher) and at
+clipped samples (within one code).
+
+Note that the headroom limit of 503 holds for the upper sideband only. With
+e1 = -16, x = -504 maps to +32 and clips to +31. Q reaches -504 only with a
+correction of -64 and the tone at a frequency other than 0. At the default
+tone Q stays within -236 to 235, so the lower sideband never clips
+either.
+
+The suppression at the DAC output, computed in the same way for both
+sidebands from the random PAM4 run of the error figures, is from
+``python3 model/ssbtx_model.py report`` on the release 1.1 model
+(QTAPS = 28).
+
+===============  ==========  ===========
+sideband         whole band  above Fs/32
+===============  ==========  ===========
+upper            17.5 dB     23.8 dB
+lower            17.5 dB     23.8 dB
+===============  ==========  ===========
+
 Fixed-point widths
 ------------------
 

@@ -1,0 +1,86 @@
+# Release 1.1: the DAC data format select as a functional ECO on the routed
+# top of release 1.0
+#
+# The released RTL, bench and model stay as they are. The patches below are
+# applied to a copy of them in $(ECO_TREE), which is synthesized, and the
+# changed cones are copied into the routed top by a scripted stage. The
+# partitions and their views stay those of release 1.0.
+
+include tools/synth.mk
+include flow/flow.mk
+
+ECO_PATCHES = eco/dac_format_rtl.patch eco/dac_format_model.patch eco/dac_format_bench.patch
+ECO_SOURCES = Makefile rtl tb model tests tools flow scripts constraints
+ECO_TREE = $(BUILD)/eco/tree
+ECO_NETLIST = $(BUILD)/eco/synth/ssbtx/synth.v
+ECO_WORK = $(abspath $(BUILD)/eco/flow)
+ECO_RESULTS = $(ECO_WORK)/results/asap7/ssbtx/base
+ECO_REPORTS = $(ECO_WORK)/eco
+ECO_LIBS = $(foreach family,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+ORFS_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(ECO_WORK) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) SDC_FILE=$(abspath $(top_SDC))
+
+.PHONY: eco-tree eco-plan eco-route eco-final eco-layout
+
+# The patched tree is written beside and synchronized by content, so that
+# files the patches don't change keep their dates.
+eco-tree:
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new $(ECO_TREE)
+	cp -r $(ECO_SOURCES) $(ECO_TREE).new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_TREE).new < $$patch || exit 1; \
+	done
+	find $(ECO_TREE).new -name '*.orig' -delete
+	rsync -r --checksum --delete --exclude /build $(ECO_TREE).new/ $(ECO_TREE)/
+	rm -rf $(ECO_TREE).new
+
+# The plan: the changed registers, the cones to copy and the edits
+eco-plan: $(ECO_NETLIST)
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	  --routed $(top_WORK)/route.v --def $(top_WORK)/route.def \
+	  --lef $(top_LEFS) --liberty $(ECO_LIBS) \
+	  --near eco/dac_format.near --tcl $(ECO_REPORTS)/edits.tcl --record $(ECO_REPORTS)/plan.json
+
+# The routed top of the release is the start; the stage writes the routed
+# database of the ECO, and the flow's last stage extracts it and streams the
+# GDS with the partitions merged in.
+eco-route: eco-plan
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/ssbtx/base
+	cp $(top_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(top_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ORFS_eco) run RUN_SCRIPT=$(abspath eco/eco_top.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_EDITS=$(ECO_REPORTS)/edits.tcl ECO_REPORTS=$(ECO_REPORTS) \
+	  > $(ECO_REPORTS)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_REPORTS)/eco.log; exit 1; }
+	grep '^ECO' $(ECO_REPORTS)/eco.log
+
+eco-final:
+	$(ORFS_eco) do-finish do-gds
+	$(call UPDATE,$(ECO_RESULTS)/6_final.def,$(ECO_WORK)/final.def)
+	$(call UPDATE_GDS,$(ECO_RESULTS)/6_final.gds,$(ECO_WORK)/final.gds)
+	$(call UPDATE,$(ECO_RESULTS)/6_final.v,$(ECO_WORK)/final.v)
+
+eco-layout: eco-route
+	$(MAKE) -f eco/eco.mk eco-final
+
+# The own checks of the targets that sign-off doesn't measure, on the ECO's
+# layout: those of the release top (channels, trunk, clock skew and the
+# aclk to clk balance at both corners, flat timing with the partitions,
+# bump sources) with their bad cases, the floorplan and scan rules, and the
+# SLVT share.
+ECO_TOP = top_WORK=$(ECO_WORK) top_RESULTS=$(ECO_RESULTS)
+
+.PHONY: eco-checks eco-model-test
+eco-checks:
+	$(MAKE) -f flow/flow.mk top-checks test-top-checks $(ECO_TOP)
+	$(CHECK_FLOORPLAN) --level top --def $(ECO_WORK)/final.def --config flow/top/config.mk --lef $(top_LEFS) \
+	  --pending signoff/pending
+	python3 scripts/check_vt_mix.py $(ECO_WORK)/final.def
+
+eco-model-test:
+	cd $(ECO_TREE) && python3 -m pytest -q model/test_model.py
