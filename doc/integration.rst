@@ -80,7 +80,44 @@ leaves the core transmitting with its configuration. An access taken
 before the reset acts is carried out whole in the core or not at all. The
 interface page gives the outputs edge by edge.
 
-The two resets are independent and may overlap in any order.
+The two resets are independent and may overlap in any order. At power-up,
+though, both must be low together for at least three ``aclk`` cycles
+(6 ns): from release 1.1 that is what clears ``DAC_FORMAT``, which either
+reset alone keeps.
+
+DAC data format
+---------------
+
+Release 1.0 drives the DAC in two's complement and mutes it with code 0.
+Release 1.1 adds ``DAC_FORMAT`` at 0x002C, whose bit ``OFFSET`` selects
+offset binary for DACs that take it: every sample's MSB is inverted at the
+port, and a muted word carries the offset-binary zero, 100000, on every
+sample. A core reset mutes the DAC with the zero of the format in use,
+since the setting survives it. From power-up until software writes the
+register the DAC gets two's complement zeros, which an offset-binary DAC
+reads as a full negative step, so such a DAC must be held off (or its
+output stage kept muted) until ``OFFSET`` is set. Write ``DAC_FORMAT``
+before ``CTRL.TX_EN``: a new setting applies to the words that leave from
+the ``clk`` edge after the one at which ``s_axi_bvalid`` rises for the
+write, so words sent before that keep the old format. A release 1.0 driver
+that sets ``CTRL``'s reserved bits cannot change the format, and 0x002C
+answers SLVERR on release 1.0, so software can tell the two apart.
+
+Lower sideband
+--------------
+
+The block makes the upper sideband. Software selects the lower one by
+negating the three ``PRE_Q`` taps (with the default taps, one write of
+``PRE_Q[1]`` = -16), which negates the whole Q rail, tone and correction
+included. Two limits follow from the 6-bit taps: a tap of -32 has no
+negative, and a change of two or more non-zero taps while transmitting
+takes several writes, between which the words mix old and new taps. The
+negated rail is one code off an exact mirror at exact halves, which round
+upwards in both sidebands (e1 = 16 and x = 8 give +1 in the upper sideband
+and 0 in the lower), and where clip6 acts, since it limits to +31 and -32.
+The reference model gives the same suppression for both sidebands with the
+default pulse, 17.5 dB over the band and 23.8 dB above Fs/32 at the DAC
+(reference model page, release 1.1).
 
 Power
 -----

@@ -84,3 +84,57 @@ eco-checks:
 
 eco-model-test:
 	cd $(ECO_TREE) && python3 -m pytest -q model/test_model.py
+
+# DRC on two further draws of windows besides the sign-off run's, and the
+# tiles that hold the ECO's cells with those of them that were checked
+SIGNOFF ?= signoff
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+ECO_SIGNOFF = $(BUILD)/signoff/ssbtx_format
+
+.PHONY: eco-drc-draws
+eco-drc-draws:
+	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 2 --out $(ECO_SIGNOFF)_drc2
+	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 3 --out $(ECO_SIGNOFF)_drc3
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(ECO_SIGNOFF) $(ECO_SIGNOFF)_drc2 $(ECO_SIGNOFF)_drc3 \
+	  --new-cells $(ECO_WORK)/final.def $(top_WORK)/final.def > $(BUILD)/eco/drc_windows.txt \
+	  || { cat $(BUILD)/eco/drc_windows.txt; exit 1; }
+	cat $(BUILD)/eco/drc_windows.txt
+
+# Hand-off set of release 1.1 in its own folder: the top from the ECO's
+# database, with views written as the release's are (one session a corner,
+# from the constraints without set_driving_cell and without the flow's
+# multicycle paths on the scan ports), and the partition of release 1.0 as
+# it is. make handoff still builds release 1.0's set.
+ECO_HANDOFF = $(BUILD)/handoff-1.1
+
+.PHONY: eco-views eco-handoff
+eco-views:
+	sed -e ':join' -e '/\\$$/{N; s/\\\n//; b join}' $(ECO_RESULTS)/6_final.sdc \
+	  | grep -v -e '^set_driving_cell' -e '^set_multicycle_path' > $(ECO_RESULTS)/6_final_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_eco) run RUN_SCRIPT=$(abspath flow/scripts/final_views.tcl) RUN_LOG_NAME_STEM=final_views_$$corner CORNERS=$$corner \
+	    > $(ECO_WORK)/final_views_$$corner.log 2>&1 || { tail -20 $(ECO_WORK)/final_views_$$corner.log; exit 1; }; \
+	done
+
+eco-handoff: eco-views
+	test -f $(part_RESULTS)/final/ssbtx_part.lef -a -f $(PART_CHECKS)/trunk.txt -a -f $(ECO_WORK)/checks/trunk.txt
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/model $(ECO_HANDOFF)/rtl
+	for level in part top; do \
+	  case $$level in part) design=ssbtx_part; results=$(part_RESULTS); work=$(part_WORK); checks=$(PART_CHECKS);; \
+	    top) design=ssbtx; results=$(ECO_RESULTS); work=$(ECO_WORK); checks=$(ECO_WORK)/checks;; esac; \
+	  cp $$results/6_final.odb $(ECO_HANDOFF)/$$design.odb; \
+	  cp $$work/final.def $(ECO_HANDOFF)/$$design.def; \
+	  cp $$work/final.gds $(ECO_HANDOFF)/$$design.gds; \
+	  cp $$work/final.v $(ECO_HANDOFF)/$$design.v; \
+	  cp $$results/6_final.spef $(ECO_HANDOFF)/$$design.spef; \
+	  cp $$results/final/$$design.lef $(ECO_HANDOFF)/; \
+	  for corner in slow typical fast; do cp $$results/final/$${design}_$$corner.lib $(ECO_HANDOFF)/; done; \
+	  for mode in func shift; do cp constraints/$${design}_$$mode.sdc $(ECO_HANDOFF)/; done; \
+	  cp $$checks/trunk.txt $(ECO_HANDOFF)/$${design}_trunk.txt; \
+	done
+	cp constraints/ssbtx_grade.sdc scripts/grade.tcl $(ECO_HANDOFF)/
+	cp $(ECO_TREE)/model/ssbtx_model.py $(ECO_HANDOFF)/model/
+	cp $(ECO_TREE)/rtl/ssbtx_pkg.sv $(ECO_HANDOFF)/rtl/
+	cd $(ECO_HANDOFF) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
+	@echo "release 1.1 hand-off set in $(ECO_HANDOFF):"; cat $(ECO_HANDOFF)/MANIFEST.md5

@@ -9,6 +9,8 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+from def_reader import read_def
+
 
 import math
 
@@ -41,9 +43,13 @@ def main():
     parser.add_argument("runs", nargs="+",
                         help="sign-off output folders of drc runs; a run with --only drc takes the die"
                              " of an earlier whole run of the same design")
+    parser.add_argument("--new-cells", nargs=2, metavar=("DEF", "START_DEF"),
+                        help="also list the tiles that hold cells of DEF that START_DEF lacks, fill aside,"
+                             " and which of them the runs checked")
     args = parser.parse_args()
 
     dies = {}
+    checked = set()
 
     failed = False
     for run in map(Path, args.runs):
@@ -78,6 +84,7 @@ def main():
         tile_width = width / columns
         tile_height = height / rows
         tiles = sorted(window_tile(path, tile_width, tile_height) for path in windows)
+        checked.update(tiles)
         if len(set(tiles)) != len(tiles):
             print(f"  note: {len(tiles) - len(set(tiles))} windows fall in a tile already listed")
         print(f"  tiles (column, row) of {columns} x {rows}, each {tile_width:.3f} x {tile_height:.3f} um,"
@@ -85,6 +92,24 @@ def main():
         for start in range(0, len(tiles), 10):
             print("   " + " ".join(f"({c:2d},{r:2d})" for c, r in tiles[start:start + 10]))
         failed |= drc["status"] != "pass"
+
+    if args.new_cells and not failed:
+        layout, start = (read_def(path, nets=False) for path in args.new_cells)
+        scale = layout["units"]
+        added = {}
+        for name, component in layout["components"].items():
+            if name in start["components"] or component["location"] is None or component["master"].startswith(("FILLER", "DECAP")):
+                continue
+            x, y = component["location"]
+            tile = (int(x / scale // tile_width), int(y / scale // tile_height))
+            added.setdefault(tile, []).append(name)
+        hit = sorted(t for t in added if t in checked)
+        missed = sorted(t for t in added if t not in checked)
+        count = sum(len(v) for v in added.values())
+        print(f"new cells: {count} in {len(added)} tiles; {len(hit)} of these tiles were checked"
+              f" ({sum(len(added[t]) for t in hit)} cells), {len(missed)} were not:")
+        print("  checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in hit))
+        print("  not checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in missed))
     return 1 if failed else 0
 
 
