@@ -43,6 +43,12 @@ function:
 	$(SIGNOFF) run signoff/ssbtx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 	$(SIGNOFF) run signoff/ssbtx_part.toml --only lock,design,coverage --out $(BUILD)/signoff/function_part
 
+# Release 1.1: lock, design description and testbench of the patched tree
+.PHONY: function-eco
+function-eco:
+	$(MAKE) -f eco/eco.mk eco-tree
+	$(SIGNOFF) run signoff/ssbtx_format.toml --only lock,design,bench --out $(BUILD)/signoff/function_eco
+
 # Layout through placement
 place-part: synth-part
 	$(MAKE) -f flow/flow.mk part-place
@@ -106,11 +112,15 @@ test:
 	  "equivalence of placement:$(MAKE) equiv-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
 	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
 	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
-	  "early sign-off:$(MAKE) early"
+	  "early sign-off:$(MAKE) early" \
+	  "release 1.1 model:$(MAKE) -f eco/eco.mk eco-tree eco-model-test" \
+	  "release 1.1 function:$(MAKE) function-eco"
 
 # Every level from the netlist to GDS, the sign-off command on each, and the
-# project's own checks of the targets that it doesn't measure. It runs
-# outside CI; every step runs, and its failures are the next work.
+# project's own checks of the targets that it doesn't measure; then release
+# 1.1, the ECO on the routed top of release 1.0, with its own sign-off and
+# checks. It runs outside CI; every step runs, and its failures are the
+# next work.
 signoff:
 	scripts/run_steps.sh \
 	  "synthesis:$(MAKE) synth" \
@@ -125,4 +135,15 @@ signoff:
 	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \
-	  "reset simulation:$(MAKE) reset-sim reset-sim-test"
+	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
+	  "release 1.1 tree:$(MAKE) -f eco/eco.mk eco-tree" \
+	  "release 1.1 model:$(MAKE) -f eco/eco.mk eco-model-test" \
+	  "release 1.1 synthesis:$(MAKE) -f eco/eco.mk eco-synth" \
+	  "release 1.1 ECO layout:$(MAKE) -f eco/eco.mk eco-layout" \
+	  "release 1.1 sign-off:$(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
+	  "release 1.1 checks:$(MAKE) -f eco/eco.mk eco-checks" \
+	  "release 1.1 IR drop of both levels:$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx_format/report.json" \
+	  "release 1.1 scan simulation:$(MAKE) scan-sim-top SCAN_DIR=$(BUILD)/eco/tests/scan PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/eco/flow/final.v" \
+	  "release 1.1 reset simulation:$(MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test" \
+	  "release 1.1 DRC draws:$(MAKE) -f eco/eco.mk eco-drc-draws" \
+	  "release 1.1 hand-off set:$(MAKE) -f eco/eco.mk eco-handoff"

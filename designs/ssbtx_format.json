@@ -67,13 +67,13 @@
     "plusargs": [
       "+test=workload",
       "+test=prbs",
-      "+test=pattern",
-      "+test=gaps",
-      "+test=switch",
-      "+test=saturate",
-      "+test=tone",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=pattern,format_steady",
+      "+test=gaps,format_change",
+      "+test=switch,format_enable",
+      "+test=saturate,sideband",
+      "+test=tone,format_map",
+      "+test=reset_core,format_reset",
+      "+test=reset_axi,format_power",
       "+test=reset_corr",
       "+test=reset_async",
       "+test=collide"

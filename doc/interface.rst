@@ -110,8 +110,9 @@ of a word, valid or muted. Every DAC word that leaves the block at the
 first ``clk`` edge after the ``aclk`` edge at which ``s_axi_bvalid`` rises
 for the OKAY response of the write, and every later word, uses the new
 setting. Every word that leaves at that ``aclk`` edge or earlier uses the
-old one. Counted from the write's handshake edge, the first word in the new
-format leaves at the seventh ``clk`` edge.
+old one. A ``DAC_FORMAT`` write is answered three ``aclk`` cycles after its
+handshake, so the first word in the new format leaves at the seventh ``clk``
+edge after the handshake edge.
 
 Because the setting follows the write's response while ``TX_EN`` acts on
 the symbols sampled just after its own write, software should select the
@@ -322,9 +323,9 @@ The block makes the upper sideband. Software selects the lower one by
 negating the three ``PRE_Q`` taps, since the tone and the correction are
 added into x ahead of the pre-emphasis filter: the whole Q rail is
 negated, tone and correction included. With the default taps that is one
-write, ``PRE_Q[1]`` = -16 (0x30 in bits 5:0, or 0xFFFFFFF0 sign-extended), which takes
-effect at one edge for whole words as every tap write does. Two limits
-follow from the taps:
+write, ``PRE_Q[1]`` = -16 (0x30 in bits 5:0, or 0xFFFFFFF0 sign-extended),
+which takes effect as every tap write does (Configuration writes while
+transmitting below). Two limits follow from the taps:
 
 * A tap of -32 has no negative in 6 bits.
 * A change of two or more non-zero taps while transmitting takes several
@@ -334,7 +335,7 @@ The negated rail is not an exact mirror in two places. The pre-emphasis
 rounds exact halves upwards, ``(acc + 128) >> 8``, and clip6 limits to
 +31 and -32. With e1 = 16 and x = 8 the upper sideband gives +1
 (128 / 256 rounded up) and the lower gives 0, not -1. A Q sample that
-clips at -32 in the upper sideband gives +31 in the lower.
+clips at -32 in one sideband gives +31 in the other, and the reverse.
 
 The correction table has 16 copies, copy c being SRAM c mod 4 of partition
 c / 4. A write at any copy address writes word w of all 16 copies, and a
@@ -414,8 +415,11 @@ AXI reset                  the AXI outputs are low from the edge at which
                            format included.
 both together              ``DAC_FORMAT`` is cleared (two's complement) at
                            every ``clk`` edge at which the core reset and
-                           the synchronized AXI reset are both in effect;
-                           otherwise each reset acts as alone.
+                           the synchronized AXI reset are both in effect.
+                           The muted words are 000000 at the latest from
+                           the third ``clk`` edge after the later of the
+                           core reset's second edge and E3 (AXI reset
+                           above). Otherwise each reset acts as alone.
 first cycle after either   an access is accepted and handled normally, and
                            gets the register's reset value if it reads one;
                            after an AXI reset the slave offers ready from
@@ -424,9 +428,11 @@ first cycle after either   an access is accepted and handled normally, and
 
 At power-up ``rst_n`` and ``aresetn`` must be low together for at least
 three ``aclk`` cycles (6 ns), which clears ``DAC_FORMAT``. With a shorter
-overlap it may keep any value. From then until the register is written
-the DAC gets two's complement zeros, so a DAC that takes offset binary
-must be held off until software has set ``OFFSET``.
+overlap it may keep its value or be cleared. Until it has been cleared at
+power-up, its value, and with it the MSBs of the DAC words, are unknown.
+From then until the register is written the DAC gets two's complement
+zeros, so a DAC that takes offset binary must be held off until software
+has set ``OFFSET``.
 
 Partition ``ssbtx_part``
 ------------------------

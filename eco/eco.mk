@@ -93,8 +93,10 @@ ECO_SIGNOFF = $(BUILD)/signoff/ssbtx_format
 
 .PHONY: eco-drc-draws
 eco-drc-draws:
-	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 2 --out $(ECO_SIGNOFF)_drc2
-	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 3 --out $(ECO_SIGNOFF)_drc3
+	mkdir -p $(BUILD)/eco
+	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 2 --out $(ECO_SIGNOFF)_drc2 > $(BUILD)/eco/drc2.log 2>&1 & \
+	$(SIGNOFF) run signoff/ssbtx_format.toml --only drc --seed 3 --out $(ECO_SIGNOFF)_drc3 > $(BUILD)/eco/drc3.log 2>&1; \
+	second=$$?; wait $$!; first=$$?; tail -3 $(BUILD)/eco/drc2.log $(BUILD)/eco/drc3.log; test $$first -eq 0 -a $$second -eq 0
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(ECO_SIGNOFF) $(ECO_SIGNOFF)_drc2 $(ECO_SIGNOFF)_drc3 \
 	  --new-cells $(ECO_WORK)/final.def $(top_WORK)/final.def > $(BUILD)/eco/drc_windows.txt \
 	  || { cat $(BUILD)/eco/drc_windows.txt; exit 1; }

@@ -213,7 +213,7 @@ foreach inst [$block getInsts] {
     if {![string match FILLER* $name] && ![string match *FILL* $master] && ![string match *DECAP* $master]} {
       lappend added "$name $master"
     }
-  } elseif {[dict get $start_cells $name] ne $master} {
+  } elseif {[dict get $start_cells $name] ne $master && ![string match FILLER* $name]} {
     lappend resized "$name [dict get $start_cells $name] $master"
   }
 }
