@@ -28,6 +28,17 @@ handoff:
 	$(MAKE) place-top
 	$(MAKE) -f flow/flow.mk handoff
 
+# Release 1.1's hand-off set in build/handoff-1.1/: the levels of release
+# 1.0 first, then the ECO on its routed top; make handoff still builds
+# release 1.0's set
+.PHONY: handoff-1.1
+handoff-1.1:
+	$(MAKE) handoff
+	$(MAKE) -f eco/eco.mk eco-tree
+	$(MAKE) -f eco/eco.mk eco-synth
+	$(MAKE) -f eco/eco.mk eco-layout
+	$(MAKE) -f eco/eco.mk eco-handoff
+
 # Long-life grade fragment
 grade: constraints/ssbtx_grade.sdc
 

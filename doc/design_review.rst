@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan added the
-cases S1 to S5. The table keeps each failing case, the fix taken and the
-test or run that covers it.
+cases S1 to S5, and the changes after the RTL freeze and after release 1.0
+were reviewed in the same way (A1 to A4, B1 to B5, C1 to C3). Each table
+keeps the failing cases, the fix taken and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,65 @@ fixed as stated.
      - Timed with the AXI input budget of 1000 ps under a bound of 1000 ps, the wire from the north-edge pin to the first stage had no time.
      - ``aresetn`` has the 450 ps input row and a bound of 1000 ps with no hold check (timing page), and sign-off's crossing configuration names its synchronizer.
      - sign-off timing and crossings of the top in func mode (run top-18)
+
+Post-release ECO (release 1.1)
+------------------------------
+
+The first proposal for a functional ECO on release 1.0 was a sideband
+select, a ``CTRL`` bit that negated every Q sample at T4. A reviewer new to
+the plan worked ordinary operation, mode changes and budgets through it
+against the released design. Its serious finding, B1, removed the
+proposal's reason, so release 1.1 makes the DAC data format select
+instead, and the minor findings that carry over to it were fixed in the
+plan (B2 to B5). A second reviewer, also new to the plan, then worked the
+same classes through the format select (C1 to C3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - The plan said software cannot mirror the tone. The tone is added into x before the pre-emphasis, so one write of ``PRE_Q[1]`` = -16 negates the whole Q rail, tone and correction included: the lower sideband, with two limits (a tap of -32 has no negative, and a change of two or more non-zero taps while transmitting mixes words).
+     - The sideband select was dropped. The interface page and the integration notes say how software selects the lower sideband, with its limits. The ECO is the DAC data format select, which software cannot make.
+     - bench ``sideband`` (I unchanged, every Q sample the negated one but for exact halves and clips); model tests of the negated rail; the model report's lower-sideband line (17.5 dB, 23.8 dB above Fs/32, as the upper)
+   * - B2
+     - minor
+     - Select copies behind a bank clock gate sample the old bit at the one gated edge of the write, so the setting lags one write behind.
+     - The copies run on the free ``clk`` and load at every edge; only the register may sit behind a gate (``DAC_FORMAT`` runs on the free clock too).
+     - bench ``format_enable``: single format writes with no later access, while transmitting, while muted and after both resets
+   * - B3
+     - minor
+     - The proposal called the negated Q one code off only on clipped samples; exact halves differ too, on about one Q sample in 16.
+     - Dropped with the proposal; the lower-sideband note gives both cases.
+     - model test of the negated rail (81 of 1,216 Q samples at exact halves)
+   * - B4
+     - minor
+     - With the rule for configuration writes, enabling the transmitter and the new setting together lets the first words leave in the old setting, and no check could see it.
+     - The interface page states the exact edge: every word from the ``clk`` edge after the one at which ``s_axi_bvalid`` rises uses the new setting.
+     - bench ``format_change`` (each change checked at that edge, while transmitting and while muted) and ``format_enable`` (both orders with no cycle between the writes: the first two valid words keep the old setting with ``TX_EN`` first, none with the format first)
+   * - B5
+     - minor
+     - "The nearest top chain" put the new flip-flop on the ``aclk`` chain, against one clock domain a chain.
+     - The new flip-flops join the nearest top chain of their own clock.
+     - scan shift simulation through every chain of the ECO's routed netlist (72 chains, each in one domain)
+   * - C1
+     - serious
+     - With offset binary selected, a one-cycle ``rst_n`` pulse cleared the select copies and the register, so from the reset's second edge every muted word was 000000, full negative scale on an offset-binary DAC, until software wrote the bit again.
+     - The setting is kept through either reset alone and cleared only while both are in effect (power-up). The interface page gives the overlap that power-up needs (three ``aclk`` cycles), and the integration notes say to hold an offset-binary DAC off until the register is written.
+     - bench ``format_reset`` (muted words 100000 from the reset's second edge, setting kept) and ``format_power`` (both resets together, power-up); four-state reset simulation
+   * - C2
+     - minor
+     - Release 1.0 ignores writes to ``CTRL``'s reserved bits, so a 1.0 driver writing 0xFFFFFFE1 would select offset binary on 1.1 without knowing.
+     - A register of its own, ``DAC_FORMAT`` at 0x002C, which release 1.0 refused with SLVERR; ``CTRL`` is unchanged.
+     - bench ``format_map``: ``CTRL`` written with every reserved bit set in both formats, 0x002C read back
+   * - C3
+     - minor
+     - The lower-sideband note was right in substance but wrote its limits nowhere: the -32 tap, the rounding of exact halves (e1 = 16, x = 8 gives +1 in the upper sideband and 0 in the lower) and clip6's one code.
+     - The interface page (lower sideband) and the integration notes state the three limits with the example.
+     - bench ``sideband``; model tests of the example

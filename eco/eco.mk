@@ -49,18 +49,29 @@ eco-plan: $(ECO_NETLIST)
 # The routed top of the release is the start; the stage writes the routed
 # database of the ECO, and the flow's last stage extracts it and streams the
 # GDS with the partitions merged in.
+# Each stage runs again only when the content of its inputs changed.
+ECO_ROUTE_INPUTS = $(top_RESULTS)/5_route.odb $(top_RESULTS)/5_route.sdc $(ECO_REPORTS)/edits.tcl \
+  eco/eco_top.tcl flow/top/config.mk
+
 eco-route: eco-plan
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/ssbtx/base
-	cp $(top_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(top_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ORFS_eco) run RUN_SCRIPT=$(abspath eco/eco_top.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_EDITS=$(ECO_REPORTS)/edits.tcl ECO_REPORTS=$(ECO_REPORTS) \
-	  > $(ECO_REPORTS)/eco.log 2>&1 \
-	  || { tail -30 $(ECO_REPORTS)/eco.log; exit 1; }
+	cat $(ECO_ROUTE_INPUTS) | md5sum > $(ECO_RESULTS)/route_inputs.new
+	if ! cmp -s $(ECO_RESULTS)/route_inputs.new $(ECO_RESULTS)/route_inputs.md5 || [ ! -f $(ECO_RESULTS)/5_route.odb ]; then \
+	  rm -f $(ECO_RESULTS)/route_inputs.md5 $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*; \
+	  cp $(top_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb; \
+	  cp $(top_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc; \
+	  $(ORFS_eco) run RUN_SCRIPT=$(abspath eco/eco_top.tcl) RUN_LOG_NAME_STEM=eco \
+	    ECO_EDITS=$(ECO_REPORTS)/edits.tcl ECO_REPORTS=$(ECO_REPORTS) \
+	    > $(ECO_REPORTS)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_REPORTS)/eco.log; exit 1; }; \
+	  mv $(ECO_RESULTS)/route_inputs.new $(ECO_RESULTS)/route_inputs.md5; \
+	fi
 	grep '^ECO' $(ECO_REPORTS)/eco.log
 
 eco-final:
-	$(ORFS_eco) do-finish do-gds
+	if [ ! -f $(ECO_RESULTS)/6_final.odb -o ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  $(ORFS_eco) do-finish do-gds || exit 1; \
+	fi
 	$(call UPDATE,$(ECO_RESULTS)/6_final.def,$(ECO_WORK)/final.def)
 	$(call UPDATE_GDS,$(ECO_RESULTS)/6_final.gds,$(ECO_WORK)/final.gds)
 	$(call UPDATE,$(ECO_RESULTS)/6_final.v,$(ECO_WORK)/final.v)
@@ -119,7 +130,8 @@ eco-views:
 	done
 
 eco-handoff: eco-views
-	test -f $(part_RESULTS)/final/ssbtx_part.lef -a -f $(PART_CHECKS)/trunk.txt -a -f $(ECO_WORK)/checks/trunk.txt
+	$(MAKE) -f flow/flow.mk check-trunk-part
+	$(MAKE) -f flow/flow.mk check-trunk-top $(ECO_TOP)
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)/model $(ECO_HANDOFF)/rtl
 	for level in part top; do \
