@@ -32,3 +32,8 @@ part-13,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,1,0,5384,48.4,tone gate's
 top-17,ssbtx,482d68897829,sign-off,61.0,0.0,9.1,0,0,1376.9,80.8,frozen outline (die 444.896 x 147.616 um) with the views of part-13; sign-off passes and is recorded
 part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,1,0,5384,48.4,final stage again with the clock-gate hook reading FF; same swap and figures; recorded with the new bench's power
 top-18,ssbtx,e73e83efef99,sign-off,43.8,0.0,10.1,0,0,1393.6,80.9,AXI reset change: aclk synchronizer on aresetn and a slave that decides at the handshake edge; sign-off passes and is recorded
+eco-02,ssbtx_format,8818c162c500,ECO route,-373.1,-932.9,-15.0,0,0,,,format select ECO on top-18's routed database with no repair: DAC_FORMAT drives its 400 um net unbuffered (1.1 ns slew)
+eco-03,ssbtx_format,8818c162c500,ECO route,42.2,0.0,10.0,0,0,,,repairs limited to the new logic; timing met but aclk -15.2 ps from clk at FF (clock check fails): new wires beside the south trunk
+eco-04,ssbtx_format,8818c162c500,ECO route,28.6,0.0,9.9,0,0,,,routing layers narrowed to M5: the router took up the trunk again (aclk -27.1 ps at FF); dropped
+eco-06,ssbtx_format,8818c162c500,ECO route,26.7,0.0,10.0,0,0,,,placement hints: format copies left free and wide nets pull only their driver; XNORs a median 0.7 um from their registers; aclk -14.8 ps at FF
+eco-08,ssbtx_format,8818c162c500,sign-off,43.8,0.0,10.1,0,0,1410.2,,new names escaped as the netlist's and reloaded released nets repairable; sign-off passes and is recorded; aclk -14.7 ps at FF

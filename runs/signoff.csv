@@ -14,6 +14,21 @@ ssbtx,setup_slack_ns,0.043787
 ssbtx,synth_cells,4109
 ssbtx,timed_endpoints,7026
 ssbtx,wire_length_um,118786
+ssbtx_format,bench_latency_cycles,11
+ssbtx_format,bench_symbols_per_cycle,16
+ssbtx_format,cell_area_um2,1410.22
+ssbtx_format,core_area_um2,64305.4
+ssbtx_format,die_area_um2,65673.8
+ssbtx_format,excepted_endpoints,4
+ssbtx_format,exceptions,8
+ssbtx_format,hold_slack_ns,0.010146
+ssbtx_format,max_delays_ns,1
+ssbtx_format,period_ns,1
+ssbtx_format,power_mw,112.381
+ssbtx_format,setup_slack_ns,0.043758
+ssbtx_format,synth_cells,4152
+ssbtx_format,timed_endpoints,7046
+ssbtx_format,wire_length_um,120595
 ssbtx_part,bench_latency_cycles,11
 ssbtx_part,bench_symbols_per_cycle,16
 ssbtx_part,cell_area_um2,5383.8
