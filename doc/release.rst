@@ -1,8 +1,130 @@
-Release notes: Sleet-SSBTX 1.0
-==============================
+Release notes: Sleet-SSBTX
+==========================
+
+Release 1.1
+-----------
+
+What release 1.1 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a DAC data format select to release 1.0, so that the
+block can drive a DAC that takes offset binary. The new register
+``DAC_FORMAT`` at 0x002C (bit 0 ``OFFSET``) inverts the MSB of every
+sample at the ``dac_`` ports and mutes with 100000 in offset binary. It is
+kept through a core reset or an AXI reset alone and cleared while both
+are in effect (Interface, DAC data format and Resets). Nothing else of the
+function changes: with ``OFFSET`` at 0 the block behaves exactly as
+release 1.0, and the lower sideband is made by software through the
+``PRE_Q`` taps (Interface, Lower sideband).
+
+The change was made as a functional ECO on the routed top of release 1.0.
+Release 1.0's RTL, testbench, model and flow scripts are unchanged, and
+``make`` still builds its databases as they were. The RTL, model and bench
+changes are the patches in ``eco/``, which the build applies to a copy of
+the tree (``build/eco/tree``). The patched RTL is synthesized, and
+``scripts/eco_patch.py`` finds the registers whose next state changed by
+simulating both netlists on the same vectors: ``op_err``, ``op_local`` and
+``answer_rdata[0]`` of the register set and the 64 sample MSBs of the DAC
+gather, and the five new registers (``DAC_FORMAT`` and its four copies in
+the DAC gather). Their fan-in cones are copied from the new netlist into the
+routed database, reusing 89 nets of the release, and the new flip-flops
+are scan flip-flops in the nearest top chain of their own clock. The stage
+``eco/eco_top.tcl`` removes the cells that only the old cones used,
+legalizes the new cells with every released cell locked, repairs slew and
+timing on the new and reloaded nets alone, and routes the touched nets
+again on M2 to M7; the flow's last stage then extracts the layout and
+streams the GDS. The partitions, their databases and their views are
+release 1.0's. Runs eco-01 to eco-08 (``runs/eco-01-08.rst``) record how
+the stage was found, among them a first route whose wires beside the clock
+trunk moved ``clk`` by 0.6 ps, and how that was fixed through placement.
+
+The ECO's own sign-off configuration is ``signoff/ssbtx_format.toml``. It
+includes the top's locked limits, names the patched RTL and bench as its
+design and the resynthesized netlist as ``files.synth``, and its
+``[frozen]`` table starts from release 1.0's routed top, keeping ports,
+pin shapes and order, outline, placement and clock tree but for the cells
+it names with their reason.
+
+ECO targets
+~~~~~~~~~~~
+
+From the sign-off command on the ECO layout (run eco-08, ``make signoff``
+of the release build).
+
+==========================  ==========================  ================
+target                      goal                        measured
+==========================  ==========================  ================
+latency                     11 cycles                   11
+throughput                  16 symbols a cycle          16
+start cells moved           0                           0
+cells added                 at most 300                 134
+cells removed               (listed under ``except``)   16
+cells resized               no goal                     0
+nets rerouted               no goal                     288
+==========================  ==========================  ================
+
+Every limit of release 1.0's top is met again on the ECO layout.
+
+========================================  ====================  ====================
+figure                                    release 1.0 top       release 1.1 top
+========================================  ====================  ====================
+``signoff run`` (default bars)            SIGNOFF PASS          SIGNOFF PASS
+checks passed                             30                    30
+setup slack, SS with the grade            +43.8 ps              +43.8 ps
+hold slack, FF                            +10.1 ps              +10.1 ps
+clock slew at TT                          25.5 ps               25.5 ps
+trunk share (own check)                   96.4% on M6-M7        96.4% on M6-M7
+``aclk`` against ``clk`` (own check)      +7.1 / -14.6 ps       +6.8 / -14.7 ps
+flat timing, setup SS / hold FF           +14.2 / +10.8 ps      +14.2 / +10.6 ps
+static IR drop, top / both levels         1.33% / 1.70%         1.33% / 1.70%
+power at TT, partitions included          112.4 mW              112.4 mW
+SLVT share, routed (own check)            9.0%                  8.9%
+cells synthesized                         4,109                 4,152
+cells placed                              11,897                12,015
+coverage, lines and branches              100%, 99.5%           100%, 99.5%
+mutants caught, all and control           96.7%, 95.0%          96.7%, 95.0%
+scan chains (own scan simulation)         72 chains, 13,999     72 chains, 14,004
+                                          flip-flops            flip-flops
+========================================  ====================  ====================
+
+Hand-off set of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-1.1`` writes release 1.1's set into ``build/handoff-1.1/``,
+with the same 28 files as release 1.0's: the top's database, DEF, GDS,
+netlist, parasitics, abstract and Liberty views come from the ECO's
+layout, the partition's are release 1.0's, and the reference model is the
+patched one. ``make handoff`` still writes release 1.0's set.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Besides every limit of release 1.0 below,
+which holds for release 1.1 as well:
+
+- The mutants check drew no mutant in the new logic; the top's two
+  survivors are release 1.0's (10, and 112 in control), and the partition
+  is unchanged. The bench's format runs fail on release 1.0's RTL, and
+  each of their checks was seen to fail once on a deliberately wrong
+  expectation.
+- ``aclk``'s registers sit 14.7 ps before ``clk``'s at FF, 0.1 ps closer
+  to the clock check's 15 ps than in release 1.0, from the new sinks and
+  wires near the clock tree's leaves.
+- The bench accepts the clearing of ``DAC_FORMAT`` by both resets within
+  seven edges of the first edge that may clear it, where the interface
+  page states three, and a write cut by a reset may switch the format at
+  any edge until the register is read back. A ``DAC_FORMAT`` write cut by
+  an AXI reset after its handshake was run at one point of the write only.
+- At power-up the MSBs of the DAC words are unknown until both resets
+  have cleared ``DAC_FORMAT``, as the interface page states.
+- DRC ran on sampled windows; ``runs/drc-eco.txt`` lists the tiles that
+  hold the ECO's cells and which of them the three draws checked.
+
+Release 1.0
+-----------
 
 What release 1.0 is
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is the first release of the block ``ssbtx`` for chip
 integration: the single-sideband transmit DSP, 16 PAM4 symbols in and 32 I
@@ -29,7 +151,7 @@ change; Design review, A1 to A4). Nothing of the function was cut and
 nothing was added to reach a size.
 
 Release commit and runs
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit dccd9e6. Its release run was made from a clean
 checkout of that commit with an empty build folder:
@@ -58,7 +180,7 @@ Run names part-14 and top-18 therefore stand for these layouts in the
 runs table and the other pages.
 
 Verdicts and main figures
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the sign-off command in the release run of commit dccd9e6 (runs
 part-14 and top-18), except where a row names one of the project's own
@@ -108,7 +230,7 @@ with the planned 60,000 and 8,200; on that count the block has 120,156
 cells in all levels, four partitions and the top.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes the 28 files and ``MANIFEST.md5`` into
 ``build/handoff/``. The Integration notes list each file with what it holds
@@ -117,7 +239,7 @@ nothing again, and its GDS, LEF and Liberty files are the ones the
 sign-off runs read. The set is built, not committed.
 
 ECOs
-----
+~~~~
 
 The routed databases get one scripted change: the partition's final stage
 swaps the tone gate to its LVT flavor, which keeps the footprint and pins,
@@ -127,14 +249,14 @@ No timing ECO was needed: both levels met setup and hold after routing, at
 sign-off and in flat timing.
 
 Open items
-----------
+~~~~~~~~~~
 
 No item is open against a target: ``signoff/pending`` is empty, and both
 levels pass the default and the release bars. What follows is every
 remaining limit of the release, stated as it stands.
 
 Surviving mutants
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The sign-off runs leave these mutants alive; both bars pass with them. None
 changes a port within the interface as specified, and the bench checks
@@ -167,7 +289,7 @@ found.
   valid is low, which the interface leaves free.
 
 Estimates
-~~~~~~~~~
+^^^^^^^^^
 
 - The SRAMs (16 of 64x28 in the partitions, 2 of 256x32 at the top) have
   typical-only timing views and no layout. Paths through them are timed on
@@ -189,7 +311,7 @@ Estimates
   error).
 
 Other limits
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 - ``aclk``'s registers sit 14.6 ps before ``clk``'s at FF, against the
   clock check's 15 ps: 0.4 ps to spare.

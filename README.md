@@ -8,42 +8,67 @@ transform, with a per-symbol pattern correction, a carrier tone and a
 three-tap pre-emphasis filter per rail. It is built on ASAP7 for the
 long-life grade (SS, 0.63 V, 100 C, 6% end-of-life derate on top of 5% OCV)
 as a top level and four identical hardened partitions. This is release
-1.0, signed off at both levels by the sign-off command and the release
-bars; the section Release 1.0 below gives its runs.
+1.1: release 1.0 with a DAC data format select (offset binary for DACs
+that take it, register `DAC_FORMAT` at 0x002C), made as a functional ECO
+on release 1.0's routed top and signed off with its own configuration.
+The section Releases below gives the runs of both.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
 The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
-drawn by `scripts/render_routed.tcl`); `runs/part-13-routed.png` shows the
-routed partition, whose layout runs part-13 and part-14 share.
+drawn by `scripts/render_routed.tcl`), which the ECO changes only in 134
+small cells; `runs/part-13-routed.png` shows the routed partition, whose
+layout runs part-13 and part-14 share.
 
 ## Targets
 
-| target | specification | measured | run (release run of commit dccd9e6) |
+Measured on release 1.1: the partition of release 1.0 (run part-14) and
+the top after the ECO (run eco-08), from `make signoff` on the release
+build; release 1.0's top (run top-18) is in the release notes.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in top-18's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in top-18's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.8 ps | part-14, top-18 sign-off; flat timing in top-18's checks |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-18 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-18 checks |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks |
 | clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +7.1 ps at SS, -14.6 ps at FF | top-18 clock check |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, top-18 sign-off |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off |
 | partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-18 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-18 channel check |
-| SLVT share | 32% at most | 5.8% partition, 9.0% top, routed | part-14, top-18 (make signoff) |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 and 153 to 154 (top); 72 chains, 13,999 flops, flushed through the routed netlists | top-18 scan simulation |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-18 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-18 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, top-18 sign-off; `runs/drc-seeds.txt` |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,109 synthesized cells; 29,015 and 4,096 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,156 in all levels on that count | part-14, top-18 sign-off |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check |
+| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off |
+
+The ECO's own targets, from its sign-off (`signoff/ssbtx_format.toml`, run
+eco-08):
+
+| ECO target | goal | measured |
+|---|---|---|
+| latency | 11 cycles | 11 |
+| throughput | 16 symbols a cycle | 16 |
+| cells of release 1.0's routed top moved | 0 | 0 |
+| cells added | at most 300 | 134 (16 removed, none resized, 288 nets rerouted) |
+| every limit of release 1.0's top | met again | SIGNOFF PASS, 30 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
-## Release 1.0
+## Releases
+
+Release 1.1 adds the DAC data format select as a functional ECO: the
+changes to the RTL, the reference model and the testbench are patches in
+`eco/`, which the build applies to a copy of the tree, and a scripted stage
+copies the changed cones into release 1.0's routed top. Release 1.0's
+files are unchanged, and `make` still builds both releases. The release
+notes (in `doc/`) give its runs, its own targets and its open items.
 
 Release 1.0 is commit dccd9e6. The release notes (in `doc/`) say what it
 holds, its runs and figures, the hand-off set and every open limit with
@@ -58,7 +83,7 @@ checks passing; on that build `signoff run signoff/ssbtx_part.toml
 SIGNOFF PASS; `make handoff` then wrote the hand-off set without placing or
 routing again. Records: `runs/release-1.0.txt`, and the release reports'
 excerpts `runs/signoff-release-part.txt` and `runs/signoff-release-top.txt`.
-Every figure in the table above is that run's. Its DEF and netlists are
+Every figure of release 1.0 in the release notes is that run's. Its DEF and netlists are
 byte for byte those of `make signoff` on commit e8a7656, its GDS equal
 apart from date stamps, and its figures equal those of the same runs on
 commits 90a4ada and e8a7656, so the run names part-14 and top-18 stand.
@@ -72,9 +97,10 @@ page, A1 to A4).
 
 ## Closed and open
 
-Closed: every target in the table, at the default and the release bars of
-the sign-off command and in the project's own checks; `signoff/pending` is
-empty. Open, each with its reason in the release notes:
+Closed: every target in the table and every ECO target, at the default
+bars of the sign-off command and in the project's own checks;
+`signoff/pending` is empty. Open, each with its reason in the release
+notes:
 
 - Surviving mutants, none observable at the ports within the interface:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
@@ -84,12 +110,13 @@ empty. Open, each with its reason in the release notes:
   power leaves out glitches; the kit has no antenna rules and no LVS
   deck, so LVS traces metal and vias to the cells' pins; no analysis
   includes crosstalk.
-- Small margins: `aclk`'s registers sit 14.6 ps before `clk`'s at FF
-  against the clock check's 15 ps; the partition's Liberty model is up to
+- Small margins: `aclk`'s registers sit 14.7 ps before `clk`'s at FF
+  against the clock check's 15 ps (14.6 ps in release 1.0); the partition's Liberty model is up to
   6.4 ps optimistic on hold from the top's scan ports (integration notes).
 - Bench: no metastability model; a `CTRL` change is placed at the earliest
   edge that explains the outputs; a coefficient written twice with the
-  same data is not seen.
+  same data is not seen; the clearing of `DAC_FORMAT` by both resets is
+  accepted within seven edges where the interface states three.
 - Flow: results repeat exactly only at the pinned thread count (8).
 
 ## Layout of the repository
@@ -106,6 +133,7 @@ empty. Open, each with its reason in the release notes:
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan, interface, model, timing, floorplan, clock, integration notes, design review, release notes |
+| `eco/` | release 1.1: the patches to the RTL, model and testbench, the ECO stage and its make rules |
 | `runs/` | runs table and records of the deciding runs |
 | `tools/` | everything that names the synthesizer, the router, the simulator and the equivalence checker |
 
@@ -120,12 +148,13 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks of the targets it doesn't measure |
+| `make test` | the CI suite: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, and the patched tree's model tests, lock, design and bench |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks of the targets it doesn't measure; then the ECO of release 1.1 with its sign-off and checks |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
-| `make handoff` | the hand-off set in `build/handoff/` (integration notes, hand-off set), building what it needs |
+| `make handoff` | release 1.0's hand-off set in `build/handoff/` (integration notes, hand-off set), building what it needs |
+| `make handoff-1.1` | release 1.1's hand-off set in `build/handoff-1.1/`, with the top from the ECO |
 | `make early` | sign-off's early checks of both levels |
 | `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
