@@ -172,3 +172,35 @@ later, so a register access takes one ``aclk`` cycle more. ``aresetn`` must
 stay low for three ``aclk`` cycles, and the interface page gives the outputs
 edge by edge. The partition is unchanged, and the top was taken through the
 flow and sign-off again.
+
+DAC data format select (release 1.1)
+------------------------------------
+
+Release 1.0 drives the DAC in two's complement and mutes it with code 0.
+Many DACs take offset binary, where a sample is the two's complement code
+with its MSB inverted and the analog zero is 100000. Software cannot make
+that change: an offset of 32 codes added in the datapath would clip at
++31, and a muted word is a hardware zero, which an offset-binary DAC reads
+as full negative scale. Release 1.1 therefore adds ``DAC_FORMAT`` at
+0x002C. A register of its own, rather than a bit of ``CTRL``, keeps a
+release 1.0 driver that sets ``CTRL``'s reserved bits from changing the
+format, since release 1.0 refused 0x002C. The lower sideband needs no
+hardware: negating the three ``PRE_Q`` taps negates the whole Q rail, tone
+and correction included (interface page, lower sideband). The design
+review page lists the findings of the change's review (B1 to B5, C1 to C3).
+
+Only the top changes. ``DAC_FORMAT`` is one flip-flop on the free ``clk``
+in the register set, cleared only while the core reset and the AXI reset
+are both in effect, so that a core reset mutes an offset-binary DAC at its
+own zero. The DAC gather holds one copy of it per partition group in the
+south strip, on the free clock and loaded at every edge, like the valid
+copies, and inverts the sample MSBs in T4, between the partitions' ``smp_``
+pins and the ``dac_`` register. So the ports stay driven from registers,
+the latency stays 11 cycles, and every word from the ``clk`` edge after the
+write's response on uses the new setting. The top synthesizes to 4,152
+cells with 1,168 flip-flops.
+
+The change is an ECO on the routed top of release 1.0: its RTL, model and
+bench changes are the patches in ``eco/``, and a scripted stage copies the
+changed registers' cones into release 1.0's database (release notes,
+release 1.1). Release 1.0 keeps its files and still builds as it was.
