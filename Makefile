@@ -12,7 +12,7 @@ include tests/tests.mk
 SIGNOFF ?= signoff
 
 .PHONY: signoff all test model-test grade grade-check function early early-part early-top \
-        place-part place-top views-part picture handoff
+        place-part place-top views-part picture handoff handoff-1.0
 
 all: synth place-part
 
@@ -20,24 +20,22 @@ all: synth place-part
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# Hand-off set in build/handoff/, from the routed levels, which it builds
-# if they are missing (integration notes, hand-off set)
-handoff:
-	$(MAKE) synth
-	$(MAKE) -f flow/flow.mk part-handoff
-	$(MAKE) place-top
-	$(MAKE) -f flow/flow.mk handoff
-
-# Release 1.1's hand-off set in build/handoff-1.1/: the levels of release
-# 1.0 first, then the ECO on its routed top; make handoff still builds
-# release 1.0's set
-.PHONY: handoff-1.1
-handoff-1.1:
-	$(MAKE) handoff
+# Hand-off set of the current release, 1.1, in build/handoff/: the levels
+# of release 1.0 first, which it builds if they are missing, then the ECO
+# on the routed top (integration notes, hand-off set). make handoff-1.0
+# builds release 1.0's set in build/handoff-1.0/.
+handoff: handoff-1.0
 	$(MAKE) -f eco/eco.mk eco-tree
 	$(MAKE) -f eco/eco.mk eco-synth
 	$(MAKE) -f eco/eco.mk eco-layout
 	$(MAKE) -f eco/eco.mk eco-handoff
+
+.PHONY: handoff-1.0
+handoff-1.0:
+	$(MAKE) synth
+	$(MAKE) -f flow/flow.mk part-handoff
+	$(MAKE) place-top
+	$(MAKE) -f flow/flow.mk handoff HANDOFF=$(BUILD)/handoff-1.0
 
 # Long-life grade fragment
 grade: constraints/ssbtx_grade.sdc
@@ -142,7 +140,7 @@ signoff:
 	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
-	  "hand-off set:$(MAKE) -f flow/flow.mk handoff" \
+	  "hand-off set:$(MAKE) -f flow/flow.mk handoff HANDOFF=$(BUILD)/handoff-1.0" \
 	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \

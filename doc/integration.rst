@@ -179,10 +179,12 @@ what the script would write now.
 Hand-off set
 ------------
 
-``make handoff`` builds the set into ``build/handoff/`` from a clean
-checkout, running synthesis and both layouts first where they are missing,
-and writes ``MANIFEST.md5`` with a checksum of every file. Nothing in it is
-committed.
+``make handoff`` builds the set of the current release, 1.1, into
+``build/handoff/`` from a clean checkout, running synthesis, both layouts
+and the ECO first where they are missing, and writes ``MANIFEST.md5`` with
+a checksum of every file. The top's files come from the ECO's layout and
+the reference model is release 1.1's; ``make handoff-1.0`` builds release
+1.0's set into ``build/handoff-1.0/``. Nothing in either is committed.
 
 =====================================  ==========================================================
 file                                   contents and how it is made

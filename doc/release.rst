@@ -90,11 +90,12 @@ scan chains (own scan simulation)         72 chains, 13,999     72 chains, 14,00
 Hand-off set of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-1.1`` writes release 1.1's set into ``build/handoff-1.1/``,
+``make handoff`` now writes release 1.1's set into ``build/handoff/``,
 with the same 28 files as release 1.0's: the top's database, DEF, GDS,
 netlist, parasitics, abstract and Liberty views come from the ECO's
 layout, the partition's are release 1.0's, and the reference model is the
-patched one. ``make handoff`` still writes release 1.0's set.
+patched one. ``make handoff-1.0`` writes release 1.0's set into
+``build/handoff-1.0/``, as ``make handoff`` did at release 1.0.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,12 +113,11 @@ eco-drc-draws:
 	  || { cat $(BUILD)/eco/drc_windows.txt; exit 1; }
 	cat $(BUILD)/eco/drc_windows.txt
 
-# Hand-off set of release 1.1 in its own folder: the top from the ECO's
-# database, with views written as the release's are (one session a corner,
-# from the constraints without set_driving_cell and without the flow's
-# multicycle paths on the scan ports), and the partition of release 1.0 as
-# it is. make handoff still builds release 1.0's set.
-ECO_HANDOFF = $(BUILD)/handoff-1.1
+# Hand-off set of release 1.1: the top from the ECO's database, with views
+# written as the release's are (one session a corner, from the constraints
+# without set_driving_cell and without the flow's multicycle paths on the
+# scan ports), and the partition of release 1.0 as it is
+ECO_HANDOFF = $(BUILD)/handoff
 
 .PHONY: eco-views eco-handoff
 eco-views:

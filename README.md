@@ -153,8 +153,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
-| `make handoff` | release 1.0's hand-off set in `build/handoff/` (integration notes, hand-off set), building what it needs |
-| `make handoff-1.1` | release 1.1's hand-off set in `build/handoff-1.1/`, with the top from the ECO |
+| `make handoff` | release 1.1's hand-off set in `build/handoff/` (integration notes, hand-off set), with the top from the ECO, building what it needs |
+| `make handoff-1.0` | release 1.0's hand-off set in `build/handoff-1.0/` |
 | `make early` | sign-off's early checks of both levels |
 | `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
