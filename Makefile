@@ -30,12 +30,20 @@ handoff: handoff-1.0
 	$(MAKE) -f eco/eco.mk eco-layout
 	$(MAKE) -f eco/eco.mk eco-handoff
 
-.PHONY: handoff-1.0
+# The flow's stage hash takes in the variables given on make's command
+# line, so release 1.0's set is written where the flow writes it and moved
+# after; a HANDOFF= on the command line laid the top out again.
+.PHONY: handoff-1.0 handoff-1.0-set
 handoff-1.0:
 	$(MAKE) synth
 	$(MAKE) -f flow/flow.mk part-handoff
 	$(MAKE) place-top
-	$(MAKE) -f flow/flow.mk handoff HANDOFF=$(BUILD)/handoff-1.0
+	$(MAKE) handoff-1.0-set
+
+handoff-1.0-set:
+	$(MAKE) -f flow/flow.mk handoff
+	rm -rf $(BUILD)/handoff-1.0
+	mv $(BUILD)/handoff $(BUILD)/handoff-1.0
 
 # Long-life grade fragment
 grade: constraints/ssbtx_grade.sdc
@@ -140,7 +148,7 @@ signoff:
 	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
-	  "hand-off set:$(MAKE) -f flow/flow.mk handoff HANDOFF=$(BUILD)/handoff-1.0" \
+	  "hand-off set:$(MAKE) handoff-1.0-set" \
 	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
 	  "IR drop of both levels:$(MAKE) test-ir-check" \
 	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \
