@@ -45,11 +45,52 @@ design and the resynthesized netlist as ``files.synth``, and its
 pin shapes and order, outline, placement and clock tree but for the cells
 it names with their reason.
 
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit ac11f90. Its release run was made from a clean
+checkout of that commit with an empty build folder:
+
+- ``make signoff``: 24 of 24 steps passed in 97 minutes. It rebuilt both
+  levels of release 1.0 to GDS (runs part-14 and top-18) and signed them
+  off, then made the ECO on the routed top (run eco-08) and signed it off:
+  SIGNOFF PASS on ``ssbtx_part`` (29 checks passed), ``ssbtx`` (30) and
+  ``ssbtx_format`` (31), and every one of the project's own checks passed,
+  those of the ECO's layout included.
+- On that build, the release bars of all three configurations, each with
+  its own output folder: SIGNOFF PASS on all three (29, 30 and 31
+  checks passed).
+- Then ``make handoff-1.0`` and ``make handoff``: release 1.0's set in
+  ``build/handoff-1.0/`` and release 1.1's in ``build/handoff/``, 28
+  files each. Their GDS, DEF, partition LEF and Liberty files are those
+  that the release reports list as their inputs.
+
+One fault of make showed in this run: release 1.0's hand-off step passed
+its folder on make's command line, which the flow's stage hash takes in,
+so that step and both hand-off commands laid release 1.0's top out again.
+The new layouts were the same, so nothing that sign-off or the hand-off
+read changed, and commit 17fcf50 writes the set without it
+(``runs/release-1.1.txt``).
+
+Records: ``runs/release-1.1.txt`` (step summary, verdicts and the
+comparisons below), ``runs/signoff-release-1.1-part.txt``,
+``runs/signoff-release-1.1-top.txt`` and
+``runs/signoff-release-1.1-format.txt`` (excerpts of the three release
+reports), and ``runs/drc-eco.txt`` (the DRC windows of the ECO's layout).
+
+The release run's layouts are those of the runs they are named after. Its
+DEF and netlists of release 1.0's levels are byte for byte those of
+release 1.0's release run, and its ECO layout (DEF and netlist, and the
+GDS apart from date stamps) is that of run eco-08 on the working build.
+Of the top's 151 clock nets, 146 have the same wires as in release 1.0,
+the trunk among them; the five that differ are the leaf nets that gained
+a new register.
+
 ECO targets
 ~~~~~~~~~~~
 
-From the sign-off command on the ECO layout (run eco-08, ``make signoff``
-of the release build).
+From the sign-off command on the ECO layout (run eco-08, in the release
+run's ``make signoff``).
 
 ==========================  ==========================  ================
 target                      goal                        measured
@@ -69,7 +110,7 @@ Every limit of release 1.0's top is met again on the ECO layout.
 figure                                    release 1.0 top       release 1.1 top
 ========================================  ====================  ====================
 ``signoff run`` (default bars)            SIGNOFF PASS          SIGNOFF PASS
-checks passed                             30                    30
+checks passed                             30                    31 (record too)
 setup slack, SS with the grade            +43.8 ps              +43.8 ps
 hold slack, FF                            +10.1 ps              +10.1 ps
 clock slew at TT                          25.5 ps               25.5 ps
@@ -103,11 +144,13 @@ Open items of release 1.1
 ``signoff/pending`` is empty. Besides every limit of release 1.0 below,
 which holds for release 1.1 as well:
 
-- The mutants check drew no mutant in the new logic; the top's two
-  survivors are release 1.0's (10, and 112 in control), and the partition
-  is unchanged. The bench's format runs fail on release 1.0's RTL, and
-  each of their checks was seen to fail once on a deliberately wrong
-  expectation.
+- The mutants check drew none of its 55 mutants in the new logic; the
+  top's two survivors are release 1.0's (10, and 112 in control), and the
+  partition is unchanged. Nine hand-made mutants of the new logic (reset
+  rules, decode, read-back, MSB mask, muted words, one group's copy) were
+  all killed by the bench (``runs/eco-hand-mutants.txt``). The bench's
+  format runs fail on release 1.0's RTL, and each of their checks was seen
+  to fail once on a deliberately wrong expectation.
 - ``aclk``'s registers sit 14.7 ps before ``clk``'s at FF, 0.1 ps closer
   to the clock check's 15 ps than in release 1.0, from the new sinks and
   wires near the clock tree's leaves.
@@ -118,8 +161,10 @@ which holds for release 1.1 as well:
   an AXI reset after its handshake was run at one point of the write only.
 - At power-up the MSBs of the DAC words are unknown until both resets
   have cleared ``DAC_FORMAT``, as the interface page states.
-- DRC ran on sampled windows; ``runs/drc-eco.txt`` lists the tiles that
-  hold the ECO's cells and which of them the three draws checked.
+- DRC ran on sampled windows. The ECO's 134 cells lie in 52 tiles of
+  about 10 um; the sign-off draw and two further draws, all clean,
+  checked 45 of them (120 cells), and 7 tiles were not checked
+  (``runs/drc-eco.txt``).
 
 Release 1.0
 -----------

@@ -109,3 +109,11 @@ Fill and decap cells are taken out before the new cells are legalized and
 put in again after routing. Where a gap changed, they are laid out afresh
 (about 100 fill cells change their size), and the sign-off frozen check
 does not count them.
+
+Sign-off of eco-08 (``signoff run signoff/ssbtx_format.toml``, recorded;
+the same figures in the release run of commit ac11f90): SIGNOFF PASS,
+setup +43.8 ps at SS and hold +10.1 ps at FF, as release 1.0's top. Its
+frozen check counts 288 rerouted nets where the stage lists 268, the nets
+whose pins changed; the difference, nets whose wires the router touched
+besides, was not broken down. The own clock check gives ``aclk`` +6.8 ps
+at SS and -14.7 ps at FF from ``clk``.

@@ -10,7 +10,8 @@ import sys
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
            "clock_slew_ps", "ir_drop_pct", "power_mw", "utilisation_pct", "die_width_um", "die_height_um",
            "placed_cells", "all_levels_cells", "drc_violations", "router_violations", "lines_percent",
-           "branches_percent", "mutants_percent", "control_mutants_percent"]
+           "branches_percent", "mutants_percent", "control_mutants_percent", "bench_symbols_per_cycle",
+           "bench_latency_cycles", "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
 
 def main():

@@ -23,8 +23,8 @@ layout runs part-13 and part-14 share.
 ## Targets
 
 Measured on release 1.1: the partition of release 1.0 (run part-14) and
-the top after the ECO (run eco-08), from `make signoff` on the release
-build; release 1.0's top (run top-18) is in the release notes.
+the top after the ECO (run eco-08), in the release run of commit ac11f90;
+release 1.0's top (run top-18) is in the release notes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ eco-08):
 | throughput | 16 symbols a cycle | 16 |
 | cells of release 1.0's routed top moved | 0 | 0 |
 | cells added | at most 300 | 134 (16 removed, none resized, 288 nets rerouted) |
-| every limit of release 1.0's top | met again | SIGNOFF PASS, 30 checks, and every own check |
+| every limit of release 1.0's top | met again | SIGNOFF PASS, 31 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
@@ -69,6 +69,20 @@ changes to the RTL, the reference model and the testbench are patches in
 copies the changed cones into release 1.0's routed top. Release 1.0's
 files are unchanged, and `make` still builds both releases. The release
 notes (in `doc/`) give its runs, its own targets and its open items.
+
+Release 1.1 is commit ac11f90. Its release run, from a clean checkout with
+an empty build folder: `make signoff` passed 24 of 24 steps in 97 minutes,
+rebuilding release 1.0's levels, signing them off again and then making
+the ECO and signing it off, with SIGNOFF PASS on the partition, release
+1.0's top and the ECO's top and every one of the project's own checks
+passing; on that build `signoff run --release` passed on all three
+configurations; `make handoff-1.0` and `make handoff` then wrote both
+releases' sets. Every figure in the tables above is that run's. Records:
+`runs/release-1.1.txt`, the release reports' excerpts
+`runs/signoff-release-1.1-part.txt`, `runs/signoff-release-1.1-top.txt`
+and `runs/signoff-release-1.1-format.txt`, and `runs/drc-eco.txt`. The
+run showed one fault of make, mended after it: release 1.0's hand-off step
+laid the top out again, to the same layout (release notes).
 
 Release 1.0 is commit dccd9e6. The release notes (in `doc/`) say what it
 holds, its runs and figures, the hand-off set and every open limit with
