@@ -48,15 +48,16 @@ clocks. ``clk`` enters on the south edge at the foot of the middle
 channel, and ``aclk`` on the north edge with the AXI pins.
 
 Inside the block ``aclk``'s tree is built to ``clk``'s insertion delay.
-The measured figures are in the table (top's clock check, run top-18).
+The measured figures are in the table (top's clock check, run eco-08 of
+release 1.1, with release 1.0's run top-18 in brackets).
 
-====================================================  ===========  ===========
-figure                                                SS           FF
-====================================================  ===========  ===========
-``clk`` insertion delay to the top's registers        435.9 ps     245.1 ps
-``aclk`` registers against ``clk`` registers          +7.1 ps      -14.6 ps
-skew between the four partition clock pins            1.8 ps       1.3 ps
-====================================================  ===========  ===========
+====================================================  ===================  ===================
+figure                                                SS                   FF
+====================================================  ===================  ===================
+``clk`` insertion delay to the top's registers        436.3 ps (435.9)     245.3 ps (245.1)
+``aclk`` registers against ``clk`` registers          +6.8 ps (+7.1)       -14.7 ps (-14.6)
+skew between the four partition clock pins            1.8 ps (1.8)         1.2 ps (1.3)
+====================================================  ===================  ===================
 
 Resets
 ------
@@ -134,7 +135,7 @@ supply in all.
 level                    power at TT        IR drop      run
 =======================  =================  ===========  =========================
 ``ssbtx_part`` (each)    24.4 mW            0.37%        part-14 sign-off
-``ssbtx``, all levels    112.4 mW           1.33%        top-18 sign-off
+``ssbtx``, all levels    112.4 mW           1.33%        top-18 and eco-08 sign-off
 sum of the two drops                        1.70%        own check of both reports
 =======================  =================  ===========  =========================
 
@@ -223,24 +224,27 @@ These figures rest on estimates:
 - The partition's timing model is an abstraction of its routed layout. The
   table gives the worst slack of the paths through the partition's pins,
   timed flat with the partition's netlist and parasitics and timed through
-  its Liberty model (``make -f flow/flow.mk port-slack``, on run top-18).
+  its Liberty model (``make -f flow/flow.mk port-slack``, on the layouts
+  of run eco-08 of release 1.1).
 
 ==================  ===========  ===========  ===========  ===========
 worst slack, ps     SS flat      SS model     FF flat      FF model
 ==================  ===========  ===========  ===========  ===========
-input setup         105.9        105.8        358.3        355.7
-input hold          48.1         54.5         13.9         17.2
-output setup        124.6        122.5        427.0        427.9
-output hold         102.5        102.2        49.4         49.2
+input setup         105.1        105.0        357.9        357.7
+input hold          47.7         54.7         13.7         19.5
+output setup        124.6        122.5        427.3        425.9
+output hold         102.1        101.8        49.3         49.1
 ==================  ===========  ===========  ===========  ===========
 
 On paths between registers the model is within 2.1 ps of flat timing and
 at most 0.1 ps optimistic. Its clock-to-output arcs are up to 2.5 ps slower
 than flat, since the top derates the whole arc by the cell factor of 1.113
 where flat timing derates the partition's own wires by 1.05. The larger
-differences, up to 6.4 ps optimistic on input hold, are on paths from the
+differences, up to 7.0 ps optimistic on input hold (6.4 ps on release
+1.0's run top-18), are on paths from the
 top's scan ports, whose budgets count from the mean register arrival: flat
 timing averages over the partitions' registers as well, the model sees
 only its clock pin. Neither analysis includes crosstalk. The table is from
-the ``port-slack`` report on the layouts of run top-18 (function mode,
-worst over the four partitions).
+the ``port-slack`` report on the layouts of run eco-08 (function mode,
+worst over the four partitions), run on the working build, whose layouts
+are those of the release run.

@@ -161,6 +161,9 @@ which holds for release 1.1 as well:
   an AXI reset after its handshake was run at one point of the write only.
 - At power-up the MSBs of the DAC words are unknown until both resets
   have cleared ``DAC_FORMAT``, as the interface page states.
+- On the ECO's layout the partition's Liberty model is up to 7.0 ps
+  optimistic on hold from the top's scan ports (6.4 ps in release 1.0;
+  Integration notes, Estimates and model error).
 - DRC ran on sampled windows. The ECO's 134 cells lie in 52 tiles of
   about 10 um; the sign-off draw and two further draws, all clean,
   checked 45 of them (120 cells), and 7 tiles were not checked

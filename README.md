@@ -126,7 +126,7 @@ notes:
   includes crosstalk.
 - Small margins: `aclk`'s registers sit 14.7 ps before `clk`'s at FF
   against the clock check's 15 ps (14.6 ps in release 1.0); the partition's Liberty model is up to
-  6.4 ps optimistic on hold from the top's scan ports (integration notes).
+  7.0 ps optimistic on hold from the top's scan ports (integration notes).
 - Bench: no metastability model; a `CTRL` change is placed at the earliest
   edge that explains the outputs; a coefficient written twice with the
   same data is not seen; the clearing of `DAC_FORMAT` by both resets is
