@@ -220,7 +220,9 @@ These figures rest on estimates:
   derate them by 10% rather than 5%.
 - DRC runs on a sample of 10 um windows as sign-off draws them (36 of 130
   in the partition, 135 of 675 in the top), and on two further draws of
-  each level for the release (runs/drc-seeds.txt).
+  each level for the release (runs/drc-seeds.txt). On release 1.1's
+  layout the three draws checked 45 of the 52 tiles that hold the ECO's
+  cells (runs/drc-eco.txt).
 - The partition's timing model is an abstraction of its routed layout. The
   table gives the worst slack of the paths through the partition's pins,
   timed flat with the partition's netlist and parasitics and timed through
