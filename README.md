@@ -17,8 +17,9 @@ The section Releases below gives the runs of both.
 
 The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
 drawn by `scripts/render_routed.tcl`), which the ECO changes only in 134
-small cells; `runs/part-13-routed.png` shows the routed partition, whose
-layout runs part-13 and part-14 share.
+small cells: `runs/eco-08-routed.png`, drawn the same way from the ECO's
+layout, shows no difference at this scale. `runs/part-13-routed.png` shows
+the routed partition, whose layout runs part-13 and part-14 share.
 
 ## Targets
 
