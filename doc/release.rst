@@ -72,6 +72,13 @@ The new layouts were the same, so nothing that sign-off or the hand-off
 read changed, and commit 17fcf50 writes the set without it
 (``runs/release-1.1.txt``).
 
+``make signoff`` from a clean checkout of commit 59c0ffa, which is release
+1.1 with records, documents and that fix, passed 24 of 24 steps again:
+SIGNOFF PASS on all three configurations, with every verdict, note and
+figure of the three reports equal to the release run's, and release 1.0's
+hand-off step wrote its views without laying the top out again
+(``runs/make-signoff-59c0ffa.txt``).
+
 Records: ``runs/release-1.1.txt`` (step summary, verdicts and the
 comparisons below), ``runs/signoff-release-1.1-part.txt``,
 ``runs/signoff-release-1.1-top.txt`` and

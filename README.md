@@ -84,6 +84,10 @@ releases' sets. Every figure in the tables above is that run's. Records:
 and `runs/signoff-release-1.1-format.txt`, and `runs/drc-eco.txt`. The
 run showed one fault of make, mended after it: release 1.0's hand-off step
 laid the top out again, to the same layout (release notes).
+`make signoff` from a clean checkout of commit 59c0ffa (release 1.1 with
+records, documents and that fix) passed 24 of 24 steps again, with every
+verdict, note and figure of its three sign-off reports equal to the
+release run's (`runs/make-signoff-59c0ffa.txt`).
 
 Release 1.0 is commit dccd9e6. The release notes (in `doc/`) say what it
 holds, its runs and figures, the hand-off set and every open limit with
