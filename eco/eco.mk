@@ -90,7 +90,7 @@ ECO_TOP = top_WORK=$(ECO_WORK) top_RESULTS=$(ECO_RESULTS)
 eco-checks:
 	$(MAKE) -f flow/flow.mk top-checks test-top-checks $(ECO_TOP)
 	$(CHECK_FLOORPLAN) --level top --def $(ECO_WORK)/final.def --config flow/top/config.mk --lef $(top_LEFS) \
-	  --pending signoff/pending
+	  --pending tb/pending
 	python3 scripts/check_vt_mix.py $(ECO_WORK)/final.def
 
 eco-model-test:
