@@ -8,8 +8,9 @@ if {[info exists ::env(SSBTX_CONSTRAINTS)]} {
 }
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name aclk -period 2000 [get_ports aclk]
+source [file join $constraints ssbtx_speed.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

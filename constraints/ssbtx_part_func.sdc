@@ -8,7 +8,8 @@ if {[info exists ::env(SSBTX_CONSTRAINTS)]} {
 }
 
 # clock
-create_clock -name clk -period 1000 [get_ports clk]
+source [file join $constraints ssbtx_speed.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -24,11 +25,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source [file join $constraints ssbtx_grade.sdc]
 
 # Every partition port is registered inside, so all of them share one
-# budget: the top takes 700 ps of the period on either side.
+# budget: the top takes the speed grade's share of the period on either
+# side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -max $part_port_delay $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 700 [all_outputs]
+set_output_delay {*}$outside -max $part_port_delay [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
