@@ -30,7 +30,7 @@ synth-top: $(SYNTH_DIR)/ssbtx/synth.v
 # synthesis holds at most four threads.
 $(SYNTH_DIR)/ssbtx/synth.v: | $(SYNTH_DIR)/ssbtx_part/synth.v
 
-$(SYNTH_DIR)/%/synth.v: $(SYNTH_RTL) constraints/%_flow.sdc constraints/%_func.sdc constraints/ssbtx_grade.sdc tools/synth.tcl
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_RTL) constraints/%_flow.sdc constraints/%_func.sdc constraints/ssbtx_speed.sdc constraints/ssbtx_grade.sdc tools/synth.tcl
 	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
 	mkdir -p $(@D)
 	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl top=$* out=$(@D) \
@@ -94,7 +94,7 @@ ECO_RTL = $(wildcard $(ECO_TREE)/rtl/*.sv)
 .PHONY: eco-synth equiv-eco
 eco-synth: $(ECO_SYNTH_DIR)/ssbtx/synth.v
 
-$(ECO_SYNTH_DIR)/ssbtx/synth.v: $(ECO_RTL) constraints/ssbtx_flow.sdc constraints/ssbtx_func.sdc constraints/ssbtx_grade.sdc tools/synth.tcl
+$(ECO_SYNTH_DIR)/ssbtx/synth.v: $(ECO_RTL) constraints/ssbtx_flow.sdc constraints/ssbtx_func.sdc constraints/ssbtx_speed.sdc constraints/ssbtx_grade.sdc tools/synth.tcl
 	@test -n "$(ECO_RTL)" || { echo "no patched RTL in $(ECO_TREE): make -f eco/eco.mk eco-tree first"; exit 1; }
 	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
 	mkdir -p $(@D)
@@ -109,3 +109,51 @@ equiv-eco: $(ECO_SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
 	$(call eqcheck_job,$(realpath $(ECO_SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in,$(ECO_SYNTH_DIR))
 	cp $(ECO_SYNTH_DIR)/ssbtx/ref.v $(ECO_SYNTH_DIR)/ssbtx/synth.v $(ECO_SYNTH_DIR)/ssbtx/eqcheck/in/
 	$(call eqcheck_run,$(realpath $(ECO_SYNTH_DIR))/ssbtx/eqcheck)
+
+# 1100 MHz grade: release 1.1's RTL, that is the released partition and
+# the patched top of build/eco/tree, with the grade's constraints. G1100_RTL
+# names the folder of the partition's RTL.
+G1100_SYNTH_DIR := build/g1100/synth
+G1100_RTL ?= rtl
+G1100_PART_RTL = $(wildcard $(G1100_RTL)/*.sv)
+G1100_SDC = constraints/ssbtx_speed.sdc constraints/ssbtx_grade.sdc
+
+.PHONY: synth-1100 synth-part-1100 synth-top-1100 equiv-part-1100 equiv-top-1100
+synth-1100: synth-part-1100 synth-top-1100
+synth-part-1100: $(G1100_SYNTH_DIR)/ssbtx_part/synth.v
+synth-top-1100: $(G1100_SYNTH_DIR)/ssbtx/synth.v
+
+$(G1100_SYNTH_DIR)/ssbtx/synth.v: | $(G1100_SYNTH_DIR)/ssbtx_part/synth.v
+
+$(G1100_SYNTH_DIR)/ssbtx_part/synth.v: $(G1100_PART_RTL) constraints/ssbtx_part_1100_flow.sdc constraints/ssbtx_part_flow.sdc \
+    constraints/ssbtx_part_func.sdc $(G1100_SDC) tools/synth.tcl
+	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl top=ssbtx_part out=$(@D) rtl=$(G1100_RTL) \
+	  sdc=constraints/ssbtx_part_1100_flow.sdc keep='$(SYNTH_ssbtx_part_KEEP)' macros='$(SYNTH_ssbtx_part_MACROS)' \
+	  $(addprefix $(G1100_RTL)/,$(notdir $(SYNTH_PACKAGES))) $(G1100_RTL)/ssbtx_part.sv \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|PROOF-001' $(@D)/synth.log
+	cat $(@D)/counts.txt
+
+$(G1100_SYNTH_DIR)/ssbtx/synth.v: $(ECO_RTL) constraints/ssbtx_1100_flow.sdc constraints/ssbtx_flow.sdc \
+    constraints/ssbtx_func.sdc $(G1100_SDC) tools/synth.tcl
+	@test -n "$(ECO_RTL)" || { echo "no patched RTL in $(ECO_TREE): make -f eco/eco.mk eco-tree first"; exit 1; }
+	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl top=ssbtx out=$(@D) rtl=$(ECO_TREE)/rtl \
+	  sdc=constraints/ssbtx_1100_flow.sdc keep='$(SYNTH_ssbtx_KEEP)' blackbox='$(SYNTH_ssbtx_BLACKBOX)' \
+	  macros='$(SYNTH_ssbtx_MACROS)' $(addprefix $(ECO_TREE)/,$(SYNTH_PACKAGES)) $(ECO_TREE)/rtl/ssbtx.sv \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|PROOF-001' $(@D)/synth.log
+	cat $(@D)/counts.txt
+
+equiv-part-1100: $(G1100_SYNTH_DIR)/ssbtx_part/synth.v tools/eqcheck/synth.yaml.in
+	$(call eqcheck_job,$(realpath $(G1100_SYNTH_DIR))/ssbtx_part/eqcheck,ssbtx_part,tools/eqcheck/synth.yaml.in,$(G1100_SYNTH_DIR))
+	cp $(G1100_SYNTH_DIR)/ssbtx_part/ref.v $(G1100_SYNTH_DIR)/ssbtx_part/synth.v $(G1100_SYNTH_DIR)/ssbtx_part/eqcheck/in/
+	$(call eqcheck_run,$(realpath $(G1100_SYNTH_DIR))/ssbtx_part/eqcheck)
+
+equiv-top-1100: $(G1100_SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
+	$(call eqcheck_job,$(realpath $(G1100_SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in,$(G1100_SYNTH_DIR))
+	cp $(G1100_SYNTH_DIR)/ssbtx/ref.v $(G1100_SYNTH_DIR)/ssbtx/synth.v $(G1100_SYNTH_DIR)/ssbtx/eqcheck/in/
+	$(call eqcheck_run,$(realpath $(G1100_SYNTH_DIR))/ssbtx/eqcheck)
