@@ -18,20 +18,46 @@ flow-help:
 # negative-edge scan flops and the one plain flop that has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* ICG*
 
+# Speed grade: empty for the 1.0 GHz layout of releases 1.0 and 1.1, or
+# 1100 for the 1100 MHz grade, which has its own netlists, constraints,
+# settings and build folder. Each level's configuration is its config.mk,
+# and for the grade config_1100.mk, which reads config.mk first.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_BUILD = $(BUILD)
+GRADE_SDC =
+GRADE_CONFIG =
+GRADE_MODEL = .
+else
+GRADE_BUILD = $(BUILD)/g$(GRADE)
+GRADE_SDC = _$(GRADE)
+GRADE_CONFIG = config_$(GRADE).mk
+GRADE_MODEL = $(BUILD)/eco/tree
+endif
+FLOW_BUILD = $(GRADE_BUILD)/flow
+
+# The placed partition's utilization window of the floorplan check. At
+# 1100 MHz the repairs may add more area than at 1.0 GHz before the tree,
+# so the grade's placement may reach 50%; the routed partition is held to
+# its 48% floor by sign-off either way.
+FLOORPLAN_part_OPTIONS = $(if $(GRADE),--utilization 44 50)
+
 # Levels: part is the partition ssbtx_part, top the block ssbtx
 part_DESIGN = ssbtx_part
 top_DESIGN = ssbtx
-PART_NETLIST ?= $(BUILD)/synth/ssbtx_part/synth.v
-TOP_NETLIST ?= $(BUILD)/synth/ssbtx/synth.v
+PART_NETLIST ?= $(GRADE_BUILD)/synth/ssbtx_part/synth.v
+TOP_NETLIST ?= $(GRADE_BUILD)/synth/ssbtx/synth.v
 part_NETLIST = $(PART_NETLIST)
 top_NETLIST = $(TOP_NETLIST)
-part_SDC = constraints/ssbtx_part_flow.sdc
-top_SDC = constraints/ssbtx_flow.sdc
+part_SDC = constraints/ssbtx_part$(GRADE_SDC)_flow.sdc
+top_SDC = constraints/ssbtx$(GRADE_SDC)_flow.sdc
+part_CONFIGS = flow/part/config.mk $(addprefix flow/part/,$(GRADE_CONFIG))
+top_CONFIGS = flow/top/config.mk $(addprefix flow/top/,$(GRADE_CONFIG))
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
 part_LEFS = $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_64x28.lef
-top_LEFS = $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x32.lef $(BUILD)/flow/ssbtx_part/ssbtx_part.lef
+top_LEFS = $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x32.lef $(FLOW_BUILD)/ssbtx_part/ssbtx_part.lef
 part_GROUPS = g_position[0] g_position[1] g_position[2] g_position[3] g_position[4] g_position[5] g_position[6] g_position[7]
 top_GROUPS = u_dac_gather u_window u_regs u_axi_slave u_bridge u_tone u_source u_pattern
 
@@ -52,17 +78,17 @@ top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS)
 # The top is placed on the partition's views, so new views clear its stages
 # as a change of its own settings does.
 part_VIEWS =
-top_VIEWS = $(wildcard $(BUILD)/flow/ssbtx_part/ssbtx_part.lef $(BUILD)/flow/ssbtx_part/ssbtx_part_*.lib)
+top_VIEWS = $(wildcard $(FLOW_BUILD)/ssbtx_part/ssbtx_part.lef $(FLOW_BUILD)/ssbtx_part/ssbtx_part_*.lib)
 
 # $(1) level, $(2) design
 define LEVEL_RULES
-$(1)_WORK = $(abspath $(BUILD)/flow/$(2))
+$(1)_WORK = $(abspath $(FLOW_BUILD)/$(2))
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(2)/base
 
 # The netlist comes from our own synthesis, so the flow's synthesis stage is
 # bypassed: make is told that its outputs are current.
 ORFS_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) WORK_HOME=$$($(1)_WORK) \
+  DESIGN_CONFIG=$$(abspath $$(lastword $$($(1)_CONFIGS))) WORK_HOME=$$($(1)_WORK) \
   NUM_CORES=$$(FLOW_CORES) DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
   SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -82,13 +108,13 @@ $(1)-inputs:
 	  cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v; \
 	  cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
 	fi
-	{ echo "$$(filter-out FLOW_CORES=% --,$$(MAKEFLAGS))"; sed '/$$(LATE_SETTINGS)/,$$$$d' flow/$(1)/config.mk; \
+	{ echo "$$(filter-out FLOW_CORES=% --,$$(MAKEFLAGS))"; sed -s '/$$(LATE_SETTINGS)/,$$$$d' $$($(1)_CONFIGS); \
 	  cat $$($(1)_PLACE_SCRIPTS) $$($(1)_VIEWS); } | md5sum > $$($(1)_RESULTS)/settings.new
 	if ! cmp -s $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; then \
 	  rm -f $$($(1)_RESULTS)/[2-6]_*; \
 	  mv $$($(1)_RESULTS)/settings.new $$($(1)_RESULTS)/settings.md5; \
 	fi
-	{ sed -n '/$$(LATE_SETTINGS)/,$$$$p' flow/$(1)/config.mk; cat $$($(1)_LATE_SCRIPTS); } | md5sum > $$($(1)_RESULTS)/late_settings.new
+	{ sed -s -n '/$$(LATE_SETTINGS)/,$$$$p' $$($(1)_CONFIGS); cat $$($(1)_LATE_SCRIPTS); } | md5sum > $$($(1)_RESULTS)/late_settings.new
 	if ! cmp -s $$($(1)_RESULTS)/late_settings.new $$($(1)_RESULTS)/late_settings.md5; then \
 	  rm -f $$($(1)_RESULTS)/[4-6]_*; \
 	  mv $$($(1)_RESULTS)/late_settings.new $$($(1)_RESULTS)/late_settings.md5; \
@@ -112,8 +138,8 @@ $(1)-picture:
 	  LAYOUT_GROUPS="$$($(1)_GROUPS)" QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_layout.tcl
 
 check-floorplan-$(1):
-	$$(CHECK_FLOORPLAN) --level $(1) --def $$($(1)_WORK)/placed.def --config flow/$(1)/config.mk --lef $$($(1)_LEFS) \
-	  --pending signoff/pending
+	$$(CHECK_FLOORPLAN) --level $(1) --def $$($(1)_WORK)/placed.def --config $$($(1)_CONFIGS) --lef $$($(1)_LEFS) $$(FLOORPLAN_$(1)_OPTIONS) \
+	  --pending tb/pending
 endef
 
 $(eval $(call LEVEL_RULES,part,ssbtx_part))
@@ -265,9 +291,10 @@ top-final: top-route $(part_WORK)/final.gds
 # the M9 straps of the routed top. At 40 um the drop at the partitions was
 # 1.56% (run top-15), against 1.5%.
 BUMP_PITCH = 30
+BUMPS = signoff/ssbtx$(GRADE_SDC).bumps.toml
 .PHONY: top-bumps
 top-bumps:
-	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output signoff/ssbtx.bumps.toml
+	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output $(BUMPS)
 
 # Abstract and timing views of the routed top, for the chip that takes it,
 # written as the partition's are: one session a corner, from the written
@@ -288,7 +315,7 @@ top-views: top-final
 # the clock trunk reports of the own checks and the reference model. The
 # top's GDS holds the partitions' layout. The model reads QTAPS from the
 # RTL package, so the package goes beside it as the model expects.
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(GRADE_BUILD)/handoff
 .PHONY: handoff
 handoff: top-views check-trunk-part check-trunk-top
 	rm -rf $(HANDOFF)
@@ -303,12 +330,13 @@ handoff: top-views check-trunk-part check-trunk-top
 	  cp $$results/6_final.spef $(HANDOFF)/$$design.spef; \
 	  cp $$results/final/$$design.lef $(HANDOFF)/; \
 	  for corner in slow typical fast; do cp $$results/final/$${design}_$$corner.lib $(HANDOFF)/; done; \
-	  for mode in func shift; do cp constraints/$${design}_$$mode.sdc $(HANDOFF)/; done; \
+	  cp constraints/$${design}_func.sdc constraints/$${design}_shift.sdc $(HANDOFF)/; \
+	  if [ -n "$(GRADE)" ]; then cp constraints/$${design}$(GRADE_SDC)_func.sdc $(HANDOFF)/; fi; \
 	  cp $$checks/trunk.txt $(HANDOFF)/$${design}_trunk.txt; \
 	done
-	cp constraints/ssbtx_grade.sdc scripts/grade.tcl $(HANDOFF)/
-	cp model/ssbtx_model.py $(HANDOFF)/model/
-	cp rtl/ssbtx_pkg.sv $(HANDOFF)/rtl/
+	cp constraints/ssbtx_speed.sdc constraints/ssbtx_grade.sdc scripts/grade.tcl $(HANDOFF)/
+	cp $(GRADE_MODEL)/model/ssbtx_model.py $(HANDOFF)/model/
+	cp $(GRADE_MODEL)/rtl/ssbtx_pkg.sv $(HANDOFF)/rtl/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
 	@echo "hand-off set in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST.md5
 
@@ -350,7 +378,7 @@ top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-
 check-bumps-top:
 	mkdir -p $(TOP_CHECKS)
 	python3 scripts/bump_sources.py --def $(top_WORK)/final.def --pitch $(BUMP_PITCH) --output $(TOP_CHECKS)/bumps.toml
-	cmp $(TOP_CHECKS)/bumps.toml signoff/ssbtx.bumps.toml && echo "PASS bumps: signoff/ssbtx.bumps.toml matches the routed top"
+	cmp $(TOP_CHECKS)/bumps.toml $(BUMPS) && echo "PASS bumps: $(BUMPS) matches the routed top"
 
 check-channels-top:
 	$(CHECK_CHANNELS) --def $(top_WORK)/final.def
@@ -377,12 +405,14 @@ FLAT_LIBS_FF = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLAT_NLDM)/asap7sc7p5t_,$
 FLAT_MACROS = $(FLAT_NLDM)/fakeram7_256x32.lib $(FLAT_NLDM)/fakeram7_64x28.lib
 FLAT_TOP = $(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef
 FLAT_PART = $(part_RESULTS)/6_final.v $(part_RESULTS)/6_final.spef
+TOP_SDC_func = constraints/ssbtx$(GRADE_SDC)_func.sdc
+TOP_SDC_shift = constraints/ssbtx_shift.sdc
 STA ?= sta
 
 # $(1) corner, $(2) mode
 define FLAT_RUN
 @FLAT_LIBS="$(FLAT_LIBS_$(1)) $(FLAT_MACROS)" FLAT_TOP="$(FLAT_TOP)" FLAT_PART="$(FLAT_PART)" \
-  FLAT_SDC=constraints/ssbtx_$(2).sdc FLAT_NAME="$(2) $(1)" FLAT_REPORT=$(TOP_CHECKS)/flat_$(2)_$(1).txt \
+  FLAT_SDC=$(TOP_SDC_$(2)) FLAT_NAME="$(2) $(1)" FLAT_REPORT=$(TOP_CHECKS)/flat_$(2)_$(1).txt \
   $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_$(2)_$(1).log 2>&1; \
 grep '^FLAT' $(TOP_CHECKS)/flat_$(2)_$(1).log
 endef
@@ -408,7 +438,7 @@ PORT_PART_model_FF = $(part_WORK)/ssbtx_part_fast.lib
 # $(1) flat or model, $(2) corner, $(3) the partition's files
 define PORT_RUN
 @PORT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_MACROS)" PORT_SETUP=$(1) PORT_TOP="$(FLAT_TOP)" PORT_PART="$(3)" \
-  PORT_SDC=constraints/ssbtx_func.sdc PORT_NAME="func $(2)" PORT_REPORT=$(TOP_CHECKS)/port_slack_$(1)_$(2).txt \
+  PORT_SDC=$(TOP_SDC_func) PORT_NAME="func $(2)" PORT_REPORT=$(TOP_CHECKS)/port_slack_$(1)_$(2).txt \
   $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/partition_port_slack.tcl > $(TOP_CHECKS)/port_slack_$(1)_$(2).log 2>&1; \
 status=$$?; grep -e '^PORTSLACK' -e '^Error' $(TOP_CHECKS)/port_slack_$(1)_$(2).log; exit $$status
 endef
@@ -431,7 +461,7 @@ test-top-checks:
 	mkdir -p $(TOP_CHECKS)
 	awk '/^DIEAREA/{$$8 += 30000} {print}' $(top_WORK)/final.def > $(TOP_CHECKS)/bumps_bad_case.def
 	! ( python3 scripts/bump_sources.py --def $(TOP_CHECKS)/bumps_bad_case.def --pitch $(BUMP_PITCH) \
-	      --output $(TOP_CHECKS)/bumps_bad_case.toml && cmp $(TOP_CHECKS)/bumps_bad_case.toml signoff/ssbtx.bumps.toml )
+	      --output $(TOP_CHECKS)/bumps_bad_case.toml && cmp $(TOP_CHECKS)/bumps_bad_case.toml $(BUMPS) )
 	awk '/^COMPONENTS/{c=1} c && $$2 == "u_part3" {$$(NF-4) += 6000} /^END COMPONENTS/{c=0} {print}' \
 	  $(top_WORK)/final.def > $(TOP_CHECKS)/channels_bad_case.def
 	! $(CHECK_CHANNELS) --def $(TOP_CHECKS)/channels_bad_case.def > $(TOP_CHECKS)/channels_bad_case.log
@@ -446,7 +476,7 @@ test-top-checks:
 	awk '/^\*CAP/{c=1; print; next} /^\*(RES|END)/{c=0} c && NF >= 3 {$$NF *= 30} {print}' \
 	  $(part_RESULTS)/6_final.spef > $(TOP_CHECKS)/flat_bad_case.spef
 	FLAT_LIBS="$(FLAT_LIBS_SS) $(FLAT_MACROS)" FLAT_TOP="$(FLAT_TOP)" \
-	  FLAT_PART="$(part_RESULTS)/6_final.v $(TOP_CHECKS)/flat_bad_case.spef" FLAT_SDC=constraints/ssbtx_func.sdc \
+	  FLAT_PART="$(part_RESULTS)/6_final.v $(TOP_CHECKS)/flat_bad_case.spef" FLAT_SDC=$(TOP_SDC_func) \
 	  FLAT_NAME="func SS, bad case" FLAT_REPORT=$(TOP_CHECKS)/flat_bad_case.txt \
 	  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_bad_case.log 2>&1
 	grep -q '^FLAT FAIL' $(TOP_CHECKS)/flat_bad_case.log
@@ -474,11 +504,11 @@ $(part_WORK)/ssbtx_part.lef:
 # placed partition must pass.
 .PHONY: test-check-floorplan
 test-check-floorplan: check-floorplan-part
-	mkdir -p $(BUILD)/flow
+	mkdir -p $(FLOW_BUILD)
 	! $(CHECK_FLOORPLAN) --level part --def tests/cases/floorplan_bad_part.def \
-	  --config flow/part/config.mk --lef $(part_LEFS) > $(BUILD)/flow/floorplan_bad_part.log
+	  --config $(part_CONFIGS) --lef $(part_LEFS) $(FLOORPLAN_part_OPTIONS) > $(FLOW_BUILD)/floorplan_bad_part.log
 	for fault in die utilization keep-out pins macros scan; do \
-	  grep -q "^FAIL $$fault:" $(BUILD)/flow/floorplan_bad_part.log || { echo "bad case passed $$fault"; exit 1; }; \
+	  grep -q "^FAIL $$fault:" $(FLOW_BUILD)/floorplan_bad_part.log || { echo "bad case passed $$fault"; exit 1; }; \
 	done
 
 # The placed level against the flow's hard rules. The log must show no
@@ -488,9 +518,9 @@ define CHECK_PLACE_RULE
 .PHONY: check-place-$(1)
 check-place-$(1):
 	$$(ORFS_$(1)) run RUN_SCRIPT=$$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=check_place \
-	  CHECK_SDC=$$(abspath $$($(1)_SDC)) > $$(BUILD)/flow/check_place_$(1).log 2>&1 \
-	  || { tail -20 $$(BUILD)/flow/check_place_$(1).log; exit 1; }
-	python3 scripts/check_place_log.py $$(BUILD)/flow/check_place_$(1).log
+	  CHECK_SDC=$$(abspath $$($(1)_SDC)) > $$(FLOW_BUILD)/check_place_$(1).log 2>&1 \
+	  || { tail -20 $$(FLOW_BUILD)/check_place_$(1).log; exit 1; }
+	python3 scripts/check_place_log.py $$(FLOW_BUILD)/check_place_$(1).log
 endef
 
 $(eval $(call CHECK_PLACE_RULE,part))

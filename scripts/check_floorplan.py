@@ -133,6 +133,7 @@ class Checker:
         self.design = design
         self.masters = masters
         self.settings = settings
+        self.utilization_placed = UTILIZATION_PLACED
         self.failures = []
         self.units = design["units"]
         self.pin_net = {}
@@ -211,7 +212,7 @@ class Checker:
                 used += master["size"][0] * master["size"][1]
         utilization = 100.0 * used / core_area
         print(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core")
-        low, high = UTILIZATION_PLACED
+        low, high = self.utilization_placed
         if not low <= utilization <= high:
             self.fail(f"utilization: {utilization:.1f}%, a placement must lie between {low}% and {high}%")
 
@@ -408,12 +409,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="the level's config.mk")
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="the level's config.mk, then any file that overrides its settings")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=UTILIZATION_PLACED, help="window of the placed partition's utilization in percent")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="open items; a row floorplan.LEVEL.KIND keeps a miss of that kind open")
     args = parser.parse_args()
 
-    checker = Checker(args.level, read_def(args.def_file), read_lefs(args.lef), read_config(args.config))
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
+    checker = Checker(args.level, read_def(args.def_file), read_lefs(args.lef), settings)
+    checker.utilization_placed = tuple(args.utilization)
     failures = checker.run()
     listed = read_pending(args.pending, args.level) if args.pending else {}
     open_items = [failure for failure in failures if failure.split(":")[0] in listed]

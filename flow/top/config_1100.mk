@@ -1,0 +1,7 @@
+# ssbtx layout settings of the 1100 MHz grade: those of config.mk, and
+# what the faster clock changes
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Partitions of the grade
+PART_VIEWS := $(PROJECT_ROOT)/build/g1100/flow/ssbtx_part
