@@ -1,0 +1,91 @@
+{
+  "top": "ssbtx_part",
+  "files": [
+    "rtl/ssbtx_pkg.sv",
+    "rtl/ssbtx_defaults_pkg.sv",
+    "rtl/ssbtx_clock_gate.sv",
+    "rtl/ssbtx_corr_ram.sv",
+    "rtl/ssbtx_part.sv",
+    "rtl/ssbtx_part_cfg.sv",
+    "rtl/ssbtx_part_corr.sv",
+    "rtl/ssbtx_part_csa.sv",
+    "rtl/ssbtx_part_position.sv",
+    "rtl/ssbtx_part_preemph.sv",
+    "rtl/ssbtx_part_taps.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "ssbtx_tb",
+    "files": [
+      "build/eco/tree/rtl/ssbtx.sv",
+      "build/eco/tree/rtl/ssbtx_axi_slave.sv",
+      "build/eco/tree/rtl/ssbtx_bridge.sv",
+      "build/eco/tree/rtl/ssbtx_cfg_repeater.sv",
+      "build/eco/tree/rtl/ssbtx_dac_gather.sv",
+      "build/eco/tree/rtl/ssbtx_pattern.sv",
+      "build/eco/tree/rtl/ssbtx_pattern_ram.sv",
+      "build/eco/tree/rtl/ssbtx_prbs13q.sv",
+      "build/eco/tree/rtl/ssbtx_regs.sv",
+      "build/eco/tree/rtl/ssbtx_reset_sync.sv",
+      "build/eco/tree/rtl/ssbtx_source.sv",
+      "build/eco/tree/rtl/ssbtx_tone.sv",
+      "build/eco/tree/rtl/ssbtx_window.sv",
+      "build/eco/tree/tb/models/fakeram7_64x28.sv",
+      "build/eco/tree/tb/models/fakeram7_256x32.sv",
+      "build/eco/tree/tb/ssbtx_tb_model.sv",
+      "build/eco/tree/tb/ssbtx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=prbs",
+      "+test=pattern,format_steady",
+      "+test=gaps,format_change",
+      "+test=switch,format_enable",
+      "+test=saturate,sideband",
+      "+test=tone,format_map",
+      "+test=reset_core,format_reset",
+      "+test=reset_axi,format_power",
+      "+test=reset_corr",
+      "+test=reset_async",
+      "+test=collide"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/tree/model/ssbtx_model.py",
+  "macros": [
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/part/config_1100.mk",
+    "sdc": [
+      "constraints/ssbtx_part_1100_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
