@@ -120,6 +120,119 @@ proc swap_vt {inst from to} {
 
 set limit $::env(CLOCK_VT_PS)
 set fast_limit $::env(CLOCK_GATE_PS)
+
+# An early branch
+# A branch that comes out more than CLOCK_FREE_VT_PS early at SS cannot be
+# slowed this way, since the tree's cells are already the slow flavor. The
+# free clock is brought in instead: its own buffers, those that clock free
+# registers and SRAMs alone, are swapped to LVT level by level from the
+# leaves, which moves every gate's offset by the same step. A step that
+# leaves any branch more than CLOCK_GATE_PS from the free clock at either
+# corner is undone. Only a configuration that sets CLOCK_FREE_VT_PS does
+# this.
+proc free_only_levels {pins} {
+  set block [ord::get_db_block]
+  set free_sinks {}
+  set nets {}
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    dict set free_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] 1
+    set net [$iterm getNet]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set levels {}
+  set own {}
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set alone 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[$inst isBlock] || [dict exists $own [$inst getName]]} {
+          continue
+        } elseif {[regexp {^sram_clock_buffer_} [$inst getName]]} {
+          continue
+        } elseif {![dict exists $free_sinks [list [$inst getName] [[$iterm getMTerm] getName]]]} {
+          set alone 0
+        }
+      }
+      if {$alone && $driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        dict set own [$driver getName] 1
+        lappend level $driver
+        set input [[$driver findITerm A] getNet]
+        if {[lsearch -exact $next $input] < 0} {
+          lappend next $input
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+proc gate_offsets {pins corner} {
+  set free [mean_arrival [dict get $pins free] $corner]
+  set offsets {}
+  dict for {name group} $pins {
+    if {$name ne "free" && $name ne "undriven"} {
+      dict set offsets $name [expr {[mean_arrival $group $corner] - $free}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {name offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(CLOCK_FREE_VT_PS)]} {
+  set early_limit $::env(CLOCK_FREE_VT_PS)
+  set offsets [gate_offsets $pins $slow]
+  set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+  if {$earliest < -$early_limit} {
+    puts [format "Free clock: the earliest branch is %+.1f ps from it at %s" $earliest $slow]
+    foreach level [free_only_levels [dict get $pins free]] {
+      set swapped {}
+      foreach inst $level {
+        if {[swap_vt $inst R L]} {
+          lappend swapped $inst
+        }
+      }
+      set offsets [gate_offsets $pins $slow]
+      set fast_offsets [gate_offsets $pins $fast]
+      set new_earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+      if {abs([worst_offset $offsets]) > $fast_limit || abs([worst_offset $fast_offsets]) > $fast_limit} {
+        foreach inst $swapped {
+          swap_vt $inst L R
+        }
+        puts [format "  %d free clock buffers to LVT: branches up to %+.1f ps at %s and %+.1f ps at %s, undone" \
+          [llength $swapped] [worst_offset $offsets] $slow [worst_offset $fast_offsets] $fast]
+        break
+      }
+      puts [format "  %d free clock buffers to LVT: earliest branch %+.1f ps at %s, branches up to %+.1f ps at %s" \
+        [llength $swapped] $new_earliest $slow [worst_offset $fast_offsets] $fast]
+      if {$new_earliest >= -$early_limit} {
+        break
+      }
+    }
+  }
+}
+
 set free_mean [mean_arrival [dict get $pins free] $slow]
 set free_fast [mean_arrival [dict get $pins free] $fast]
 dict for {name group} $pins {
