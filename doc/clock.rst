@@ -266,3 +266,47 @@ channel check and the flat timing fail on their bad cases: partition 3
 moved 6 um east, the trunk moved to M3, the ``aclk`` registers clocked
 without their delay line, and the partitions' wires at 30 times their
 capacitance.
+
+1100 MHz speed grade
+--------------------
+
+The grade's trees are built by the same hooks on the grade's own layouts
+of both levels. Only the periods change. Every limit on the trees stays as
+it is for the 1.0 GHz block:
+
+=====================================================  ============  ============
+figure                                                 1.0 GHz       1100 MHz
+=====================================================  ============  ============
+``clk`` period                                         1000 ps       909 ps
+``aclk`` period, edges on every other ``clk`` edge     2000 ps       1818 ps
+scan shift period, both clocks                         10 ns         10 ns
+slew on clock nets                                     50 ps         50 ps
+every register from its level's mean arrival           30 ps         30 ps
+SRAM clock pins from the registers' mean               50 ps         50 ps
+registers behind a gate against the free clock         10 ps         10 ps
+partition clock pins apart                             10 ps         10 ps
+top's core registers against the partitions' (mean)    15 ps         15 ps
+``aclk`` registers against ``clk`` registers (top)     15 ps         15 ps
+trunk wire on M5-M6 (partition), M6-M7 (top)           90%           90%
+=====================================================  ============  ============
+
+The SRAMs' 50 ps was set as 5% of 1.0 ns and is kept at 909 ps, because
+the paths into and out of the correction SRAMs are not near-critical:
+every path into the correction word registers had 226 ps or more of slack
+at 1.0 GHz (run part-14).
+
+The ``aclk`` balance matters more in the grade. In release 1.1 ``aclk``'s
+registers were clocked 14.7 ps before ``clk``'s at FF (run eco-08), 0.3 ps
+inside the check's 15 ps. On the paths between the two clocks that early
+``aclk`` at FF is paid for in hold buffers, which cost setup at SS, and
+the grade has 91 ps less for those paths (timing page, paths between
+``clk`` and ``aclk``). The grade therefore aims for a wider margin at FF
+than release 1.1's 0.3 ps. Its figure is (run g1100-TBD).
+
+Useful skew is a small lever here, about 14 ps at most. The window
+registers are the partition's input registers, and clocking them earlier
+to give the tap arrays behind them more time takes the same time from
+the window bus, which keeps only about 15 ps timed flat at 909 ps (+105.9
+ps into partition 3 at 1.0 GHz, less 91 ps). Every register must also stay
+within 30 ps of its level's mean arrival, so a register clocked early or
+late for useful skew uses up the same window as the tree's own spread.

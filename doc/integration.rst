@@ -31,9 +31,16 @@ Delays count from the mean clock arrival at the block's registers, as the
 sign-off constraints define them (``at_mean_arrival``), so the budget holds
 however long the chip's clock tree is, as long as the block's clock pins
 see the clock the constraints assume. The two resets only feed their
-synchronizers. Each is bounded to 1000 ps from its port with the 450 ps row
-outside, which leaves the wire to the first stage 550 ps, and has no hold
-check. In shift mode every port has 3000 ps in and out on a 10 ns period.
+synchronizers. Each has a bound of 1000 ps from the clock edge and no hold
+check, while its 450 ps row outside counts, like every input's, from the
+clock's arrival at the block's registers. The block's clock tree therefore
+lies inside the bound. At SS the path from the pin to the first stage had
+112.7 ps for ``rst_n`` (1000 - 450 - 437.3) and 107.4 ps for ``aresetn``
+(1000 - 450 - 442.6), of which the port buffer and the routed wire took
+46.4 and 18.5 ps and the first stage's setup 22.5 and 21.7 ps, leaving
++43.8 and +67.1 ps (sign-off timing of runs top-18 and eco-08). The
+1100 MHz grade keeps the same bound (last section). In shift mode every
+port has 3000 ps in and out on a 10 ns period.
 
 Clocks
 ------
@@ -250,3 +257,57 @@ only its clock pin. Neither analysis includes crosstalk. The table is from
 the ``port-slack`` report on the layouts of run eco-08 (function mode,
 worst over the four partitions), run on the working build, whose layouts
 are those of the release run.
+
+1100 MHz speed grade
+--------------------
+
+The 1100 MHz grade (release 1.2) is release 1.1's block laid out again for
+a DAC of 35.2 GS/s at 17.6 GBd. It has the same outline, pins, registers
+and resets as release 1.1, and its own layouts of both levels. Its
+sign-off configurations are ``signoff/ssbtx_1100.toml`` and
+``signoff/ssbtx_part_1100.toml``.
+
+``clk`` runs at 909 ps (1100 MHz) and ``aclk`` at 1818 ps, from the same
+divider chain and with the same edges as before, and both clocks at 10 ns
+in shift mode. The clock pins may still be 20 ps apart, carried as 50 ps of
+setup and 30 ps of hold uncertainty between the clocks. The port budgets
+keep their figures in ps, so each leaves the block less of the period:
+
+===============  ======  =========================================  ============================
+interface        clock   budget outside the block                   left inside the block
+===============  ======  =========================================  ============================
+``sym_``         clk     450 ps input delay                         909 - 450 - 30 = 429 ps
+``dac_``         clk     400 ps output delay                        909 - 400 - 30 = 479 ps
+``s_axi_``       aclk    1000 ps input and output delay             1818 - 1000 - 30 = 788 ps
+``rst_n``        clk     asynchronous, 450 ps input row,            (run g1100-TBD)
+                         1000 ps bound
+``aresetn``      aclk    asynchronous, 450 ps input row,            (run g1100-TBD)
+                         1000 ps bound
+``scan_``        clk     450 ps in, 400 ps out                      as ``sym_`` and ``dac_``
+===============  ======  =========================================  ============================
+
+The resets keep the 1.0 ns bound of releases 1.0 and 1.1 and not one
+period, because under 909 ps the path from the pin to the first stage
+would keep only 22 and 16 ps, less than the stage's setup (timing page,
+reset paths under the 1.0 ns bound). For them the table's last column is
+the time from the pin to the first stage that the grade's clock tree
+leaves, which is 112.7 and 107.4 ps in release 1.1 (Pins and budgets).
+
+Inside the block the top takes 610 ps of a path into or out of a
+partition and the partition 299 ps, 30 ps of it the setup uncertainty, so
+269 ps for its own port logic. At 1.0 GHz the split was 700 and 300 ps.
+The timing page derives both.
+
+The IR-drop budget stays 0.5% in a partition and 1.5% at the top. The
+SRAMs are loaded with 1.32 mW for each 64x28 and 2.75 mW for each 256x32,
+the 1.0 GHz figures times 1.1. Scaled by the clock, release 1.1's drops
+give about 0.41% in a partition and 1.46% at the top, 1.87% in all,
+before what the grade's repair adds. The grade's measured drops are
+(run g1100-TBD).
+
+``make handoff-1100`` builds the grade's hand-off set in
+``build/g1100/handoff/``, beside release 1.1's in ``build/handoff/``. It
+holds the same files as release 1.1's set, made from the grade's layouts,
+with the grade's functional constraints (``ssbtx_1100_func.sdc``,
+``ssbtx_part_1100_func.sdc``) beside the common files that they read, and
+``ssbtx_speed.sdc``. Nothing of it is committed.

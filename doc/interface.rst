@@ -38,6 +38,28 @@ same kind. It must stay low for at least three ``aclk`` cycles. What the AXI
 side does from its assertion to the first access after its release is
 given under AXI reset below.
 
+1100 MHz speed grade
+~~~~~~~~~~~~~~~~~~~~
+
+The 1100 MHz grade (release 1.2) is release 1.1 at a faster clock, for a
+DAC of 35.2 GS/s at 17.6 GBd. Its ports, registers, resets and cycle
+behavior are those of release 1.1, ``DAC_FORMAT`` included.
+
+==============================  ================  ==================
+figure                          release 1.1       1100 MHz grade
+==============================  ================  ==================
+``clk``                         1.0 ns, 1.0 GHz   0.909 ns, 1100 MHz
+``aclk``                        2.0 ns            1.818 ns
+scan shift, both clocks         10 ns             10 ns
+latency, ``sym_`` to ``dac_``   11 cycles, 11 ns  11 cycles, 10.0 ns
+symbols per cycle               16                16
+==============================  ================  ==================
+
+Every figure that this page gives in cycles holds in the grade. The few
+given in ns are cycles at 1.0 GHz and scale with the period: the shortest
+``aresetn`` pulse and the overlap of both resets at power-up, three
+``aclk`` cycles, are 5.454 ns in the grade.
+
 Symbol input
 ------------
 

@@ -204,3 +204,52 @@ The change is an ECO on the routed top of release 1.0: its RTL, model and
 bench changes are the patches in ``eco/``, and a scripted stage copies the
 changed registers' cones into release 1.0's database (release notes,
 release 1.1). Release 1.0 keeps its files and still builds as it was.
+
+1100 MHz speed grade (release 1.2)
+----------------------------------
+
+Some radio units pair the transmitter with a faster DAC, 35.2 GS/s, for a
+FEC with more overhead at 17.6 GBd. Release 1.2 adds a speed grade for
+them: the same block with release 1.1's function, laid out again at both
+levels for a core clock of 1100 MHz (909 ps). It is a derivative, not an
+ECO. Releases 1.0 and 1.1 keep their files, layouts and hand-off sets, and
+``make`` still builds and signs them off as before.
+
+The grade is named ``1100``. Its sign-off configurations are
+``signoff/ssbtx_part_1100.toml`` and ``signoff/ssbtx_1100.toml``, which
+include the locked limits ``signoff/ssbtx_part_1100.limits.toml`` and
+``signoff/ssbtx_1100.limits.toml``. Levels, instances, clocks, modes and
+port prefixes are those of release 1.0.
+
+The RTL and the bench are release 1.1's, ``DAC_FORMAT`` included, and the
+bench stays locked. No unit, tap or SRAM is removed and QTAPS stays 28.
+The latency stays 11 cycles, which is 10.0 ns at 909 ps, against 14 cycles
+allowed, and the block still takes 16 symbols in every cycle. Every other
+figure of the specification holds. The grade's review settled two of them
+(design review page, D1 and D3): the bounds on ``rst_n`` and ``aresetn``
+stay at the released 1.0 ns, and the SRAM power of the IR-drop budget
+grows with the clock to 1.32 mW for each 64x28 and 2.75 mW for each
+256x32.
+
+The outline, the SRAM and partition places, the pin sides and order, the
+south strip, the north channel and the channels stay those of release 1.0,
+so the grade fits the same site in the chip. What may change is
+placement, sizing, threshold voltage (the flip-flop and clock-buffer
+flavors included, with hold checked at FF), the clock trees' targets and
+useful skew, the buffering of the channel wires, and the power straps
+where the IR drop needs them.
+
+The worst partition path used about 956 ps of the 1000 ps period in
+release 1.0 (+14.2 ps timed flat, run top-18), and 879 ps are left at
+909 ps, so about 80 ps must be found. SLVT holds 5.8% of the partition's
+cells and 8.9% of the top's against 32% allowed, and the flip-flops and
+clock buffers are mostly RVT (in the partition 2,878 of 3,209 flip-flops
+and all 178 buffers of the clock tree). The main lever is therefore a
+repair toward SLVT of most cells of every near-critical cone, and the
+placement of the coefficient fan-out is the second. Useful skew is worth
+about 14 ps at most and the correction SRAMs' paths are not near-critical,
+so moving reduction levels of the Q sums into the next pipeline stage is a
+likely step. Any RTL change keeps every
+port's cycle behavior and the latency of 11, is a patch applied to a copy
+as in release 1.1, and names the timing report that called for it. The
+timing page derives the grade's budgets again.
