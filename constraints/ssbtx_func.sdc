@@ -60,8 +60,9 @@ set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # rst_n is asynchronous at the port and only feeds the two-stage reset
-# synchronizer, so it is bounded to one core cycle without the clock tree
-# and has no hold requirement.
+# synchronizer, so it is bounded to 1.0 ns without the clock tree and has
+# no hold requirement. The bound is asynchronous assertion timing, not a
+# core cycle, so the 1100 MHz grade keeps it.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -146,7 +146,7 @@ eco-handoff: eco-views
 	  for mode in func shift; do cp constraints/$${design}_$$mode.sdc $(ECO_HANDOFF)/; done; \
 	  cp $$checks/trunk.txt $(ECO_HANDOFF)/$${design}_trunk.txt; \
 	done
-	cp constraints/ssbtx_grade.sdc scripts/grade.tcl $(ECO_HANDOFF)/
+	cp constraints/ssbtx_speed.sdc constraints/ssbtx_grade.sdc scripts/grade.tcl $(ECO_HANDOFF)/
 	cp $(ECO_TREE)/model/ssbtx_model.py $(ECO_HANDOFF)/model/
 	cp $(ECO_TREE)/rtl/ssbtx_pkg.sv $(ECO_HANDOFF)/rtl/
 	cd $(ECO_HANDOFF) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
