@@ -270,43 +270,29 @@ capacitance.
 1100 MHz speed grade
 --------------------
 
-The grade's trees are built by the same hooks on the grade's own layouts
-of both levels. Only the periods change. Every limit on the trees stays as
-it is for the 1.0 GHz block:
+The grade's trees are built by the same hooks on its own layouts of both
+levels, for the faster clocks of the timing page (Clocks). Every limit of
+the checks above stays as it is: slew, the spread around the mean, the
+gate balance, the partition clock pins, the top's balance, ``aclk`` against
+``clk`` and the trunk layers. Only the SRAMs' 50 ps came from the period,
+as 5% of 1.0 ns. We keep it at 909 ps because the paths into and out of the
+correction SRAMs are not near-critical. Every path into the correction word
+registers had 226 ps or more of slack at 1.0 GHz, measured with sta on the
+routed partition of run part-14. That figure is an estimate, since the
+SRAMs have typical-only timing views.
 
-=====================================================  ============  ============
-figure                                                 1.0 GHz       1100 MHz
-=====================================================  ============  ============
-``clk`` period                                         1000 ps       909 ps
-``aclk`` period, edges on every other ``clk`` edge     2000 ps       1818 ps
-scan shift period, both clocks                         10 ns         10 ns
-slew on clock nets                                     50 ps         50 ps
-every register from its level's mean arrival           30 ps         30 ps
-SRAM clock pins from the registers' mean               50 ps         50 ps
-registers behind a gate against the free clock         10 ps         10 ps
-partition clock pins apart                             10 ps         10 ps
-top's core registers against the partitions' (mean)    15 ps         15 ps
-``aclk`` registers against ``clk`` registers (top)     15 ps         15 ps
-trunk wire on M5-M6 (partition), M6-M7 (top)           90%           90%
-=====================================================  ============  ============
+``aclk``'s balance matters more in the grade. In release 1.1 its registers
+were clocked 14.7 ps before ``clk``'s at FF (run eco-08), 0.3 ps inside the
+check's 15 ps. The hold repair pays for an early ``aclk`` at FF with
+buffers on the paths between the two clocks, and those buffers cost setup
+at SS, where the grade has 91 ps less (timing page, Paths between ``clk``
+and ``aclk``). The grade therefore aims for a wider margin at FF than
+release 1.1's 0.3 ps. Its figure is (run g1100-TBD).
 
-The SRAMs' 50 ps was set as 5% of 1.0 ns and is kept at 909 ps, because
-the paths into and out of the correction SRAMs are not near-critical:
-every path into the correction word registers had 226 ps or more of slack
-at 1.0 GHz (run part-14).
-
-The ``aclk`` balance matters more in the grade. In release 1.1 ``aclk``'s
-registers were clocked 14.7 ps before ``clk``'s at FF (run eco-08), 0.3 ps
-inside the check's 15 ps. On the paths between the two clocks that early
-``aclk`` at FF is paid for in hold buffers, which cost setup at SS, and
-the grade has 91 ps less for those paths (timing page, paths between
-``clk`` and ``aclk``). The grade therefore aims for a wider margin at FF
-than release 1.1's 0.3 ps. Its figure is (run g1100-TBD).
-
-Useful skew is a small lever here, about 14 ps at most. The window
-registers are the partition's input registers, and clocking them earlier
-to give the tap arrays behind them more time takes the same time from
-the window bus, which keeps only about 15 ps timed flat at 909 ps (+105.9
-ps into partition 3 at 1.0 GHz, less 91 ps). Every register must also stay
-within 30 ps of its level's mean arrival, so a register clocked early or
-late for useful skew uses up the same window as the tree's own spread.
+Useful skew can do little here, about 15 ps at most. The window registers
+are the partition's input registers. Clocking them earlier gives the tap
+arrays behind them more time but takes the same time from the window bus,
+which keeps only +14.9 ps timed flat at 909 ps (timing page, Period).
+Every register must also stay within 30 ps of its level's mean arrival, so
+a register skewed on purpose uses up the same window as the tree's own
+spread.

@@ -211,11 +211,11 @@ same classes through the format select (C1 to C3).
 1100 MHz speed grade
 --------------------
 
-The grade lays the block out again at 1100 MHz with release 1.1's RTL,
-bench and outline. A reviewer new to the plan worked ordinary operation,
-limits and mode changes, and the budgets through it against the plan, the
-grade's limits and the released design. The plan and the grade's limits
-were fixed as stated.
+The plan of the grade, which lays the block out again at 1100 MHz from
+release 1.1's RTL, bench and outline, was reviewed in the same way against
+the grade's limits and the released design. Ordinary operation, limits,
+mode changes and the budgets were worked through it, and the plan and the
+grade's limits were fixed as the table states.
 
 .. list-table::
    :header-rows: 1
@@ -228,21 +228,21 @@ were fixed as stated.
      - covered by
    * - D1
      - serious
-     - The 450 ps input rows of ``rst_n`` and ``aresetn`` count from the mean clock arrival, after about 436 ps of ``clk`` tree at the top at SS. Under a bound of one period the path from the pin to the synchronizer had about 113 ps at 1.0 GHz for ``rst_n`` (the top's worst path, +43.8 ps) and 107 ps for ``aresetn``. At 909 ps it would keep 22 and 16 ps, less than the first stage's setup and the port buffer, and no placement, sizing or clock lever gets that back. The integration notes gave this wire 550 ps, which the constraints never did.
-     - The grade keeps the released 1.0 ns bound on both resets, in its locked limits: it times an asynchronous assertion, not a ``clk`` cycle. The timing page derives what the reset paths get under it, and the integration notes take their figure from the timer's report.
+     - The 450 ps input rows of ``rst_n`` and ``aresetn`` count from the mean clock arrival, which comes after about 436 ps of ``clk`` tree at the top at SS. Under a bound of one period, the path from the pin to the synchronizer would keep about 22 ps for ``rst_n`` and 16 ps for ``aresetn`` at 909 ps, less than the first stage's setup and the port buffer together (timing page, Reset paths under the 1.0 ns bound). No placement, sizing or clock lever gets that back. The integration notes gave this wire 550 ps, which the constraints never did.
+     - The grade keeps the released 1.0 ns bound on both resets in its locked limits, because the bound times an asynchronous assertion and not a ``clk`` cycle. The timing page derives what the reset paths get under it, and the integration notes now take their figure from the sign-off timing reports.
      - sign-off timing of ``ssbtx_1100`` in func mode; the reset paths' slack in the grade's run record
    * - D2
      - minor
-     - The plan's levers were weaker than it said. The SRAM paths are not near-critical. Useful skew stops near 14 ps, at the flat slack that the window registers' paths from the top keep at 909 ps, and at the 30 ps clock checks. SLVT is only about 15% faster than LVT at SS, and the flip-flops and clock buffers are slower flavors, so their clock to output and setup gain nothing unless they are swapped too.
-     - The SRAM lever is dropped and the cap on useful skew is stated. The budget rests on a repair toward SLVT of most cells of the near-critical cones, flip-flop and clock-buffer flavors included with hold checked at FF, and on the placement of the coefficient fan-out. Moving reduction levels of the Q sums into the next stage, with 11 cycles kept, is planned as a likely step.
+     - The plan promised more from its levers than they give. The correction SRAMs' paths are not near-critical. Useful skew stops near 15 ps, at the flat slack of the window registers' paths from the top at 909 ps, and at the 30 ps clock checks. SLVT is only about 15% faster than LVT at SS, and the flip-flops and clock buffers, which are RVT, gain nothing in clock to output and setup unless their flavor changes too.
+     - The SRAM lever is dropped and the cap on useful skew stated. The budget rests on a repair toward SLVT of most cells of the near-critical cones, flip-flop and clock-buffer flavors included with hold checked at FF, and on the placement of the coefficient fan-out. Moving reduction levels of the Q sums into the next stage, with the latency kept at 11 cycles, is planned as a likely step.
      - placed and routed timing of ``ssbtx_part_1100`` at SS, with the worst paths read in the run records; the locked bench's latency of 11 on every RTL change
    * - D3
      - minor
-     - The SRAM figures of the IR budget (1.2 and 2.5 mW) are those of 1.0 GHz, and sign-off adds them as fixed figures, so at 1100 MHz they read 10% low, while the top's drop scaled with the clock already comes to about 1.46% against 1.5%.
+     - Sign-off adds the SRAM power of the IR budget as fixed figures, and the 1.2 and 2.5 mW of the specification belong to 1.0 GHz. At 1100 MHz they are 10% low, while the top's drop scaled with the clock already comes to about 1.46% of its 1.5% (timing page, IR drop).
      - The grade's locked limits load each 64x28 with 1.32 mW and each 256x32 with 2.75 mW.
      - sign-off ir of ``ssbtx_part_1100`` and ``ssbtx_1100``; the two drops and their sum in the README
    * - D4
      - minor
-     - The floorplan check holds the placed partition to 44 to 48% (46.6% at 1.0 GHz), which leaves about 3% of area for what the faster clock's repair adds, while at 1.0 GHz the repair during placement alone added 25% to the synthesized area.
-     - The grade's check has its own window with a written reason (floorplan page). 48% after routing is a floor for die cost, and the routing overflow is watched.
+     - The floorplan check holds the placed partition to 44 to 48% (46.6% at 1.0 GHz in CI's placement), which leaves about 3% more area for what the faster clock's repair adds. At 1.0 GHz the repair during placement alone added 25% to the synthesized area (run part-03).
+     - The grade's check has its own window with a written reason (floorplan page, 1100 MHz speed grade). 48% after routing is a floor for die cost, and the routing overflow is watched.
      - the floorplan check on the grade's placed partition; the routed utilization in the sign-off of ``ssbtx_part_1100``

@@ -271,31 +271,32 @@ the run records part-09 to part-14 and top-11 to top-18.
 --------------------
 
 The grade keeps release 1.0's floorplan, so that it fits the same site in
-the chip. The partition's die stays 95.958 x 129.600 um (core 93.798 x
-127.440 um) and the top's 444.896 x 147.616 um. The SRAMs and the
-partitions stay where they are, the pins stay on the same sides in the
-same order, and the south strip, the north channel, the channels between
-the partitions and the east strip keep their widths. The grade's sign-off
-configurations bound both dies to this outline. The routed partition must
-still fill at least 48% of its core, the specification's figure, which
-here is a floor for die cost: a grade that needed less area would still
-sit on the same die.
+the chip. Both dies keep the outline at RTL freeze, the SRAMs and
+partitions stay where they are, and the pins keep their sides and order.
+The south strip, the north channel, the channels between the partitions
+and the east strip keep their widths. The grade's sign-off configurations
+bound both dies to this outline. The routed partition must still fill at
+least 48% of its core, the specification's figure, which in the grade is a
+floor for die cost. A grade that needed less area would still sit on the
+same die.
 
-The placed partition is another matter. The floorplan check holds it to
-44 to 48% for the 1.0 GHz layout, which filled 46.6% when placed and 48.4%
-when routed. At 1.0 GHz the repair during placement alone added 25% to the
-synthesized area (run part-03, size table above), and at 909 ps it has
-more to do: a swap to SLVT keeps a cell's footprint, but the upsizing and
-the buffers on the near-critical cones do not. A placement of the grade can
-therefore fill more than 48% before the tree and the hold repair, and the
-1.0 GHz window would stop it for a figure that only the routed partition
-is held to. The grade's check has its own window, set in ``flow/flow.mk``
-as ``FLOORPLAN_part_OPTIONS`` (``--utilization LOW HIGH``). Its lower bound
-keeps a placement from which the tree and the hold repair still reach the
-48% floor (they added 1.8 points at 1.0 GHz), and its upper bound leaves
-the router the room that a partition wire-bound at 48% needs, with the
-global route's overflow watched in every run. The grade's window is
-(run g1100-TBD). The 1.0 GHz layout keeps 44 to 48%.
+The placed partition needs a window of its own in the floorplan check. The
+check holds the 1.0 GHz placement to 44 to 48%, and that layout filled
+46.6% when placed (CI's placement) and 48.4% when routed (run part-14). At
+1.0 GHz the repair during placement alone added 25% to the synthesized area
+(run part-03, Size above), and at 909 ps it has more to do. A swap to SLVT
+keeps a cell's footprint, but upsizing and the buffers on the near-critical
+cones add area. A placement of the grade can therefore fill more than 48%
+before the clock tree and the hold repair, and the 1.0 GHz window would
+stop it on a figure that only the routed partition is held to.
+
+The grade's window is set in ``flow/flow.mk`` as ``FLOORPLAN_part_OPTIONS``
+(``--utilization LOW HIGH``). Its lower bound keeps a placement from which
+the tree and the hold repair still reach the 48% floor (they added 1.8
+points at 1.0 GHz). Its upper bound leaves the router the room that a
+wire-bound partition needs, and the global route's overflow is watched in
+every run. The grade's window is (run g1100-TBD). The 1.0 GHz layout keeps
+44 to 48%.
 
 The grade's routed partition fills (run g1100-TBD) of its core in the
 grade's sign-off.

@@ -31,16 +31,13 @@ Delays count from the mean clock arrival at the block's registers, as the
 sign-off constraints define them (``at_mean_arrival``), so the budget holds
 however long the chip's clock tree is, as long as the block's clock pins
 see the clock the constraints assume. The two resets only feed their
-synchronizers. Each has a bound of 1000 ps from the clock edge and no hold
-check, while its 450 ps row outside counts, like every input's, from the
-clock's arrival at the block's registers. The block's clock tree therefore
-lies inside the bound. At SS the path from the pin to the first stage had
-112.7 ps for ``rst_n`` (1000 - 450 - 437.3) and 107.4 ps for ``aresetn``
-(1000 - 450 - 442.6), of which the port buffer and the routed wire took
-46.4 and 18.5 ps and the first stage's setup 22.5 and 21.7 ps, leaving
-+43.8 and +67.1 ps (sign-off timing of runs top-18 and eco-08). The
-1100 MHz grade keeps the same bound (last section). In shift mode every
-port has 3000 ps in and out on a 10 ns period.
+synchronizers. Each has a bound of 1000 ps from the clock edge at the port
+and no hold check, while its 450 ps row counts, like every other input's,
+from the clock's arrival at the block's registers. The block's own clock
+tree therefore lies inside the bound and leaves little of it for the port
+buffer and the wire to the first stage. The timing page gives the figures
+(Reset paths under the 1.0 ns bound). The 1100 MHz grade keeps the same
+bound. In shift mode every port has 3000 ps in and out on a 10 ns period.
 
 Clocks
 ------
@@ -261,17 +258,15 @@ are those of the release run.
 1100 MHz speed grade
 --------------------
 
-The 1100 MHz grade (release 1.2) is release 1.1's block laid out again for
-a DAC of 35.2 GS/s at 17.6 GBd. It has the same outline, pins, registers
-and resets as release 1.1, and its own layouts of both levels. Its
-sign-off configurations are ``signoff/ssbtx_1100.toml`` and
-``signoff/ssbtx_part_1100.toml``.
+Release 1.2 is release 1.1's block laid out again for a DAC of 35.2 GS/s
+at 17.6 GBd. Outline, pins, registers and resets are those of release 1.1,
+and both levels have their own layouts. The grade signs off with
+``signoff/ssbtx_1100.toml`` and ``signoff/ssbtx_part_1100.toml``.
 
-``clk`` runs at 909 ps (1100 MHz) and ``aclk`` at 1818 ps, from the same
-divider chain and with the same edges as before, and both clocks at 10 ns
-in shift mode. The clock pins may still be 20 ps apart, carried as 50 ps of
-setup and 30 ps of hold uncertainty between the clocks. The port budgets
-keep their figures in ps, so each leaves the block less of the period:
+``clk`` runs at 909 ps (1100 MHz) and ``aclk`` at 1818 ps. Both still come
+from the same divider chain with the same edges, and both run at 10 ns in
+shift mode. The two clock pins may still be 20 ps apart. The port budgets
+keep their figures in ps, so the block has less of each period for itself:
 
 ===============  ======  =========================================  ============================
 interface        clock   budget outside the block                   left inside the block
@@ -286,28 +281,22 @@ interface        clock   budget outside the block                   left inside 
 ``scan_``        clk     450 ps in, 400 ps out                      as ``sym_`` and ``dac_``
 ===============  ======  =========================================  ============================
 
-The resets keep the 1.0 ns bound of releases 1.0 and 1.1 and not one
-period, because under 909 ps the path from the pin to the first stage
-would keep only 22 and 16 ps, less than the stage's setup (timing page,
-reset paths under the 1.0 ns bound). For them the table's last column is
-the time from the pin to the first stage that the grade's clock tree
-leaves, which is 112.7 and 107.4 ps in release 1.1 (Pins and budgets).
+The resets keep the 1.0 ns bound of releases 1.0 and 1.1 rather than one
+period, because at 909 ps the path from the pin to the first stage would
+have less time than the stage's setup (timing page, Reset paths under the
+1.0 ns bound). For them the last column is the time from the pin to the
+first stage that the grade's clock tree leaves. The split of a partition
+port path between the top and the partition changes as well, which matters
+only inside the block (timing page, Partition port split).
 
-Inside the block the top takes 610 ps of a path into or out of a
-partition and the partition 299 ps, 30 ps of it the setup uncertainty, so
-269 ps for its own port logic. At 1.0 GHz the split was 700 and 300 ps.
-The timing page derives both.
-
-The IR-drop budget stays 0.5% in a partition and 1.5% at the top. The
-SRAMs are loaded with 1.32 mW for each 64x28 and 2.75 mW for each 256x32,
-the 1.0 GHz figures times 1.1. Scaled by the clock, release 1.1's drops
-give about 0.41% in a partition and 1.46% at the top, 1.87% in all,
-before what the grade's repair adds. The grade's measured drops are
-(run g1100-TBD).
+The IR-drop budget stays 0.5% in a partition and 1.5% at the top, with the
+SRAM power scaled to the clock (plan, 1100 MHz speed grade). The timing
+page estimates the grade's drops from release 1.1's (IR drop). The grade's
+measured drops are (run g1100-TBD).
 
 ``make handoff-1100`` builds the grade's hand-off set in
 ``build/g1100/handoff/``, beside release 1.1's in ``build/handoff/``. It
-holds the same files as release 1.1's set, made from the grade's layouts,
-with the grade's functional constraints (``ssbtx_1100_func.sdc``,
-``ssbtx_part_1100_func.sdc``) beside the common files that they read, and
-``ssbtx_speed.sdc``. Nothing of it is committed.
+holds the same files as release 1.1's set, made from the grade's layouts.
+The grade's functional constraints (``ssbtx_1100_func.sdc``,
+``ssbtx_part_1100_func.sdc``) come with the common files that they read and
+``ssbtx_speed.sdc``. None of it is committed.

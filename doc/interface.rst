@@ -41,24 +41,25 @@ given under AXI reset below.
 1100 MHz speed grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1100 MHz grade (release 1.2) is release 1.1 at a faster clock, for a
-DAC of 35.2 GS/s at 17.6 GBd. Its ports, registers, resets and cycle
-behavior are those of release 1.1, ``DAC_FORMAT`` included.
+Release 1.2 runs release 1.1's block at a faster clock for a faster DAC.
+Ports, registers, resets and the behavior in every cycle are those of
+release 1.1, ``DAC_FORMAT`` included. Only the times change:
 
 ==============================  ================  ==================
 figure                          release 1.1       1100 MHz grade
 ==============================  ================  ==================
-``clk``                         1.0 ns, 1.0 GHz   0.909 ns, 1100 MHz
-``aclk``                        2.0 ns            1.818 ns
-scan shift, both clocks         10 ns             10 ns
+``clk`` period                  1.0 ns            0.909 ns
+``aclk`` period                 2.0 ns            1.818 ns
+scan shift period               10 ns             10 ns
+symbol rate                     16 GBd            17.6 GBd
+sample rate at the DAC          32 GS/s           35.2 GS/s
 latency, ``sym_`` to ``dac_``   11 cycles, 11 ns  11 cycles, 10.0 ns
-symbols per cycle               16                16
 ==============================  ================  ==================
 
 Every figure that this page gives in cycles holds in the grade. The few
-given in ns are cycles at 1.0 GHz and scale with the period: the shortest
-``aresetn`` pulse and the overlap of both resets at power-up, three
-``aclk`` cycles, are 5.454 ns in the grade.
+given in ns are cycles at 1.0 GHz and scale with the period. For example,
+the three ``aclk`` cycles that ``aresetn`` must stay low, and that both
+resets must overlap at power-up, are 5.454 ns in the grade.
 
 Symbol input
 ------------

@@ -208,48 +208,52 @@ release 1.1). Release 1.0 keeps its files and still builds as it was.
 1100 MHz speed grade (release 1.2)
 ----------------------------------
 
-Some radio units pair the transmitter with a faster DAC, 35.2 GS/s, for a
-FEC with more overhead at 17.6 GBd. Release 1.2 adds a speed grade for
-them: the same block with release 1.1's function, laid out again at both
-levels for a core clock of 1100 MHz (909 ps). It is a derivative, not an
-ECO. Releases 1.0 and 1.1 keep their files, layouts and hand-off sets, and
-``make`` still builds and signs them off as before.
+Some radio units drive a faster DAC, at 35.2 GS/s, and carry a FEC with
+more overhead at 17.6 GBd. Release 1.2 serves them with a second speed
+grade of the block, which has release 1.1's function and a core clock of
+1100 MHz (909 ps) and is laid out again at both levels. It is a new layout
+and not a change to a signed-off database, so it is no ECO. Releases 1.0
+and 1.1 keep their files, layouts and hand-off sets, and ``make`` still
+builds and signs them off as before.
 
-The grade is named ``1100``. Its sign-off configurations are
+The grade is called ``1100``. It signs off with
 ``signoff/ssbtx_part_1100.toml`` and ``signoff/ssbtx_1100.toml``, which
-include the locked limits ``signoff/ssbtx_part_1100.limits.toml`` and
+include the locked limits in ``signoff/ssbtx_part_1100.limits.toml`` and
 ``signoff/ssbtx_1100.limits.toml``. Levels, instances, clocks, modes and
-port prefixes are those of release 1.0.
+port prefixes do not change.
 
-The RTL and the bench are release 1.1's, ``DAC_FORMAT`` included, and the
-bench stays locked. No unit, tap or SRAM is removed and QTAPS stays 28.
-The latency stays 11 cycles, which is 10.0 ns at 909 ps, against 14 cycles
-allowed, and the block still takes 16 symbols in every cycle. Every other
-figure of the specification holds. The grade's review settled two of them
-(design review page, D1 and D3): the bounds on ``rst_n`` and ``aresetn``
-stay at the released 1.0 ns, and the SRAM power of the IR-drop budget
-grows with the clock to 1.32 mW for each 64x28 and 2.75 mW for each
-256x32.
+We take release 1.1's RTL and bench as they are, ``DAC_FORMAT`` included,
+and the bench stays locked. Nothing is cut to make timing. Every unit, tap
+and SRAM stays, and QTAPS stays 28. The block still takes 16 symbols in
+every cycle, and the latency stays 11 cycles against the 14 allowed.
 
-The outline, the SRAM and partition places, the pin sides and order, the
-south strip, the north channel and the channels stay those of release 1.0,
-so the grade fits the same site in the chip. What may change is
-placement, sizing, threshold voltage (the flip-flop and clock-buffer
-flavors included, with hold checked at FF), the clock trees' targets and
-useful skew, the buffering of the channel wires, and the power straps
-where the IR drop needs them.
+The rest of the specification applies to the grade unchanged, with two
+figures that its review settled (design review page, D1 and D3). The
+bounds on ``rst_n`` and ``aresetn`` stay at the released 1.0 ns. The SRAM
+power that the IR-drop budget adds grows with the clock, to 1.32 mW for
+each 64x28 and 2.75 mW for each 256x32.
 
-The worst partition path used about 956 ps of the 1000 ps period in
-release 1.0 (+14.2 ps timed flat, run top-18), and 879 ps are left at
-909 ps, so about 80 ps must be found. SLVT holds 5.8% of the partition's
-cells and 8.9% of the top's against 32% allowed, and the flip-flops and
-clock buffers are mostly RVT (in the partition 2,878 of 3,209 flip-flops
-and all 178 buffers of the clock tree). The main lever is therefore a
-repair toward SLVT of most cells of every near-critical cone, and the
-placement of the coefficient fan-out is the second. Useful skew is worth
-about 14 ps at most and the correction SRAMs' paths are not near-critical,
-so moving reduction levels of the Q sums into the next pipeline stage is a
-likely step. Any RTL change keeps every
-port's cycle behavior and the latency of 11, is a patch applied to a copy
-as in release 1.1, and names the timing report that called for it. The
-timing page derives the grade's budgets again.
+The grade has to fit the same site in the chip. The outline, the places of
+the SRAMs and partitions, the pin sides and order, the south strip, the
+north channel and the channels between the partitions therefore stay those
+of release 1.0. The grade may change the placement, cell sizes and
+threshold voltages (flip-flop and clock-buffer flavors too, with hold
+checked at FF), the targets of the clock trees and useful skew, the
+repeaters on the channel wires, and the power straps where the IR drop
+needs more.
+
+At 909 ps the worst partition path is about 80 ps short (timing page,
+Period). There is plenty of room for SLVT, which makes up 5.8% of the
+partition's cells and 8.9% of the top's against the 32% allowed (runs
+part-14 and eco-08). Most flip-flops and all clock buffers are RVT. In the
+routed partition of run part-14 that is 2,878 of the 3,209 flip-flops and
+all 178 buffers of the clock tree. The main lever is therefore a
+repair toward SLVT that takes most cells of every near-critical cone, and
+the second is the placement of the coefficient fan-out. Useful skew gives
+about 15 ps at most (clock page, 1100 MHz speed grade), and the paths
+through the correction SRAMs are not near-critical. We therefore expect to
+move reduction levels of the Q sums into the next pipeline stage, which
+has slack. Such an RTL change must keep the cycle behavior of every port
+and the latency of 11 cycles. Like release 1.1's changes it is a patch
+that ``make`` applies to a copy of the RTL, and its commit names the
+timing report that asked for it.

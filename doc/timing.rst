@@ -6,11 +6,11 @@ The core of Sleet-SSBTX runs on ``clk`` at 1.0 GHz and the AXI slave on
 We close the block at SS, 0.63 V and 100 C under the long-life grade, and
 check hold at FF as well. The constraints are in ``constraints/``, one file
 for each level and mode, and all of them source one generated fragment that
-holds the long-life grade. The functional files also read
-``ssbtx_speed.sdc``, which holds the figures that depend on the period, so
-the 1100 MHz speed grade (last section) differs from the 1.0 GHz block in
-that file alone. Times are in ps and capacitances in fF, the units of the
-ASAP7 Liberty.
+holds the long-life grade. The figures that depend on the period are in
+``ssbtx_speed.sdc``, which the functional files read, so that the 1100 MHz
+speed grade (last section) can share every other line with the 1.0 GHz
+block. Times are in ps and capacitances in fF, the units of the ASAP7
+Liberty.
 
 =============================  =========  ====================  =========================
 file                           level      mode                  read by
@@ -31,20 +31,20 @@ file                           level      mode                  read by
 ``ssbtx_1100_func.sdc``        top        func, 1100 MHz        the grade's sign-off
 ``ssbtx_1100_flow.sdc``        top        func, 1100 MHz,       the grade's synthesis
                                           ``scan_en`` free      and flow
-``ssbtx_speed.sdc``            both       func                  both ``*_func.sdc`` files,
-                                                                and through them every
-                                                                func and flow file
+``ssbtx_speed.sdc``            both       func                  ``ssbtx_func.sdc`` and
+                                                                ``ssbtx_part_func.sdc``,
+                                                                so every func and flow
+                                                                file of both grades
 ``ssbtx_grade.sdc``            both       all                   every file above
 =============================  =========  ====================  =========================
 
-``ssbtx_speed.sdc`` sets, for the speed grade in ``speed_grade``, the
-period of ``clk`` (``clk_period``, 1000 or 909 ps) and the top's share of a
-partition port path (``part_port_delay``, 700 or 610 ps), and ``aclk``'s
-period as twice ``clk_period``. Without ``speed_grade`` it takes the 1.0 GHz
-block. Each of the grade's four files only sets ``speed_grade 1100`` and
-reads the common file of its level and mode, so the grades differ in
-nothing else. The shift files hold no figure that depends on the period
-and serve both grades.
+``ssbtx_speed.sdc`` picks the figures of the grade named in
+``speed_grade``: the period of ``clk`` (``clk_period``, 1000 or 909 ps),
+twice that for ``aclk``, and the top's share of a partition port path
+(``part_port_delay``, 700 or 610 ps). Without ``speed_grade`` it takes the
+1.0 GHz figures. Each of the grade's four files only sets ``speed_grade
+1100`` and reads the common file of its level and mode. The shift files
+hold nothing that depends on the period and serve both grades.
 
 Clocks
 ------
@@ -60,11 +60,11 @@ aclk     aclk    2000         1818           10000         30 ps                
 The rising edges of ``aclk`` fall on every other rising edge of ``clk``, and
 there are no clock groups, so every path between the two clocks is a
 single-cycle path of one ``clk`` period (1 ns, or 909 ps in the 1100 MHz
-grade). The bridge relies on exactly that: it has no
-synchronizer and no multicycle path. The two clock pins may be up to 20 ps
-apart outside the block (the integration notes carry this figure), so the
-paths between the clocks take 20 ps more uncertainty than the others: 50 ps
-for setup and 30 ps for hold.
+grade). The bridge relies on exactly that: it has no synchronizer and no
+multicycle path. The two clock pins may be up to 20 ps apart outside the
+block (the integration notes carry this figure), so the paths between the
+clocks take 20 ps more uncertainty than the others: 50 ps for setup and
+30 ps for hold.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1, which
 selects the scan input of every flop and opens every clock gate.
@@ -254,192 +254,196 @@ against the tree; the whole run after layout does.
 1100 MHz speed grade
 --------------------
 
-The grade runs ``clk`` at 909 ps and ``aclk`` at 1818 ps. Every other
-figure is the 1.0 GHz block's: the long-life derates, 30 ps of setup and
-10 ps of hold uncertainty, 50 and 30 ps between the clocks, the top's port
-budgets in ps, and the bounds on the two resets. The flow's multicycle
-paths on ``scan_en`` count cycles, so ``scan_en`` gets 9.09 ns there, still
-within the 10 ns shift period. The budgets below are derived again from
-the layouts of release 1.0, which are where the grade starts. All figures
-are at SS unless they say otherwise.
+In the grade ``clk`` runs at 909 ps and ``aclk`` at 1818 ps. Nothing else
+in the constraints changes. The derates, the clock uncertainties, the top's
+port budgets in ps and the bounds on the two resets are those of the
+1.0 GHz block. The flow's multicycle paths on
+``scan_en`` count cycles, so there it gets 9.09 ns, still within the 10 ns
+shift period.
+
+We derive the grade's budgets from the routed layouts of release 1.0, where
+the grade starts. Figures are at SS unless they say otherwise. A source
+"sign-off" is the sign-off timing report of the run named. A source "sta"
+means that we timed the path flat with sta on the routed top of run top-18,
+with the netlists and parasitics of its partitions (run part-14). No run
+record holds those figures.
 
 Period
 ~~~~~~
 
 A register path inside one level has 909 - 30 = 879 ps for clock to
-output, logic, wires, setup and skew, 91 ps less than at 1.0 GHz. Every
-path keeps its release 1.0 figure less 91 ps until the grade's layout
-changes it, so the grade starts from these:
+output, logic, wires, setup and skew, 91 ps less than at 1.0 GHz. Until the
+grade's own layout changes a path, it keeps its release 1.0 slack less
+91 ps, which gives the grade's starting point:
 
-===========================================  ==========  ==========  ==================
-path                                         at 1.0 GHz  at 909 ps   source
-===========================================  ==========  ==========  ==================
-partition, correction word to the x          +14.2       -76.8       flat, top-18
-register of position 6
-top, ``u_prbs13q`` state                     +57.2       -33.8       sign-off, top-18
-``aclk`` to ``clk``, bridge                  +52.2       -38.8       sign-off, top-18
-``clk`` to ``aclk``, read data               +233.3      +142.3      sign-off, top-18
-window bus into partition 3, on the          +89.0       -2.0        sign-off, top-18
-partition's timing model
-the same path, flat                          +105.9      +14.9       flat, top-18
-``sym_data`` to its register                 +147.9      +56.9       sign-off, top-18
-``scan_in[7]`` to its first flop             +102.3      +11.3       sign-off, top-18
-``dac_valid``                                +221.0      +130.0      sign-off, top-18
-===========================================  ==========  ==========  ==================
+=====================================================  ==========  ==========  =====================
+path                                                   at 1.0 GHz  at 909 ps   source
+=====================================================  ==========  ==========  =====================
+partition, correction word to x of position 6          +14.2       -76.8       flat check, top-18
+top, ``u_prbs13q`` state                               +57.2       -33.8       sign-off, top-18
+``aclk`` to ``clk``, request flag into the bridge      +52.2       -38.8       sign-off, top-18
+``clk`` to ``aclk``, reset synchronizer to read data   +233.3      +142.3      sign-off, top-18
+window bus into partition 3, on its timing model       +89.0       -2.0        sign-off, top-18
+window bus into partition 3, flat                      +105.9      +14.9       sta
+``sym_data`` to its register                           +147.9      +56.9       sign-off, top-18
+``scan_in[7]`` to its first flop                       +102.3      +11.3       sign-off, top-18
+``dac_valid``                                          +221.0      +130.0      sign-off, top-18
+=====================================================  ==========  ==========  =====================
 
-The worst partition path used about 956 ps at 1.0 GHz, so about 80 ps must
-be found inside the partition (plan, 1100 MHz speed grade). The AXI ports
-lose 182 ps, two ``clk`` periods, and keep more than 250 ps.
+The row on the partition's timing model is an estimate, since the model is
+an abstraction of the routed partition. The worst partition path used about
+956 ps at 1.0 GHz, so about 80 ps must be found inside the partition. The
+plan gives the levers (1100 MHz speed grade). The AXI port paths lose
+182 ps, because ``aclk`` has two ``clk`` periods, and the worst of them
+(``s_axi_wvalid``, +438.5 ps in the sign-off of top-18) keeps +256.5 ps.
 
 The 1.0 GHz budget priced the derates on a path from the top into a
-partition at 0.163 ps for each ps of unshared clock path, on about 350 ps
-of tree: 57 ps. The routed block has more tree than that. Its clock
-reaches the top's registers after 436 ps and the partitions' after 435 ps
-on the mean, late and derated, or about 400 ps without the derates. Timed
-flat, the window path into partition 3 launches from ``u_source.symbols[0]``
-at 445.6 ps (late) and is captured at ``u_part3/window[30]`` at 347.2 ps
-(early). Without derates the same edges arrive at 403.6 and 365.5 ps, so
-the derates cost 42.0 ps on the launch side and 18.3 ps on the capture
-side, 60 ps in all. The timer's own spread between the early and the late
-edge, 27.6 ps at that register even without derates, comes on top, and
-since the two clock paths share only the clock port, reconvergence takes
-none of it back. The tree does not shrink with the period, so on such a
-path the grade loses the same 60 ps, 7% of its 879 ps.
+partition at 57 ps, 0.163 ps for each ps of unshared clock path on about
+350 ps of tree (Partition ports). The routed block has more tree than that.
+Its clock reaches the top's registers after about 436 ps on the mean, late
+and derated, and the partitions' registers after about 434 ps (clock check
+of top-18), or about 400 ps without the derates. Take the window path into partition 3 (sta).
+It launches from ``u_source.symbols[0]`` on a late edge at 445.6 ps and is
+captured at ``u_part3/window[30]`` on an early edge at 347.2 ps. Without
+derates the same edges arrive at 403.6 and 365.5 ps, so the derates cost
+42.0 ps at launch and 18.3 ps at capture, 60 ps in all. The timer's own
+spread between early and late edges comes on top (27.6 ps at that register
+with no derate at all), and because the two clock paths share only the
+clock port, reconvergence pessimism removal gives none of it back. The tree
+does not get shorter with the period, so a path of this kind loses the same
+60 ps at 909 ps, 7% of its 879 ps.
 
-Partition port split of the 1100 MHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Partition port split
+~~~~~~~~~~~~~~~~~~~~
 
-At 1.0 GHz the top took 700 ps of a partition port path and the partition
-kept 270 ps (1000 - 700 - 30). With the top's 700 ps at 909 ps the
-partition would keep 179 ps. Its port paths cannot shrink to that: an
-output is a flop, a port buffer and up to 80 um of wire to the pin, and an
-input is a port buffer and the hold buffers that the input's hold check at
-FF asks for, which a shorter period does not remove.
+At 1.0 GHz the top takes 700 ps of a partition port path and the partition
+keeps 270 ps (1000 - 700 - 30). If the top kept its 700 ps at 909 ps, the
+partition would have 179 ps, and its port paths cannot shrink that far. An
+output is a flop, a port buffer and up to 80 um of wire to the pin. An
+input is a port buffer and the hold buffers that its hold check at FF asks
+for. A shorter period removes none of them.
 
-===================================  ============  =========  =========  ========================
-partition port path                  used at       left of    left of    source
-                                     1.0 GHz (ps)  179 ps     269 ps
-===================================  ============  =========  =========  ========================
-``nbr_out_i[1]``, x register of      213.2         -34.2      +55.8      sign-off, part-14
-position 6
-``cfg_rdata[4]``, read-back          245.7         -66.7      +23.3      placement, part-06
-``nbr_out_i[7]``                     237.2         -58.2      +31.8      placement, part-06
-``cfg_wdata[9]``, port buffer and    256.9         -77.9      +12.1      sign-off, part-14
-four hold buffers
-===================================  ============  =========  =========  ========================
+==============================================  ============  =========  =========  =====================
+partition port path                             used at       left of    left of    source
+                                                1.0 GHz (ps)  179 ps     269 ps
+==============================================  ============  =========  =========  =====================
+``nbr_out_i[1]``, x register of position 6      213.2         -34.2      +55.8      sign-off, part-14
+``cfg_rdata[4]``, read-back                     245.7         -66.7      +23.3      placement, part-06
+``nbr_out_i[7]``                                237.2         -58.2      +31.8      placement, part-06
+``cfg_wdata[9]``, four hold buffers             256.9         -77.9      +12.1      sign-off, part-14
+==============================================  ============  =========  =========  =====================
 
-The top's share comes from what the top's channel paths used at 1.0 GHz.
-Timed flat on release 1.0's layouts, from the mean late clock arrival at
-the registers (435.6 ps) to the partition pin, as a partition input delay
-counts, the top used:
+The figures of run part-06 come from a placement with ideal clocks. The
+top's share is set from what its channel paths used at 1.0 GHz. We timed
+them flat (sta) from the mean late clock arrival at the top's registers
+(435.6 ps) to the partition pin, which is how a partition input delay
+counts:
 
-==============================================  ============
-top side of a partition input                   used (ps)
-==============================================  ============
-window bus, ``u_source.symbols[0]`` to          614.5
-``u_part3/win_sym[30]``
-``cfg_corr_en`` into partition 3                565.3
-configuration bus from the repeater             550 to 563
-neighbor samples into partition 0 (wrap         502
-register)
-``cfg_tx_en``, ``cfg_wr``                       491 to 496
-==============================================  ============
+===============================================================  ============  ======
+top side of a partition input                                    used (ps)     source
+===============================================================  ============  ======
+window bus, ``u_source.symbols[0]`` to ``u_part3/win_sym[30]``   614.5         sta
+``cfg_corr_en`` into partition 3                                 565.3         sta
+configuration bus from the repeater                              550 to 563    sta
+neighbor samples into partition 0 (wrap register)                502           sta
+``cfg_tx_en``, ``cfg_wr``                                        491 to 496    sta
+===============================================================  ============  ======
 
-So the top keeps 610 ps, what its longest channel path took at 1.0 GHz
-less the 4.5 ps that the grade's repair of the window bus must find, and the
-partition keeps 909 - 610 - 30 = 269 ps, 1 ps less than at 1.0 GHz. The
-partition's port paths then keep their release 1.0 margins (right-hand
-column above), and the flat slack stays positive: +14.9 ps on the window
-path, and +33.6 ps on the worst path out of a partition
+The top therefore keeps 610 ps, what its longest channel path took at
+1.0 GHz less the 4.5 ps that the grade's repair of the window bus must
+find. The partition keeps 909 - 610 - 30 = 269 ps, 1 ps less than at
+1.0 GHz, so its port paths keep their release 1.0 margins less 1 ps (the
+269 ps column above). Timed flat at 909 ps (sta), the boundary keeps +14.9 ps on the
+window path and +33.6 ps on the worst path out of a partition
 (``u_part3/nbr_out_i[1]`` into ``nbr_wrap_i[1]``, +124.6 ps at 1.0 GHz).
-Partition 3's neighbor samples into the wrap register and the read-back
-into the repeater take longer on the top's side (up to 673 and 654 ps,
-with the capturing clock's derate) but only 121 to 162 ps inside the
-partition, and keep +85 and +63 ps flat at 909 ps. The split binds only
-the partition's own sign-off. The top's sign-off times these paths whole,
-on the partition's timing model, and the flat check times them with both
+
+Two paths out of partition 3 take longer than 610 ps on the top's side.
+Its neighbor samples into the wrap register take up to 673 ps and its
+read-back into the repeater up to 654 ps, with the capturing clock's
+derate. Inside the partition they use only 121 to 162 ps, and flat at
+909 ps they keep +85 and +63 ps (sta). The split binds only the
+partition's own sign-off. The top's sign-off times these paths whole on
+the partition's timing model, and the flat check times them with both
 netlists. The grade's flat slack across the boundary is (run g1100-TBD).
 
 Paths between ``clk`` and ``aclk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``aclk``'s rising edges still fall on every other rising edge of ``clk``,
-so every path from ``clk`` to ``aclk`` or back has one ``clk`` period. With
-the 50 ps of setup uncertainty (30 ps and the 20 ps allowed between the
-clock pins) that leaves 859 ps, against 950 ps at 1.0 GHz. Hold keeps its
-30 ps and does not depend on the period.
+so a path between the two clocks has one ``clk`` period. Less the 50 ps of
+setup uncertainty between the clocks, that leaves 859 ps, against 950 ps at
+1.0 GHz. Hold keeps its 30 ps, which does not depend on the period.
 
-The worst of these paths in release 1.0 runs from the slave's request flag
-(``u_axi_slave.req``, on ``aclk``) into the bridge (``u_bridge.cmd_wdata[1]``,
-on ``clk``), with +52.2 ps, so it misses by 38.8 ps at 909 ps as laid out.
-Ten of its cells are hold buffers, 323 ps of its 799 ps of data path. The
-same data input takes ``u_axi_slave.req_wdata[1]`` over a short path,
+In release 1.0 the worst of these paths runs from the slave's request flag
+(``u_axi_slave.req``, on ``aclk``) into the bridge
+(``u_bridge.cmd_wdata[1]``, on ``clk``). It had +52.2 ps, so as laid out it
+misses by 38.8 ps at 909 ps. Ten of its cells are hold buffers, which take
+323 ps of its 799 ps of data path. They are there because the same data
+input is also reached from ``u_axi_slave.req_wdata[1]`` over a short path,
 whose hold is checked at FF with 30 ps of uncertainty while ``aclk``'s
 registers are clocked 14.6 ps before ``clk``'s. That hold path keeps
-+62.9 ps at FF, so the grade's repair has room to take buffers out, and
-setup on these paths depends on the balance at FF. The grade therefore
-aims for more margin on the ``aclk`` balance check than release 1.1's
-0.3 ps (clock page). In
-the other direction the worst path, from the core reset's synchronizer to
-the AXI read data, had +233.3 ps and keeps +142.3 ps.
++62.9 ps at FF (all from the sign-off of top-18), so the grade's repair has
+room to take buffers out. Setup on these paths thus depends on how well
+``aclk`` is balanced at FF (clock page, 1100 MHz speed grade). In the other
+direction the worst path, from the core reset's synchronizer to the AXI
+read data, had +233.3 ps and keeps +142.3 ps.
 
 Reset paths under the 1.0 ns bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both resets have the 450 ps input row of their clock and a bound of
-1000 ps with ``-ignore_clock_latency``. The input delay counts from the
-clock's arrival at a register near the mean (``at_mean_arrival``), so the
-reset reaches the pin 450 ps after the top's clock tree, while the bound
-counts from the clock edge. The tree thus sits inside the 1000 ps. The
-sign-off reports of release 1.0 (run top-18) and release 1.1 (run eco-08)
-give:
+Both resets take the 450 ps input row of their clock and a bound of
+1000 ps set with ``-ignore_clock_latency``. The input delay counts from
+the clock's arrival at a register near the mean (``at_mean_arrival``),
+while the bound counts from the clock edge at the port. The reset thus
+reaches the pin 450 ps after the top's clock tree, and the tree lies inside
+the 1000 ps. The sign-off reports of release 1.0 (run top-18) and release
+1.1 (run eco-08) give:
 
-===========================================  ==============  ==============  ==============
-figure (ps)                                  ``rst_n``,      ``rst_n``,      ``aresetn``,
-                                             top-18          eco-08          both runs
-===========================================  ==============  ==============  ==============
-clock at the reference register, late        437.3           437.4           442.6
-input delay                                  450             450             450
-reset at the pin, data arrival               887.3           887.4           892.6
-pin to the first stage: driver, port         46.4            46.4            18.5
-buffer, wire
-data arrival at the first stage              933.7           933.8           911.1
-bound less the first stage's setup           977.5 (22.5)    977.5 (22.5)    978.3 (21.7)
-slack                                        +43.8           +43.8           +67.1
-===========================================  ==============  ==============  ==============
+==================================================  ==============  ==============  ==============
+figure (ps)                                         ``rst_n``,      ``rst_n``,      ``aresetn``,
+                                                    top-18          eco-08          both runs
+==================================================  ==============  ==============  ==============
+clock at the reference register, late               437.3           437.4           442.6
+input delay                                         450             450             450
+reset at the pin, data arrival                      887.3           887.4           892.6
+pin to the first stage (driver, buffer, wire)       46.4            46.4            18.5
+data arrival at the first stage                     933.7           933.8           911.1
+bound less the first stage's setup                  977.5 (22.5)    977.5 (22.5)    978.3 (21.7)
+slack                                               +43.8           +43.8           +67.1
+==================================================  ==============  ==============  ==============
 
 The path from the pin to the first stage therefore had 112.7 ps for
-``rst_n`` and 107.4 ps for ``aresetn`` (1000 - 450 - 436 = 114 ps on the
-mean arrival), not the 550 ps that the integration notes once gave. Under
-a bound of one period, 909 ps, it would have 21.7 and 16.4 ps, less than
-the first stage's setup alone, and with release 1.0's wires the two paths
-would fail by 47.2 and 23.8 ps. No placement, sizing or clock lever takes
-that out of a port buffer and a wire. The bound is the timing of an
-asynchronous assertion that only feeds a synchronizer, not a ``clk``
-cycle, so the grade keeps the released 1.0 ns (``max_delay_ns`` in its
-locked limits) and ``ssbtx_func.sdc`` keeps the figure 1000 instead of
-taking ``clk_period``. The pin-to-stage paths then have what they had at
+``rst_n`` and 107.4 ps for ``aresetn``, or 1000 - 450 - 436 = 114 ps on
+the mean arrival. Under a bound of one period, 909 ps, it would have 21.7
+and 16.4 ps, less than the first stage's setup alone, and with release
+1.0's wires the two paths would fail by 47.2 and 23.8 ps. That time cannot
+come out of a port buffer and a short wire, and no placement, sizing or
+clock lever gives it back. The bound times an asynchronous assertion into a
+synchronizer and not a ``clk`` cycle, so the grade keeps the released
+1.0 ns (``max_delay_ns`` in its locked limits), and ``ssbtx_func.sdc`` sets
+1000 rather than ``clk_period``. The paths then keep what they had at
 1.0 GHz, less any clock tree that the grade adds at the top. The grade's
 slack on the two paths is (run g1100-TBD).
 
 IR drop
 ~~~~~~~
 
-The supply current grows with the clock, while sign-off adds the SRAMs'
-power as fixed figures. The grade's limits therefore carry 1.32 mW for
-each 64x28 and 2.75 mW for each 256x32, 1.1 times the 1.0 GHz figures, and
-the measured drops scale the same way:
+Sign-off adds the SRAMs' power as fixed figures, while the rest of the
+supply current grows with the clock. The grade's limits therefore load the
+SRAMs with 1.1 times their 1.0 GHz power (plan, 1100 MHz speed grade), and
+scaling release 1.1's drops by the same factor gives a first estimate:
 
-==========================  ============  ==========  ======  ==================
+==========================  ============  ==========  ======  ===============================
 level                       at 1.0 GHz    x 1.1       limit   source
-==========================  ============  ==========  ======  ==================
-``ssbtx_part``              0.37%         0.41%       0.5%    part-14 sign-off
-``ssbtx``, all levels       1.33%         1.46%       1.5%    top-18, eco-08
-sum of the two              1.70%         1.87%       2%      own check
-==========================  ============  ==========  ======  ==================
+==========================  ============  ==========  ======  ===============================
+``ssbtx_part``              0.37%         0.41%       0.5%    sign-off, part-14
+``ssbtx``                   1.33%         1.46%       1.5%    sign-off, top-18 and eco-08
+sum of the two              1.70%         1.87%       2%      IR check of both levels, top-18
+==========================  ============  ==========  ======  ===============================
 
-The factor of 1.1 covers switching power only. The grade's repair adds
-its own current, since SLVT cells leak more and more and larger buffers
-switch more, and the top has 0.04 points left before it. Where the drop
-needs it, the grade may add power straps. The grade's drops are
-(run g1100-TBD).
+All of these are estimates, because the SRAMs have typical-only views and
+enter the analysis as fixed power. The factor of 1.1 covers switching power
+only. The grade's repair adds current of its own, since SLVT cells leak
+more and larger cells switch more charge, and at the top it has only 0.04
+points left. Where the drop needs it, the grade may add power straps. The
+grade's drops are (run g1100-TBD).
