@@ -14,6 +14,16 @@ SIGNOFF ?= signoff
 .PHONY: signoff all test model-test grade grade-check function early early-part early-top \
         place-part place-top views-part picture handoff handoff-1.0
 
+# Targets that need release 1.1's patched tree write it under a lock, so
+# that two of them started side by side never write it at once. The copy
+# is synchronized by content, so a second run leaves files in use alone.
+ECO_TREE_UPDATE = mkdir -p $(BUILD)/eco && flock $(BUILD)/eco/tree.lock $(MAKE) -f eco/eco.mk eco-tree
+
+# Whole sign-off runs take turns across the lanes of make signoff, because
+# each one runs its checks side by side on most of the machine. A step's
+# time then includes its wait.
+SIGNOFF_TURN = flock $(BUILD)/signoff.lock
+
 all: synth place-part
 
 # Reference model and generated files
@@ -63,7 +73,7 @@ function:
 # Release 1.1: lock, design description and testbench of the patched tree
 .PHONY: function-eco
 function-eco:
-	$(MAKE) -f eco/eco.mk eco-tree
+	$(ECO_TREE_UPDATE)
 	$(SIGNOFF) run signoff/ssbtx_format.toml --only lock,design,bench --out $(BUILD)/signoff/function_eco
 
 # Layout through placement
@@ -113,54 +123,138 @@ early-part: place-part
 early-top: synth-top
 	$(SIGNOFF) run signoff/ssbtx.toml --early $(BUILD)/synth/ssbtx/synth.v --out $(BUILD)/signoff/early_top
 
+# 1100 MHz grade (release 1.2): release 1.1's function laid out again at
+# both levels in $(BUILD)/g1100/. Its layouts run on 4 threads, beside
+# release 1.0's on 8 in make signoff, and every target keeps that count
+# because a layout repeats exactly only at the count it was recorded with.
+FLOW_1100 = -f flow/flow.mk GRADE=1100 FLOW_CORES=4
+LAYOUT_1100 = $(BUILD)/g1100/flow
+
+.PHONY: function-1100 early-1100 early-part-1100 early-top-1100 place-part-1100 place-top-1100 \
+        handoff-1100 vt-check-1100 ir-check-1100
+
+# Lock, design description and testbench of both levels
+function-1100:
+	$(ECO_TREE_UPDATE)
+	$(SIGNOFF) run signoff/ssbtx_part_1100.toml --only lock,design,bench --out $(BUILD)/signoff/function_part_1100
+	$(SIGNOFF) run signoff/ssbtx_1100.toml --only lock,design,bench --out $(BUILD)/signoff/function_1100
+
+# Constraints of both levels on their synthesized netlists
+early-1100: early-part-1100 early-top-1100
+
+early-part-1100: synth-part-1100
+	$(SIGNOFF) run signoff/ssbtx_part_1100.toml --early $(G1100_SYNTH_DIR)/ssbtx_part/synth.v --out $(BUILD)/signoff/early_part_1100
+
+early-top-1100: synth-top-1100
+	$(SIGNOFF) run signoff/ssbtx_1100.toml --early $(G1100_SYNTH_DIR)/ssbtx/synth.v --out $(BUILD)/signoff/early_top_1100
+
+# Layout through placement
+place-part-1100: synth-part-1100
+	$(MAKE) $(FLOW_1100) part-place
+
+place-top-1100: synth-top-1100
+	$(MAKE) $(FLOW_1100) top-place
+
+# Hand-off set in $(BUILD)/g1100/handoff/, beside release 1.1's
+handoff-1100:
+	$(ECO_TREE_UPDATE)
+	$(MAKE) synth-1100
+	$(MAKE) $(FLOW_1100) part-handoff
+	$(MAKE) place-top-1100
+	$(MAKE) $(FLOW_1100) handoff
+
+# SLVT share and static IR drop of both routed levels
+vt-check-1100:
+	$(PYTHON) scripts/check_vt_mix.py $(LAYOUT_1100)/ssbtx_part/final.def
+	$(PYTHON) scripts/check_vt_mix.py $(LAYOUT_1100)/ssbtx/final.def
+
+ir-check-1100:
+	$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part_1100/report.json $(BUILD)/signoff/ssbtx_1100/report.json
+
+# The steps of test and signoff name make through a variable of their own,
+# so that make -n prints their lists instead of running them.
+STEP_MAKE = $(MAKE)
+
 # The continuous-integration suite; every step runs, and the summary line
-# counts them
+# counts them. Each lane keeps to cores of its own, 5 for the placement and
+# 7 and 3 for the sign-off runs, which otherwise take every core they find.
+# Release 1.0's synthesis writes the long-life grade fragment that every
+# synthesis reads, so it runs before the lanes, as release 1.1's tree does.
 test:
-	scripts/run_steps.sh \
-	  "model:$(MAKE) model-test" \
-	  "grade:$(MAKE) grade-check" \
-	  "function:$(MAKE) function" \
-	  "synthesis:$(MAKE) synth" \
-	  "equivalence of synthesis:$(MAKE) equiv-part equiv-top" \
-	  "placement:$(MAKE) place-part" \
-	  "placed design check:$(MAKE) -f flow/flow.mk test-check-place" \
-	  "floorplan check:$(MAKE) -f flow/flow.mk test-check-floorplan" \
-	  "Vt mix:$(MAKE) test-vt-check" \
-	  "equivalence of placement:$(MAKE) equiv-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
-	  "scan simulation:$(MAKE) scan-sim-part scan-sim-test" \
-	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
-	  "early sign-off:$(MAKE) early" \
-	  "release 1.1 model:$(MAKE) -f eco/eco.mk eco-tree eco-model-test" \
-	  "release 1.1 function:$(MAKE) function-eco"
+	scripts/run_lanes.sh \
+	  --first \
+	  "grade:$(STEP_MAKE) grade-check" \
+	  "synthesis:$(STEP_MAKE) synth" \
+	  "release 1.1 tree:$(STEP_MAKE) -f eco/eco.mk eco-tree" \
+	  --lane placement --cores 5 \
+	  "model:$(STEP_MAKE) model-test" \
+	  "equivalence of synthesis:$(STEP_MAKE) equiv-part equiv-top" \
+	  "placement:$(STEP_MAKE) place-part" \
+	  "placed design check:$(STEP_MAKE) -f flow/flow.mk test-check-place" \
+	  "floorplan check:$(STEP_MAKE) -f flow/flow.mk test-check-floorplan" \
+	  "Vt mix:$(STEP_MAKE) test-vt-check" \
+	  "equivalence of placement:$(STEP_MAKE) equiv-part-placed PLACED_ssbtx_part=$(BUILD)/flow/ssbtx_part/placed.v" \
+	  "scan simulation:$(STEP_MAKE) scan-sim-part scan-sim-test" \
+	  "reset simulation:$(STEP_MAKE) reset-sim reset-sim-test" \
+	  "early sign-off:$(STEP_MAKE) early" \
+	  "1100 synthesis:$(STEP_MAKE) synth-1100" \
+	  "1100 early sign-off:$(STEP_MAKE) early-1100" \
+	  --lane function --cores 7 \
+	  "function:$(STEP_MAKE) function" \
+	  "release 1.1 function:$(STEP_MAKE) function-eco" \
+	  --lane 1100 --cores 3 \
+	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \
+	  "function:$(STEP_MAKE) function-1100"
 
 # Every level from the netlist to GDS, the sign-off command on each, and the
-# project's own checks of the targets that it doesn't measure; then release
-# 1.1, the ECO on the routed top of release 1.0, with its own sign-off and
-# checks. It runs outside CI; every step runs, and its failures are the
-# next work.
+# project's own checks of the targets that it doesn't measure: release 1.0,
+# then release 1.1, the ECO on release 1.0's routed top, in one lane, and
+# the 1100 MHz grade in the other. It runs outside CI; every step runs, and
+# its failures are the next work.
+# The long-life grade fragment and release 1.1's patched tree are written
+# before the lanes start, because both lanes read them and two writers
+# would clash.
 signoff:
-	scripts/run_steps.sh \
-	  "synthesis:$(MAKE) synth" \
-	  "partition layout:$(MAKE) -f flow/flow.mk part-handoff" \
-	  "partition sign-off:$(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
-	  "partition checks:$(MAKE) -f flow/flow.mk part-checks test-part-checks" \
-	  "top placement:$(MAKE) place-top" \
-	  "top layout:$(MAKE) -f flow/flow.mk top-final" \
-	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
-	  "top checks:$(MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
-	  "hand-off set:$(MAKE) handoff-1.0-set" \
-	  "Vt mix:$(MAKE) vt-check-routed test-vt-check" \
-	  "IR drop of both levels:$(MAKE) test-ir-check" \
-	  "scan simulation:$(MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \
-	  "reset simulation:$(MAKE) reset-sim reset-sim-test" \
-	  "release 1.1 tree:$(MAKE) -f eco/eco.mk eco-tree" \
-	  "release 1.1 model:$(MAKE) -f eco/eco.mk eco-model-test" \
-	  "release 1.1 synthesis:$(MAKE) -f eco/eco.mk eco-synth" \
-	  "release 1.1 ECO layout:$(MAKE) -f eco/eco.mk eco-layout" \
-	  "release 1.1 sign-off:$(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
-	  "release 1.1 checks:$(MAKE) -f eco/eco.mk eco-checks" \
+	scripts/run_lanes.sh \
+	  --first \
+	  "long-life grade fragment:$(STEP_MAKE) grade" \
+	  "release 1.1 tree:$(STEP_MAKE) -f eco/eco.mk eco-tree" \
+	  --lane release \
+	  "synthesis:$(STEP_MAKE) synth" \
+	  "partition layout:$(STEP_MAKE) -f flow/flow.mk part-handoff" \
+	  "partition sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
+	  "partition checks:$(STEP_MAKE) -f flow/flow.mk part-checks test-part-checks" \
+	  "top placement:$(STEP_MAKE) place-top" \
+	  "top layout:$(STEP_MAKE) -f flow/flow.mk top-final" \
+	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
+	  "top checks:$(STEP_MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
+	  "hand-off set:$(STEP_MAKE) handoff-1.0-set" \
+	  "Vt mix:$(STEP_MAKE) vt-check-routed test-vt-check" \
+	  "IR drop of both levels:$(STEP_MAKE) test-ir-check" \
+	  "scan simulation:$(STEP_MAKE) scan-sim scan-sim-test PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/flow/ssbtx/final.v" \
+	  "reset simulation:$(STEP_MAKE) reset-sim reset-sim-test" \
+	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \
+	  "release 1.1 synthesis:$(STEP_MAKE) -f eco/eco.mk eco-synth" \
+	  "release 1.1 ECO layout:$(STEP_MAKE) -f eco/eco.mk eco-layout" \
+	  "release 1.1 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
+	  "release 1.1 checks:$(STEP_MAKE) -f eco/eco.mk eco-checks" \
 	  "release 1.1 IR drop of both levels:$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx_format/report.json" \
-	  "release 1.1 scan simulation:$(MAKE) scan-sim-top SCAN_DIR=$(BUILD)/eco/tests/scan PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/eco/flow/final.v" \
-	  "release 1.1 reset simulation:$(MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test" \
-	  "release 1.1 DRC draws:$(MAKE) -f eco/eco.mk eco-drc-draws" \
-	  "release 1.1 hand-off set:$(MAKE) -f eco/eco.mk eco-handoff"
+	  "release 1.1 scan simulation:$(STEP_MAKE) scan-sim-top SCAN_DIR=$(BUILD)/eco/tests/scan PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/eco/flow/final.v" \
+	  "release 1.1 reset simulation:$(STEP_MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test" \
+	  "release 1.1 DRC draws:$(SIGNOFF_TURN) $(STEP_MAKE) -f eco/eco.mk eco-drc-draws" \
+	  "release 1.1 hand-off set:$(STEP_MAKE) -f eco/eco.mk eco-handoff" \
+	  --lane 1100 \
+	  "synthesis:$(STEP_MAKE) synth-1100" \
+	  "partition layout:$(STEP_MAKE) $(FLOW_1100) part-handoff" \
+	  "partition sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_part_1100.toml --out $(BUILD)/signoff/ssbtx_part_1100" \
+	  "partition checks:$(STEP_MAKE) $(FLOW_1100) part-checks test-part-checks check-floorplan-part" \
+	  "top placement:$(STEP_MAKE) place-top-1100" \
+	  "top layout:$(STEP_MAKE) $(FLOW_1100) top-final" \
+	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100.toml --out $(BUILD)/signoff/ssbtx_1100" \
+	  "top checks:$(STEP_MAKE) $(FLOW_1100) top-checks test-top-checks check-floorplan-top" \
+	  "hand-off set:$(STEP_MAKE) $(FLOW_1100) handoff" \
+	  "Vt mix:$(STEP_MAKE) vt-check-1100" \
+	  "IR drop of both levels:$(STEP_MAKE) ir-check-1100" \
+	  "scan simulation:$(STEP_MAKE) scan-sim-1100" \
+	  "reset simulation:$(STEP_MAKE) reset-sim-1100" \
+	  "equivalence of synthesis:$(STEP_MAKE) equiv-part-1100 equiv-top-1100"

@@ -93,3 +93,14 @@ reset-sim-test: $(RESET_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.py s
 	! $(call SIM_RUN,$(RESET_DIR)/coef_gate/files.f,reset_tb,$(RESET_DIR)/coef_gate/sim.log)
 	grep '^RESET FAIL' $(RESET_DIR)/coef_gate/sim.log
 	grep -m 1 'COEF\[0\] of copy 0 .* after reset' $(RESET_DIR)/coef_gate/sim.log
+
+# 1100 MHz grade
+# Its routed netlists, and release 1.1's RTL in the patched tree, each run
+# in a folder of the grade's own so that they never meet release 1.1's runs
+.PHONY: scan-sim-1100 reset-sim-1100
+scan-sim-1100:
+	$(MAKE) scan-sim scan-sim-test SCAN_DIR=$(BUILD)/g1100/tests/scan \
+	  PART_PLACED=$(BUILD)/g1100/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/g1100/flow/ssbtx/final.v
+
+reset-sim-1100:
+	$(MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test RESET_DIR=$(abspath $(BUILD))/g1100/tests/reset
