@@ -287,7 +287,9 @@ check's 15 ps. The hold repair pays for an early ``aclk`` at FF with
 buffers on the paths between the two clocks, and those buffers cost setup
 at SS, where the grade has 91 ps less (timing page, Paths between ``clk``
 and ``aclk``). The grade therefore aims for a wider margin at FF than
-release 1.1's 0.3 ps. Its figure is (run g1100-TBD).
+release 1.1's 0.3 ps. On the grade's layout ``aclk``'s registers are
++8.4 ps from ``clk``'s at SS and -11.8 ps at FF, 3.2 ps inside the check
+(run g1100-top-03).
 
 Useful skew can do little here, about 15 ps at most. The window registers
 are the partition's input registers. Clocking them earlier gives the tap

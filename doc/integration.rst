@@ -274,10 +274,10 @@ interface        clock   budget outside the block                   left inside 
 ``sym_``         clk     450 ps input delay                         909 - 450 - 30 = 429 ps
 ``dac_``         clk     400 ps output delay                        909 - 400 - 30 = 479 ps
 ``s_axi_``       aclk    1000 ps input and output delay             1818 - 1000 - 30 = 788 ps
-``rst_n``        clk     asynchronous, 450 ps input row,            (run g1100-TBD)
-                         1000 ps bound
-``aresetn``      aclk    asynchronous, 450 ps input row,            (run g1100-TBD)
-                         1000 ps bound
+``rst_n``        clk     asynchronous, 450 ps input row,            88.8 ps, of which the pin to
+                         1000 ps bound                              the first stage uses 38.4
+``aresetn``      aclk    asynchronous, 450 ps input row,            86.3 ps, of which the pin to
+                         1000 ps bound                              the first stage uses 17.1
 ``scan_``        clk     450 ps in, 400 ps out                      as ``sym_`` and ``dac_``
 ===============  ======  =========================================  ============================
 
@@ -285,14 +285,17 @@ The resets keep the 1.0 ns bound of releases 1.0 and 1.1 rather than one
 period, because at 909 ps the path from the pin to the first stage would
 have less time than the stage's setup (timing page, Reset paths under the
 1.0 ns bound). For them the last column is the time from the pin to the
-first stage that the grade's clock tree leaves. The split of a partition
+first stage that the grade's clock tree leaves, from the sign-off timing
+of run g1100-top-03 (setup slack +50.4 and +69.2 ps). The split of a partition
 port path between the top and the partition changes as well, which matters
 only inside the block (timing page, Partition port split).
 
 The IR-drop budget stays 0.5% in a partition and 1.5% at the top, with the
 SRAM power scaled to the clock (plan, 1100 MHz speed grade). The timing
 page estimates the grade's drops from release 1.1's (IR drop). The grade's
-measured drops are (run g1100-TBD).
+sign-off measured 0.41% in the partition (run g1100-part-03) and 1.47% at
+the top (run g1100-top-03), 1.87% in all, which leaves 0.03 points at the
+top. Both are estimates, because the SRAMs enter as fixed power.
 
 ``make handoff-1100`` builds the grade's hand-off set in
 ``build/g1100/handoff/``, beside release 1.1's in ``build/handoff/``. It

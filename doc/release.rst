@@ -1,6 +1,111 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.2
+-----------
+
+What release 1.2 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the 1100 MHz speed grade: release 1.1's block, function,
+RTL and testbench, laid out again at both levels for ``clk`` at 909 ps
+(``aclk`` 1818 ps, scan shift 10 ns), for radio units with a 35.2 GS/s
+DAC at 17.6 GBd. Latency stays 11 cycles (10.0 ns) and throughput 16
+symbols a cycle. The outline, macro places, pin sides and order, strips
+and channels are release 1.0's, and every other limit of the specification
+holds unchanged, except the SRAM power of the IR budget, which scales with
+the clock (Plan, 1100 MHz speed grade). Releases 1.0 and 1.1 stay as they
+were, and ``make`` still builds and signs them off.
+
+The grade's constraints differ from the 1.0 GHz ones in the period and the
+partition port split alone (Timing, 1100 MHz speed grade), and its layout
+in one setting of the partition's final stage. Synthesis against 909 ps
+built a partition that met the period with release 1.0's layout settings,
+so no RTL change, Vt re-repair or useful skew was needed
+(``runs/g1100-01-03.rst``). The one miss, a clock gate's branch 10.1 ps
+early at SS against the partition clock check's 10 ps, was mended by
+bringing the free clock in by threshold voltage on the routed partition.
+
+Runs
+~~~~
+
+The grade's layouts are runs g1100-part-03 and g1100-top-03, made by the
+flow at 4 threads from the netlists of commit a3372d4. Their
+sign-off (``signoff run signoff/ssbtx_part_1100.toml --record`` and
+``signoff run signoff/ssbtx_1100.toml --record``) and the project's own
+checks of the grade gave:
+
+========================================  ====================  ====================
+figure                                    partition             top
+========================================  ====================  ====================
+verdict                                   SIGNOFF PASS, 28      SIGNOFF PASS, 29
+                                          checks                checks
+setup at SS (ps)                          +10.8                 +33.8
+hold at FF (ps)                           +8.6                  +10.4
+flat setup at SS / hold at FF, both                             +17.3 / +10.5
+levels (own check, ps)
+clock gates against the free clock        -5.0 to +0.5 ps at
+                                          SS, +0.9 to +4.5 ps
+                                          at FF
+``aclk`` against ``clk`` (own check)                            +8.4 ps at SS,
+                                                                -11.8 ps at FF
+clock trunk on M5-M6 / M6-M7              96.7%                 96.1%
+IR drop                                   0.41%                 1.47%
+IR drop of both levels (own check)                              1.87%, within 2%
+utilization after routing                 48.1%
+SLVT share, routed                        7.6%                  10.9%
+synthesized cells                         28,270                4,172
+lines / branches covered                  100% / 98.5%          100% / 99.5%
+mutants caught, all / control             93.3% / 95.0%         96.7% / 95.0%
+scan chains flushed                       16, 200 to 201        72 in all, 14,004
+                                          flip-flops            flip-flops
+========================================  ====================  ====================
+
+The partition's worst setup paths are on its scan and neighbour inputs,
+whose hold buffers the port split leaves room for. The SRAM paths rest on
+typical-only timing views, so the figures through them are estimates.
+
+Hand-off set of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-1100`` writes the grade's set into ``build/g1100/handoff/``,
+beside release 1.1's: both levels' routed databases, DEF, GDS, netlists
+and SPEF, their abstracts and Liberty views at SS, TT and FF, the
+constraints by mode with the speed grade file and the grade's own
+functional files, the long-life grade fragment and its script, the trunk
+reports and release 1.1's reference model.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty. Besides release 1.1's open items, which hold for
+the grade's RTL and bench as well:
+
+- The SRAM paths rest on the SRAMs' typical-only timing views, and their
+  power enters the drop analysis as fixed figures, so the figures through
+  them and both IR drops are estimates.
+- Small margins: the top's drop is 1.47% against 1.5%; the partition
+  keeps +8.6 ps of hold at FF and +10.8 ps of setup at SS; ``aclk``'s
+  registers sit 11.8 ps before ``clk``'s at FF against the clock check's
+  15 ps.
+- The step that brings the free clock in acts on the routed partition
+  after the last timing repair. Its effect on timing was judged by the
+  flow's final report and by sign-off only (setup improved from +3.7 to
+  +14.0 ps and hold at FF fell from +11.4 to +8.6 ps by the flow's
+  report).
+- DRC ran on the sign-off draw of windows alone at the grade's levels (36
+  of the partition's 130 windows and 135 of the top's 675, all clean); no
+  further draws were made.
+- The partition's Liberty model at the grade's boundary is measured by
+  ``make -f flow/flow.mk port-slack GRADE=1100`` (Integration notes,
+  1100 MHz speed grade), not by sign-off.
+- The flow's multicycle paths on ``scan_en`` count ten ``clk`` cycles,
+  9.09 ns at 909 ps, within the 10 ns shift period.
+- The plan's levers for a partition short of the period (an SLVT
+  re-repair of the near-critical cones, placement of the coefficient
+  fan-out, useful skew, moving reduction levels of the Q sums) were not
+  needed and were not tried.
+
 Release 1.1
 -----------
 

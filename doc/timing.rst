@@ -364,7 +364,8 @@ derate. Inside the partition they use only 121 to 162 ps, and flat at
 909 ps they keep +85 and +63 ps (sta). The split binds only the
 partition's own sign-off. The top's sign-off times these paths whole on
 the partition's timing model, and the flat check times them with both
-netlists. The grade's flat slack across the boundary is (run g1100-TBD).
+netlists. Flat across both levels the grade keeps +17.3 ps of setup at SS
+and +10.5 ps of hold at FF (run g1100-top-03).
 
 Paths between ``clk`` and ``aclk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,8 +423,11 @@ clock lever gives it back. The bound times an asynchronous assertion into a
 synchronizer and not a ``clk`` cycle, so the grade keeps the released
 1.0 ns (``max_delay_ns`` in its locked limits), and ``ssbtx_func.sdc`` sets
 1000 rather than ``clk_period``. The paths then keep what they had at
-1.0 GHz, less any clock tree that the grade adds at the top. The grade's
-slack on the two paths is (run g1100-TBD).
+1.0 GHz, less any clock tree that the grade adds at the top. On the grade's
+layout (sign-off of run g1100-top-03) the clock reaches the reference
+registers after 431.7 and 438.3 ps, the pins are passed at 888.7 and
+891.8 ps, the first stages are reached 38.4 and 17.1 ps later, and the
+slack is +50.4 ps for ``rst_n`` and +69.2 ps for ``aresetn``.
 
 IR drop
 ~~~~~~~
@@ -446,4 +450,7 @@ enter the analysis as fixed power. The factor of 1.1 covers switching power
 only. The grade's repair adds current of its own, since SLVT cells leak
 more and larger cells switch more charge, and at the top it has only 0.04
 points left. Where the drop needs it, the grade may add power straps. The
-grade's drops are (run g1100-TBD).
+grade's sign-off measured 0.41% in the partition (run g1100-part-03) and
+1.47% at the top (run g1100-top-03), 1.87% for both levels, so the grid
+of release 1.0 serves the grade without new straps, with 0.03 points to
+spare at the top.

@@ -37,3 +37,9 @@ eco-03,ssbtx_format,8818c162c500,ECO route,42.2,0.0,10.0,0,0,,,repairs limited t
 eco-04,ssbtx_format,8818c162c500,ECO route,28.6,0.0,9.9,0,0,,,routing layers narrowed to M5: the router took up the trunk again (aclk -27.1 ps at FF); dropped
 eco-06,ssbtx_format,8818c162c500,ECO route,26.7,0.0,10.0,0,0,,,placement hints: format copies left free and wide nets pull only their driver; XNORs a median 0.7 um from their registers; aclk -14.8 ps at FF
 eco-08,ssbtx_format,8818c162c500,sign-off,43.8,0.0,10.1,0,0,1410.2,,new names escaped as the netlist's and reloaded released nets repairable; sign-off passes and is recorded; aclk -14.7 ps at FF
+g1100-part-01,ssbtx_part,a4eff0b01ccb,routed,3.7,0.0,11.4,2,0,5340,48.1,1100 MHz grade: first layout at 909 ps with release 1.0's settings on 8 threads; placed +26.0 ps with ideal clocks; +1.4 ps after the tree
+g1100-part-02,ssbtx_part,a4eff0b01ccb,sign-off,7.8,0.0,9.4,2,0,5340,48.1,the same on the grade's pinned 4 threads (same flow figures); sign-off passes but for record; clock check fails: datapath gate -10.1 ps at SS
+g1100-top-01,ssbtx,85fda34ee176,routed,36.5,0.0,10.0,1,0,,,1100 MHz grade: first top layout with release 1.0's settings on the views of g1100-part-01 (8 threads)
+g1100-top-02,ssbtx,85fda34ee176,routed,36.5,0.0,10.0,1,0,,,on the views of g1100-part-02 at 4 threads; own checks pass: aclk +5.7 ps at SS and -12.8 ps at FF; flat +17.3 ps setup and +10.7 ps hold
+g1100-part-03,ssbtx_part,a4eff0b01ccb,sign-off,10.8,0.0,8.6,2,0,5340,48.1,free clock brought in by threshold voltage on the routed partition (8 buffers and 3 clock gates to LVT); clock check passes; sign-off passes and is recorded
+g1100-top-03,ssbtx,85fda34ee176,sign-off,33.8,0.0,10.4,1,0,1417.5,,on the views of g1100-part-03; sign-off passes and is recorded; aclk +8.4 ps at SS and -11.8 ps at FF; IR 1.47%

@@ -1,17 +1,17 @@
 # Sleet-SSBTX
 
 Sleet-SSBTX is the single-sideband transmit DSP of a C-band direct-detect
-fronthaul transceiver. In every 1 ns core cycle it takes 16 PAM4 symbols from
-the FEC encoder and gives the DAC 32 I and 32 Q samples of 6 bits (16 GBd,
-32 GS/s, no stalls). I is the Nyquist-shaped pulse and Q its Hilbert
-transform, with a per-symbol pattern correction, a carrier tone and a
-three-tap pre-emphasis filter per rail. It is built on ASAP7 for the
-long-life grade (SS, 0.63 V, 100 C, 6% end-of-life derate on top of 5% OCV)
-as a top level and four identical hardened partitions. This is release
-1.1: release 1.0 with a DAC data format select (offset binary for DACs
-that take it, register `DAC_FORMAT` at 0x002C), made as a functional ECO
-on release 1.0's routed top and signed off with its own configuration.
-The section Releases below gives the runs of both.
+fronthaul transceiver. In every core cycle it takes 16 PAM4 symbols from
+the FEC encoder and gives the DAC 32 I and 32 Q samples of 6 bits (no
+stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
+per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
+filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
+100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
+identical hardened partitions. This is release 1.2: release 1.1 (release
+1.0 at 1.0 GHz, 16 GBd and 32 GS/s, with the DAC data format select
+`DAC_FORMAT` made as a functional ECO) and the 1100 MHz speed grade, the
+same block laid out again at both levels for a 909 ps clock (17.6 GBd,
+35.2 GS/s). The section Releases below gives the runs of each.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
@@ -19,33 +19,40 @@ The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
 drawn by `scripts/render_routed.tcl`), which the ECO changes only in 134
 small cells: `runs/eco-08-routed.png`, drawn the same way from the ECO's
 layout, shows no difference at this scale. `runs/part-13-routed.png` shows
-the routed partition, whose layout runs part-13 and part-14 share.
+the routed partition, whose layout runs part-13 and part-14 share. The
+grade's routed levels are drawn the same way in
+`runs/g1100-top-03-routed.png` and `runs/g1100-part-03-routed.png`; at this
+scale its top looks as release 1.0's.
 
 ## Targets
 
-Measured on release 1.1: the partition of release 1.0 (run part-14) and
-the top after the ECO (run eco-08), in the release run of commit ac11f90;
-release 1.0's top (run top-18) is in the release notes.
+The 1.0 GHz columns are release 1.1's: the partition of release 1.0 (run
+part-14) and the top after the ECO (run eco-08), in the release run of
+commit ac11f90; release 1.0's top (run top-18) is in the release notes.
+The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03
+(Releases below). The grade's specification is the same but for the
+clock (909 ps, `aclk` 1818 ps) and the SRAM power of the IR budget (1.32
+and 2.75 mW).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks |
-| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off |
-| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check |
-| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off |
+| target | specification | 1.0 GHz (release 1.1) | run | 1100 MHz (release 1.2) | run |
+|---|---|---|---|---|---|
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off | 16 | bench `+test=workload` in g1100-top-03's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-03's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks | partition: setup +10.8 ps, hold +8.6 ps; top: setup +33.8 ps, hold +10.4 ps; flat: setup +17.3 ps, hold +10.5 ps | g1100-part-03, g1100-top-03 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off | met at both levels; clock slew at most 27.5 ps (partition), 27.3 ps (top) | g1100-part-03, g1100-top-03 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks | 96.7%, 96.1% | g1100-part-03, g1100-top-03 checks |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -5.0 to +0.5 ps at SS, +0.9 to +4.5 ps at FF | g1100-part-03 clock check |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check | +8.4 ps at SS, -11.8 ps at FF | g1100-top-03 clock check |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off | 0.41% + 1.47% = 1.87% | g1100-part-03, g1100-top-03 sign-off |
+| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-03 (sign-off and own check) |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals | the same | g1100-part-03, g1100-top-03 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check | the same | g1100-top-03 channel check |
+| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) | 7.6% partition, 10.9% top, routed | g1100-part-03, g1100-top-03 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation | the same chains; 72 chains, 14,004 flops, flushed through the routed netlists | g1100 scan simulation |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off | 100% lines; 98.5% (partition), 99.5% (top) branches | g1100-part-03, g1100-top-03 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | g1100-part-03, g1100-top-03 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels | g1100-part-03, g1100-top-03 sign-off |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off | 28,270 and 4,172 synthesized cells; 28,126 and 4,159 with buffers and ties aside; 116,663 in all levels on that count (QTAPS = 28) | g1100-part-03, g1100-top-03 sign-off |
 
 The ECO's own targets, from its sign-off (`signoff/ssbtx_format.toml`, run
 eco-08):
@@ -63,6 +70,30 @@ the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
 ## Releases
+
+Release 1.2 adds the 1100 MHz speed grade: release 1.1's function, RTL
+and testbench laid out again at both levels in the same outline, with the
+grade's own constraints (`constraints/*_1100_*.sdc`, which differ from the
+1.0 GHz ones only in `ssbtx_speed.sdc`), settings (`flow/*/config_1100.mk`)
+and sign-off configurations (`signoff/ssbtx_part_1100.toml`,
+`signoff/ssbtx_1100.toml`), built in `build/g1100/`. Synthesized for
+909 ps, the partition met the period with release 1.0's layout settings;
+the one change is a final-stage step that brings the free clock in by
+threshold voltage when a gated branch comes out early
+(`runs/g1100-01-03.rst`). The RTL, bench and layout settings of releases
+1.0 and 1.1 are unchanged (release 1.0's routed partition came out byte
+for byte as before with the new step, which it does not use), and `make
+signoff` builds and signs off all five configurations, releases 1.0 and
+1.1 in one lane and the grade in another.
+
+The grade's layouts of runs g1100-part-03 and g1100-top-03 gave SIGNOFF
+PASS on `ssbtx_part_1100` (28 checks) and `ssbtx_1100` (29 checks), with
+`--record`, and every own check of the grade passed on them: flat timing
+across both levels, trunk layers, clock-gate balance, `aclk` against
+`clk`, channels, floorplan and scan rules, SLVT share, IR drop of both
+levels, scan shift through every chain of the routed netlists and the
+four-state reset simulation. The release notes (in `doc/`) give the
+figures and the open items.
 
 Release 1.1 adds the DAC data format select as a functional ECO: the
 changes to the RTL, the reference model and the testbench are patches in
@@ -116,27 +147,33 @@ page, A1 to A4).
 
 ## Closed and open
 
-Closed: every target in the table and every ECO target, at the default
-bars of the sign-off command and in the project's own checks;
-`signoff/pending` is empty. Open, each with its reason in the release
+Closed: every target in the table, at the default bars of the sign-off
+command and in the project's own checks, at both grades, and every ECO
+target; `tb/pending` is empty. Open, each with its reason in the release
 notes:
 
 - Surviving mutants, none observable at the ports within the interface:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
   hand-made mutants of the AXI slave's flag and response-code resets.
 - Estimates: the SRAMs have typical-only timing views and no layout; DRC
-  runs on sampled windows (two further draws at each level were clean);
-  power leaves out glitches; the kit has no antenna rules and no LVS
-  deck, so LVS traces metal and vias to the cells' pins; no analysis
-  includes crosstalk.
-- Small margins: `aclk`'s registers sit 14.7 ps before `clk`'s at FF
-  against the clock check's 15 ps (14.6 ps in release 1.0); the partition's Liberty model is up to
-  7.0 ps optimistic on hold from the top's scan ports (integration notes).
+  runs on sampled windows (two further draws at each 1.0 GHz level were
+  clean; the grade's levels were drawn once, by sign-off); power leaves
+  out glitches; the kit has no antenna rules and no LVS deck, so LVS
+  traces metal and vias to the cells' pins; no analysis includes
+  crosstalk.
+- Small margins: at 1.0 GHz `aclk`'s registers sit 14.7 ps before `clk`'s
+  at FF against the clock check's 15 ps (11.8 ps in the grade); the
+  grade's top drops 1.47% against 1.5%; the grade's partition keeps
+  +8.6 ps of hold at FF and +10.8 ps of setup at SS; the partition's
+  Liberty model is up to 7.0 ps optimistic on hold from the top's scan
+  ports at 1.0 GHz (integration notes).
 - Bench: no metastability model; a `CTRL` change is placed at the earliest
   edge that explains the outputs; a coefficient written twice with the
   same data is not seen; the clearing of `DAC_FORMAT` by both resets is
-  accepted within seven edges where the interface states three.
-- Flow: results repeat exactly only at the pinned thread count (8).
+  accepted within seven edges where the interface states three. The
+  grade runs the same bench at 909 ps.
+- Flow: results repeat exactly only at the pinned thread counts, 8 for
+  releases 1.0 and 1.1 and 4 for the grade.
 
 ## Layout of the repository
 
@@ -167,13 +204,17 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, and the patched tree's model tests, lock, design and bench |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks of the targets it doesn't measure; then the ECO of release 1.1 with its sign-off and checks |
+| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, and the 1100 MHz grade's synthesis, lock, design, bench and early sign-off |
+| `make signoff` | in one lane, release 1.0's levels to GDS with the sign-off command on each and the project's own checks of the targets it doesn't measure, then the ECO of release 1.1 with its sign-off and checks; in the other, the 1100 MHz grade's levels to GDS, their sign-off and own checks and hand-off set |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
 | `make handoff` | release 1.1's hand-off set in `build/handoff/` (integration notes, hand-off set), with the top from the ECO, building what it needs |
 | `make handoff-1.0` | release 1.0's hand-off set in `build/handoff-1.0/` |
+| `make synth-1100`, `make place-part-1100`, `make place-top-1100` | the 1100 MHz grade's synthesis and placement, in `build/g1100/` |
+| `make handoff-1100` | the 1100 MHz grade's hand-off set in `build/g1100/handoff/` |
+| `make function-1100`, `make early-1100` | the grade's lock, design and bench checks, and its early sign-off |
+| `make -f flow/flow.mk TARGET GRADE=1100 FLOW_CORES=4` | any layout target of the flow for the grade, at its pinned thread count |
 | `make early` | sign-off's early checks of both levels |
 | `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
