@@ -230,19 +230,19 @@ grade's limits were fixed as the table states.
      - serious
      - The 450 ps input rows of ``rst_n`` and ``aresetn`` count from the mean clock arrival, which comes after about 436 ps of ``clk`` tree at the top at SS. Under a bound of one period, the path from the pin to the synchronizer would keep about 22 ps for ``rst_n`` and 16 ps for ``aresetn`` at 909 ps, less than the first stage's setup and the port buffer together (timing page, Reset paths under the 1.0 ns bound). No placement, sizing or clock lever gets that back. The integration notes gave this wire 550 ps, which the constraints never did.
      - The grade keeps the released 1.0 ns bound on both resets in its locked limits, because the bound times an asynchronous assertion and not a ``clk`` cycle. The timing page derives what the reset paths get under it, and the integration notes now take their figure from the sign-off timing reports.
-     - sign-off timing of ``ssbtx_1100`` in func mode; the reset paths' slack in the grade's run record
+     - sign-off timing of ``ssbtx_1100`` in func mode; the reset paths' slack in the grade's run record (+50.4 ps for ``rst_n`` and +69.2 ps for ``aresetn``, run g1100-top-03)
    * - D2
      - minor
      - The plan promised more from its levers than they give. The correction SRAMs' paths are not near-critical. Useful skew stops near 15 ps, at the flat slack of the window registers' paths from the top at 909 ps, and at the 30 ps clock checks. SLVT is only about 15% faster than LVT at SS, and the flip-flops and clock buffers, which are RVT, gain nothing in clock to output and setup unless their flavor changes too.
      - The SRAM lever is dropped and the cap on useful skew stated. The budget rests on a repair toward SLVT of most cells of the near-critical cones, flip-flop and clock-buffer flavors included with hold checked at FF, and on the placement of the coefficient fan-out. Moving reduction levels of the Q sums into the next stage, with the latency kept at 11 cycles, is planned as a likely step.
-     - placed and routed timing of ``ssbtx_part_1100`` at SS, with the worst paths read in the run records; the locked bench's latency of 11 on every RTL change
+     - placed and routed timing of ``ssbtx_part_1100`` at SS, with the worst paths read in the run records; the locked bench's latency of 11 on every RTL change. Synthesized for 909 ps, the partition met the period with release 1.0's settings, so none of these levers was needed and the RTL is release 1.1's (runs g1100-part-01 to g1100-part-03)
    * - D3
      - minor
      - Sign-off adds the SRAM power of the IR budget as fixed figures, and the 1.2 and 2.5 mW of the specification belong to 1.0 GHz. At 1100 MHz they are 10% low, while the top's drop scaled with the clock already comes to about 1.46% of its 1.5% (timing page, IR drop).
      - The grade's locked limits load each 64x28 with 1.32 mW and each 256x32 with 2.75 mW.
-     - sign-off ir of ``ssbtx_part_1100`` and ``ssbtx_1100``; the two drops and their sum in the README
+     - sign-off ir of ``ssbtx_part_1100`` and ``ssbtx_1100``; the two drops and their sum in the README (0.41% + 1.47% = 1.87%, runs g1100-part-03 and g1100-top-03)
    * - D4
      - minor
      - The floorplan check holds the placed partition to 44 to 48% (46.6% at 1.0 GHz in CI's placement), which leaves about 3% more area for what the faster clock's repair adds. At 1.0 GHz the repair during placement alone added 25% to the synthesized area (run part-03).
      - The grade's check has its own window with a written reason (floorplan page, 1100 MHz speed grade). 48% after routing is a floor for die cost, and the routing overflow is watched.
-     - the floorplan check on the grade's placed partition; the routed utilization in the sign-off of ``ssbtx_part_1100``
+     - the floorplan check on the grade's placed partition (46.4% in a window of 44 to 50%); the routed utilization in the sign-off of ``ssbtx_part_1100`` (48.1%, run g1100-part-03)
