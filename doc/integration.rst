@@ -290,6 +290,25 @@ of run g1100-top-03 (setup slack +50.4 and +69.2 ps). The split of a partition
 port path between the top and the partition changes as well, which matters
 only inside the block (timing page, Partition port split).
 
+The grade's partition timing model against flat timing, as for release
+1.1 above (``make -f flow/flow.mk port-slack GRADE=1100 FLOW_CORES=4``,
+on the grade's layouts in the release run of release 1.2, whose sign-off
+figures are those of runs g1100-part-03 and g1100-top-03; function mode,
+worst over the four partitions):
+
+==================  ===========  ===========  ===========  ===========
+worst slack, ps     SS flat      SS model     FF flat      FF model
+==================  ===========  ===========  ===========  ===========
+input setup         79.2         79.2         264.2        266.7
+input hold          58.3         62.7         12.2         15.9
+output setup        117.6        115.6        345.2        340.8
+output hold         81.4         81.0         37.9         37.9
+==================  ===========  ===========  ===========  ===========
+
+As at 1.0 GHz, the model is optimistic by up to 4.4 ps on input hold, on
+paths from the top's scan ports (at FF 3.7 ps, leaving 12.2 ps flat), and
+by 2.5 ps on input setup at FF, on a scan path with 264 ps to spare.
+
 The IR-drop budget stays 0.5% in a partition and 1.5% at the top, with the
 SRAM power scaled to the clock (plan, 1100 MHz speed grade). The timing
 page estimates the grade's drops from release 1.1's (IR drop). The grade's

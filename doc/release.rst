@@ -65,6 +65,51 @@ The partition's worst setup paths are on its scan and neighbour inputs,
 whose hold buffers the port split leaves room for. The SRAM paths rest on
 typical-only timing views, so the figures through them are estimates.
 
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 8f481da. Its release run was made from a clean
+checkout of that commit with an empty build folder, at the pinned flow
+threads (8 for releases 1.0 and 1.1, 4 for the grade):
+
+- ``make signoff``: 39 of 39 steps passed in 141 minutes, in two lanes
+  side by side. One lane rebuilt release 1.0's levels to GDS and signed
+  them off, then made release 1.1's ECO and signed it off; the other built
+  the grade's levels and signed them off. SIGNOFF PASS on ``ssbtx_part``
+  (28 checks passed), ``ssbtx`` (29), ``ssbtx_format`` (30),
+  ``ssbtx_part_1100`` (28) and ``ssbtx_1100`` (29); every one of the
+  project's own checks passed at both grades, and the hand-off steps wrote
+  the sets of releases 1.0, 1.1 and 1.2.
+- On that build, the release bars of all five configurations, each with
+  its own output folder: SIGNOFF PASS on all five. The checkout had no
+  copy of the specification's locked files beside it, so the check that
+  compares them (lock) was not applicable in any of these runs. The
+  release bars were run again on the same build with the locked files
+  beside the checkout: SIGNOFF PASS on all five, the lock check passing
+  in each (29, 30, 31, 29 and 30 checks passed).
+- Two further DRC draws of windows at each of the grade's levels
+  (``--only drc --seed 2`` and ``--seed 3``): clean. With sign-off's own
+  draw they checked 79 of the partition's 130 tiles and 235 of the top's
+  675 (``runs/drc-g1100.txt``).
+- ``make -f flow/flow.mk port-slack GRADE=1100 FLOW_CORES=4`` on the
+  grade's layouts: the partition's timing model against flat timing
+  (Integration notes, 1100 MHz speed grade).
+
+Every figure of the grade in these notes and in the README is that run's:
+its grade layouts gave the figures of runs g1100-part-03 and g1100-top-03
+again, and its release 1.0 and 1.1 layouts those of release 1.1's release
+run. The hand-off sets' GDS, DEF, partition LEF and Liberty files are
+those that the release reports of ``ssbtx``, ``ssbtx_format`` and
+``ssbtx_1100`` list as their inputs.
+
+Records: ``runs/release-1.2.txt`` (step summary, verdicts and
+comparisons), ``runs/signoff-release-1.2-part.txt``,
+``runs/signoff-release-1.2-top.txt``,
+``runs/signoff-release-1.2-format.txt``,
+``runs/signoff-release-1.2-part-1100.txt`` and
+``runs/signoff-release-1.2-top-1100.txt`` (excerpts of the five release
+reports run beside the lock), and ``runs/drc-g1100.txt``.
+
 Hand-off set of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,12 +138,15 @@ the grade's RTL and bench as well:
   flow's final report and by sign-off only (setup improved from +3.7 to
   +14.0 ps and hold at FF fell from +11.4 to +8.6 ps by the flow's
   report).
-- DRC ran on the sign-off draw of windows alone at the grade's levels (36
-  of the partition's 130 windows and 135 of the top's 675, all clean); no
-  further draws were made.
-- The partition's Liberty model at the grade's boundary is measured by
-  ``make -f flow/flow.mk port-slack GRADE=1100`` (Integration notes,
-  1100 MHz speed grade), not by sign-off.
+- DRC runs on sampled windows: three draws at each of the grade's levels
+  checked 79 of the partition's 130 tiles and 235 of the top's 675, all
+  clean (``runs/drc-g1100.txt``); the rest were not checked.
+- The partition's Liberty model at the grade's boundary is up to 4.4 ps
+  optimistic on input hold, on paths from the top's scan ports (3.7 ps at
+  FF, where flat timing leaves 12.2 ps), as measured by ``make -f
+  flow/flow.mk port-slack GRADE=1100`` in the release run (Integration
+  notes, 1100 MHz speed grade); sign-off reads the model and does not
+  measure this.
 - The flow's multicycle paths on ``scan_en`` count ten ``clk`` cycles,
   9.09 ns at 909 ps, within the 10 ns shift period.
 - The plan's levers for a partition short of the period (an SLVT

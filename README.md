@@ -29,8 +29,9 @@ scale its top looks as release 1.0's.
 The 1.0 GHz columns are release 1.1's: the partition of release 1.0 (run
 part-14) and the top after the ECO (run eco-08), in the release run of
 commit ac11f90; release 1.0's top (run top-18) is in the release notes.
-The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03
-(Releases below). The grade's specification is the same but for the
+The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03,
+in the release run of commit 8f481da (Releases below), which also gave
+every 1.0 GHz figure of the table again. The grade's specification is the same but for the
 clock (909 ps, `aclk` 1818 ps) and the SRAM power of the IR budget (1.32
 and 2.75 mW).
 
@@ -51,7 +52,7 @@ and 2.75 mW).
 | scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation | the same chains; 72 chains, 14,004 flops, flushed through the routed netlists | g1100 scan simulation |
 | coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off | 100% lines; 98.5% (partition), 99.5% (top) branches | g1100-part-03, g1100-top-03 sign-off |
 | mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | g1100-part-03, g1100-top-03 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels | g1100-part-03, g1100-top-03 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels; DRC clean on two further draws of windows at each level | g1100-part-03, g1100-top-03 sign-off; `runs/drc-g1100.txt` |
 | size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off | 28,270 and 4,172 synthesized cells; 28,126 and 4,159 with buffers and ties aside; 116,663 in all levels on that count (QTAPS = 28) | g1100-part-03, g1100-top-03 sign-off |
 
 The ECO's own targets, from its sign-off (`signoff/ssbtx_format.toml`, run
@@ -94,6 +95,25 @@ across both levels, trunk layers, clock-gate balance, `aclk` against
 levels, scan shift through every chain of the routed netlists and the
 four-state reset simulation. The release notes (in `doc/`) give the
 figures and the open items.
+
+Release 1.2 is commit 8f481da. Its release run, from a clean checkout with
+an empty build folder: `make signoff` passed 39 of 39 steps in 141
+minutes, rebuilding releases 1.0 and 1.1 in one lane and the grade in
+another, with SIGNOFF PASS on all five configurations (`ssbtx_part`,
+`ssbtx`, `ssbtx_format`, `ssbtx_part_1100`, `ssbtx_1100`), every one of
+the project's own checks passing and the hand-off sets of releases 1.0,
+1.1 and 1.2 written; on that build `signoff run --release` passed on all
+five configurations, each with its own output folder. That checkout had
+no copy of the specification's locked files beside it, so the check that
+compares them was not applicable there; the release bars run again on the
+same build with the locked files beside it passed on all five with that
+check. The grade's layouts gave every figure of runs
+g1100-part-03 and g1100-top-03 again, and release 1.0's and 1.1's levels
+every figure of release 1.1's release run. Two further DRC draws at each
+of the grade's levels were clean, and the partition's timing model was
+compared with flat timing at the grade (integration notes). Records:
+`runs/release-1.2.txt`, the release reports' excerpts
+`runs/signoff-release-1.2-*.txt` and `runs/drc-g1100.txt`.
 
 Release 1.1 adds the DAC data format select as a functional ECO: the
 changes to the RTL, the reference model and the testbench are patches in
@@ -156,8 +176,8 @@ notes:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
   hand-made mutants of the AXI slave's flag and response-code resets.
 - Estimates: the SRAMs have typical-only timing views and no layout; DRC
-  runs on sampled windows (two further draws at each 1.0 GHz level were
-  clean; the grade's levels were drawn once, by sign-off); power leaves
+  runs on sampled windows (two further draws at each level of both grades
+  were clean); power leaves
   out glitches; the kit has no antenna rules and no LVS deck, so LVS
   traces metal and vias to the cells' pins; no analysis includes
   crosstalk.
@@ -166,7 +186,7 @@ notes:
   grade's top drops 1.47% against 1.5%; the grade's partition keeps
   +8.6 ps of hold at FF and +10.8 ps of setup at SS; the partition's
   Liberty model is up to 7.0 ps optimistic on hold from the top's scan
-  ports at 1.0 GHz (integration notes).
+  ports at 1.0 GHz and 4.4 ps in the grade (integration notes).
 - Bench: no metastability model; a `CTRL` change is placed at the earliest
   edge that explains the outputs; a coefficient written twice with the
   same data is not seen; the clearing of `DAC_FORMAT` by both resets is
