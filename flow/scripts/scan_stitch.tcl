@@ -11,6 +11,11 @@ set async_inputs [expr {[info exists ::env(SCAN_ASYNC_INPUTS)] ? $::env(SCAN_ASY
 # starts afresh afterwards.
 global_placement -skip_io -density [place_density_with_lb_addon]
 
+# Spare banks join the chains, so they are made first.
+if {[info exists ::env(SPARE_BANKS_TCL)]} {
+  source $::env(SPARE_BANKS_TCL)
+}
+
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_root {iterm} {
   set net [$iterm getNet]

@@ -5,3 +5,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Partitions of the grade
 PART_VIEWS := $(PROJECT_ROOT)/build/g1100/flow/ssbtx_part
+
+# Placement
+# Spare banks beside the register set, the bridge, the AXI slave and the
+# source in the west region, and two each in the north channel and the
+# south strip, at a third and two thirds of the partition row.
+export SPARE_BANKS_TCL = $(FLOW_SCRIPTS)/spare_banks.tcl
+export SPARE_MODULES = u_regs u_bridge u_axi_slave u_source
+export SPARE_POINTS = 173.6 142.6 309.2 142.6 173.6 4.5 309.2 4.5
+export SPARE_MACRO_MARGIN = 1.0
+export SPARE_CLOCK = clk
+export SPARE_SCAN_ENABLE = scan_en
