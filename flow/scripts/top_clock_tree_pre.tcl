@@ -155,6 +155,7 @@ foreach index {0 1 2 3} x $part_x branch $branches {
 set west_tap [clock_buffer clk_tap_west $tap_master $feed_x $feed_y [output_net [lindex $west_stages end-1]]]
 lappend taps $west_tap
 lappend taps [clock_buffer clk_tap_north $tap_master $root_x $north_y [output_net $north_line]]
+set register_taps $taps
 
 proc own_tap {iterm stages} {
   lassign [pin_xy $iterm] x y
@@ -172,7 +173,9 @@ foreach iterm $srams {
 
 # Registers in the west region go to its tap, those in the south strip to
 # the tap of the nearest partition, those in the north channel to its tap,
-# and the few elsewhere to the nearest tap.
+# and the few elsewhere to the nearest of these. A clock gate's own tap is
+# never shared, since a register on it would sit a tree level behind the
+# gate's branch and delay the gate's registers.
 foreach iterm $sinks {
   lassign [pin_xy $iterm] x y
   set inst [$iterm getInst]
@@ -181,7 +184,7 @@ foreach iterm $sinks {
     continue
   }
   set best ""
-  foreach tap $taps {
+  foreach tap $register_taps {
     lassign [pin_xy [$tap findITerm Y]] tap_x tap_y
     set name [$tap getName]
     if {$x < $west_edge} {
