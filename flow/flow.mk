@@ -233,7 +233,7 @@ done
 endef
 
 .PHONY: part-checks check-trunk-part check-clock-part check-utilization-part test-part-checks
-part-checks: check-trunk-part check-clock-part check-utilization-part
+part-checks: check-trunk-part check-clock-part check-utilization-part $(if $(GRADE),check-spares-part)
 
 check-trunk-part:
 	mkdir -p $(PART_CHECKS)
@@ -245,6 +245,20 @@ check-clock-part:
 
 check-utilization-part:
 	$(CHECK_UTILIZATION) --def $(part_WORK)/final.def
+
+# Spare banks of the grade's levels: their cells, the reach of the
+# partition's grid over every site, and that repair left them tied and
+# untouched
+CHECK_SPARES = python3 scripts/check_spares.py
+SPARE_BANKS_part = 42
+SPARE_BANKS_top = 8
+SPARE_DISTANCE_part = --max-distance 20
+
+.PHONY: check-spares-part check-spares-top
+check-spares-part check-spares-top: check-spares-%:
+	mkdir -p $($*_WORK)/checks
+	$(CHECK_SPARES) --def $($*_WORK)/final.def --lef $($*_LEFS) --banks $(SPARE_BANKS_$*) $(SPARE_DISTANCE_$*) \
+	  --report $($*_WORK)/checks/spares.txt
 
 # Each check must fail on its bad case: the routed partition with its
 # trunk moved onto M3, a register clocked straight from the port, and the
@@ -260,6 +274,7 @@ test-part-checks:
 	grep -q '^CLOCK FAIL spread' $(PART_CHECKS)/clock_bad_case_slow.log
 	! $(CHECK_UTILIZATION) --def $(part_WORK)/placed.def > $(PART_CHECKS)/utilization_bad_case.log
 	grep -q '^FAIL utilization' $(PART_CHECKS)/utilization_bad_case.log
+	$(if $(GRADE),$(MAKE) -f tests/spares.mk test-check-spares SPARES_DEF=$(part_WORK)/final.def SPARES_LEFS="$(part_LEFS)")
 
 # Top from the clock tree to the merged GDS
 # Each stage leaves its database as DEF too, as the partition's do. The last
@@ -372,7 +387,7 @@ done
 endef
 
 .PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt check-bumps-top
-top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top
+top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top $(if $(GRADE),check-spares-top)
 
 # The committed supply sources must be the ones that the routed top gives.
 check-bumps-top:
