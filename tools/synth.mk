@@ -157,3 +157,29 @@ equiv-top-1100: $(G1100_SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
 	$(call eqcheck_job,$(realpath $(G1100_SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in,$(G1100_SYNTH_DIR))
 	cp $(G1100_SYNTH_DIR)/ssbtx/ref.v $(G1100_SYNTH_DIR)/ssbtx/synth.v $(G1100_SYNTH_DIR)/ssbtx/eqcheck/in/
 	$(call eqcheck_run,$(realpath $(G1100_SYNTH_DIR))/ssbtx/eqcheck)
+
+# Release 1.3: the grade's top with STATUS.SYM_GAP, from the copy of the
+# tree that eco/sym_gap.mk writes, synthesized as the grade's top is
+GAP_TREE ?= build/gap/tree
+GAP_SYNTH_DIR := build/gap/synth
+GAP_RTL = $(wildcard $(GAP_TREE)/rtl/*.sv)
+
+.PHONY: gap-synth equiv-gap
+gap-synth: $(GAP_SYNTH_DIR)/ssbtx/synth.v
+
+$(GAP_SYNTH_DIR)/ssbtx/synth.v: $(GAP_RTL) constraints/ssbtx_1100_flow.sdc constraints/ssbtx_flow.sdc \
+    constraints/ssbtx_func.sdc $(G1100_SDC) tools/synth.tcl
+	@test -n "$(GAP_RTL)" || { echo "no patched RTL in $(GAP_TREE): make -f eco/sym_gap.mk gap-tree first"; exit 1; }
+	rm -rf $(@D)/stages $(@D)/synth.v $(@D)/ref.v $(@D)/counts.txt
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl top=ssbtx out=$(@D) rtl=$(GAP_TREE)/rtl \
+	  sdc=constraints/ssbtx_1100_flow.sdc keep='$(SYNTH_ssbtx_KEEP)' blackbox='$(SYNTH_ssbtx_BLACKBOX)' \
+	  macros='$(SYNTH_ssbtx_MACROS)' $(addprefix $(GAP_TREE)/,$(SYNTH_PACKAGES)) $(GAP_TREE)/rtl/ssbtx.sv \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-4]|PROOF-001' $(@D)/synth.log
+	cat $(@D)/counts.txt
+
+equiv-gap: $(GAP_SYNTH_DIR)/ssbtx/synth.v tools/eqcheck/synth.yaml.in
+	$(call eqcheck_job,$(realpath $(GAP_SYNTH_DIR))/ssbtx/eqcheck,ssbtx,tools/eqcheck/synth.yaml.in,$(GAP_SYNTH_DIR))
+	cp $(GAP_SYNTH_DIR)/ssbtx/ref.v $(GAP_SYNTH_DIR)/ssbtx/synth.v $(GAP_SYNTH_DIR)/ssbtx/eqcheck/in/
+	$(call eqcheck_run,$(realpath $(GAP_SYNTH_DIR))/ssbtx/eqcheck)
