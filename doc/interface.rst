@@ -43,7 +43,9 @@ given under AXI reset below.
 
 Release 1.2 runs release 1.1's block at a faster clock for a faster DAC.
 Ports, registers, resets and the behavior in every cycle are those of
-release 1.1, ``DAC_FORMAT`` included. Only the times change:
+release 1.1, ``DAC_FORMAT`` included. Only the times change. Release 1.3
+keeps the grade as it is and adds one flag, ``STATUS.SYM_GAP`` (Symbol gap
+flag below).
 
 ==============================  ================  ==================
 figure                          release 1.1       1100 MHz grade
@@ -247,7 +249,8 @@ data or at another address:
 * An access that completed before E1 is not affected.
 
 The register set, the SRAM contents and the core's transmission are not
-affected by an AXI reset.
+affected by an AXI reset, except that a ``STATUS`` read which it cuts may
+clear ``SYM_GAP`` (Symbol gap flag below).
 
 ``aresetn`` must stay low for at least three ``aclk`` cycles (6 ns). Then at
 least three edges sample it low, besides an edge in whose setup window it
@@ -288,8 +291,9 @@ Registers are 32 bits. Reserved bits read 0 and are ignored on writes.
 Signed fields are sign-extended to 32 bits on reads. Every register is core
 state, so an access during a core reset ends with SLVERR. A core reset
 returns every register but ``DAC_FORMAT`` to its reset value, and an AXI
-reset leaves every register unchanged. ``DAC_FORMAT`` is reset only while
-both resets are asserted together (Resets below).
+reset leaves every register unchanged, except that a ``STATUS`` read which
+it cuts may clear ``SYM_GAP`` (Symbol gap flag below). ``DAC_FORMAT`` is
+reset only while both resets are asserted together (Resets below).
 
 ========  ============  ====  ==========  ========================================
 address   name          type  reset       contents
@@ -301,7 +305,11 @@ address   name          type  reset       contents
                                           bits 3:2 SOURCE (0 data, 1 PRBS13Q,
                                           2 pattern, 3 reserved and refused),
                                           bit 4 GRAY_BYPASS
-0x000C    STATUS        RO    see text    bit 0 ``dac_valid``, bit 1 TONE_BUSY
+0x000C    STATUS        RO    see text    bit 0 ``dac_valid``, bit 1 TONE_BUSY,
+                                          bit 2 SYM_GAP (1100 MHz grade from
+                                          release 1.3, 0 before and on the
+                                          1.0 GHz releases), cleared by the
+                                          read that returns it
 0x0010    PRBS_SEED     RW    0x1FFF      bits 12:0, the PRBS13Q state, in use
                                           from two cycles after the response at
                                           the latest; zero is refused
@@ -338,6 +346,74 @@ is read. Addresses in 0x0100 to 0x02FF beyond the last coefficient and
 tap are refused. ``CTRL`` is the same in both releases, and its reserved
 bits 31:5 still select nothing, so a driver that sets them cannot change
 the DAC format.
+
+Symbol gap flag
+~~~~~~~~~~~~~~~
+
+``STATUS.SYM_GAP`` tells software that the data source has left out at
+least one cycle since the last ``STATUS`` read. ``SYM_COUNT`` cannot show a
+single such gap, since it counts the cycles that did carry symbols. The
+flag is present from release 1.3 on the 1100 MHz grade only. Releases 1.0,
+1.1 and 1.2 read bit 2 of ``STATUS`` as 0.
+
+A gap is a cycle sampled with ``sym_valid`` low while ``TX_EN`` is 1 and
+``SOURCE`` selects data, with ``CTRL`` taken as it applies to the symbols
+of that edge (Sources and mode changes below). Such a cycle is sent as 16
+blank symbols. The flag is set at the ``clk`` edge at which ``SYM_COUNT``
+would have counted the cycle had ``sym_valid`` been high, which is the edge
+after the one that samples ``sym_valid``. For example, with ``sym_valid``
+low in cycle 5 alone (sampled at edge 6), ``SYM_COUNT`` keeps its value at
+edge 7 and ``SYM_GAP`` is 1 from edge 7 on. Cycles while the transmitter
+is disabled, while another source is selected, or during a core reset are
+not gaps.
+
+A ``STATUS`` read returns the flag as it stands before the ``clk`` edge at
+which the core answers the read, and clears it at that edge. A gap that
+sets the flag at that same edge wins, so the flag stays 1 for the next
+read. Unless the core is still carrying out an earlier access that an AXI
+reset has cut, it answers a ``STATUS`` read at the fifth ``clk`` edge after
+the read's handshake. That edge lies halfway between the second and third
+``aclk`` edges after the handshake, and ``s_axi_rvalid`` rises at the
+third. With the answer at ``clk`` edge a, a single gap with the
+flag 0 before it gives:
+
+===================  ===========  ===============  ====================
+``sym_valid`` low    flag set     bit 2 of this    flag after edge a
+sampled at edge      at edge      read
+===================  ===========  ===============  ====================
+a - 2                a - 1        1                0
+a - 1                a            0                1, for the next read
+a                    a + 1        0                1, for the next read
+===================  ===========  ===============  ====================
+
+A core reset clears the flag at every ``clk`` edge at which it is in
+effect, together with ``SYM_COUNT``. A ``STATUS`` read that ends with
+SLVERR returns 0 in every bit. It always meets a core reset, which clears
+the flag, so a gap flagged before that reset is never reported.
+
+An AXI reset leaves the flag as it is, with one exception. A ``STATUS``
+read cut by the AXI reset after the core has answered it may clear the
+flag without returning it, because at the edge of its answer the core
+cannot know whether the answer will reach the master. Let a be the ``clk``
+edge at which the core answers the read (or would answer it) and E3 the
+``aclk`` edge at which the synchronized AXI reset acts (AXI reset above):
+
+* E3 before edge a: the read's answer is dropped and the flag is kept.
+  For a read answered at the fifth ``clk`` edge, E3 is then at most the
+  second ``aclk`` edge after the handshake.
+* E3 at edge a or later, and ``s_axi_rvalid`` and ``s_axi_rready`` both
+  high at an ``aclk`` edge up to and including E3: the response completes,
+  and the read returns the flag and clears it as above.
+* E3 at edge a or later, and the response not completed by E3: the flag
+  may be cleared or kept. A gap that sets it at edge a or later is kept in
+  either case.
+
+The third case is the only window in which a gap can be lost. For a read
+answered at the fifth ``clk`` edge it opens at the third ``aclk`` edge
+after the handshake and lasts as long as the master leaves the response
+waiting. Since E3 comes two ``aclk`` edges after E1, such a read keeps the
+flag when E1 is its handshake edge or earlier, and can lose it only when
+``aresetn`` falls after the handshake edge (or inside its setup window).
 
 Lower sideband
 ~~~~~~~~~~~~~~
