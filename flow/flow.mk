@@ -11,7 +11,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := flow-help
 .PHONY: flow-help
 flow-help:
-	@echo "make -f flow/flow.mk TARGET: part-place, part-handoff, top-place, top-final, handoff, part-checks, top-checks, ..."
+	@echo "make -f flow/flow.mk TARGET: part-place, part-handoff, top-place, top-final, level-handoff, part-checks, top-checks, ..."
 
 # The platform lists its own cells to avoid and overwrites a list set in a
 # design's configuration, so ours goes on the command line. It adds the
@@ -248,7 +248,7 @@ check-utilization-part:
 
 # Spare banks of the grade's levels: their cells, the reach of the
 # partition's grid over every site, and that repair left them tied and
-# untouched
+# untouched. SPARE_USED_top names the spares that an ECO took.
 CHECK_SPARES = python3 scripts/check_spares.py
 SPARE_BANKS_part = 42
 SPARE_BANKS_top = 8
@@ -258,7 +258,7 @@ SPARE_DISTANCE_part = --max-distance 20
 check-spares-part check-spares-top: check-spares-%:
 	mkdir -p $($*_WORK)/checks
 	$(CHECK_SPARES) --def $($*_WORK)/final.def --lef $($*_LEFS) --banks $(SPARE_BANKS_$*) $(SPARE_DISTANCE_$*) \
-	  --report $($*_WORK)/checks/spares.txt
+	  $(if $(SPARE_USED_$*),--eco-used $(SPARE_USED_$*)) --report $($*_WORK)/checks/spares.txt
 
 # Each check must fail on its bad case: the routed partition with its
 # trunk moved onto M3, a register clocked straight from the port, and the
@@ -331,8 +331,8 @@ top-views: top-final
 # top's GDS holds the partitions' layout. The model reads QTAPS from the
 # RTL package, so the package goes beside it as the model expects.
 HANDOFF = $(GRADE_BUILD)/handoff
-.PHONY: handoff
-handoff: top-views check-trunk-part check-trunk-top
+.PHONY: level-handoff
+level-handoff: top-views check-trunk-part check-trunk-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/model $(HANDOFF)/rtl
 	for level in part top; do \

@@ -46,6 +46,9 @@ def main():
     parser.add_argument("--new-cells", nargs=2, metavar=("DEF", "START_DEF"),
                         help="also list the tiles that hold cells of DEF that START_DEF lacks, fill aside,"
                              " and which of them the runs checked")
+    parser.add_argument("--changed-nets", nargs=2, metavar=("DEF", "START_DEF"),
+                        help="also list the tiles that the wiring of nets changed between START_DEF and DEF"
+                             " passes, and which of them the runs checked")
     args = parser.parse_args()
 
     dies = {}
@@ -110,7 +113,70 @@ def main():
               f" ({sum(len(added[t]) for t in hit)} cells), {len(missed)} were not:")
         print("  checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in hit))
         print("  not checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in missed))
+    if args.changed_nets and not failed:
+        layout, start = (net_statements(path) for path in args.changed_nets)
+        scale = units(args.changed_nets[0])
+        touched = {}
+        for name, text in layout.items():
+            if start.get(name) == text:
+                continue
+            for x, y in route_points(text):
+                tile = (int(x / scale // tile_width), int(y / scale // tile_height))
+                touched.setdefault(tile, set()).add(name)
+        changed = {name for names in touched.values() for name in names}
+        hit = sorted(t for t in touched if t in checked)
+        missed = sorted(t for t in touched if t not in checked)
+        print(f"changed nets: {len(changed)} in {len(touched)} tiles; {len(hit)} of these tiles were checked,"
+              f" {len(missed)} were not:")
+        print("  checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in hit))
+        print("  not checked: " + " ".join(f"({c:2d},{r:2d})" for c, r in missed))
     return 1 if failed else 0
+
+
+def units(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS"):
+                return int(line.split()[3])
+    raise ValueError(f"{path}: no UNITS")
+
+
+def net_statements(path):
+    """Each net's statement in the NETS section, by name, with its spacing
+    made even."""
+    nets = {}
+    inside = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                text = " ".join(" ".join(statement).split())
+                nets[text.split()[1]] = text
+                statement = []
+    if not nets:
+        raise ValueError(f"{path}: no nets")
+    return nets
+
+
+def route_points(text):
+    """The wiring's points of a net statement, with '*' taken from the point
+    before it."""
+    points = []
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+        previous = None
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(?:-?\d+\s*)?\)", piece):
+            point = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
+            points.append(point)
+            previous = point
+    return points
 
 
 if __name__ == "__main__":

@@ -1,0 +1,62 @@
+# STATUS.SYM_GAP as bank gates, for scripts/eco_spares.py
+#
+# Register outputs are the scan flops' QN, so most literals come inverted.
+# The change is exactly the synthesized one: set = active & data source &
+# ~valid from u_source's T1 registers, read = a local STATUS read in its
+# answer cycle, clear = read & ~cmd_drop, where cmd_drop = dropped | ~req,
+# next = ~core_rst & (set | gap & ~clear), and answer_rdata[2] takes
+# read & gap on top of its old input.
+
+# existing nets, by a pin of the base layout that is on them
+net valid_n      u_source.valid_q$_DFF_P_ QN
+net active_n     u_source.active_q$_SDFF_PP0_ QN
+net source0_n    u_source.source_q\[0\]$_DFF_P_ QN
+net source1_n    u_source.source_q\[1\]$_DFF_P_ QN
+net exec_n       u_regs.exec$_SDFF_PP0_ QN
+net local_n      u_regs.op_local$_DFFE_PP_ QN
+net write_n      u_bridge.cmd_write$_DFFE_PP_ QN
+net addr2_n      u_bridge.cmd_addr\[2\]$_DFFE_PP_ QN
+net addr3_n      u_bridge.cmd_addr\[3\]$_DFFE_PP_ QN
+net addr4_n      u_bridge.cmd_addr\[4\]$_DFFE_PP_ QN
+net addr5_n      u_bridge.cmd_addr\[5\]$_DFFE_PP_ QN
+# ~req from behind the hold buffer that the bridge's own paths use, since
+# the path from this aclk register to the flag needs the same delay to
+# meet hold at FF with the 30 ps between the clocks
+net request_n    hold6519 Y
+net dropped      _05363_ Y
+net reset_n      _04947_ Y
+net rdata2_old   u_regs.answer_rdata\[2\]$_DFFE_PP_ D
+
+# Buffers carry the nets that run from one bank to another, which a
+# single x1 gate drives slower than 80 ps at SS.
+
+# symbol gap
+gate data_n      NAND2 source1_n source0_n
+gate data_on     NOR2  data_n active_n
+gate set_n       NAND2 data_on valid_n
+gate set_far     BUF   set_n
+
+# STATUS read in its answer cycle
+gate pair        NOR2  exec_n local_n
+gate addr32      NOR2  addr3_n addr2_n
+gate pair32_n    NAND2 pair addr32
+gate write5_n    NAND2 write_n addr5_n
+gate read_high   NOR2  pair32_n write5_n
+gate read_n      NAND2 read_high addr4_n
+gate read_far    BUF   read_n
+
+# clear unless the bridge has dropped the request
+gate kept        NOR2  dropped request_n
+gate kept_n      INV   kept
+gate clear       NOR2  read_far kept_n
+
+# flag
+gate held        OAI21 gap_n clear set_far
+gate next_n      NAND2 held reset_n
+gate next        INV   next_n
+flop gap         next gap_n
+
+# answer register bit 2
+gate rdata2_old_n INV  rdata2_old
+gate rdata2      OAI21 read_far gap_n rdata2_old_n
+move u_regs.answer_rdata\[2\]$_DFFE_PP_ D rdata2
