@@ -51,7 +51,7 @@ handoff-1.0:
 	$(MAKE) handoff-1.0-set
 
 handoff-1.0-set:
-	$(MAKE) -f flow/flow.mk handoff
+	$(MAKE) -f flow/flow.mk level-handoff
 	rm -rf $(BUILD)/handoff-1.0
 	mv $(BUILD)/handoff $(BUILD)/handoff-1.0
 
@@ -161,7 +161,7 @@ handoff-1100:
 	$(MAKE) synth-1100
 	$(MAKE) $(FLOW_1100) part-handoff
 	$(MAKE) place-top-1100
-	$(MAKE) $(FLOW_1100) handoff
+	$(MAKE) $(FLOW_1100) level-handoff
 
 # SLVT share and static IR drop of both routed levels
 vt-check-1100:
@@ -170,6 +170,21 @@ vt-check-1100:
 
 ir-check-1100:
 	$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part_1100/report.json $(BUILD)/signoff/ssbtx_1100/report.json
+
+# Release 1.3: STATUS.SYM_GAP as a metal-only ECO on the grade's base with
+# spare banks (eco/sym_gap.mk). Lock, design description and testbench of
+# its patched tree, and its constraints on the synthesized netlist.
+GAP_TREE_UPDATE = $(MAKE) -f eco/sym_gap.mk gap-tree
+
+.PHONY: function-gap early-gap
+function-gap:
+	$(GAP_TREE_UPDATE)
+	$(SIGNOFF) run signoff/ssbtx_1100_gap.toml --only lock,design,bench --out $(BUILD)/signoff/function_gap
+
+early-gap:
+	$(GAP_TREE_UPDATE)
+	$(MAKE) gap-synth
+	$(SIGNOFF) run signoff/ssbtx_1100_gap.toml --early $(GAP_SYNTH_DIR)/ssbtx/synth.v --out $(BUILD)/signoff/early_gap
 
 # The steps of test and signoff name make through a variable of their own,
 # so that make -n prints their lists instead of running them.
@@ -186,6 +201,7 @@ test:
 	  "grade:$(STEP_MAKE) grade-check" \
 	  "synthesis:$(STEP_MAKE) synth" \
 	  "release 1.1 tree:$(STEP_MAKE) -f eco/eco.mk eco-tree" \
+	  "release 1.3 tree:$(STEP_MAKE) -f eco/sym_gap.mk gap-tree" \
 	  --lane placement --cores 5 \
 	  "model:$(STEP_MAKE) model-test" \
 	  "equivalence of synthesis:$(STEP_MAKE) equiv-part equiv-top" \
@@ -199,26 +215,32 @@ test:
 	  "early sign-off:$(STEP_MAKE) early" \
 	  "1100 synthesis:$(STEP_MAKE) synth-1100" \
 	  "1100 early sign-off:$(STEP_MAKE) early-1100" \
+	  "release 1.3 synthesis:$(STEP_MAKE) gap-synth equiv-gap" \
+	  "release 1.3 early sign-off:$(STEP_MAKE) early-gap" \
 	  --lane function --cores 7 \
 	  "function:$(STEP_MAKE) function" \
 	  "release 1.1 function:$(STEP_MAKE) function-eco" \
 	  --lane 1100 --cores 3 \
 	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \
-	  "function:$(STEP_MAKE) function-1100"
+	  "function:$(STEP_MAKE) function-1100" \
+	  "release 1.3 model:$(STEP_MAKE) -f eco/sym_gap.mk gap-model-test" \
+	  "release 1.3 function:$(STEP_MAKE) function-gap"
 
 # Every level from the netlist to GDS, the sign-off command on each, and the
 # project's own checks of the targets that it doesn't measure: release 1.0,
 # then release 1.1, the ECO on release 1.0's routed top, in one lane, and
-# the 1100 MHz grade in the other. It runs outside CI; every step runs, and
-# its failures are the next work.
-# The long-life grade fragment and release 1.1's patched tree are written
-# before the lanes start, because both lanes read them and two writers
-# would clash.
+# in the other release 1.3, the 1100 MHz grade's base with spare banks and
+# then the metal-only ECO on its routed top. Release 1.2, the grade without
+# spares, is built from its own release commit. It runs outside CI; every
+# step runs, and its failures are the next work.
+# The long-life grade fragment and the patched trees are written before the
+# lanes start, because both lanes read them and two writers would clash.
 signoff:
 	scripts/run_lanes.sh \
 	  --first \
 	  "long-life grade fragment:$(STEP_MAKE) grade" \
 	  "release 1.1 tree:$(STEP_MAKE) -f eco/eco.mk eco-tree" \
+	  "release 1.3 tree:$(STEP_MAKE) -f eco/sym_gap.mk gap-tree" \
 	  --lane release \
 	  "synthesis:$(STEP_MAKE) synth" \
 	  "partition layout:$(STEP_MAKE) -f flow/flow.mk part-handoff" \
@@ -252,9 +274,19 @@ signoff:
 	  "top layout:$(STEP_MAKE) $(FLOW_1100) top-final" \
 	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100.toml --out $(BUILD)/signoff/ssbtx_1100" \
 	  "top checks:$(STEP_MAKE) $(FLOW_1100) top-checks test-top-checks check-floorplan-top" \
-	  "hand-off set:$(STEP_MAKE) $(FLOW_1100) handoff" \
+	  "hand-off set:$(STEP_MAKE) $(FLOW_1100) level-handoff" \
 	  "Vt mix:$(STEP_MAKE) vt-check-1100" \
 	  "IR drop of both levels:$(STEP_MAKE) ir-check-1100" \
 	  "scan simulation:$(STEP_MAKE) scan-sim-1100" \
 	  "reset simulation:$(STEP_MAKE) reset-sim-1100" \
-	  "equivalence of synthesis:$(STEP_MAKE) equiv-part-1100 equiv-top-1100"
+	  "equivalence of synthesis:$(STEP_MAKE) equiv-part-1100 equiv-top-1100" \
+	  "release 1.3 model:$(STEP_MAKE) -f eco/sym_gap.mk gap-model-test" \
+	  "release 1.3 synthesis:$(STEP_MAKE) gap-synth equiv-gap" \
+	  "release 1.3 ECO layout:$(STEP_MAKE) -f eco/sym_gap.mk gap-layout test-gap-route test-gap-route-check" \
+	  "release 1.3 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100_gap.toml --out $(BUILD)/signoff/ssbtx_1100_gap" \
+	  "release 1.3 checks:$(STEP_MAKE) -f eco/sym_gap.mk gap-checks" \
+	  "release 1.3 IR drop of both levels:$(STEP_MAKE) -f eco/sym_gap.mk gap-ir-check" \
+	  "release 1.3 scan simulation:$(STEP_MAKE) -f eco/sym_gap.mk gap-scan-sim" \
+	  "release 1.3 reset simulation:$(STEP_MAKE) -f eco/sym_gap.mk gap-reset-sim" \
+	  "release 1.3 DRC draws:$(SIGNOFF_TURN) $(STEP_MAKE) -f eco/sym_gap.mk gap-drc-draws" \
+	  "release 1.3 hand-off set:$(STEP_MAKE) -f eco/sym_gap.mk gap-handoff"
