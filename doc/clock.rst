@@ -298,3 +298,109 @@ which keeps only +14.9 ps timed flat at 909 ps (timing page, Period).
 Every register must also stay within 30 ps of its level's mean arrival, so
 a register skewed on purpose uses up the same window as the tree's own
 spread.
+
+Spare flops (release 1.3)
+-------------------------
+
+Each spare bank of release 1.3's base holds one scan flop (floorplan page,
+Spare banks). The spare stage connects its clock pin to the net of the
+``clk`` port before the tree is built, and its scan enable to ``scan_en``.
+The tree builder therefore takes it as a sink like any other register, on
+the free clock, and the stitching puts it into a chain by its place. Its D
+input stays on the bank's tie-low net until a change uses it. A change that
+needs a register then rewires only D and adds loads to QN, and finds the
+register already clocked, balanced and in a chain (design review page,
+E3). A spare flop behind a clock gate would only serve a change with that
+gate's enable, so all of them are on the free clock, and a change that
+needs an enable builds it in logic.
+
+The flops are the only spares without ``dont_touch``, since the tree
+builder stops on a ``dont_touch`` flop. The spare report finds each of
+them on its own master and in its place on the routed layouts of both
+levels, so no repair touched them.
+
+Partition
+~~~~~~~~~
+
+The 42 spare flops add as many sinks to the free clock, which now clocks
+158 registers against 116, and make up 1.3% of the partition's 3,251
+register clock pins. They lie on the bank grid, so the free clock now
+reaches the whole core. The base is a new layout, and its figures
+move for that reason as well.
+
+=========================================  =============  =============
+figure, own checks                         g1100-part-03  g1100-part-04
+=========================================  =============  =============
+register clock pins                        3,209          3,251
+on the free clock                          116            158
+registers, farthest from the mean, SS                     14.0 ps
+registers, farthest from the mean, FF                     9.0 ps
+SRAM clock pins, from the registers'                      24.0 ps
+mean, SS
+clock gates against the free clock, SS     -5.0 to +0.5   -4.8 to +2.1
+clock gates against the free clock, FF     +0.9 to +4.5   +0.9 to +6.8
+trunk on M5 and M6                         96.7%          97.2%
+=========================================  =============  =============
+
+Blank cells were not recorded on that run. The limits are 30 ps for the
+registers, 50 ps for the SRAMs, 10 ps for each gate and 90% for the trunk.
+Every check passes, and the nearest to its limit is the coefficient gate
+at FF, 6.8 ps after the free clock.
+
+The partition's 16 chains hold 203 or 204 flops, 3,251 in all with the 42
+spares, where the grade had 200 or 201.
+
+Top
+~~~
+
+The top's 8 spare flops hang on ``clk`` in the same way and join its 7
+``clk`` chains. The ``aclk`` chain keeps its 91 flops.
+
+With the banks the top's placement changed, and the tap rule failed in a
+case that the earlier layouts did not have. In the first top with banks
+(run g1100-top-04) four registers, ``u_source.symbols[16]`` and ``[19]``
+and ``u_window.centre[1]`` and ``[3]``, were placed in the channel between
+partitions 0 and 1, at about (135, 136) um, outside every region. Such a
+register went to the nearest tap of any kind, which there was the tone
+gate's own tap. The tree builder then put the gate's ICG a level
+(``clkbuf_0`` and a leaf buffer) behind that tap, and all 99 of the tone's
+registers came out late. ``u_tone.magnitude1[7]`` lay 53.0 ps from the
+mean at SS and 42.0 ps at FF, and the check failed. In g1100-top-03 and
+release 1.0 each gate's own tap drove its ICG alone.
+
+A register outside the regions now goes to the nearest of the six region
+taps (the four partitions', the north channel's and the west region's
+free tap) and never to a clock gate's or an SRAM's own tap
+(``flow/scripts/top_clock_tree_pre.tcl``). Release 1.0's layouts come out
+byte for byte as before with the change. On the layout built with it (run
+g1100-top-05) every check passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure, top's clock check of g1100-top-05
+     - SS
+     - FF
+   * - skew between the partition clock pins
+     - 0.7 ps
+     - 0.5 ps
+   * - partition registers (pin and view latency)
+     - 429.0 ps
+     - 235.9 ps
+   * - top core registers, mean
+     - 431.8 ps
+     - 242.9 ps
+   * - top core registers, farthest from the mean
+     - 14.0 ps (``u_cfg_repeater.east_addr[1]``)
+     - 19.5 ps (the same register)
+   * - ``aclk`` registers against ``clk`` registers
+     - +8.5 ps
+     - -12.2 ps
+
+Of the top's trunk wire, 96.6% lies on M6 and M7. The ``clk`` chains hold
+155 flops each, where the grade had 153 to 156. In g1100-top-03
+``aclk``'s registers were +8.4 ps from ``clk``'s at SS and -11.8 ps at
+FF, against the check's 15 ps. The metal-only ECO of release 1.3 leaves
+the tree as it is, and its layout gives the same figures but for
+``aclk`` at SS, +8.6 ps (run gap-04).

@@ -6,7 +6,8 @@ by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan added the
 cases S1 to S5, and the changes after the RTL freeze and after release 1.0
 were reviewed in the same way (A1 to A4, B1 to B5, C1 to C3), and so was
-the 1100 MHz speed grade after release 1.1 (D1 to D4). Each table keeps the
+the 1100 MHz speed grade after release 1.1 (D1 to D4), and the spare banks
+and the metal-only ECO after release 1.2 (E1 to E5). Each table keeps the
 failing cases, the fix taken and the test or run that covers it.
 
 .. list-table::
@@ -246,3 +247,47 @@ grade's limits were fixed as the table states.
      - The floorplan check holds the placed partition to 44 to 48% (46.6% at 1.0 GHz in CI's placement), which leaves about 3% more area for what the faster clock's repair adds. At 1.0 GHz the repair during placement alone added 25% to the synthesized area (run part-03).
      - The grade's check has its own window with a written reason (floorplan page, 1100 MHz speed grade). 48% after routing is a floor for die cost, and the routing overflow is watched.
      - the floorplan check on the grade's placed partition (46.4% in a window of 44 to 50%); the routed utilization in the sign-off of ``ssbtx_part_1100`` (48.1%, run g1100-part-03)
+
+Spare banks and the metal-only ECO (release 1.3)
+------------------------------------------------
+
+The plan of release 1.3, which lays the grade out again with spare banks
+and makes ``STATUS.SYM_GAP`` on that base in metal alone, was reviewed in
+the same way. The reviewer, new to the plan, read it against the released
+RTL, the run records of release 1.1's ECO and of the grade, the project's
+own checks and the kit's Liberty. The plan was fixed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The core answers a ``STATUS`` read at a ``clk`` edge about half an ``aclk`` cycle before the slave first samples the answer. If ``aresetn`` falls between the handshake and the response, or while ``s_axi_rvalid`` waits for ``s_axi_rready``, the core has already cleared ``SYM_GAP`` and the master never sees it. No RTL can keep the rule that an AXI reset leaves the flag and loses no gap.
+     - The interface page states that a ``STATUS`` read cut by an AXI reset after the core has answered may clear the flag without returning it, and that every other AXI reset leaves it (Symbol gap flag, with the window edge by edge). The flag is cleared only when the bridge passes the answer on, so a read withdrawn before the answer keeps it.
+     - ECO bench run ``gap_axi`` (``+test=reset_axi,format_power,gap_axi``): ``STATUS`` reads cut by ``aresetn`` at each point of the access, either outcome accepted only inside the window
+   * - E2
+     - serious
+     - Release 1.1's ECO stage routed each net whose pins had changed again from scratch, over all layers. Its runs put new nets on M6 beside the trunk (eco-03, eco-05), a route held to M2 to M5 redid every net above it, 63 clock nets and the trunk among them (eco-04), and fill was taken out and placed again. The gap flag adds loads to existing nets (source and bridge registers, register decode, core reset), so that stage fails ``[frozen]`` with M6 and up held and ``base_layers`` kept.
+     - The ECO keeps every existing wire, adds or cuts segments on M1 to M5 alone and joins a net only at a pin or at a via below M6. The changed nets are routed in a session from the base's DEF with every other net held as fixed special wiring, the result is spliced back, and fill stays (plan, Spare banks and a metal-only ECO).
+     - ``[frozen]`` of ``ssbtx_1100_gap`` with ``base_layers`` kept and V5 to M9 held; the ECO's figures, 39 nets rerouted and the masks of M2 to M5 and V1 to V4 changed, with no wire on M1 and every layer from V5 up as in the base (run gap-04)
+   * - E3
+     - minor
+     - Spare flops outside every chain fail the own scan check (scan flops in no chain) at both levels and break full scan. Adding the ECO's flop to a chain later makes that chain longer and, since the scan twin drives from its inverting output, flips its polarity at ``scan_out``. New QN to SI links would also risk hold at FF.
+     - The spare flops hang on the ``clk`` tree and are stitched into their level's chains in the base, D tied low. An ECO rewires only D and adds loads to QN. The partition's chains hold 203 or 204 flops (clock page, Spare flops).
+     - the own scan check and the scan shift simulation through every chain of the routed netlists of the base and the ECO (72 chains and 14,180 flops in both, the chain through ``spare_01_flop`` at 155 flops in both); hold at FF in the sign-off of both levels of the base and of ``ssbtx_1100_gap`` (+13.4 ps in g1100-part-04, +10.2 ps in g1100-top-05 and +9.3 ps in gap-04)
+   * - E4
+     - minor
+     - ``SYM_COUNT`` counts from registers loaded one edge after ``sym_valid`` is sampled. A flag built from those registers is set one edge after "the edge that samples such a cycle", so a bench written from that text fails at the clearing edge. Setting it at the sampling edge would put the port, with its 450 ps input budget, on a spare flop.
+     - The flag is set at the edge at which ``SYM_COUNT`` would count the cycle, and the interface page states the clearing boundary from that edge (Symbol gap flag, with a table of the edges around a read's answer).
+     - ECO bench run ``gap_flag`` (``+test=gaps,format_change,gap_flag``): a gap at the clearing edge and at the edges on either side of it
+   * - E5
+     - minor
+     - A minimum-size spare NAND2 reaches the 80 ps limit at SS with about 1.6 fF, one input pin and 6 um of wire. On a 20 um net from a bank a NAND2xp33 gives 147 ps (the kit's LVT Liberty at SS, 20 ps at the input).
+     - The bank gates are x1 or stronger, which give 50 to 59 ps on that net (floorplan page, Spare banks).
+     - sign-off electrical of ``ssbtx_1100_gap`` (worst signal transition 73.6 ps at SS, at ``spare_00_aoi22/B1``, run gap-04); the spare report's list of each bank's cells (runs g1100-part-04 and g1100-top-05)

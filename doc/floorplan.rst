@@ -300,3 +300,124 @@ filled 46.4% (run g1100-part-03). The 1.0 GHz layout keeps 44 to 48%.
 
 The grade's routed partition fills 48.1% of its core in the grade's
 sign-off (run g1100-part-03).
+
+Spare banks (release 1.3)
+-------------------------
+
+From release 1.3 the grade's layouts hold banks of spare cells, so that a
+later change of function can be made in metal (plan, Spare banks and a
+metal-only ECO). ``flow/scripts/spare_banks.tcl`` places them after the
+first global placement, when every other cell can still move, and before
+the chains are stitched. Figures in this section come from the spare report
+(``scripts/check_spares.py``) and the own checks of runs g1100-part-04 and
+g1100-top-05, unless they name another run.
+
+Bank
+~~~~
+
+A bank is one row of eleven LVT cells, named ``spare_NN_<kind>`` after the
+bank's number and the kind, from west to east:
+
+=======  ==========  ===========  ====================================
+kind     cell        width (um)   use
+=======  ==========  ===========  ====================================
+tielo    TIELOx1     0.162        drives the bank's tie-low net
+nand2    NAND2x1     0.324
+nor2     NOR2x1      0.324
+aoi22    AOI22x1     0.540
+oai21    OAI21x1     0.432
+xor2     XOR2x1      0.648
+inv1     INVx1       0.162
+inv2     INVx2       0.216
+buf2     BUFx2       0.270
+flop     SDFHx1      1.350        the kit's scan flop, as elsewhere
+tiehi    TIEHIx1     0.162        output left open, a spare constant 1
+=======  ==========  ===========  ====================================
+
+Two free sites (0.108 um) are left between neighbours, so that a later
+change can still reach every pin. The cells take 4.590 um and the ten gaps
+1.080 um, so a bank is 5.67 um long and one row high.
+
+A spare usually ends up some way from the logic that it serves, so the
+gates are x1 or stronger. On a 20 um net (about 4 fF) the x1 gates give
+50 to 59 ps of transition at SS on their slowest input, against the
+specification's 80 ps (the kit's LVT Liberty tables, 20 ps at the input).
+A NAND2xp33 gives 147 ps on the same net (design review page, E5).
+
+Every gate input and the flop's D are on the bank's tie-low net. The flop's
+clock and scan enable are on ``clk`` and ``scan_en`` (clock page, Spare
+flops). The banks are placed fixed, so the placement that follows works
+round them. The combinational spares, the tie cells and the tie nets are
+``dont_touch``, so that no repair resizes, buffers or removes them. The
+flop is the exception, because the tree builder stops on a ``dont_touch``
+flop. The spare report checks every bank on the routed layout: each spare
+present on its own master and fixed, the inputs of every unused spare on
+the tie-low net, unused outputs open, and the flops on the clock, the scan
+enable and the chains. It passes at both levels of the base, so no repair
+touched a spare. ``make -f tests/spares.mk test-check-spares`` shows that
+it fails on a bad case, the routed partition with one NAND2 resized, one
+NOR2 input cut from its tie net and the banks near the middle of the core
+removed.
+
+Partition
+~~~~~~~~~
+
+The partition has 42 banks on a 6 by 7 grid over the core
+(``SPARE_GRID``). Each bank goes to the free span of a row nearest to the
+centre of its grid cell, at least 4 um clear of the SRAMs
+(``SPARE_MACRO_MARGIN``), whose pins need the room for their hold buffers.
+The bank centres lie 15.6 um apart across the core and 18.1 um apart
+from south to north.
+
+The plan asks for every standard-cell site within about 20 um of a spare,
+and the spare report checks that limit. Along a row of banks about 10 um
+lies between two banks, and half of it, added to half the 18.1 um between
+two rows, gives about 14 um. The farthest site, in the south-east corner
+of the core, is 14.31 um from a spare (Manhattan, from site
+centre to cell centre).
+
+=======================================  ========  =========================
+figure                                   value     source
+=======================================  ========  =========================
+banks                                    42        spare report
+spare cells                              462       spare report
+share of the planned 30,000 cells        1.5%      plan (Sizes)
+share of sign-off's count of 28,126      1.6%      sign-off of g1100-part-03
+share of the 45,445 cells in the         1.0%      spare report
+layout, buffers included
+farthest site from a spare               14.31 um  spare report
+routed utilization                       48.1%     own utilization check
+=======================================  ========  =========================
+
+The banks hold 52 um2 of cells (42 times 4.59 by 0.27 um), 0.4% of the
+core. The routed partition fills 48.1% of its core, as in run
+g1100-part-03, so it keeps the specification's 48% floor.
+
+Top
+~~~
+
+The top has 8 banks. It has no distance target, so they sit where a
+change is most likely. Four are in the west region, each at the centre of one
+module's cells after the first placement (``SPARE_MODULES``). Two each lie
+in the north channel and in the south strip (``SPARE_POINTS``), at a
+third and two thirds of the way from the west region to the east edge.
+Banks keep 1 um from the SRAMs and partitions, as the rows do.
+
+====  ======================  =================  ===========================
+bank  place                   centre (um)        note
+====  ======================  =================  ===========================
+00    ``u_regs``              (24.86, 136.22)
+01    ``u_bridge``            (18.71, 137.84)
+02    ``u_axi_slave``         (17.25, 144.31)
+03    ``u_source``            (33.66, 118.67)    18 um from its target,
+                                                 which the pattern SRAMs
+                                                 cover
+04    north channel           (173.25, 142.97)
+05    north channel           (308.85, 142.69)
+06    south strip             (173.25, 4.72)
+07    south strip             (308.85, 4.72)
+====  ======================  =================  ===========================
+
+The 88 spare cells are 2.1% of the 4,159 cells that sign-off counts at the
+grade's top (run g1100-top-03), where the plan asked for about 2%. The
+farthest site lies 200.7 um from a spare, in the east strip.

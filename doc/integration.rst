@@ -322,3 +322,197 @@ holds the same files as release 1.1's set, made from the grade's layouts.
 The grade's functional constraints (``ssbtx_1100_func.sdc``,
 ``ssbtx_part_1100_func.sdc``) come with the common files that they read and
 ``ssbtx_speed.sdc``. None of it is committed.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1100 MHz grade laid out again with banks of spare cells
+at both levels, and one change made on that base in metal alone, the flag
+``STATUS.SYM_GAP``. Outline, pins, budgets, clocks, resets and every other
+register are those of release 1.2. The scan chains change: each
+partition's 16 chains now hold 203 or 204 flops instead of 200 or 201, and
+the top's seven ``clk`` chains hold 155 flops each instead of 153 to 156,
+since the spare flops are stitched in (clock page, Spare flops). Scan
+patterns of release 1.2 do not fit release 1.3.
+
+Symbol gap flag
+~~~~~~~~~~~~~~~
+
+``SYM_GAP`` is bit 2 of ``STATUS`` (0x000C). It tells the driver that the
+data source has left out at least one cycle of symbols since the last
+``STATUS`` read, while the block was transmitting data. A gap is a cycle
+with ``sym_valid`` low while ``CTRL.TX_EN`` is 1 and ``SOURCE`` selects data,
+and it goes out to the DAC as 16 blank symbols. ``SYM_COUNT`` counts the
+cycles that carried symbols, so it cannot show a single gap. Cycles while
+the transmitter is disabled, while another source is selected or during a
+core reset are not gaps. The interface page gives the exact edges (Symbol
+gap flag).
+
+Every ``STATUS`` read returns the flag and clears it, a read made for
+``dac_valid`` or ``TONE_BUSY`` as well. A driver that polls ``TONE_BUSY``
+must therefore keep bit 2 of each read, for example by ORing it into a
+copy of its own. A gap in the cycles
+around a read is reported by that read or by the next one. If the source
+starts after ``TX_EN`` is set, the cycles before its first symbols are
+gaps too, so the driver should read ``STATUS`` once after the stream has
+started and ignore bit 2 of that read.
+
+A core reset clears the flag, and a gap before the reset is never
+reported. A ``STATUS`` read during a core reset ends with SLVERR and
+returns 0.
+
+An AXI reset leaves the flag, with one exception. A ``STATUS`` read that
+the AXI reset cuts after the core has answered may clear the flag without
+returning it, because the core cannot know at the edge of its answer
+whether the answer will reach the master. That can happen only when
+``aresetn`` falls after the read's handshake, or inside the setup window
+of its edge, and before the response completes. After an AXI reset that
+may have cut a ``STATUS`` read, the driver should count the interval since
+its last completed ``STATUS`` read as unknown.
+
+The flag exists only in release 1.3 of the 1100 MHz grade. Releases 1.0,
+1.1 and 1.2 read bit 2 as 0, the same value as no gap, and no register
+tells release 1.3 apart from release 1.2 (``ID`` and ``PARAMS`` are the
+same). The driver must therefore know from the chip which release it
+runs on.
+
+Clocks
+~~~~~~
+
+``clk`` and ``aclk`` keep the grade's periods, pins and edges, and the two
+clock pins may still be 20 ps apart. The top's tree is built again on the
+base with one change to its tap rule (clock page, Spare flops), and the
+ECO leaves it as it is. From the top's clock check:
+
+==================================================  ==============  ==============  ==============
+figure                                              release 1.2     base            ECO
+                                                    (g1100-top-03)  (g1100-top-05)  (gap-04)
+==================================================  ==============  ==============  ==============
+``clk`` insertion delay to the top's registers, SS                  431.8 ps        431.8 ps
+``clk`` insertion delay to the top's registers, FF                  242.9 ps        242.9 ps
+``aclk`` registers against ``clk`` registers, SS    +8.4 ps         +8.5 ps         +8.6 ps
+``aclk`` registers against ``clk`` registers, FF    -11.8 ps        -12.2 ps        -12.2 ps
+skew between the four partition clock pins, SS                      0.7 ps          0.7 ps
+skew between the four partition clock pins, FF                      0.5 ps          0.5 ps
+==================================================  ==============  ==============  ==============
+
+The check allows 15 ps between ``aclk``'s and ``clk``'s registers, so
+2.8 ps are left at FF.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets at the pins are release 1.2's. Under their 1.0 ns bound the
+reset paths are the top's worst setup paths, with ``rst_n`` at +59.1 ps
+in the sign-off of g1100-top-05 and of the ECO (+50.4 ps in release 1.2).
+
+The partition's timing model against flat timing on the base's layouts,
+as for release 1.2 above (``make -f flow/flow.mk port-slack GRADE=1100
+FLOW_CORES=4``, run g1100-top-05 with the views of g1100-part-04;
+function mode, worst over the four partitions):
+
+==================  ===========  ===========  ===========  ===========
+worst slack, ps     SS flat      SS model     FF flat      FF model
+==================  ===========  ===========  ===========  ===========
+input setup         107.2        112.3        273.1        272.9
+input hold          48.8         54.2         14.4         16.4
+output setup        96.1         94.2         335.9        334.2
+output hold         104.4        104.2        48.6         48.5
+==================  ===========  ===========  ===========  ===========
+
+On input hold the model is optimistic by 5.4 ps at SS and 2.0 ps at FF
+(4.4 and 3.7 ps in release 1.2), on paths from the top's scan ports. At SS
+it is also optimistic on input setup. The worst flat path is a scan input
+into partition 1 (``scan_in[34]``) at 107.2 ps, while the model's worst
+is a window path at 112.3 ps, so the model gives that scan path at least
+5.1 ps more than flat timing does. The same report on the ECO's top is
+within 0.6 ps of the base's.
+
+IR drop
+~~~~~~~
+
+The budget is release 1.2's, 0.5% in a partition and 1.5% at the top,
+with the SRAM power scaled to the clock.
+
+=======================  ===========  ========  ================================
+level                    power at TT  IR drop   run
+=======================  ===========  ========  ================================
+``ssbtx_part`` (each)    27.0 mW      0.405%    g1100-part-04 sign-off
+``ssbtx``, all levels    124.2 mW     1.475%    g1100-top-05 and gap-04 sign-off
+sum of the two drops                  1.880%    own check of both reports
+=======================  ===========  ========  ================================
+
+The top keeps 0.025 points of its 1.5%. The ECO's drop is the base's,
+since it adds no cell. Both drops are estimates, because the SRAMs enter
+as fixed power.
+
+Spare banks
+~~~~~~~~~~~
+
+The base holds spare cells for the changes that may follow tape-out. Each
+bank holds eleven LVT cells: NAND2x1, NOR2x1, AOI22x1, OAI21x1, XOR2x1,
+INVx1, INVx2, BUFx2, one scan flop (SDFHx1) and the tie cells TIELOx1
+and TIEHIx1. Every input and the flop's D are tied low, the TIEHIx1
+output is an open constant 1, and the flop is on ``clk``, ``scan_en`` and a
+chain. The floorplan page gives the bank, the places and the drive (Spare
+banks).
+
+=========  =====  ===================================================
+level      banks  places
+=========  =====  ===================================================
+partition  42     6 by 7 grid over the core, every standard-cell site
+                  within 14.31 um of a spare
+top        8      00 to 03 in the west region, at ``u_regs``,
+                  ``u_bridge``, ``u_axi_slave`` and ``u_source``, 04 and
+                  05 in the north channel, 06 and 07 in the south strip
+=========  =====  ===================================================
+
+A change uses them as release 1.3's did (plan, Spare banks and a
+metal-only ECO). The RTL change is a patch in ``eco/``, applied to a copy
+of the tree and synthesized. The synthesized change is written as bank
+gates, and ``scripts/eco_spares.py`` puts the gates of each type on free
+spares near their fan-in, at the least total distance, and writes the pin
+edits. The script knows NAND2, NOR2, OAI21, inverters and buffers (a
+BUFx2, or an XOR2 with B low). A change that needs an XOR2 or an AOI22 of
+its own adds that form to it. The new nets are routed on M1 to M5 with
+every other net held, and ``scripts/eco_splice.py`` splices them into the
+base. The spare report (``scripts/check_spares.py``), given the spares
+that the change uses, checks that they are wired and that the rest are
+still tied. The change needs a sign-off configuration of its own with a
+``[frozen]`` table, as ``signoff/ssbtx_1100_gap.toml`` has.
+
+A spare flop has no reset and runs on the free clock, so a change builds
+its reset and any enable in logic, as ``SYM_GAP`` does. Its output is QN.
+A change rewires only its D and adds loads to QN, so that its chain keeps
+its length and polarity.
+
+A metal-only change of the top keeps V5 and the layers above it. They
+carry the top's clock trunks and long channel wires (M6 and M7) and the
+power grid (M8 and M9), and a change routed over them would shift the
+balance of the clocks. A change that cannot be routed on M1 to M5 needs
+new masks above them and is no longer a metal-only change. The partition
+is one hardened block placed four times, so a change inside it changes all
+four instances, the partition's views and the top that reads them.
+
+Release 1.3 uses 20 spares of the top's banks 00 to 03 (run gap-04). Of
+those four banks' 16 NAND2, NOR2, AOI22 and OAI21 cells, 2 are left (the
+AOI22 of banks 02 and 03), with 5 of their 8 inverters, their 4 XOR2, 2
+of their 4 buffers and 3 of their 4 flops. The north and south banks and
+every bank of the partition are unused, and 68 of the top's 88 spares are
+still tied.
+
+Hand-off set of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f eco/sym_gap.mk gap-handoff`` writes release 1.3's set into
+``build/gap/handoff/``, with a checksum of every file in ``MANIFEST.md5``.
+Its ``base/`` folder holds the base's set of both levels, as ``make
+handoff-1100`` writes it into ``build/g1100/handoff/``, and the spare
+reports of both levels. Its ``eco/`` folder holds the ECO's top: database,
+DEF, GDS, netlist, SPEF, LEF and timing views at SS, TT and FF, the
+constraints by mode, the trunk and spare reports, the gates file, the
+mapping, the pin edits, the route report with the masks that changed, and
+the patched reference model. The partitions of release 1.3 are those of
+``base/``. Release 1.2's set is built from its release commit, 8f481da,
+since the grade's configurations on the main branch are now release 1.3's
+base. None of it is committed.

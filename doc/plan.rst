@@ -257,3 +257,141 @@ has slack. Such an RTL change must keep the cycle behavior of every port
 and the latency of 11 cycles. Like release 1.1's changes it is a patch
 that ``make`` applies to a copy of the RTL, and its commit names the
 timing report that asked for it.
+
+Spare banks and a metal-only ECO (release 1.3)
+----------------------------------------------
+
+None of our layouts up to release 1.2 holds spare cells, so every change
+of function has needed new base layers. A block in production keeps spares
+for the changes that come after tape-out. Release 1.3 therefore lays the
+1100 MHz grade out again with banks of spare cells at both levels, signs
+that base off, and makes a first change on it in metal alone. The change
+is small, and it serves mainly to prove the banks and the flow that uses
+them.
+
+Base with spare banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The base is the grade with spare banks (runs g1100-part-04 and
+g1100-top-05). It signs off with the grade's configurations,
+``signoff/ssbtx_part_1100.toml`` and ``signoff/ssbtx_1100.toml``, whose
+locked limits do not change. The banks are made by a stage of their own,
+``flow/scripts/spare_banks.tcl``, which runs after the first global
+placement in ``flow/scripts/scan_stitch.tcl`` and before the chains are
+stitched, so that the spare flops join the chains like every other flop.
+Its settings stand under placement in ``flow/part/config_1100.mk`` and
+``flow/top/config_1100.mk``. Releases 1.0 and 1.1 set none of them, so
+their layouts come out as before. Release 1.2's layouts have no spares
+and are built from its release commit, 8f481da.
+
+Each bank holds the gates that a small change needs most often, one scan
+flop and two tie cells. The partition has 42 banks on a regular grid, and
+the top has 8, beside the modules of the west region and in the north
+channel and the south strip. The floorplan page gives their contents,
+places and share of the cells (Spare banks), and the clock page what the
+spare flops do to the trees and chains (Spare flops).
+
+Symbol gap flag
+~~~~~~~~~~~~~~~
+
+The change is ``STATUS`` bit 2, ``SYM_GAP``, a sticky flag for the radio
+unit's software. With ``TX_EN`` set and ``SOURCE`` on data, a cycle sampled
+with ``sym_valid`` low is sent as 16 blank symbols, and ``SYM_COUNT`` alone
+cannot show one such gap. The flag is set at the edge at which
+``SYM_COUNT`` would have counted the cycle, and a ``STATUS`` read returns it
+and clears it. The interface page gives the exact edges and what each reset
+does (Symbol gap flag). Every other bit, register and port keeps release
+1.2's behavior, and the latency stays 11 cycles.
+
+In the RTL the change is one register, ``u_regs.sym_gap``, and its cone.
+It is set from ``u_source``'s T1 registers, the ones that count
+``SYM_COUNT``. Setting it an edge earlier would take ``sym_valid``, with its
+450 ps input budget, straight to a spare flop (design review page, E4).
+The flag reaches the read data as one OR term into the D input of
+``answer_rdata[2]``, so the rest of the answer multiplexer stays as it is.
+The RTL, model and bench changes are ``eco/sym_gap_rtl.patch``,
+``eco/sym_gap_model.patch`` and ``eco/sym_gap_bench.patch``, which
+``eco/sym_gap.mk`` applies after the DAC format's patches to a copy of the
+tree. The ECO signs off with ``signoff/ssbtx_1100_gap.toml`` and
+``designs/ssbtx_1100_gap.json``.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We write the synthesized change as bank gates in ``eco/sym_gap.gates``:
+six NAND2, six NOR2, two OAI21, two buffers, three inverters and one
+flop. ``scripts/eco_spares.py`` gives each gate a free spare that can take
+it, so that the gates of each type lie as near the mean place of their
+fan-in as they can in total (the Hungarian method), a stand-in counting
+as 10 um farther than a spare of the gate's own kind. The two buffers carry
+the nets that run from one bank to another, which an x1 gate alone drove
+slower than 80 ps at SS. A spare of another
+kind can stand in when the inputs that it does not need stay on the bank's
+tie-low net:
+
+==========  ================================================
+gate        spares that can take it
+==========  ================================================
+NAND2       NAND2, OAI21 with A2 low, or AOI22 with B1 and B2
+            low
+NOR2        NOR2, or AOI22 with A1 and A2 joined and B1 and B2
+            joined
+OAI21       OAI21
+buffer      BUFx2, or XOR2 with B low
+inverter    INVx1, INVx2
+==========  ================================================
+
+The change takes 20 spares, all from the four banks of the west region
+(00 to 03). The new register is ``spare_01_flop``, which the base already
+has on the ``clk`` tree and in a scan chain. Only its D input is rewired
+and its QN output gains loads, so its chain keeps its length and its
+polarity at ``scan_out`` (design review page, E3).
+
+Masks
+~~~~~
+
+Of the top's layers the ECO may change only M1 to M5 and the vias
+between them:
+
+=====================  ============  =======================================
+layers                 in the ECO    what they carry
+=====================  ============  =======================================
+cells and fill         held          every cell in its place, fill included
+M1 to M5, V1 to V4     may change    cell pins, signal wires, the new
+                                     connections
+V5, M6, V6, M7         held          the top's clock trunks and long channel
+                                     wires, the M6 and M7 straps
+V7, M8, V8, M9         held          the power mesh
+=====================  ============  =======================================
+
+M6 and up are held because the balance of the clocks and the power grid
+rest on them. Release 1.1's ECO stage routed each net whose pins had
+changed again from scratch, over all layers. In its run eco-03 new wires
+ran on M6 beside the south trunk and ``aclk`` came to -15.2 ps from
+``clk`` at FF, against -14.6 ps before and the clock check's 15 ps. In
+eco-04 the route was held to M2 to M5, and the router took up every net
+outside that range again, 63 clock nets among them, which put ``aclk`` at
+-27.1 ps (``runs/eco-01-08.rst``). The gap flag adds loads to existing
+nets (source and bridge registers, the register decode, the core reset),
+so a stage like that one would move wires on M6 and M7 too (design review
+page, E2).
+
+The ECO therefore keeps every existing wire, adds or cuts segments on M1
+to M5 alone, and joins an existing net only at a pin or at a via below M6.
+The changed nets are routed in a session of their own from the base's DEF,
+with every other net held as fixed special wiring, and
+``scripts/eco_splice.py`` splices the new wiring back into the base. Fill
+stays where it is. Such a change costs the nine masks from M1 to M5 and
+leaves the base layers and the eight masks from V5 up as they are. The
+partitions and their views are the base's.
+
+Sign-off
+~~~~~~~~
+
+``signoff/ssbtx_1100_gap.toml`` includes the grade's locked top limits.
+Its ``[frozen]`` table starts from the base's routed top and keeps the
+ports, pins, pin order, outline and base layers, with every wire and via
+from V5 to M9 held. Its own goals are no cell added, removed, resized or
+moved, a latency of 11 cycles, 16 symbols a cycle and the outline. The
+ECO must pass it and every own check of the top, flat timing at 909 ps
+among them.
