@@ -43,3 +43,10 @@ g1100-top-01,ssbtx,85fda34ee176,routed,36.5,0.0,10.0,1,0,,,1100 MHz grade: first
 g1100-top-02,ssbtx,85fda34ee176,routed,36.5,0.0,10.0,1,0,,,on the views of g1100-part-02 at 4 threads; own checks pass: aclk +5.7 ps at SS and -12.8 ps at FF; flat +17.3 ps setup and +10.7 ps hold
 g1100-part-03,ssbtx_part,a4eff0b01ccb,sign-off,10.8,0.0,8.6,2,0,5340,48.1,free clock brought in by threshold voltage on the routed partition (8 buffers and 3 clock gates to LVT); clock check passes; sign-off passes and is recorded
 g1100-top-03,ssbtx,85fda34ee176,sign-off,33.8,0.0,10.4,1,0,1417.5,,on the views of g1100-part-03; sign-off passes and is recorded; aclk +8.4 ps at SS and -11.8 ps at FF; IR 1.47%
+g1100-part-04,ssbtx_part,a4eff0b01ccb,sign-off,4.4,0.0,13.4,,0,5351,48.1,release 1.3 base: 42 spare banks (462 cells) on a 6 x 7 grid after the first global placement; flow +6.26 ps against +13.98; first sign-off ERROR on size and equiv and gatesim (netlist rewritten by another synthesis run; byte-identical); rerun passes and is recorded
+g1100-top-04,ssbtx,85fda34ee176,routed,54.6,0.0,,,,,,first top with 8 spare banks on the views of g1100-part-04; clock check fails: u_tone.magnitude1[7] 53.0 ps from the mean at SS; four channel registers had joined the tone gate's own tap
+g1100-top-05,ssbtx,85fda34ee176,sign-off,59.1,0.0,10.2,,0,1402.7,,registers outside the regions go to the nearest region tap; clock check passes with aclk +8.5 ps at SS and -12.2 ps at FF; flow +67.2 ps; sign-off passes and is recorded; IR 1.475%
+gap-01,ssbtx_1100_gap,8c78c869b84c,ECO route,,,-12.8,,,,,STATUS.SYM_GAP on 18 spares of g1100-top-05's west banks; hold at FF on spare_01_flop/D from u_axi_slave.req; 85.8 ps slew on eco_read_n and 82.8 ps on set_n
+gap-02,ssbtx_1100_gap,8c78c869b84c,ECO route,,,,,,,,~req from behind hold6519 and BUFx2 spares on the two nets between banks (20 spares); hold met; 84.2 ps on an XOR2 taken as a buffer and 90.6 ps on op_local's QN
+gap-03,ssbtx_1100_gap,8c78c869b84c,ECO route,,,,,,,,stand-in forms counted 10 um farther and gates on register nets first; op_local's QN still 83.5 ps (nearest NOR2 taken by name order)
+gap-04,ssbtx_1100_gap,8c78c869b84c,sign-off,59.1,0.0,9.3,,0,1402.7,,gates of each type at the least total distance (Hungarian method); no slew over 80 ps; flow +61.6 ps and +8.6 ps at FF; sign-off with frozen passes and is recorded; 39 nets rerouted

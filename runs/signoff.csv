@@ -16,19 +16,34 @@ ssbtx,timed_endpoints,7026
 ssbtx,wire_length_um,118786
 ssbtx_1100,bench_latency_cycles,11
 ssbtx_1100,bench_symbols_per_cycle,16
-ssbtx_1100,cell_area_um2,1417.48
+ssbtx_1100,cell_area_um2,1402.7
 ssbtx_1100,core_area_um2,64305.4
 ssbtx_1100,die_area_um2,65673.8
 ssbtx_1100,excepted_endpoints,4
 ssbtx_1100,exceptions,8
-ssbtx_1100,hold_slack_ns,0.010375
+ssbtx_1100,hold_slack_ns,0.010191
 ssbtx_1100,max_delays_ns,1
 ssbtx_1100,period_ns,0.909
-ssbtx_1100,power_mw,123.535
-ssbtx_1100,setup_slack_ns,0.03382
+ssbtx_1100,power_mw,124.151
+ssbtx_1100,setup_slack_ns,0.05912
 ssbtx_1100,synth_cells,4172
-ssbtx_1100,timed_endpoints,7046
-ssbtx_1100,wire_length_um,119013
+ssbtx_1100,timed_endpoints,7062
+ssbtx_1100,wire_length_um,122072
+ssbtx_1100_gap,bench_latency_cycles,11
+ssbtx_1100_gap,bench_symbols_per_cycle,16
+ssbtx_1100_gap,cell_area_um2,1402.7
+ssbtx_1100_gap,core_area_um2,64305.4
+ssbtx_1100_gap,die_area_um2,65673.8
+ssbtx_1100_gap,excepted_endpoints,4
+ssbtx_1100_gap,exceptions,8
+ssbtx_1100_gap,hold_slack_ns,0.009336
+ssbtx_1100_gap,max_delays_ns,1
+ssbtx_1100_gap,period_ns,0.909
+ssbtx_1100_gap,power_mw,124.152
+ssbtx_1100_gap,setup_slack_ns,0.059121
+ssbtx_1100_gap,synth_cells,4234
+ssbtx_1100_gap,timed_endpoints,7064
+ssbtx_1100_gap,wire_length_um,122398
 ssbtx_format,bench_latency_cycles,11
 ssbtx_format,bench_symbols_per_cycle,16
 ssbtx_format,cell_area_um2,1410.22
@@ -60,15 +75,15 @@ ssbtx_part,timed_endpoints,13476
 ssbtx_part,wire_length_um,228594
 ssbtx_part_1100,bench_latency_cycles,11
 ssbtx_part_1100,bench_symbols_per_cycle,16
-ssbtx_part_1100,cell_area_um2,5339.94
+ssbtx_part_1100,cell_area_um2,5350.93
 ssbtx_part_1100,core_area_um2,11953.6
 ssbtx_part_1100,die_area_um2,12436.2
 ssbtx_part_1100,excepted_endpoints,0
 ssbtx_part_1100,exceptions,2
-ssbtx_part_1100,hold_slack_ns,0.008551
+ssbtx_part_1100,hold_slack_ns,0.013376
 ssbtx_part_1100,period_ns,0.909
-ssbtx_part_1100,power_mw,26.8388
-ssbtx_part_1100,setup_slack_ns,0.010774
+ssbtx_part_1100,power_mw,26.9918
+ssbtx_part_1100,setup_slack_ns,0.004387
 ssbtx_part_1100,synth_cells,28270
-ssbtx_part_1100,timed_endpoints,13476
-ssbtx_part_1100,wire_length_um,222913
+ssbtx_part_1100,timed_endpoints,13560
+ssbtx_part_1100,wire_length_um,220259
