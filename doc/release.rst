@@ -1,6 +1,244 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.3
+-----------
+
+What release 1.3 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lays the 1100 MHz grade out again with banks of spare cells at
+both levels, signs that base off, and makes one change of function on it
+in metal alone. The change is ``STATUS`` bit 2, ``SYM_GAP``, a sticky flag
+that tells the radio unit's software that the data source left out a cycle
+of symbols while the block was transmitting data (Interface, Symbol gap
+flag). Every other register, port, clock, budget and limit is release
+1.2's, and the latency stays 11 cycles at 16 symbols a cycle. The change
+also proves the banks and the flow that uses them (Plan, Spare banks and a
+metal-only ECO).
+
+The base
+~~~~~~~~
+
+The base is the grade's netlists laid out again with one new stage,
+``flow/scripts/spare_banks.tcl``. It places the banks after the first
+global placement and before the chains are stitched: 42 banks on a 6 by 7
+grid in the partition (462 cells) and 8 at the top (88 cells), four of
+them beside the modules of the west region (Floorplan, Spare banks). The
+spare flops are on ``clk`` and in the chains (Clock trees, Spare flops).
+With the banks, four top registers in a channel joined a clock gate's
+tap, and the tap rule for registers outside the regions was mended (run
+g1100-top-04). Release 1.0's layouts come out byte for byte as before
+with the changed scripts. The base signs off with the grade's
+configurations, ``signoff/ssbtx_part_1100.toml`` and
+``signoff/ssbtx_1100.toml``, whose locked limits are unchanged. Its runs
+are g1100-part-04 and g1100-top-05 (``runs/g1100-04-05.rst``).
+
+Release 1.2's layouts have no spares and are built from its release
+commit, 8f481da. The grade's configurations on the main branch are now
+release 1.3's base.
+
+The ECO
+~~~~~~~
+
+The RTL, model and bench changes are ``eco/sym_gap_rtl.patch``,
+``eco/sym_gap_model.patch`` and ``eco/sym_gap_bench.patch``, which
+``eco/sym_gap.mk`` applies after the DAC format's patches to a copy of the
+tree (``build/gap/tree``). The RTL patch adds one register,
+``u_regs.sym_gap``, and its cone. The synthesized change, written as 19
+bank gates and a flop in ``eco/sym_gap.gates``, is mapped by
+``scripts/eco_spares.py`` onto 20 spares of the top's banks 00 to 03. The changed nets are routed on M2
+to M5 in a session where every other net is held, and
+``scripts/eco_splice.py`` splices them into the base's routed top with
+the fill in place. No cell is added, removed, moved or resized. The ECO
+signs off with ``signoff/ssbtx_1100_gap.toml``, which includes the grade's
+locked top limits and has a ``[frozen]`` table that keeps the ports, pins,
+pin order, outline and base layers of the base and holds every wire and
+via from V5 to M9. Runs gap-01 to gap-04 (``runs/gap-01-04.rst``) record
+how the mapping was found.
+
+The patched bench adds three runs: ``gap_flag`` (the clearing edge and
+the edges on either side of it, single and back-to-back gaps, PRBS13Q and
+pattern sources, transmitter off), ``gap_reset`` (core reset, SLVERR reads
+during a core reset, an AXI reset away from a read) and ``gap_axi``
+(``STATUS`` reads cut by ``aresetn`` at each point of the access, either
+outcome accepted only inside the window). They run as
+``+test=gaps,format_change,gap_flag``,
+``+test=reset_core,format_reset,gap_reset`` and
+``+test=reset_axi,format_power,gap_axi``. The patched bench also holds the
+clearing of ``DAC_FORMAT`` by both resets to the interface's edges, and it
+kills mutant F01, which the locked bench passes
+(``runs/gap-hand-mutants.txt``).
+
+ECO figures
+~~~~~~~~~~~
+
+From the sign-off command and the route report of run gap-04.
+
+==========================================  ====================  ====================
+ECO target                                  goal                  measured
+==========================================  ====================  ====================
+latency                                     11 cycles             11
+throughput                                  16 symbols a cycle    16
+cells added                                 0                     0
+cells removed                               0                     0
+cells resized                               0                     0
+cells moved                                 0                     0
+ports, pins, pin order, outline,            kept                  0 changes
+base layers
+wires and vias from V5 to M9                held                  0 changes
+nets rerouted                               no goal               39
+masks changed                               M1 to M5 and V1 to    M2 to M5, V1 to V4
+                                            V4 at most
+==========================================  ====================  ====================
+
+The 39 rerouted nets are 19 new nets, 15 existing nets joined by 16
+branches, the tie-low nets of banks 00 to 03, cut back, and ``_02344_``,
+the old input of ``answer_rdata[2]``, rerouted whole below M6. The route
+added 328.4 um of wire and 229 vias, and removed 1.6 um and 44 vias. None
+of it is on M1, so the M1 mask is unchanged, while V1 changes with the
+vias from M1 up.
+
+=========  ============================================  =====================
+bank       spares used                                   gates
+=========  ============================================  =====================
+00         NAND2x1, NOR2x1, AOI22x1, OAI21x1, INVx1      5
+01         NAND2x1, NOR2x1, AOI22x1, OAI21x1, INVx1,     7
+           BUFx2, SDFHx1 (``spare_01_flop``)
+02         NAND2x1, NOR2x1, OAI21x1, INVx1               4
+03         NAND2x1, NOR2x1, OAI21x1, BUFx2               4
+=========  ============================================  =====================
+
+By type, the 6 NAND2 gates sit on 4 NAND2x1 and 2 OAI21x1 with A2 low,
+the 6 NOR2 gates on 4 NOR2x1 and 2 AOI22x1 with their pins paired, the 2
+OAI21 gates on OAI21x1, the 2 buffers on BUFx2, the 3 inverters on INVx1,
+and the flag on ``spare_01_flop``. The other 68 spares of the top are
+still tied.
+
+Verdicts and main figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off command (``signoff run CONFIG --record``) and the
+project's own checks on the named runs.
+
+========================================  ====================  ====================  ====================
+figure                                    base partition        base top              ECO top
+                                          (g1100-part-04)       (g1100-top-05)        (gap-04)
+========================================  ====================  ====================  ====================
+verdict                                   SIGNOFF PASS, 28      SIGNOFF PASS, 29      SIGNOFF PASS, 30
+                                          checks                checks                checks
+setup at SS (ps)                          +4.4                  +59.1                 +59.1
+hold at FF (ps)                           +13.4                 +10.2                 +9.3
+flat setup at SS / hold at FF, both                             +26.9 / +10.6         +26.9 / +10.6
+levels (own check, ps)
+clock slew at TT (ps)                     27.1                  35.6                  35.6
+clock gates against the free clock        -4.8 to +2.1 ps at
+                                          SS, +0.9 to +6.8 ps
+                                          at FF
+``aclk`` against ``clk`` (own check)                            +8.5 ps at SS,        +8.6 ps at SS,
+                                                                -12.2 ps at FF        -12.2 ps at FF
+clock trunk on M5-M6 / M6-M7              97.2%                 96.6%                 96.6%
+IR drop                                   0.405%                1.475%                1.475%
+IR drop of both levels (own check)                              1.880%, within 2%     1.880%
+power at TT                               27.0 mW               124.2 mW, all levels  124.2 mW
+utilization after routing                 48.1%
+SLVT share, routed                        10.4%                 10.3%                 10.3%
+cells placed                              45,445                11,955                11,955
+cells as the size check counts them       28,126                4,159 (116,663 in     4,221 (116,725)
+                                                                all levels)
+lines / branches covered                  100% / 98.5%          100% / 99.5%          100% / 99.5%
+mutants caught, all / control             93.3% / 95.0%         96.7% / 95.0%         96.7% / 95.0%
+spare report                              PASS, 42 banks,       PASS, 8 banks,        PASS, 20 used,
+                                          farthest site         88 cells              68 tied
+                                          14.31 um
+scan simulation                           16 chains of 203 or   72 chains, 14,180     72 chains, 14,180
+                                          204 flip-flops        flip-flops            flip-flops
+reset simulation                                                RESET PASS            RESET PASS
+========================================  ====================  ====================  ====================
+
+The floorplan, channel and bump checks passed as well, on both base
+levels and on the ECO's top, and the placed partition filled 46.8% of its
+core, inside the floorplan check's window of 44 to 50%. The port slack of
+the partition's timing model is in the integration notes (Release 1.3). The base's
+scan simulation runs both routed levels together, with chains of 91 to
+204 flip-flops. In the ECO the chain through ``spare_01_flop`` keeps its
+155 flip-flops and its polarity. The SRAM paths rest on typical-only
+timing views, so the figures through them are estimates.
+
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above come from runs g1100-part-04, g1100-top-05 and gap-04
+on the working build, each recorded with ``--record``
+(``runs/signoff-g1100-part-04.txt``, ``runs/signoff-g1100-top-05.txt``,
+``runs/signoff-gap-04.txt``). Two further DRC draws of windows on the
+ECO's layout, with the tiles that its changed nets pass and those of them
+that were checked (``make -f eco/sym_gap.mk gap-drc-draws``), were clean
+(0 violations on 135 windows each), and with sign-off's own draw they
+checked all 9 tiles that the 39 changed nets pass (``runs/drc-gap.txt``).
+
+``make signoff`` now takes six configurations in two lanes: releases 1.0
+and 1.1 (``ssbtx_part``, ``ssbtx``, ``ssbtx_format``) in one, and release
+1.3's base and ECO (``ssbtx_part_1100``, ``ssbtx_1100``,
+``ssbtx_1100_gap``) in the other, with the ECO's layout, checks, scan and
+reset simulations, DRC draws and hand-off set after the base. CI also
+writes the ECO's tree and runs its model tests, synthesis, equivalence,
+early sign-off, and the lock, design and bench checks. The flow's level
+hand-off target is now ``level-handoff``, so make no longer warns that it
+overrides the recipe of ``handoff``.
+
+The release run of release 1.3, ``make signoff`` from a clean checkout of
+its release commit with an empty build folder, follows that commit, and
+its record is ``runs/release-1.3.txt``.
+
+Hand-off set of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f eco/sym_gap.mk gap-handoff`` writes the set into
+``build/gap/handoff/``. Its ``base/`` folder is the base's set of both
+levels, which ``make handoff-1100`` builds in ``build/g1100/handoff/``,
+with the spare reports of both levels. Its ``eco/`` folder holds the ECO's
+top: database, DEF, GDS, netlist, SPEF, LEF and timing views by corner,
+the constraints by mode, the trunk and spare reports, the gates file, the
+mapping, the pin edits, the route report with the masks that changed, and
+the patched reference model (Integration notes, Release 1.3).
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty. Besides the open items of release 1.2 and
+release 1.1 that hold for the same RTL and bench:
+
+- Small margins: the base partition keeps +4.4 ps of setup at SS, on a
+  scan input path (``scan_in[10]`` into ``u_cfg.coef3_middle[415]``),
+  against +10.8 ps in release 1.2. The loss was not traced to its causes.
+  ``aclk``'s registers sit 12.2 ps before ``clk``'s at FF against the
+  clock check's 15 ps. The ECO keeps +9.3 ps of hold at FF, on its new
+  path from ``u_axi_slave.req`` to ``spare_01_flop``.
+- DRC runs on sampled windows, 36 of the partition's 130 and 135 of the
+  top's 675 in each sign-off run. The base's levels got no further draws.
+- The SRAMs have typical-only timing views and enter the IR analysis as
+  fixed power, so the paths through them and both drops are estimates. No
+  analysis includes crosstalk.
+- The partition's timing model is up to 5.4 ps optimistic on input hold
+  at SS (2.0 ps at FF) and at least 5.1 ps on a scan input's setup at SS
+  (Integration notes, Release 1.3). Sign-off reads the model and does not
+  measure this.
+- The tie-low nets of banks 00 to 03 were cut back, but their wiring still
+  runs over pins that the ECO took off them. Nothing connects there, and
+  the router's check of the whole spliced top is clean.
+- Sign-off's mutants check drew no mutant in the new logic. The 19
+  hand-made mutants of the flag are all killed by the patched bench.
+- The first sign-off run of g1100-part-04 ended in error because another
+  synthesis run rewrote the netlist that it read, to the same bytes. A
+  sign-off run must not overlap a synthesis run in the same build folder.
+- Results repeat exactly only at the pinned thread counts: 8 for releases
+  1.0 and 1.1, 4 for the grade's layouts and for the ECO's route.
+- Release 1.2 is built only from its release commit, 8f481da.
+- Scan patterns of release 1.2 do not fit release 1.3, whose chains hold
+  the spare flops.
+- The release run of release 1.3 is still to be made.
+
 Release 1.2
 -----------
 

@@ -7,22 +7,28 @@ stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
 per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
 filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
 100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
-identical hardened partitions. This is release 1.2: release 1.1 (release
-1.0 at 1.0 GHz, 16 GBd and 32 GS/s, with the DAC data format select
-`DAC_FORMAT` made as a functional ECO) and the 1100 MHz speed grade, the
-same block laid out again at both levels for a 909 ps clock (17.6 GBd,
-35.2 GS/s). The section Releases below gives the runs of each.
+identical hardened partitions. This is release 1.3: the 1100 MHz speed
+grade laid out again with banks of spare cells at both levels, and the
+status flag `STATUS.SYM_GAP` made on that base in metal alone. Release 1.2
+is the same grade without spares, the block laid out again at both levels
+for a 909 ps clock (17.6 GBd, 35.2 GS/s), and release 1.1 is release 1.0
+at 1.0 GHz (16 GBd, 32 GS/s) with the DAC data format select `DAC_FORMAT`
+made as a functional ECO. The section Releases below gives the runs of
+each.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the routed top of run top-18 (`runs/top-18-routed.png`,
-drawn by `scripts/render_routed.tcl`), which the ECO changes only in 134
-small cells: `runs/eco-08-routed.png`, drawn the same way from the ECO's
-layout, shows no difference at this scale. `runs/part-13-routed.png` shows
-the routed partition, whose layout runs part-13 and part-14 share. The
-grade's routed levels are drawn the same way in
-`runs/g1100-top-03-routed.png` and `runs/g1100-part-03-routed.png`; at this
-scale its top looks as release 1.0's.
+The picture is the routed top of release 1.3's base, run g1100-top-05
+(`runs/g1100-top-05-routed.png`, drawn by `scripts/render_routed.tcl`),
+which the metal-only ECO of run gap-04 changes only in wires below M6 of
+the west region. `runs/g1100-part-04-routed.png` shows the routed
+partition, and the spare banks are drawn in `runs/g1100-top-05-spares.png`
+(with the modules of the west region) and `runs/g1100-part-04-spares.png`
+(banks in green). Earlier releases are drawn the same way: release 1.0's
+top in `runs/top-18-routed.png`, release 1.1's ECO in
+`runs/eco-08-routed.png` (134 small cells, no difference at this scale),
+release 1.0's partition in `runs/part-13-routed.png`, and release 1.2's
+levels in `runs/g1100-top-03-routed.png` and `runs/g1100-part-03-routed.png`.
 
 ## Targets
 
@@ -31,46 +37,95 @@ part-14) and the top after the ECO (run eco-08), in the release run of
 commit ac11f90; release 1.0's top (run top-18) is in the release notes.
 The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03,
 in the release run of commit 8f481da (Releases below), which also gave
-every 1.0 GHz figure of the table again. The grade's specification is the same but for the
-clock (909 ps, `aclk` 1818 ps) and the SRAM power of the IR budget (1.32
-and 2.75 mW).
+every 1.0 GHz figure of the table again. The release 1.3 columns are the
+base's runs g1100-part-04 and g1100-top-05 and the ECO's run gap-04, on
+the working build, with the ECO's figure in brackets where it differs.
+The grade's specification is the same but for the clock (909 ps, `aclk`
+1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
 
-| target | specification | 1.0 GHz (release 1.1) | run | 1100 MHz (release 1.2) | run |
-|---|---|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off | 16 | bench `+test=workload` in g1100-top-03's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-03's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks | partition: setup +10.8 ps, hold +8.6 ps; top: setup +33.8 ps, hold +10.4 ps; flat: setup +17.3 ps, hold +10.5 ps | g1100-part-03, g1100-top-03 sign-off and flat check |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off | met at both levels; clock slew at most 27.5 ps (partition), 27.3 ps (top) | g1100-part-03, g1100-top-03 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks | 96.7%, 96.1% | g1100-part-03, g1100-top-03 checks |
-| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -5.0 to +0.5 ps at SS, +0.9 to +4.5 ps at FF | g1100-part-03 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check | +8.4 ps at SS, -11.8 ps at FF | g1100-top-03 clock check |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off | 0.41% + 1.47% = 1.87% | g1100-part-03, g1100-top-03 sign-off |
-| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-03 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals | the same | g1100-part-03, g1100-top-03 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check | the same | g1100-top-03 channel check |
-| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) | 7.6% partition, 10.9% top, routed | g1100-part-03, g1100-top-03 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation | the same chains; 72 chains, 14,004 flops, flushed through the routed netlists | g1100 scan simulation |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off | 100% lines; 98.5% (partition), 99.5% (top) branches | g1100-part-03, g1100-top-03 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | g1100-part-03, g1100-top-03 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels; DRC clean on two further draws of windows at each level | g1100-part-03, g1100-top-03 sign-off; `runs/drc-g1100.txt` |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off | 28,270 and 4,172 synthesized cells; 28,126 and 4,159 with buffers and ties aside; 116,663 in all levels on that count (QTAPS = 28) | g1100-part-03, g1100-top-03 sign-off |
+| target | specification | 1.0 GHz (release 1.1) | run | 1100 MHz (release 1.2) | run | 1100 MHz (release 1.3: base, ECO) | run |
+|---|---|---|---|---|---|---|---|
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off | 16 | bench `+test=workload` in g1100-top-03's sign-off | 16 | bench `+test=workload` in g1100-top-05's and gap-04's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-03's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-05's and gap-04's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks | partition: setup +10.8 ps, hold +8.6 ps; top: setup +33.8 ps, hold +10.4 ps; flat: setup +17.3 ps, hold +10.5 ps | g1100-part-03, g1100-top-03 sign-off and flat check | partition: setup +4.4 ps, hold +13.4 ps; top: setup +59.1 ps, hold +10.2 ps (ECO +59.1 ps, +9.3 ps); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-05, gap-04 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off | met at both levels; clock slew at most 27.5 ps (partition), 27.3 ps (top) | g1100-part-03, g1100-top-03 sign-off | met at both levels and on the ECO (worst signal 73.6 ps at SS); clock slew at most 27.1 ps (partition), 35.6 ps (top) | g1100-part-04, g1100-top-05, gap-04 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks | 96.7%, 96.1% | g1100-part-03, g1100-top-03 checks | 97.2%, 96.6% (ECO 96.6%) | g1100-part-04, g1100-top-05, gap-04 checks |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -5.0 to +0.5 ps at SS, +0.9 to +4.5 ps at FF | g1100-part-03 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check | +8.4 ps at SS, -11.8 ps at FF | g1100-top-03 clock check | +8.5 ps at SS, -12.2 ps at FF (ECO +8.6 ps, -12.2 ps) | g1100-top-05, gap-04 clock check |
+| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off | 0.41% + 1.47% = 1.87% | g1100-part-03, g1100-top-03 sign-off | 0.405% + 1.475% = 1.880% (the same with the ECO) | g1100-part-04, g1100-top-05, gap-04 sign-off |
+| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-03 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals | the same | g1100-part-03, g1100-top-03 sign-off goals | the same | g1100-part-04, g1100-top-05, gap-04 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check | the same | g1100-top-03 channel check | the same | g1100-top-05, gap-04 channel check |
+| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) | 7.6% partition, 10.9% top, routed | g1100-part-03, g1100-top-03 | 10.4% partition, 10.3% top (ECO 10.3%), routed | g1100-part-04, g1100-top-05, gap-04 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation | the same chains; 72 chains, 14,004 flops, flushed through the routed netlists | g1100 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-05 and gap-04 scan simulations |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off | 100% lines; 98.5% (partition), 99.5% (top) branches | g1100-part-03, g1100-top-03 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-05, gap-04 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | g1100-part-03, g1100-top-03 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-05, gap-04 sign-off; `runs/gap-hand-mutants.txt` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels; DRC clean on two further draws of windows at each level | g1100-part-03, g1100-top-03 sign-off; `runs/drc-g1100.txt` | pass at both levels and on the ECO; DRC clean on two further draws of windows on the ECO's layout (135 windows each), which with sign-off's draw checked all 9 tiles that its 39 changed nets pass | g1100-part-04, g1100-top-05, gap-04 sign-off; `runs/drc-gap.txt` |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off | 28,270 and 4,172 synthesized cells; 28,126 and 4,159 with buffers and ties aside; 116,663 in all levels on that count (QTAPS = 28) | g1100-part-03, g1100-top-03 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-05, gap-04 sign-off |
 
-The ECO's own targets, from its sign-off (`signoff/ssbtx_format.toml`, run
-eco-08):
+The ECOs' own targets, from their sign-off: release 1.1's
+(`signoff/ssbtx_format.toml`, run eco-08) on release 1.0's routed top, and
+release 1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-04) on the routed
+top of its base.
 
-| ECO target | goal | measured |
-|---|---|---|
-| latency | 11 cycles | 11 |
-| throughput | 16 symbols a cycle | 16 |
-| cells of release 1.0's routed top moved | 0 | 0 |
-| cells added | at most 300 | 134 (16 removed, none resized, 288 nets rerouted) |
-| every limit of release 1.0's top | met again | SIGNOFF PASS, 31 checks, and every own check |
+| ECO target | release 1.1 goal | measured | release 1.3 goal | measured |
+|---|---|---|---|---|
+| latency | 11 cycles | 11 | 11 cycles | 11 |
+| throughput | 16 symbols a cycle | 16 | 16 symbols a cycle | 16 |
+| cells of the routed top moved | 0 | 0 | 0 | 0 |
+| cells added | at most 300 | 134 | 0 | 0 |
+| cells removed | listed with a reason | 16 | 0 | 0 |
+| cells resized | no goal | 0 | 0 | 0 |
+| frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 288 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 39 nets rerouted, masks of M2 to M5 and V1 to V4 changed |
+| every limit of the routed top | met again | SIGNOFF PASS, 31 checks, and every own check | met again | SIGNOFF PASS, 30 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
 ## Releases
+
+Release 1.3 lays the 1100 MHz grade out again as a new base with banks of
+spare cells, 42 in the partition and 8 at the top, placed by
+`flow/scripts/spare_banks.tcl` after the first global placement, and makes
+`STATUS.SYM_GAP` on that base in metal alone (plan page, Spare banks and a
+metal-only ECO). The base signs off with the grade's configurations
+(`signoff/ssbtx_part_1100.toml`, `signoff/ssbtx_1100.toml`) in runs
+g1100-part-04 and g1100-top-05 (`runs/g1100-04-05.rst`). With the banks,
+four top registers in a channel joined a clock gate's tap in run
+g1100-top-04, and the top's tap rule was mended; release 1.0's layouts
+came out byte for byte as before. The ECO's RTL, model and bench changes
+are patches in `eco/`, applied after the DAC format's to a copy of the
+tree. Its 19 gates and one flop are mapped onto spares of the top's west
+banks, and the changed nets are routed on M2 to M5 with every other net
+held, so no cell is added, removed, moved or resized and only the masks of
+M2 to M5 and V1 to V4 change. It signs off with
+`signoff/ssbtx_1100_gap.toml`, whose `[frozen]` table holds every layer
+from V5 up (run gap-04, `runs/gap-01-04.rst`).
+
+All three gave SIGNOFF PASS with `--record` (28, 29 and 30 checks), and
+every own check passed on them: flat timing across both levels, trunk
+layers, clock-gate balance, `aclk` against `clk`, channels, floorplan,
+bumps, SLVT share, the spare report, IR drop of both levels, scan shift
+through every chain of the routed netlists of the base and of the ECO, and
+the four-state reset simulation. The ECO is built and checked by:
+
+| command | what it does |
+|---|---|
+| `make -f eco/sym_gap.mk gap-layout` | maps the change onto the spares, routes and splices the changed nets, checks the route, and writes the ECO's DEF, netlist and GDS in `build/gap/flow/` |
+| `make -f eco/sym_gap.mk gap-checks` | the own checks of the top on the ECO's layout |
+| `make -f eco/sym_gap.mk gap-handoff` | release 1.3's hand-off set in `build/gap/handoff/`, the base's set of both levels beside the ECO's top |
+| `make function-gap` | sign-off's lock, design and bench checks of the patched tree |
+
+`make signoff` now builds releases 1.0 and 1.1 in one lane and release
+1.3's base and ECO in the other, six configurations in all. Release 1.2,
+the grade without spares, is built from its release commit 8f481da. The
+release run of release 1.3 follows its release commit, and its record is
+`runs/release-1.3.txt`. Open in release 1.3, with reasons in the release
+notes: the partition keeps +4.4 ps of setup at SS, `aclk` sits 12.2 ps
+before `clk` at FF, the ECO keeps +9.3 ps of hold at FF, the base's levels
+got no DRC draws beyond sign-off's, and the tie-low nets of the used banks
+still run over the pins that the ECO took off them.
 
 Release 1.2 adds the 1100 MHz speed grade: release 1.1's function, RTL
 and testbench laid out again at both levels in the same outline, with the
@@ -168,32 +223,41 @@ page, A1 to A4).
 ## Closed and open
 
 Closed: every target in the table, at the default bars of the sign-off
-command and in the project's own checks, at both grades, and every ECO
-target; `tb/pending` is empty. Open, each with its reason in the release
-notes:
+command and in the project's own checks, at both grades and on release
+1.3's base and ECO, and every ECO target; `tb/pending` is empty. Release
+1.3's release run is still to be made. Open, each with its reason in the
+release notes:
 
 - Surviving mutants, none observable at the ports within the interface:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
   hand-made mutants of the AXI slave's flag and response-code resets.
 - Estimates: the SRAMs have typical-only timing views and no layout; DRC
-  runs on sampled windows (two further draws at each level of both grades
-  were clean); power leaves
+  runs on sampled windows (two further draws at each level of releases 1.1
+  and 1.2 were clean, and release 1.3's base levels got none); power leaves
   out glitches; the kit has no antenna rules and no LVS deck, so LVS
   traces metal and vias to the cells' pins; no analysis includes
   crosstalk.
 - Small margins: at 1.0 GHz `aclk`'s registers sit 14.7 ps before `clk`'s
-  at FF against the clock check's 15 ps (11.8 ps in the grade); the
-  grade's top drops 1.47% against 1.5%; the grade's partition keeps
-  +8.6 ps of hold at FF and +10.8 ps of setup at SS; the partition's
-  Liberty model is up to 7.0 ps optimistic on hold from the top's scan
-  ports at 1.0 GHz and 4.4 ps in the grade (integration notes).
+  at FF against the clock check's 15 ps (11.8 ps in release 1.2, 12.2 ps
+  in release 1.3); the grade's top drops 1.47% against 1.5% (1.475% in
+  release 1.3); release 1.2's partition keeps +8.6 ps of hold at FF and
+  +10.8 ps of setup at SS, release 1.3's +4.4 ps of setup on a scan
+  input, and its ECO +9.3 ps of hold at FF; the partition's Liberty model
+  is up to 7.0 ps optimistic on hold from the top's scan ports at 1.0 GHz,
+  4.4 ps in release 1.2 and 5.4 ps in release 1.3, where it is also at
+  least 5.1 ps optimistic on a scan input's setup (integration notes).
+- Release 1.3's ECO: the tie-low nets of banks 00 to 03 were cut back but
+  still run over the pins that the ECO took off them (no connection, and
+  the router's check of the whole top is clean); sign-off drew no mutant
+  in the new logic, where 19 hand-made mutants are all killed.
 - Bench: no metastability model; a `CTRL` change is placed at the earliest
   edge that explains the outputs; a coefficient written twice with the
   same data is not seen; the clearing of `DAC_FORMAT` by both resets is
-  accepted within seven edges where the interface states three. The
+  accepted within seven edges where the interface states three, which
+  release 1.3's patched bench tightens to the interface's edges. The
   grade runs the same bench at 909 ps.
 - Flow: results repeat exactly only at the pinned thread counts, 8 for
-  releases 1.0 and 1.1 and 4 for the grade.
+  releases 1.0 and 1.1 and 4 for the grade and its ECO.
 
 ## Layout of the repository
 
@@ -209,7 +273,7 @@ notes:
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan, interface, model, timing, floorplan, clock, integration notes, design review, release notes |
-| `eco/` | release 1.1: the patches to the RTL, model and testbench, the ECO stage and its make rules |
+| `eco/` | the ECOs of releases 1.1 and 1.3: the patches to the RTL, model and testbench, release 1.3's gates file, the ECO stages and their make rules |
 | `runs/` | runs table and records of the deciding runs |
 | `tools/` | everything that names the synthesizer, the router, the simulator and the equivalence checker |
 
@@ -224,15 +288,17 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, and the 1100 MHz grade's synthesis, lock, design, bench and early sign-off |
-| `make signoff` | in one lane, release 1.0's levels to GDS with the sign-off command on each and the project's own checks of the targets it doesn't measure, then the ECO of release 1.1 with its sign-off and checks; in the other, the 1100 MHz grade's levels to GDS, their sign-off and own checks and hand-off set |
+| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
+| `make signoff` | in one lane, release 1.0's levels to GDS with the sign-off command on each and the project's own checks of the targets it doesn't measure, then the ECO of release 1.1 with its sign-off and checks; in the other, release 1.3's base (the 1100 MHz grade with spare banks) to GDS with its sign-off, own checks and hand-off set, then its metal-only ECO with its sign-off, checks, DRC draws and hand-off set |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
 | `make handoff` | release 1.1's hand-off set in `build/handoff/` (integration notes, hand-off set), with the top from the ECO, building what it needs |
 | `make handoff-1.0` | release 1.0's hand-off set in `build/handoff-1.0/` |
 | `make synth-1100`, `make place-part-1100`, `make place-top-1100` | the 1100 MHz grade's synthesis and placement, in `build/g1100/` |
-| `make handoff-1100` | the 1100 MHz grade's hand-off set in `build/g1100/handoff/` |
+| `make handoff-1100` | the hand-off set of release 1.3's base in `build/g1100/handoff/` |
+| `make -f eco/sym_gap.mk gap-layout`, `gap-checks`, `gap-handoff` | release 1.3's ECO layout, its own checks and its hand-off set (Releases above) |
+| `make function-gap`, `make early-gap` | release 1.3's lock, design and bench checks, and its early sign-off |
 | `make function-1100`, `make early-1100` | the grade's lock, design and bench checks, and its early sign-off |
 | `make -f flow/flow.mk TARGET GRADE=1100 FLOW_CORES=4` | any layout target of the flow for the grade, at its pinned thread count |
 | `make early` | sign-off's early checks of both levels |
