@@ -168,8 +168,8 @@ timing views, so the figures through them are estimates.
 Release commit and runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures above come from runs g1100-part-04, g1100-top-05 and gap-04
-on the working build, each recorded with ``--record``
+Release 1.3 is commit 33d78ef. The figures above come from runs
+g1100-part-04, g1100-top-05 and gap-04, each recorded with ``--record``
 (``runs/signoff-g1100-part-04.txt``, ``runs/signoff-g1100-top-05.txt``,
 ``runs/signoff-gap-04.txt``). Two further DRC draws of windows on the
 ECO's layout, with the tiles that its changed nets pass and those of them
@@ -187,9 +187,18 @@ early sign-off, and the lock, design and bench checks. The flow's level
 hand-off target is now ``level-handoff``, so make no longer warns that it
 overrides the recipe of ``handoff``.
 
-The release run of release 1.3, ``make signoff`` from a clean checkout of
-its release commit with an empty build folder, follows that commit, and
-its record is ``runs/release-1.3.txt``.
+The release run of release 1.3 was made from a clean checkout of commit
+33d78ef with an empty build folder and the specification's locked files
+beside it. ``make signoff`` passed all 50 steps in 162 min, with SIGNOFF
+PASS on all six configurations and every own check. ``--release`` passed
+on all six, each with its own ``--out`` and with the lock check among the
+checks, and ``signoff lock`` gave LOCK PASS. The hand-off sets of releases
+1.0, 1.1 and 1.3 were written, and their files equal the inputs that the
+release reports list. The routed DEFs of the base and the ECO are byte for
+byte those of runs g1100-part-04, g1100-top-05 and gap-04, and every
+figure that ``runs/signoff.csv`` records came out again. The record is
+``runs/release-1.3.txt``, with excerpts of the release bars in
+``runs/signoff-release-1.3-*.txt``.
 
 Hand-off set of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +246,6 @@ release 1.1 that hold for the same RTL and bench:
 - Release 1.2 is built only from its release commit, 8f481da.
 - Scan patterns of release 1.2 do not fit release 1.3, whose chains hold
   the spare flops.
-- The release run of release 1.3 is still to be made.
 
 Release 1.2
 -----------

@@ -200,4 +200,12 @@ Not run or not checked
 No DRC draws beyond sign-off's own were made on these layouts, so DRC
 covers sign-off's sampled windows only (36 of the partition's 130 and 135
 of the top's 675). The loss of partition setup margin was not traced to
-its causes, and global routing overflow was not recorded for these runs.
+its causes. Each layout ran from placement to GDS in one call of about a
+minute, so its placement picture, worst paths and global route were read
+after the run, not between its stages. The global route's final
+congestion report shows no overflow at either level: the partition's
+layers M2 to M6 are used 16.6% to 31.1% (25.3% in all), its tightest area
+at (93.5, 52.4) um on the east edge at 102% of what detailed routing can
+fill (0.1% of the die above 100%), and the top's use is 7.5%; the top's
+incremental reroutes during repair left overflows of 10 and 76 on their
+way, which the final report no longer holds.

@@ -38,8 +38,9 @@ commit ac11f90; release 1.0's top (run top-18) is in the release notes.
 The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03,
 in the release run of commit 8f481da (Releases below), which also gave
 every 1.0 GHz figure of the table again. The release 1.3 columns are the
-base's runs g1100-part-04 and g1100-top-05 and the ECO's run gap-04, on
-the working build, with the ECO's figure in brackets where it differs.
+base's runs g1100-part-04 and g1100-top-05 and the ECO's run gap-04, with
+the ECO's figure in brackets where it differs; the release run of commit
+33d78ef gave every one of them again (Releases below).
 The grade's specification is the same but for the clock (909 ps, `aclk`
 1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
 
@@ -119,9 +120,17 @@ the four-state reset simulation. The ECO is built and checked by:
 
 `make signoff` now builds releases 1.0 and 1.1 in one lane and release
 1.3's base and ECO in the other, six configurations in all. Release 1.2,
-the grade without spares, is built from its release commit 8f481da. The
-release run of release 1.3 follows its release commit, and its record is
-`runs/release-1.3.txt`. Open in release 1.3, with reasons in the release
+the grade without spares, is built from its release commit 8f481da.
+Release 1.3 is commit 33d78ef. Its release run, from a clean checkout
+with an empty build folder and the specification's locked files beside
+it, passed `make signoff` (50 of 50 steps in 162 min) with SIGNOFF PASS on
+all six configurations and every own check, and `--release` passed on all
+six, each with its own `--out` and the lock check among them; `signoff
+lock` gave LOCK PASS. The hand-off sets of 1.0, 1.1 and 1.3 were written
+and their files equal sign-off's inputs, the layouts equal those of the
+named runs byte for byte, and every figure that `runs/signoff.csv`
+records came out again (`runs/release-1.3.txt`, with excerpts of the
+release bars in `runs/signoff-release-1.3-*.txt`). Open in release 1.3, with reasons in the release
 notes: the partition keeps +4.4 ps of setup at SS, `aclk` sits 12.2 ps
 before `clk` at FF, the ECO keeps +9.3 ps of hold at FF, the base's levels
 got no DRC draws beyond sign-off's, and the tie-low nets of the used banks
@@ -224,8 +233,8 @@ page, A1 to A4).
 
 Closed: every target in the table, at the default bars of the sign-off
 command and in the project's own checks, at both grades and on release
-1.3's base and ECO, and every ECO target; `tb/pending` is empty. Release
-1.3's release run is still to be made. Open, each with its reason in the
+1.3's base and ECO, and every ECO target, in the release run of commit
+33d78ef; `tb/pending` is empty. Open, each with its reason in the
 release notes:
 
 - Surviving mutants, none observable at the ports within the interface:
