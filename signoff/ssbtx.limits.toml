@@ -72,6 +72,11 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw = { fakeram7_256x32 = 2.5 }
+# Power and the IR drop are taken over the workload's vectors, which the
+# testbench marks with these two figures, so that the idle register reads
+# before them do not lower the current.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [[goal]]
 figure = "bench_symbols_per_cycle"

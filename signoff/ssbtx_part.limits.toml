@@ -29,6 +29,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x28 = 1.2 }
+# Power and the IR drop are taken over the workload's vectors, which the
+# testbench marks with these two figures, so that the idle register reads
+# before them do not lower the current.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # Outline at RTL freeze: die 95.958 x 129.600 um, core sized for 48%
 # utilization after routing.

@@ -30,6 +30,11 @@ top_supply_layer = "M6"
 # SRAM power of the specification (1.2 mW at 1.0 GHz) scaled to 1100 MHz
 [power]
 macro_mw = { fakeram7_64x28 = 1.32 }
+# Power and the IR drop are taken over the workload's vectors, which the
+# testbench marks with these two figures, so that the idle register reads
+# before them do not lower the current.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # Outline of the 1.0 GHz grade: die 95.958 x 129.600 um, core sized for
 # 48% utilization after routing.

@@ -2291,7 +2291,9 @@ module ssbtx_tb;
     stim_mode = STIM_BLANK;
     set_ctrl(TX);
     run_cycles(30);
+    fork @(posedge clk) $display("FIGURE traffic_start_ns %0.3f", $realtime); join_none
     play_workload(vector_sym_count, first);
+    $display("FIGURE traffic_end_ns %0.3f", $realtime - settle_ns);
     run_cycles(40);
 
     // impulse on blank cycles for the latency
