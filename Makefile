@@ -114,6 +114,24 @@ ir-check:
 test-ir-check: ir-check
 	! $(PYTHON) scripts/check_ir_total.py tests/cases/ir_bad_part_report.json tests/cases/ir_bad_report.json
 
+# Bad case of the power window: the partition's sign-off power check on a
+# copy of the bench whose workload run no longer prints traffic_end_ns
+# must fail, so a missing figure never leaves power over the whole run.
+POWER_WINDOW_BAD = $(BUILD)/tests/power_window
+.PHONY: test-power-window
+test-power-window:
+	rm -rf $(POWER_WINDOW_BAD)
+	mkdir -p $(POWER_WINDOW_BAD)
+	grep -v 'FIGURE traffic_end_ns' tb/ssbtx_tb.sv > $(POWER_WINDOW_BAD)/ssbtx_tb.sv
+	! cmp -s tb/ssbtx_tb.sv $(POWER_WINDOW_BAD)/ssbtx_tb.sv
+	sed 's|"tb/ssbtx_tb.sv"|"$(POWER_WINDOW_BAD)/ssbtx_tb.sv"|' designs/ssbtx_part.json > $(POWER_WINDOW_BAD)/ssbtx_part.json
+	sed 's|^design = .*|design = "$(POWER_WINDOW_BAD)/ssbtx_part.json"|' signoff/ssbtx_part.toml > $(POWER_WINDOW_BAD)/ssbtx_part.toml
+	! $(SIGNOFF) run $(POWER_WINDOW_BAD)/ssbtx_part.toml --only power --out $(BUILD)/signoff/power_window_bad \
+	  > $(POWER_WINDOW_BAD)/signoff.log 2>&1
+	cat $(POWER_WINDOW_BAD)/signoff.log
+	grep -q '^SIGNOFF FAIL .*failed: power;' $(POWER_WINDOW_BAD)/signoff.log
+	grep -q 'power.to_ns must be' $(POWER_WINDOW_BAD)/signoff.log
+
 # Constraints and taps before routing
 early: early-part early-top
 
