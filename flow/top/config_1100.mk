@@ -16,3 +16,8 @@ export SPARE_POINTS = 173.6 142.6 309.2 142.6 173.6 4.5 309.2 4.5
 export SPARE_MACRO_MARGIN = 1.0
 export SPARE_CLOCK = clk
 export SPARE_SCAN_ENABLE = scan_en
+
+# Detailed routing
+# The mesh of the 1.0 GHz top, set here again so that either grade's mesh
+# can change alone.
+export TOP_MESH = 2.0 1.0 6.98 4.2 2.0 1.0 6.0 3.868
