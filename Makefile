@@ -114,6 +114,31 @@ ir-check:
 test-ir-check: ir-check
 	! $(PYTHON) scripts/check_ir_total.py tests/cases/ir_bad_part_report.json tests/cases/ir_bad_report.json
 
+# Power over the traffic window by group and kind, and the map of each
+# level's drop, from its sign-off folder, routed netlist and DEF; in
+# $(BUILD)/power/CONFIG.txt, CONFIG.csv, CONFIG-ir.txt and CONFIG-ir.png
+POWER_REPORTS = $(BUILD)/power
+
+# $(1) configuration, $(2) layout folder with final.v and final.def, $(3) partition views
+define POWER_REPORT
+mkdir -p $(POWER_REPORTS)
+$(PYTHON) scripts/power_breakdown.py --signoff $(BUILD)/signoff/$(1) --netlist $(2)/final.v $(if $(3),--lef $(3)) \
+  --csv $(POWER_REPORTS)/$(1).csv > $(POWER_REPORTS)/$(1).txt
+$(PYTHON) scripts/ir_map.py --signoff $(BUILD)/signoff/$(1) --def $(2)/final.def $(if $(3),--lef $(3)) \
+  --png $(POWER_REPORTS)/$(1)-ir.png > $(POWER_REPORTS)/$(1)-ir.txt
+endef
+
+.PHONY: power-report power-report-1100
+power-report:
+	$(call POWER_REPORT,ssbtx_part,$(BUILD)/flow/ssbtx_part)
+	$(call POWER_REPORT,ssbtx,$(BUILD)/flow/ssbtx,$(BUILD)/flow/ssbtx_part/ssbtx_part.lef)
+	$(call POWER_REPORT,ssbtx_format,$(BUILD)/eco/flow,$(BUILD)/flow/ssbtx_part/ssbtx_part.lef)
+
+power-report-1100:
+	$(call POWER_REPORT,ssbtx_part_1100,$(BUILD)/g1100/flow/ssbtx_part)
+	$(call POWER_REPORT,ssbtx_1100,$(BUILD)/g1100/flow/ssbtx,$(BUILD)/g1100/flow/ssbtx_part/ssbtx_part.lef)
+	$(call POWER_REPORT,ssbtx_1100_gap,$(BUILD)/gap/flow,$(BUILD)/g1100/flow/ssbtx_part/ssbtx_part.lef)
+
 # Bad case of the power window: the partition's sign-off power check on a
 # copy of the bench whose workload run no longer prints traffic_end_ns
 # must fail, so a missing figure never leaves power over the whole run.

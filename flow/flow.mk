@@ -283,7 +283,7 @@ test-part-checks:
 top_STAGE_DEF = DB_FILE=$(top_RESULTS)/$(1).odb DEF_FILE=$(top_WORK)/$(2).def VERILOG_FILE=$(top_WORK)/$(2).v \
   $(PNR) flow/scripts/write_def.tcl
 
-.PHONY: top-cts top-grt top-route top-final top-routed-picture
+.PHONY: top-cts top-grt top-route top-final top-routed-picture top-mesh-picture
 top-cts: top-inputs
 	$(ORFS_top) cts
 	$(call top_STAGE_DEF,4_cts,cts)
@@ -358,6 +358,11 @@ level-handoff: top-views check-trunk-part check-trunk-top
 top-routed-picture:
 	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/final.png LAYOUT_PIXEL=0.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_routed.tcl
+
+# The supply mesh of the routed top, M7 to M9
+top-mesh-picture:
+	LAYOUT_LEFS="$(top_LEFS)" LAYOUT_DEF=$(top_WORK)/final.def LAYOUT_PNG=$(top_WORK)/mesh.png LAYOUT_LAYERS="M7 V7 M8 V8 M9" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/render_mesh.tcl
 
 # The top's own checks of the targets that sign-off doesn't measure: the
 # channel widths, the clock trunk's layers, and the clock's skew and
