@@ -1,8 +1,9 @@
 # ssbtx power grid, for the floorplan and for the routed top
 
 # $mesh holds width, spacing, pitch and offset of the M8 straps, then of the
-# M9 straps.
-proc top_grid {mesh} {
+# M9 straps; $part_mesh, where it is not empty, those of M8 straps over the
+# partitions alone, which pdngen then puts there in place of the core's.
+proc top_grid {mesh {part_mesh {}}} {
   lassign $mesh m8_width m8_spacing m8_pitch m8_offset m9_width m9_spacing m9_pitch m9_offset
 
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -38,6 +39,12 @@ proc top_grid {mesh} {
   # Partitions
   define_pdn_grid -name partitions -macro -cells ssbtx_part -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  if {$part_mesh ne ""} {
+    lassign $part_mesh part_width part_spacing part_pitch part_offset
+    add_pdn_stripe -grid partitions -layer M8 -width $part_width -spacing $part_spacing -pitch $part_pitch -offset $part_offset
+    add_pdn_connect -grid partitions -layers {M7 M8}
+    add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
+  }
 
   # Pattern SRAMs
   # Their supply pins are M4 bars across the macro, joined by denser M5

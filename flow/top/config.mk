@@ -82,15 +82,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_global_post.tcl
 # Detailed routing
 # Over the workload's traffic the partitions draw about a third more than
 # over the whole run, and the top's drop at their pins missed 1.5%, much
-# of it on M8. After detailed routing the grid is built again with M8 and
-# M9 straps of 2 um, the widest that M8 takes, which doubles the metal of
-# the mesh, and each bump's pad covers two M9 straps of its net. M9 keeps
-# one pair every 6 um centred on the bump columns. The M8 pairs, at 6.98 um,
-# put the outermost VSS edges where the floorplan's were and keep the
-# outermost VDD strap below the M7 ends, so that pdngen trims every M7
-# strap to the floorplan's length and nothing below M8 moves.
+# of it on M8. After detailed routing the grid is built again. Over the
+# partitions M8 gets straps of 2 um, the widest that M8 takes, one pair
+# every 6 um. Elsewhere M8 stays as on the floorplan, because a denser M8
+# over the clock trunk's M7 in the channels and the west region slowed clk
+# and put aclk's registers 15.5 ps ahead of clk's at FF. M9 gets 2 um
+# straps, one pair every 6 um centred on the bump columns, so that each
+# bump's pad covers two straps of its net.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_mesh.tcl
-export TOP_MESH = 2.0 1.0 6.98 4.2 2.0 1.0 6.0 3.868
+export TOP_MESH = 1.6 1.6 10.0 4.0 2.0 1.0 6.0 3.868
+export TOP_PART_MESH = 2.0 1.0 6.0 1.0
 
 # Final
 export ADDITIONAL_GDS = $(PART_VIEWS)/final.gds

@@ -18,6 +18,10 @@ export SPARE_CLOCK = clk
 export SPARE_SCAN_ENABLE = scan_en
 
 # Detailed routing
-# The mesh of the 1.0 GHz top, set here again so that either grade's mesh
-# can change alone.
+# The grade's aclk keeps 12 ps from clk at FF, so M8 is made denser over
+# the whole top: 2 um straps, one pair every 6.98 um, whose outermost VSS
+# edges stand where the floorplan's were and whose top VDD strap stays
+# below the M7 ends, so that pdngen trims every M7 strap as on the
+# floorplan. M9 as at 1.0 GHz.
 export TOP_MESH = 2.0 1.0 6.98 4.2 2.0 1.0 6.0 3.868
+export TOP_PART_MESH =
