@@ -289,6 +289,7 @@ signoff:
 	  "partition layout:$(STEP_MAKE) -f flow/flow.mk part-handoff" \
 	  "partition sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
 	  "partition checks:$(STEP_MAKE) -f flow/flow.mk part-checks test-part-checks" \
+	  "power window bad case:$(SIGNOFF_TURN) $(STEP_MAKE) test-power-window" \
 	  "top placement:$(STEP_MAKE) place-top" \
 	  "top layout:$(STEP_MAKE) -f flow/flow.mk top-final" \
 	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
@@ -304,6 +305,7 @@ signoff:
 	  "release 1.1 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
 	  "release 1.1 checks:$(STEP_MAKE) -f eco/eco.mk eco-checks" \
 	  "release 1.1 IR drop of both levels:$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx_format/report.json" \
+	  "release 1.1 power breakdown and IR maps:$(STEP_MAKE) power-report" \
 	  "release 1.1 scan simulation:$(STEP_MAKE) scan-sim-top SCAN_DIR=$(BUILD)/eco/tests/scan PART_PLACED=$(BUILD)/flow/ssbtx_part/final.v TOP_PLACED=$(BUILD)/eco/flow/final.v" \
 	  "release 1.1 reset simulation:$(STEP_MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test" \
 	  "release 1.1 DRC draws:$(SIGNOFF_TURN) $(STEP_MAKE) -f eco/eco.mk eco-drc-draws" \
@@ -329,6 +331,7 @@ signoff:
 	  "release 1.3 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100_gap.toml --out $(BUILD)/signoff/ssbtx_1100_gap" \
 	  "release 1.3 checks:$(STEP_MAKE) -f eco/sym_gap.mk gap-checks" \
 	  "release 1.3 IR drop of both levels:$(STEP_MAKE) -f eco/sym_gap.mk gap-ir-check" \
+	  "release 1.3 power breakdown and IR maps:$(STEP_MAKE) power-report-1100" \
 	  "release 1.3 scan simulation:$(STEP_MAKE) -f eco/sym_gap.mk gap-scan-sim" \
 	  "release 1.3 reset simulation:$(STEP_MAKE) -f eco/sym_gap.mk gap-reset-sim" \
 	  "release 1.3 DRC draws:$(SIGNOFF_TURN) $(STEP_MAKE) -f eco/sym_gap.mk gap-drc-draws" \

@@ -239,7 +239,7 @@ def report(args):
         if cell not in library and ("ASAP7" in cell or cell.startswith("fakeram")):
             raise Failure(f"cell {cell} of {name} has no LEF view")
 
-    partitions = {name for name, (cell, _) in instances.items() if cell not in library}
+    partitions = {name for name, (cell, _) in instances.items() if cell == "ssbtx_part" or cell not in library}
     level = args.level or ("top" if partitions else "part")
     rules, order = (TOP_RULES, TOP_ORDER) if level == "top" else (PART_RULES, PART_ORDER)
     circuit = Circuit(instances, ports, library)
