@@ -6,9 +6,11 @@ by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan added the
 cases S1 to S5, and the changes after the RTL freeze and after release 1.0
 were reviewed in the same way (A1 to A4, B1 to B5, C1 to C3), and so was
-the 1100 MHz speed grade after release 1.1 (D1 to D4), and the spare banks
-and the metal-only ECO after release 1.2 (E1 to E5). Each table keeps the
-failing cases, the fix taken and the test or run that covers it.
+the 1100 MHz speed grade after release 1.1 (D1 to D4), the spare banks
+and the metal-only ECO after release 1.2 (E1 to E5), and after release 1.3
+a power recovery of the 1.0 GHz product (F1 to F8) and the power and IR
+drop at sustained traffic (G1 to G6). Each table keeps the failing cases,
+the fix taken and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,115 @@ own checks and the kit's Liberty. The plan was fixed as the table states.
      - A minimum-size spare NAND2 reaches the 80 ps limit at SS with about 1.6 fF, one input pin and 6 um of wire. On a 20 um net from a bank a NAND2xp33 gives 147 ps (the kit's LVT Liberty at SS, 20 ps at the input).
      - The bank gates are x1 or stronger, which give 50 to 59 ps on that net (floorplan page, Spare banks).
      - sign-off electrical of ``ssbtx_1100_gap`` (worst signal transition 73.6 ps at SS, at ``spare_00_aoi22/B1``, run gap-04); the spare report's list of each bank's cells (runs g1100-part-04 and g1100-top-05)
+
+Power recovery of the 1.0 GHz product
+-------------------------------------
+
+The first plan of release 1.4 laid the 1.0 GHz product out again for lower
+power, against goals of 22.0 mW a partition and 102.0 mW for the block. A
+reviewer new to the plan read it against the released RTL, the clock page,
+the run records and the power rules of sign-off. F1 showed that the power
+figure itself was wrong, so the plan was withdrawn before any work and its
+goals were never locked. Release 1.4 measures power over the traffic and
+mends the grids instead (plan, Power and IR drop at sustained traffic), and
+the fixes of F3 to F8 stay in the plan for a later power recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - Sign-off averaged power over the whole workload run, and nearly half of its cycles read registers and coefficients over AXI with the transmitter off and the datapath gate closed. A bridge wait state, or gating registers that only hold while the transmitter is off, would have lowered the figure with no saving in traffic. The released IR drops rest on the same average.
+     - Power and the IR drop are taken over the traffic alone, between two figures that the bench prints, in the locked limits of every level of both products.
+     - the ``[power]`` window of the locked limits; sign-off power and ir of all six configurations over it; the run record of release 1.4
+   * - F2
+     - serious
+     - The levers had little left to act on. 1,094 of the partition's 3,209 registers already sit behind gates that open only on writes and 1,999 behind the transmitter's gate, all 11 stages are on the latency path, correction and the pattern source idle in the workload, and the grade's netlist drew the same energy per cycle within 0.03%. A 10% goal had no estimate behind it.
+     - A power recovery is planned only from a breakdown over the traffic by group and by kind, with goals that its measured shares support.
+     - the breakdown of both levels in the run record of release 1.4 (grade partition: SRAMs 49%, tap arrays 26%, registers with their clock pins 12%)
+   * - F3
+     - serious
+     - The partition routed at 48.42% against its floor of 48.0%, about 50 um2 or 0.9% of its cell area, so downsizing or removing buffers soon fails the utilization goal and the own 47 to 49% check.
+     - Routed utilization of 48% or more is a stop condition, and any gain is priced within that area.
+     - later power recovery
+   * - F4
+     - serious
+     - The worst partition paths are scan inputs into the coefficient banks, with 270 ps of budget in both grades. The spare banks took them from +10.8 to +4.4 ps in the grade, so a floor of +10 ps fails before any change.
+     - These paths are closed first, with the coefficient banks kept out of the rows under the north pin strips and each chain starting at the flop nearest its ``scan_in``.
+     - later power recovery
+   * - F5
+     - minor
+     - A tree built to 50 ps on the builder's M5 wire model goes over 50 ps once the leaf nets route on M2 and M3, and fewer buffers at the top widen the gap between ``clk`` and ``aclk`` at FF.
+     - Tree targets come from release 1.1's estimated and routed leaf slews. The top's trunk and ``aclk`` tree stay unless the breakdown shows a gain.
+     - later power recovery
+   * - F6
+     - minor
+     - Gating the DAC format copies with the register bank's clock makes them sample the old value at the single gated edge of a format write, which is B2 again.
+     - Copies that load at every edge from a gated register stay on the free clock.
+     - later power recovery
+   * - F7
+     - minor
+     - A slack guard read before a move lets several moves on one path take it below the floor, and the final stage's threshold choices on clock cells would be undone.
+     - A move is kept only if the path, timed again, keeps its floor and hold at FF keeps its own. No clock-network cell is touched.
+     - later power recovery
+   * - F8
+     - minor
+     - The 24.4 mW baseline came from release 1.0's top and bench, without the DAC format's reads or the spare banks.
+     - The baseline is measured again on release 1.1's tree over the same window.
+     - later power recovery
+
+Power and IR drop at sustained traffic (release 1.4)
+----------------------------------------------------
+
+The plan of release 1.4, which takes power and the IR drop over the
+workload's vectors at every level of both products and mends the grids
+that then miss, was reviewed in the same way. The reviewer, new to the
+plan, worked the bench's cycles, the SRAMs' Liberty power, the grid
+scripts, the ECO inputs and the lock through it. The plan was fixed as the
+table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The plan's estimate put the idle partition at 7 mW and traffic at 39 mW. Each 64x28 SRAM draws about 2.7 mW at every free-clock edge besides its fixed 1.2 mW, so 16.1 of the 24.4 mW do not depend on the window. Traffic then comes to about 30 to 32 mW, the partition's drop to at most 0.48% (0.53% in the grade) and the top's to 1.6 to 1.9%. The plan's grid steps were already in place or took partition tracks, and none acted on the top's mesh, where the miss lies.
+     - The estimate holds the SRAM power constant. At the top the M8 and M9 mesh and its feed come first, and a partition's grid changes only if its own window figure misses.
+     - sign-off ir of all six configurations over the window: the partitions at 0.370% and 0.405% (runs part-14 and g1100-part-04), below the estimate, and the tops at 1.761% and 1.948% before the mesh (runs top-18 and g1100-top-05), 1.312% and 1.471% with it (runs top-19 and g1100-top-06)
+   * - G2
+     - serious
+     - A top laid out again gets new names for its repair buffers and router nets, and the ECOs name them: the ``SYM_GAP`` gates file takes a hold buffer of g1100-top-05, the ECO route tests name nets with M6 wiring, and the DAC format's ``[frozen]`` exceptions name top-18's rebuffers. On a new base the mapping stops or joins the wrong net.
+     - The new mesh changes M8 and M9 alone and is built after detailed routing, so the tops stay as they were up to M7 and no ECO input had to be found again. A top that changes below M8 has those inputs found again by query and the hold delay met again.
+     - sign-off of ``ssbtx_format`` and ``ssbtx_1100_gap`` on the new bases (runs eco-09 and gap-05, with the cells and signal nets of eco-08 and gap-04)
+   * - G3
+     - minor
+     - A window running to the end of the random stretch takes in about 80 blank and impulse cycles and no longer matches the cycles of the throughput figure. The vectors themselves are only about 90% valid.
+     - The window runs from the first to the last vector line, and the plan states the 90% and the 1 to 2% of power that the window misses against continuous transmission.
+     - the bench's two figures in every workload run (2085.5 to 4084.5 ns at 1.0 GHz, 1,999 periods)
+   * - G4
+     - minor
+     - The grade's flow settings include the 1.0 GHz ones, so a grid change made for the grade would lay out again a 1.0 GHz level that met its share.
+     - Grid settings are per grade (``TOP_MESH`` in each grade's top settings), so a level that meets keeps its layout byte for byte.
+     - the partitions of part-14 and g1100-part-04 unchanged in release 1.4
+   * - G5
+     - minor
+     - Older release commits fail the new lock, and every recorded power figure moves by about 30%, beyond the record check's 2%.
+     - Each older release signs off with the limits committed in it, and all six configurations are recorded again.
+     - the release run of release 1.4; ``signoff run --record`` on every configuration
+   * - G6
+     - minor
+     - ``power/instances.tsv`` gives one figure per instance, so a flop's clock-pin power cannot be told apart from its data power.
+     - Registers with their clock pins are one group of the breakdown.
+     - the breakdown of release 1.4 (4.28 mW, 12% of the grade's partition)

@@ -150,7 +150,9 @@ M6     0.288          5.4         straps, the block's supply pins
 =====  =============  ==========  =========================================
 
 The M6 straps are the pins of the abstract; the top reaches them from M7.
-Signals route on M2 to M6.
+Signals route on M2 to M6. This grid has not changed since release 1.0.
+Over the workload's traffic the partition's drop is set by the SRAMs' own
+M4 supply bars and still meets its 0.5% (timing page, IR drop).
 
 Clock
 ~~~~~
@@ -229,13 +231,74 @@ west          ``rst_n``, ``sym_valid``, ``sym_data`` in the middle of the
 Power grid
 ~~~~~~~~~~
 
-The top's cells have the partition's M1 and M2 rails and M5 and M6 straps.
-M7 straps (0.544 um, 10.8 um pitch) run over the whole die and join the
-partitions' M6 pins; M8 (horizontal) and M9 (vertical) straps of 1.6 um,
-one for each net every 10 um, form the mesh, so that each bump of the 30 um
-grid lands on an M9 strap of its net (run top-14 and top-16). The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9
-vias 0.114 um, as the kit's rules need. Each pattern SRAM gets M5 straps at
-1.35 um. Signals route on M2 to M7.
+The top's cells have the partition's rails and straps, and M7 runs over
+the whole die and joins the partitions' M6 pins. Above M7 the M8
+(horizontal) and M9 (vertical) straps form the mesh that takes the supply
+from the bumps. The pitch in the table is that of one VDD and VSS pair.
+
+=====  ==========  ==========  =============================================
+layer  width (um)  pitch (um)  use
+=====  ==========  ==========  =============================================
+M1     0.018       0.54        rails along the cell rows
+M2     0.018       0.54        rails along the cell rows
+M5     0.12        5.4         straps over the top's cells
+M5     0.12        1.35        straps over each pattern SRAM
+M6     0.288       5.4         straps over the top's cells
+M7     0.544       10.8        straps over the whole die, joined to the
+                               partitions' M6 pins
+M8     1.6         10.0        mesh of the floorplan, 1.6 um within a pair;
+                               at 1.0 GHz kept outside the partitions
+M9     1.6         10.0        mesh of the floorplan, 1.6 um within a pair
+M8     2.0         6.98        routed mesh of the 1100 MHz grade, 1.0 um
+                               within a pair
+M8     2.0         6.0         routed mesh of the 1.0 GHz top, over the
+                               partitions alone, 1.0 um within a pair
+M9     2.0         6.0         routed mesh of both grades, 1.0 um within a
+                               pair, centred on the bump columns
+=====  ==========  ==========  =============================================
+
+The floorplan lays the mesh of release 1.0 (``flow/scripts/top_pdn.tcl``),
+and the cells and signal wires are placed and routed on it. After detailed
+routing ``flow/scripts/top_route_mesh.tcl`` takes the grid up and builds it
+again from ``flow/scripts/top_grid.tcl`` with the grade's mesh
+(``TOP_MESH``, and ``TOP_PART_MESH`` for M8 over the partitions at
+1.0 GHz). In a trial with the new mesh laid at the floorplan every cell
+moved, which would have renamed the repair buffers that both ECOs name, so
+the mesh is changed only once nothing else can move. The routed tops keep
+the components, nets and pins of top-18 (releases 1.0 and 1.1) and
+g1100-top-05 (release 1.3), and no signal wire moves (runs top-19 and
+g1100-top-06).
+
+The new straps are 2 um wide, the widest that M8 takes (the deck allows
+2 um at most on M8 and M9). On M9 a pair every 6 um gives five pairs in
+each 30 um step of the bump grid, and the pairs are centred so that the
+middle of every bump column falls between the two straps of a pair. pdngen
+trims each M7 strap to its outermost via, so the outermost M8 straps
+decide where M7 ends. In the grade the M8 pairs, at 6.98 um from 5.28 um,
+put the outer edges of the outermost VSS straps where the floorplan's were
+(4.28 and 145.88 um) and keep the northernmost VDD strap below the ends of
+M7, so every special wire and via from M1 to M7 stays as it was and only
+M8, M9, V7 and V8 differ. Per um across the die, M8 then carries
+4.0 / 6.98 = 0.57 um of metal for both nets against 3.2 / 10 = 0.32 um,
+1.79 times as much, and M9 0.67 um, 2.1 times.
+
+The 1.0 GHz top gets the dense M8 over the partitions alone, where the
+drop lies. The same mesh over the whole die slowed ``clk``'s M7 trunk in
+the middle channel and the west region by 1.0 ps at FF and put ``aclk``'s
+registers 15.5 ps ahead of ``clk``'s, past the clock check's 15 ps (clock
+page). Over the partitions pdngen puts the grid's own M8 in place of the
+core's and joins the two with short M8 pieces in the channels. It also
+moves the lower ends of the 38 VDD M7 straps in the south strip by 37 nm
+(1.833 to 1.796 um), where no signal runs.
+
+Each bump's 16 um pad joins every M9 strap of its net that lies wholly
+under it, which is two straps on the new mesh and one on the old.
+``scripts/bump_sources.py`` writes these sources into
+``signoff/ssbtx.bumps.toml`` and ``signoff/ssbtx_1100.bumps.toml`` from the
+routed DEF, 38 VDD bumps on 76 straps and 37 VSS bumps on 74.
+
+The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, as the kit's rules need. Signals route on M2 to M7.
 
 Scan
 ~~~~

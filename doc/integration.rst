@@ -129,24 +129,51 @@ Power
 
 The block has one supply, VDD and VSS at 0.7 V. It is fed from flip-chip
 bumps whose pads (16 um) sit on the M9 straps on a grid of 30 um, 15 by 5
-bumps with VDD and VSS alternating, as listed in ``signoff/ssbtx.bumps.toml``.
-The chip's bump map must keep that grid over the block. Each bump's pad
-footprint on the straps is a source of the IR-drop analysis. The static
-drop is budgeted as 0.5% inside a partition and 1.5% at the top, 2% of the
-supply in all.
+bumps with VDD and VSS alternating, as listed in ``signoff/ssbtx.bumps.toml``
+(``signoff/ssbtx_1100.bumps.toml`` for the grade). The chip's bump map must
+keep that grid over the block. From release 1.4 each pad joins the two M9
+straps of its net that lie under it, and each such footprint is a source of
+the IR-drop analysis. The static drop is budgeted as 0.5% inside a
+partition and 1.5% at the top, 2% of the supply in all.
 
-=======================  =================  ===========  =========================
-level                    power at TT        IR drop      run
-=======================  =================  ===========  =========================
-``ssbtx_part`` (each)    24.4 mW            0.37%        part-14 sign-off
-``ssbtx``, all levels    112.4 mW           1.33%        top-18 and eco-08 sign-off
-sum of the two drops                        1.70%        own check of both reports
-=======================  =================  ===========  =========================
+For the supply and thermal design, take the figures over the traffic. They
+are averages over the 2,000 cycles of the testbench's workload vectors, of
+which about 90% carry symbols, so continuous transmission draws about 1 to
+2% more. Power is sign-off's at the typical corner, and the drops are on
+VDD, with VSS in brackets.
 
-Power is sign-off's estimate at the typical corner from the activity of
-the testbench runs. The IR-drop analysis loads the SRAMs with the figures
-of the plan (1.2 mW for each 64x28 and 2.5 mW for each 256x32). The top's
-figure includes the four partitions.
+==============================  =====================  =====================
+figure over the traffic         1.0 GHz                1100 MHz grade
+==============================  =====================  =====================
+``ssbtx_part``, each            32.23 mW               35.66 mW
+pattern SRAMs, each             5.32 mW                5.84 mW
+top's own cells                 5.90 mW                6.45 mW
+``ssbtx``, all levels           145.45 mW              160.78 mW
+IR drop in a partition          0.370% (0.352%)        0.405% (0.385%)
+IR drop at the top              1.312% (1.199%)        1.471% (1.376%)
+sum of the two drops            1.682%                 1.876%
+runs                            part-14, top-19        g1100-part-04,
+                                                       g1100-top-06
+==============================  =====================  =====================
+
+The top's figure holds the four partitions and the two pattern SRAMs, and
+the top's own cells are the rest. Each SRAM's figure is its Liberty energy
+over the window plus the fixed power that sign-off adds (2.5 mW for each
+256x32 and 1.2 mW for each 64x28 at 1.0 GHz, 2.75 and 1.32 mW in the
+grade). The SRAMs have typical-only views, so all of these figures are
+estimates.
+Both tops have the mesh of release 1.4 (floorplan page, Power grid), and
+the grade's top keeps 0.029 points of its 1.5%. The table gives the base
+tops. On the mesh of the floorplan the ECOs' tops were within 0.02 mW of
+their bases and had the same drops (runs eco-08 and gap-04).
+
+The whole-run figures of releases 1.0 to 1.3 are lower, because nearly
+half of that run reads registers with the transmitter off: 24.4 mW and
+0.37% for the partition and 112.4 mW and 1.33% for the block at 1.0 GHz
+(runs part-14 and top-18), 27.0 mW and 0.405% and 124.2 mW and 1.475% in
+the grade (runs g1100-part-04 and g1100-top-05). Over the traffic the tops
+of those releases read 1.761% and 1.948%, above their 1.5%. The timing page
+gives the derivation (IR drop).
 
 Test
 ----
@@ -314,7 +341,9 @@ SRAM power scaled to the clock (plan, 1100 MHz speed grade). The timing
 page estimates the grade's drops from release 1.1's (IR drop). The grade's
 sign-off measured 0.41% in the partition (run g1100-part-03) and 1.47% at
 the top (run g1100-top-03), 1.87% in all, which leaves 0.03 points at the
-top. Both are estimates, because the SRAMs enter as fixed power.
+top. Both are estimates, because the SRAMs enter as fixed power, and both
+are averages over the whole workload run (Power above gives the figures
+over the traffic).
 
 ``make handoff-1100`` builds the grade's hand-off set in
 ``build/g1100/handoff/``, beside release 1.1's in ``build/handoff/``. It
@@ -444,7 +473,11 @@ sum of the two drops                  1.880%    own check of both reports
 
 The top keeps 0.025 points of its 1.5%. The ECO's drop is the base's,
 since it adds no cell. Both drops are estimates, because the SRAMs enter
-as fixed power.
+as fixed power. They are averages over the whole workload run. Over the
+traffic alone the same layouts give 35.66 mW and 0.405% in the partition
+and 160.77 mW and 1.948% at the top, base and ECO alike. The new mesh of
+release 1.4 brings the base's top to 1.471% (run g1100-top-06, Power
+above).
 
 Spare banks
 ~~~~~~~~~~~

@@ -395,3 +395,123 @@ from V5 to M9 held. Its own goals are no cell added, removed, resized or
 moved, a latency of 11 cycles, 16 symbols a cycle and the outline. The
 ECO must pass it and every own check of the top, flat timing at 909 ps
 among them.
+
+Power and IR drop at sustained traffic (release 1.4)
+----------------------------------------------------
+
+Up to release 1.3 sign-off took power, and the static IR drop that follows
+from it, as the average over the whole workload run of the testbench.
+Before its traffic that run reads every register and coefficient over AXI
+with the transmitter off, about 2,000 core cycles with the datapath clock
+gate closed, so nearly half of the averaged run was idle. A radio unit
+transmits continuously, and the grid has to hold the drop at that current.
+Release 1.4 therefore takes power and the drop over the traffic alone, on
+both products, and strengthens the grids that miss. It changes no RTL and
+no function. The design review page lists the findings of its review (G1
+to G6) and of the power recovery that it replaced (F1 to F8).
+
+Window
+~~~~~~
+
+The workload run prints ``FIGURE traffic_start_ns`` at the ``clk`` edge
+that samples the first line of ``tests/cases/workload_sym.hex`` and
+``FIGURE traffic_end_ns`` at the edge that samples its last line. The
+window is thus the 2,000 vector lines (1,999 clock periods) that also give
+the throughput figure. The locked limits of all four levels take power,
+and with it the IR drop, over that window (``from_ns`` and ``to_ns`` in
+``[power]``). The two lines are the bench's only change, and the bench
+patches of both ECOs still apply to it. The vectors are about 90% valid
+(1,805 of the 2,000 cycles have ``sym_valid`` high), so the window
+understates continuous transmission by about 1 to 2% of power.
+
+===========================  ====================  ================
+workload run                 window (ns)           whole run (ns)
+===========================  ====================  ================
+1.0 GHz                      2085.5 to 4084.5      4598.6
+1100 MHz grade               1908.72 to 3727.82    4195.67
+DAC format bench, 1.0 GHz    2097.5 to 4096.5
+===========================  ====================  ================
+
+The simulator rounds the grade's half period to 455 ps, so the grade's
+bench runs at 910 ps, within sign-off's 1%.
+
+Estimate
+~~~~~~~~
+
+Each 64x28 SRAM is on the free clock and draws its Liberty energy at every
+edge, about 2.7 mW at 1.0 GHz, on top of the 1.2 mW that sign-off adds, in
+idle and traffic alike. Of the 24.4 mW of the 1.0 GHz partition, 16.1 mW
+therefore do not change with the window, and only 8.3 mW is logic. We
+expected about 30 to 32 mW a partition in traffic. Scaling the released
+drops with total power gave at most 0.48% for the partition (0.53% in the
+grade) against its 0.5%, and 1.6 to 1.9% for the top against its 1.5%. So
+the top was expected to miss in both products and the partitions to meet.
+
+Measured on the layouts as they stood (timing page, IR drop), the
+partitions drew 32.23 mW (35.66 mW in the grade) and kept their drop of
+0.370% (0.405%), since their worst cells are the four correction SRAMs,
+whose power is the same in every cycle. The tops drew 145.45 mW
+(160.77 mW) and read 1.761% (1.948%) at ``u_part0``. In the grade's
+partition the SRAMs take 49% of the power, the tap arrays 26%, the
+registers with their clock pins 12% and the pre-emphasis 5%.
+
+Grid
+~~~~
+
+A level that misses its share of the drop (0.5% in a partition, 1.5% at
+the top, 2% for both) gets its grid strengthened at the cause that its IR
+map shows, at the least cost in routing. The split stays as locked.
+
+- At the top the first step is the M8 and M9 mesh and its feed from the
+  bumps. These layers carry power alone, so wider or closer straps there
+  cost no signal track and move no cell or signal wire.
+- The M7 straps share the channels with the window and DAC wires and
+  change only if the map shows M7 setting the drop.
+- A partition's grid is changed only if its own window figure misses. Its
+  M5 and M6 straps would take tracks from the coefficient nets in a core
+  that is wire-bound at 48%.
+- Grid settings are per grade (``TOP_MESH`` and ``TOP_PART_MESH`` in
+  ``flow/top/config.mk`` and ``flow/top/config_1100.mk``), so a level that
+  meets keeps its layout.
+
+The top's map put about half of its drop on the partition's own M6 pin
+stripe between the top's M7 joins and about 42% on M8 between the nearest
+bump's M9 strap and the partition. M7 carried 4% (VDD) to 13% (VSS) of it.
+Both tops therefore get a new M8 and M9 mesh and feed, M7 stays, and both
+partitions keep their layouts byte for byte (runs part-14 and
+g1100-part-04). The mesh is built after detailed routing, because the same
+mesh laid at the floorplan moved the placement, so no cell or signal wire
+of the released tops moves (floorplan page, Power grid under Top). At
+1.0 GHz the dense M8 covers the partitions alone, because over the whole
+die it slowed ``clk``'s M7 trunk and put ``aclk`` 15.5 ps ahead of ``clk``
+at FF, past the clock check's 15 ps. Over the window the new tops read
+1.312% (run top-19) and 1.471% (run g1100-top-06), so the two levels add
+to 1.682% and 1.876% against 2%. The grade's top keeps 0.029 points of its
+1.5%. What remains of its drop lies mostly on the partitions' pin stripes
+between the M7 joins, which only denser M7 over the partitions or a change
+of the partition grid would lower.
+
+ECOs
+~~~~
+
+A change of the mesh after routing leaves every cell and signal wire of
+the tops as it was, so the ECO inputs that name instances or nets of a
+base still hold: the hold
+buffer ``hold6519`` in the ``SYM_GAP`` gates file, the nets of the ECO
+route tests and the DAC format's ``[frozen]`` exceptions on top-18's
+rebuffers. Both ECOs are made again by their scripts on the new bases
+(runs eco-09 on top-19 and gap-05 on g1100-top-06) and sign off with
+their own configurations. Where a later change moves a top below M8,
+those inputs must be found again from the new base by query, and the hold
+delay that chose the buffer must be met again, before each ECO is made.
+
+Releases and later work
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every power figure moved by about 30%, beyond the 2% of the record check,
+so every configuration is recorded again with ``--record``. ``make
+signoff`` builds both products. Releases 1.0 to 1.3 stay buildable from
+their release commits, and each signs off with the limits committed in it,
+which are those locked at its release. A power recovery of either product
+will be planned only from the breakdown of release 1.4, by group and kind,
+with goals that its measured shares support.

@@ -454,3 +454,68 @@ grade's sign-off measured 0.41% in the partition (run g1100-part-03) and
 1.47% at the top (run g1100-top-03), 1.87% for both levels, so the grid
 of release 1.0 serves the grade without new straps, with 0.03 points to
 spare at the top.
+
+Up to release 1.3 these drops, like those of the 1.0 GHz product, were
+averages over the whole workload run, and nearly half of that run reads
+registers with the transmitter off. From release 1.4 the locked limits
+take power and the drop over the workload's vectors alone (plan, Power and
+IR drop at sustained traffic). Not all of the current grows with that
+window. The four 64x28 SRAMs of a partition draw the same power in every
+cycle, their Liberty energy at every edge of the free clock and the fixed
+1.2 mW (1.32 mW in the grade), which makes 16.1 of the 24.4 mW of the
+1.0 GHz partition. If the other 8.3 mW roughly double in traffic, the
+partition draws about 30 to 32 mW. Scaling the drops with total power then
+gives at most 0.48% for the partition (0.53% in the grade) and 1.6 to 1.9%
+for the top, which would miss its 1.5% in both products.
+
+Sign-off at TT measured these figures (drop on VDD, with VSS in brackets):
+
+==========================  =========  ===============  ===============  =====  ======================
+level and figure            whole run  window           window, routed   limit  runs
+                                                        mesh
+==========================  =========  ===============  ===============  =====  ======================
+1.0 GHz partition, power    24.40 mW   32.23 mW         as laid out             part-14
+1.0 GHz partition, drop     0.37%      0.370% (0.352%)  as laid out      0.5%
+1.0 GHz top, power          112.37 mW  145.45 mW        145.45 mW               top-18, top-19
+1.0 GHz top, drop           1.33%      1.761% (1.649%)  1.312% (1.199%)  1.5%
+1.0 GHz, both drops         1.70%      2.131%           1.682%           2%
+1100 partition, power       26.99 mW   35.66 mW         as laid out             g1100-part-04
+1100 partition, drop        0.405%     0.405% (0.385%)  as laid out      0.5%
+1100 top, power             124.15 mW  160.77 mW        160.78 mW               g1100-top-05,
+                                                                                g1100-top-06
+1100 top, drop              1.475%     1.948% (1.824%)  1.471% (1.376%)  1.5%
+1100, both drops            1.880%     2.353%           1.876%           2%
+==========================  =========  ===============  ===============  =====  ======================
+
+The whole-run figures are those of the release records, and the window
+figures were taken on the same layouts. Over the window the top's drop is
+worst at ``u_part0``, with either mesh.
+
+The partitions' drop did not move with the window. Its worst cells are the
+SRAMs (``u_corr.g_ram[*]``), whose power is the same in every cycle, and
+93% of it lies in the SRAMs' own M4 supply bars (IR map of g1100-part-04),
+so scaling with total power was pessimistic there. The tops' drops grew
+with their current, by about 1.3 times. The top's analysis counts each
+partition at the power of its own sign-off run and each pattern SRAM at
+2.5 mW (2.75 mW), and injects each partition's current at the partition's
+centre on every M6 pin stripe, about 6 um from the nearest M7 strap of
+``u_part0``. Before the new mesh the ECOs' tops gave the same drops as
+their bases (145.47 mW and 1.761% in eco-08, 160.77 mW and 1.948% in
+gap-04).
+
+The map of the grade's top (``scripts/ir_map.py`` on the whole-run
+sign-off of g1100-top-05) put about half of the drop on the partition's own
+M6 pin stripe between the top's M7 joins, about 42% on M8 between the
+nearest bump's M9 strap and the partition, and a few percent on M7 and the
+vias. The grade's routed mesh has 1.79 times the metal on M8 and 2.1
+times on M9, and the 1.0 GHz top's 2.1 times on M9 and on M8 over the
+partitions, and each bump feeds two M9 straps of its net (floorplan page,
+Power grid under Top). It takes 0.45 and 0.48 points off the two tops. On
+g1100-top-06 the path from ``u_part0`` then reads 6.87 mV on the M6 pin
+stripe, 2.43 mV on M8 and 1.0 mV on M7 and the vias, of 10.30 mV. The
+grade's top keeps 0.029 points of its 1.5%, and what is left lies mostly
+on the partitions' pin stripes, which only denser M7 over the partitions
+or a change of the partition grid would lower.
+
+All of these figures are estimates, because the SRAMs have typical-only
+views and enter the analysis as fixed power.
