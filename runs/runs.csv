@@ -50,3 +50,17 @@ gap-01,ssbtx_1100_gap,8c78c869b84c,ECO route,,,-12.8,,,,,STATUS.SYM_GAP on 18 sp
 gap-02,ssbtx_1100_gap,8c78c869b84c,ECO route,,,,,,,,~req from behind hold6519 and BUFx2 spares on the two nets between banks (20 spares); hold met; 84.2 ps on an XOR2 taken as a buffer and 90.6 ps on op_local's QN
 gap-03,ssbtx_1100_gap,8c78c869b84c,ECO route,,,,,,,,stand-in forms counted 10 um farther and gates on register nets first; op_local's QN still 83.5 ps (nearest NOR2 taken by name order)
 gap-04,ssbtx_1100_gap,8c78c869b84c,sign-off,59.1,0.0,9.3,,0,1402.7,,gates of each type at the least total distance (Hungarian method); no slew over 80 ps; flow +61.6 ps and +8.6 ps at FF; sign-off with frozen passes and is recorded; 39 nets rerouted
+part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,,0,5384,48.4,release 1.4: the same layout signed off with power over the traffic window; 32.23 mW (24.40 over the whole run); IR 0.370% as before; recorded
+g1100-part-04,ssbtx_part,a4eff0b01ccb,sign-off,4.4,0.0,13.4,,0,5351,48.1,release 1.4: the same layout signed off with power over the traffic window; 35.66 mW (26.99); IR 0.405% as before; recorded
+top-18,ssbtx,e73e83efef99,power and IR,,,,,,,,release 1.4 window on the released layout: 145.45 mW; IR 1.761% VDD and 1.649% VSS at u_part0 and u_part2; misses 1.5%
+eco-08,ssbtx_format,8818c162c500,power and IR,,,,,,,,release 1.4 window on the released layout: 145.47 mW; IR 1.761% and 1.649%; misses 1.5%
+g1100-top-05,ssbtx,85fda34ee176,power and IR,,,,,,,,release 1.4 window on the released layout: 160.77 mW; IR 1.948% and 1.824%; misses 1.5%
+gap-04,ssbtx_1100_gap,8c78c869b84c,power and IR,,,,,,,,release 1.4 window on the released layout: 160.77 mW; IR 1.948% and 1.824%; misses 1.5%
+mesh-1,ssbtx,85fda34ee176,routed,,,,,,,,grade: M8 and M9 of 2 um with a pair every 6 um laid at the floorplan; every cell of the top moved; not kept
+mesh-2,ssbtx,85fda34ee176,routed,,,,,,,,grade: the same mesh built again after detailed routing; extraction stopped (RCX-0577): VDD M7 straps ran on to the new top M8 strap and touched 3 signal nets
+mesh-3,ssbtx,85fda34ee176,routed,,,,,,,,grade: M8 pairs every 6.4 um; three VSS M7 straps 1.2 um longer at the south strip; not kept
+g1100-top-06,ssbtx,85fda34ee176,sign-off,57.2,0.0,10.2,,0,1402.7,,grade: M8 pairs every 6.98 um from 5.28 um and M9 pairs every 6 um after detailed routing; nothing below M8 moves; IR 1.471% over the window; aclk -13.0 ps at FF; sign-off passes and is recorded
+mesh-5,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: the grade's mesh; IR 1.329%; clock check fails: aclk -15.5 ps from clk at FF (clk's M7 trunk 1.0 ps slower under the denser M8)
+mesh-6,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M9 and the bumps' feed alone; IR 1.530% misses; aclk -14.8 ps
+mesh-7,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M8 of 1.8 um every 10 um with the new M9; IR 1.494% and aclk -14.9 ps; not kept
+top-19,ssbtx,e73e83efef99,sign-off,44.1,0.0,10.2,,0,1393.6,,1.0 GHz: M8 of 2 um every 6 um over the partitions alone and the new M9 after detailed routing; every cell and signal wire of top-18; IR 1.312% over the window; aclk -14.7 ps at FF; sign-off passes and is recorded
