@@ -1,6 +1,142 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.4
+-----------
+
+What release 1.4 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 signs both products off with power, and the static IR drop
+that follows from it, taken over the workload's traffic alone (Plan,
+Power and IR drop at sustained traffic). The products are those of
+releases 1.1 (1.0 GHz, with the DAC format select) and 1.3 (1100 MHz grade,
+with ``SYM_GAP``). Up to release 1.3 power was the average over the whole
+workload run, nearly half of which reads registers with the transmitter
+off. Over the traffic the partitions draw 32% more and keep their drops,
+but both tops missed their 1.5% share, so each top gets a stronger supply
+mesh on M8 and M9, built after detailed routing. No RTL, function, cell,
+signal wire, clock, budget or limit changes, apart from the window of the
+locked power limits. The testbench's workload run prints the window's two
+figures, its only change.
+
+What changed
+~~~~~~~~~~~~
+
+- The locked limits of all four levels take power and IR drop between
+  ``traffic_start_ns`` and ``traffic_end_ns``, which the workload run
+  prints at the edges that sample the first and the last vector line.
+  ``make test-power-window`` shows the power check failing when a figure
+  is missing.
+- Both tops' grid is taken up after detailed routing and built again
+  (``flow/scripts/top_route_mesh.tcl``, ``flow/scripts/top_grid.tcl``),
+  with 2 um M9 straps, a pair every 6 um, and 2 um M8 straps, a pair every
+  6.98 um over the grade's whole top and every 6 um over the 1.0 GHz top's
+  partitions (floorplan page, Power grid under Top). The floorplan's grid
+  is unchanged, so every cell and signal wire of top-18 and g1100-top-05
+  stays where it was. Each bump's pad now feeds the two M9 straps of its
+  net under it (``scripts/bump_sources.py``).
+- Both ECOs are made again by their stages on the new bases, with the
+  same inputs, and came out with the same cells and nets.
+- ``make power-report`` and ``make power-report-1100`` write the breakdown
+  by group and kind and the IR map of every level
+  (``scripts/power_breakdown.py``, ``scripts/ir_map.py``), and ``make
+  signoff`` runs them.
+- Every configuration is recorded again (``--record``), since every power
+  figure moved by about 30%.
+
+Runs ``runs/power-14.rst`` records the measurement, the breakdown, the
+maps and the eight mesh attempts (mesh-1 to mesh-7, g1100-top-06 and
+top-19 among them).
+
+Verdicts and main figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off command (``signoff run CONFIG --record``) and the
+project's own checks on the named runs. Power and IR drop are over the
+traffic window, with the whole-run figures of the earlier releases beside
+them.
+
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                                    1.0 GHz partition   1.0 GHz top         1.0 GHz ECO top     1100 partition      1100 top            1100 ECO top
+                                          (part-14)           (top-19)            (eco-09)            (g1100-part-04)     (g1100-top-06)      (gap-05)
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                                   SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30    SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30
+                                          checks              checks              checks              checks              checks              checks
+power over the traffic at TT              32.23 mW            145.45 mW, all      145.47 mW           35.66 mW            160.78 mW           160.78 mW
+                                                              levels
+power over the whole run (earlier         24.40 mW            112.37 mW           112.38 mW           26.99 mW            124.15 mW           124.15 mW
+releases)
+IR drop over the traffic, VDD (VSS)       0.370% (0.352%)     1.312% (1.199%)     1.312% (1.199%)     0.405% (0.385%)     1.471% (1.376%)     1.471% (1.376%)
+IR drop over the whole run (earlier       0.37%               1.33%               1.33%               0.405%              1.475%              1.475%
+releases)
+IR drop of both levels (own check)                            1.682%              1.682%                                  1.876%              1.876%
+setup at SS (ps)                          +13.1               +44.1               +44.5               +4.4                +57.2               +57.5
+hold at FF (ps)                           +13.5               +10.2               +10.2               +13.4               +10.2               +8.0
+flat setup at SS / hold at FF (own                            +14.2 / +10.8       +14.2 / +10.6                           +26.9 / +10.6       +26.9 / +10.6
+check, ps)
+``aclk`` against ``clk`` (own check)                          +6.8 ps at SS,      +6.5 ps at SS,                          +7.2 ps at SS,      +7.2 ps at SS,
+                                                              -14.7 ps at FF      -14.9 ps at FF                          -13.0 ps at FF      -13.0 ps at FF
+clock slew at TT (ps)                     28.1                25.5                25.5                27.1                36.2                36.2
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+
+Every other figure of the partitions is that of release 1.1 and 1.3, since
+their layouts did not change, and the tops keep their releases' cells,
+coverage, mutants, scan chains, trunk layers and clock gates. The SRAMs
+have typical-only views and enter the analysis as fixed power, so power,
+the drops and the paths through the SRAMs are estimates.
+
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above come from the sign-off of runs part-14 and g1100-part-04
+over the window and of top-19, eco-09, g1100-top-06 and gap-05, each
+recorded with ``--record`` (``runs/signoff-part-14-traffic.txt``,
+``runs/signoff-g1100-part-04-traffic.txt``, ``runs/signoff-top-19.txt``,
+``runs/signoff-eco-09.txt``, ``runs/signoff-g1100-top-06.txt``,
+``runs/signoff-gap-05.txt``), and from the own checks of both products on
+the same layouts. ``make signoff`` still takes the six configurations in
+two lanes, now with the power window's bad case in the 1.0 GHz lane and
+the breakdown and IR maps of both products after their ECOs. The hand-off
+sets are made as in releases 1.1 and 1.3 (``make handoff``, ``make -f
+eco/sym_gap.mk gap-handoff``), and now hold the tops with the new mesh and
+their supply sources.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty, and no locked limit misstates the requirements.
+Besides the open items of releases 1.1 and 1.3, which hold for the same
+RTL, bench and cells:
+
+- The grade's top keeps 0.029 points of its 1.5% (1.471%), and the
+  1.0 GHz top's ``aclk`` registers sit 14.7 ps ahead of ``clk``'s at FF
+  against the clock check's 15 ps. The rest of the grade's drop lies on
+  the partitions' M6 pin stripes between the top's M7 joins, which the
+  top's analysis loads with each partition's whole current at its centre.
+  Denser M7 over the partitions was not tried, since M7 itself does not
+  set the drop.
+- gap-05 keeps +8.0 ps of hold at FF on the ECO's path from
+  ``u_axi_slave.req`` into ``spare_01_flop`` (gap-04 had +9.3 ps): the
+  grade's denser M8 adds capacitance to the M7 wires under it. The hold
+  buffer ``hold6519`` that the gates file names is unchanged.
+- The 1.0 GHz top's routed grid moved the lower ends of its 38 VDD M7
+  straps by 37 nm in the south strip, where no signal runs, and joins the
+  partitions' M8 to the core's with short M8 pieces in the channels. The
+  grade's grid below M8 is the floorplan's exactly.
+- The window understates continuous transmission by about 1 to 2% of
+  power, since about 10% of the vector cycles carry no symbols.
+- The breakdown assigns each combinational cell to the registers it
+  drives, so logic shared between groups is not split, and the top's
+  window and DAC buses that only feed the partitions are assigned by the
+  registers that drive them. The IR map's layer split agrees with
+  sign-off's drop within 2 to 4%.
+- Releases 1.0 to 1.3 sign off only with the limits committed in their
+  release commits. With the locked files of release 1.4 beside them their
+  lock check fails, as it must.
+- No power recovery was made. Findings F3 to F8 of the design review stand
+  for a later one.
+
 Release 1.3
 -----------
 

@@ -200,3 +200,44 @@ changed, the inputs that name base instances and nets (the gates file's
 exceptions) hold as they are, and the ECOs came out with eco-08's and
 gap-04's cells and nets. gap-05's route report again found every wire and
 via from V5 up equal to its base's and no violation in the session.
+
+Sign-off
+--------
+
+Every configuration passed with the locked limits and ``--record``::
+
+    SIGNOFF PASS ssbtx_part: 28 passed          (part-14, 32.23 mW, IR 0.370%)
+    SIGNOFF PASS ssbtx_part_1100: 28 passed     (g1100-part-04, 35.66 mW, IR 0.405%)
+    SIGNOFF PASS ssbtx: 29 passed               (top-19, 145.45 mW, IR 1.312%)
+    SIGNOFF PASS ssbtx_format: 30 passed        (eco-09, 145.47 mW, IR 1.312%)
+    SIGNOFF PASS ssbtx_1100: 29 passed          (g1100-top-06, 160.78 mW, IR 1.471%)
+    SIGNOFF PASS ssbtx_1100_gap: 30 passed      (gap-05, 160.78 mW, IR 1.471%)
+
+==============================  =========  =========  =========  ============  ============  =========
+figure                          top-18     top-19     eco-09     g1100-top-05  g1100-top-06  gap-05
+==============================  =========  =========  =========  ============  ============  =========
+setup at SS (ps)                +43.8      +44.1      +44.5      +59.1         +57.2         +57.5
+hold at FF (ps)                 +10.1      +10.2      +10.2      +10.2         +10.2         +8.0
+clock slew at TT (ps)           25.5       25.5       25.5       35.6          36.2          36.2
+``aclk`` against ``clk``, FF    -14.6      -14.7      -14.9      -12.2         -13.0         -13.0
+IR drop over the window         1.761%     1.312%     1.312%     1.948%        1.471%        1.471%
+IR drop of both levels          2.131%     1.682%     1.682%     2.353%        1.876%        1.876%
+==============================  =========  =========  =========  ============  ============  =========
+
+The denser M8 adds capacitance to the M7 wires under it, so the timing of
+the grade's top moved a little: setup lost 1.9 ps and the clock slew grew
+by 0.6 ps. gap-05's hold at FF fell from +9.3 to +8.0 ps, on the ECO's
+path from ``u_axi_slave.req`` into ``spare_01_flop``, still met. At
+1.0 GHz M8 changed only over the partitions, where no top signal runs on
+M7, and top-19's timing moved by 0.3 ps at most.
+
+Every own check of both products passed on these layouts: flat timing
+(+14.2 ps setup at SS and +10.8 ps hold at FF on top-19, +14.2 and +10.6 on
+eco-09, +26.9 and +10.6 on g1100-top-06 and gap-05), trunk layers (96.4%
+and 96.6%), clock-gate balance, ``aclk`` against ``clk``, channels,
+floorplan, bumps (the committed sources equal those of the routed tops),
+SLVT share (9.0%, 8.9% on eco-09, 10.3%), the spare report of the grade,
+IR drop of both levels and the bad cases of each. The scan shift
+simulation through every chain and the four-state reset simulation ran
+again on the routed netlists of all four tops and both partitions, which
+did not change, and passed (``SCAN PASS`` and ``RESET PASS`` in each).

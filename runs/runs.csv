@@ -64,3 +64,5 @@ mesh-5,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: the grade's mesh; IR 1.329%; cl
 mesh-6,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M9 and the bumps' feed alone; IR 1.530% misses; aclk -14.8 ps
 mesh-7,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M8 of 1.8 um every 10 um with the new M9; IR 1.494% and aclk -14.9 ps; not kept
 top-19,ssbtx,e73e83efef99,sign-off,44.1,0.0,10.2,,0,1393.6,,1.0 GHz: M8 of 2 um every 6 um over the partitions alone and the new M9 after detailed routing; every cell and signal wire of top-18; IR 1.312% over the window; aclk -14.7 ps at FF; sign-off passes and is recorded
+eco-09,ssbtx_format,8818c162c500,sign-off,44.5,0.0,10.2,0,0,1410.2,,DAC format ECO made again by its stage on top-19; eco-08's cells and nets; IR 1.312%; aclk -14.9 ps at FF; frozen 0 changes; sign-off passes and is recorded
+gap-05,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-06 with the same gates file; gap-04's cells and nets; hold at FF +8.0 ps (gap-04 +9.3); IR 1.471%; frozen 0 changes, 39 nets rerouted; sign-off passes and is recorded

@@ -7,67 +7,69 @@ stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
 per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
 filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
 100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
-identical hardened partitions. This is release 1.3: the 1100 MHz speed
-grade laid out again with banks of spare cells at both levels, and the
-status flag `STATUS.SYM_GAP` made on that base in metal alone. Release 1.2
-is the same grade without spares, the block laid out again at both levels
-for a 909 ps clock (17.6 GBd, 35.2 GS/s), and release 1.1 is release 1.0
-at 1.0 GHz (16 GBd, 32 GS/s) with the DAC data format select `DAC_FORMAT`
-made as a functional ECO. The section Releases below gives the runs of
-each.
+identical hardened partitions. This is release 1.4: both products signed
+off with power and IR drop taken over the workload's traffic, where nearly
+half of the old whole-run average was idle register reads, and both tops'
+supply mesh strengthened after routing to hold the drop at that current.
+The products are release 1.1's, at 1.0 GHz (16 GBd, 32 GS/s) with the DAC
+data format select `DAC_FORMAT` made as a functional ECO, and release
+1.3's, the 1100 MHz speed grade (909 ps, 17.6 GBd, 35.2 GS/s) with banks of
+spare cells and the status flag `STATUS.SYM_GAP` made in metal alone. The
+section Releases below gives the runs of each release.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
 The picture is the routed top of release 1.3's base, run g1100-top-05
 (`runs/g1100-top-05-routed.png`, drawn by `scripts/render_routed.tcl`),
-which the metal-only ECO of run gap-04 changes only in wires below M6 of
-the west region. `runs/g1100-part-04-routed.png` shows the routed
-partition, and the spare banks are drawn in `runs/g1100-top-05-spares.png`
-(with the modules of the west region) and `runs/g1100-part-04-spares.png`
-(banks in green). Earlier releases are drawn the same way: release 1.0's
-top in `runs/top-18-routed.png`, release 1.1's ECO in
-`runs/eco-08-routed.png` (134 small cells, no difference at this scale),
-release 1.0's partition in `runs/part-13-routed.png`, and release 1.2's
-levels in `runs/g1100-top-03-routed.png` and `runs/g1100-part-03-routed.png`.
+whose cells and signal wires release 1.4's g1100-top-06 and the metal-only
+ECO gap-05 keep. The supply mesh of release 1.4 is drawn in
+`runs/g1100-top-06-mesh.png` and `runs/top-19-mesh.png` (M7 to M9), beside
+the mesh it replaced in `runs/g1100-top-05-mesh.png`.
+`runs/g1100-part-04-routed.png` shows the routed partition, and the spare
+banks are drawn in `runs/g1100-top-05-spares.png` and
+`runs/g1100-part-04-spares.png`. Earlier releases are drawn the same way:
+release 1.0's top in `runs/top-18-routed.png`, release 1.1's ECO in
+`runs/eco-08-routed.png`, release 1.0's partition in
+`runs/part-13-routed.png`, and release 1.2's levels in
+`runs/g1100-top-03-routed.png` and `runs/g1100-part-03-routed.png`.
 
 ## Targets
 
-The 1.0 GHz columns are release 1.1's: the partition of release 1.0 (run
-part-14) and the top after the ECO (run eco-08), in the release run of
-commit ac11f90; release 1.0's top (run top-18) is in the release notes.
-The 1100 MHz columns are the grade's runs g1100-part-03 and g1100-top-03,
-in the release run of commit 8f481da (Releases below), which also gave
-every 1.0 GHz figure of the table again. The release 1.3 columns are the
-base's runs g1100-part-04 and g1100-top-05 and the ECO's run gap-04, with
-the ECO's figure in brackets where it differs; the release run of commit
-33d78ef gave every one of them again (Releases below).
-The grade's specification is the same but for the clock (909 ps, `aclk`
-1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
+The columns are release 1.4's two products. The 1.0 GHz product is the
+partition of release 1.0 (run part-14) with release 1.0's top laid out
+again with the new mesh (run top-19) and the DAC format ECO made on it
+(run eco-09), the ECO's figure in brackets where it differs. The 1100 MHz
+product is release 1.3's base partition (g1100-part-04), its top with the
+new mesh (g1100-top-06) and the metal-only ECO on it (gap-05). The
+grade's specification is the same but for the clock (909 ps,
+`aclk` 1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
 
-| target | specification | 1.0 GHz (release 1.1) | run | 1100 MHz (release 1.2) | run | 1100 MHz (release 1.3: base, ECO) | run |
-|---|---|---|---|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-08's sign-off | 16 | bench `+test=workload` in g1100-top-03's sign-off | 16 | bench `+test=workload` in g1100-top-05's and gap-04's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-08's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-03's sign-off | 11 (10.0 ns) | bench `+test=workload` in g1100-top-05's and gap-04's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +43.8 ps, hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps, hold +10.6 ps | part-14, eco-08 sign-off; flat timing in eco-08's checks | partition: setup +10.8 ps, hold +8.6 ps; top: setup +33.8 ps, hold +10.4 ps; flat: setup +17.3 ps, hold +10.5 ps | g1100-part-03, g1100-top-03 sign-off and flat check | partition: setup +4.4 ps, hold +13.4 ps; top: setup +59.1 ps, hold +10.2 ps (ECO +59.1 ps, +9.3 ps); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-05, gap-04 sign-off and flat check |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, eco-08 sign-off | met at both levels; clock slew at most 27.5 ps (partition), 27.3 ps (top) | g1100-part-03, g1100-top-03 sign-off | met at both levels and on the ECO (worst signal 73.6 ps at SS); clock slew at most 27.1 ps (partition), 35.6 ps (top) | g1100-part-04, g1100-top-05, gap-04 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, eco-08 checks | 96.7%, 96.1% | g1100-part-03, g1100-top-03 checks | 97.2%, 96.6% (ECO 96.6%) | g1100-part-04, g1100-top-05, gap-04 checks |
-| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -5.0 to +0.5 ps at SS, +0.9 to +4.5 ps at FF | g1100-part-03 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF | eco-08 clock check | +8.4 ps at SS, -11.8 ps at FF | g1100-top-03 clock check | +8.5 ps at SS, -12.2 ps at FF (ECO +8.6 ps, -12.2 ps) | g1100-top-05, gap-04 clock check |
-| static IR drop | 2% per rail, 0.5% partition + 1.5% top | 0.37% + 1.33% = 1.70% | part-14, eco-08 sign-off | 0.41% + 1.47% = 1.87% | g1100-part-03, g1100-top-03 sign-off | 0.405% + 1.475% = 1.880% (the same with the ECO) | g1100-part-04, g1100-top-05, gap-04 sign-off |
-| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-03 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, eco-08 sign-off goals | the same | g1100-part-03, g1100-top-03 sign-off goals | the same | g1100-part-04, g1100-top-05, gap-04 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | eco-08 channel check | the same | g1100-top-03 channel check | the same | g1100-top-05, gap-04 channel check |
-| SLVT share | 32% at most | 5.8% partition, 8.9% top, routed | part-14, eco-08 (make signoff) | 7.6% partition, 10.9% top, routed | g1100-part-03, g1100-top-03 | 10.4% partition, 10.3% top (ECO 10.3%), routed | g1100-part-04, g1100-top-05, gap-04 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | eco-08 scan simulation | the same chains; 72 chains, 14,004 flops, flushed through the routed netlists | g1100 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-05 and gap-04 scan simulations |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, eco-08 sign-off | 100% lines; 98.5% (partition), 99.5% (top) branches | g1100-part-03, g1100-top-03 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-05, gap-04 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, eco-08 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | g1100-part-03, g1100-top-03 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-05, gap-04 sign-off; `runs/gap-hand-mutants.txt` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC clean on two further draws of windows at each level | part-14, eco-08 sign-off; `runs/drc-seeds.txt`, `runs/drc-eco.txt` | pass at both levels; DRC clean on two further draws of windows at each level | g1100-part-03, g1100-top-03 sign-off; `runs/drc-g1100.txt` | pass at both levels and on the ECO; DRC clean on two further draws of windows on the ECO's layout (135 windows each), which with sign-off's draw checked all 9 tiles that its 39 changed nets pass | g1100-part-04, g1100-top-05, gap-04 sign-off; `runs/drc-gap.txt` |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count | part-14, eco-08 sign-off | 28,270 and 4,172 synthesized cells; 28,126 and 4,159 with buffers and ties aside; 116,663 in all levels on that count (QTAPS = 28) | g1100-part-03, g1100-top-03 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-05, gap-04 sign-off |
+| target | specification | 1.0 GHz (release 1.4) | run | 1100 MHz (release 1.4) | run |
+|---|---|---|---|---|---|
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-09's sign-off | 16 | bench `+test=workload` in g1100-top-06's and gap-05's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-09's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-05's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +44.1 ps (+44.5), hold +10.2 ps, with the partitions by their views; flat across both levels: setup +14.2 ps (+14.2), hold +10.8 ps (+10.6) | part-14, top-19, eco-09 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +57.2 ps (+57.5), hold +10.2 ps (+8.0); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-06, gap-05 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-19, eco-09 sign-off | met at both levels and on the ECO; clock slew at most 27.1 ps (partition), 36.2 ps (top) | g1100-part-04, g1100-top-06, gap-05 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-19 checks | 97.2%, 96.6% | g1100-part-04, g1100-top-06 checks |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF (ECO: +6.5 ps, -14.9 ps) | top-19, eco-09 clock check | +7.2 ps at SS, -13.0 ps at FF (the same on the ECO) | g1100-top-06, gap-05 clock check |
+| power over the workload's traffic, TT | reported | 32.23 mW a partition, 145.45 mW in all levels (145.47); over the whole run of release 1.1 24.40 and 112.38 mW | part-14, top-19, eco-09 sign-off | 35.66 mW a partition, 160.78 mW in all levels (the same with the ECO); over the whole run of release 1.3 26.99 and 124.15 mW | g1100-part-04, g1100-top-06, gap-05 sign-off |
+| static IR drop over the traffic | 2% per rail, 0.5% partition + 1.5% top | 0.370% + 1.312% = 1.682% (the same with the ECO); release 1.1 read 0.37% + 1.33% over the whole run and 1.761% at the top over the traffic | part-14, top-19, eco-09 sign-off and own IR check; top-18 and eco-08 measured again | 0.405% + 1.471% = 1.876% (the same with the ECO); release 1.3 read 0.405% + 1.475% over the whole run and 1.948% at the top over the traffic | g1100-part-04, g1100-top-06, gap-05 sign-off and own IR check; g1100-top-05 and gap-04 measured again |
+| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-19, eco-09 sign-off goals | the same | g1100-part-04, g1100-top-06, gap-05 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-19, eco-09 channel check | the same | g1100-top-06, gap-05 channel check |
+| SLVT share | 32% at most | 5.8% partition, 9.0% top (ECO 8.9%), routed | part-14, top-19 (own check) | 10.4% partition, 10.3% top, routed | g1100-part-04, g1100-top-06 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | top-19, eco-09 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-06 and gap-05 scan simulations |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-19, eco-09 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-06, gap-05 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-19, eco-09 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-06, gap-05 sign-off; `runs/gap-hand-mutants.txt` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-19, eco-09 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-06, gap-05 sign-off; DRC draws of the ECO in the release run |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count with the ECO | part-14, eco-09 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-06, gap-05 sign-off |
 
-The ECOs' own targets, from their sign-off: release 1.1's
-(`signoff/ssbtx_format.toml`, run eco-08) on release 1.0's routed top, and
-release 1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-04) on the routed
-top of its base.
+The ECOs' own targets, from their sign-off on release 1.4's tops: release
+1.1's (`signoff/ssbtx_format.toml`, run eco-09) on top-19, and release
+1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-05) on g1100-top-06. Both
+came out with the cells and nets of their release runs, eco-08 and
+gap-04.
 
 | ECO target | release 1.1 goal | measured | release 1.3 goal | measured |
 |---|---|---|---|---|
@@ -78,13 +80,40 @@ top of its base.
 | cells removed | listed with a reason | 16 | 0 | 0 |
 | cells resized | no goal | 0 | 0 | 0 |
 | frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 288 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 39 nets rerouted, masks of M2 to M5 and V1 to V4 changed |
-| every limit of the routed top | met again | SIGNOFF PASS, 31 checks, and every own check | met again | SIGNOFF PASS, 30 checks, and every own check |
+| every limit of the routed top | met again | SIGNOFF PASS, 30 checks, and every own check | met again | SIGNOFF PASS, 30 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
 the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
 ## Releases
+
+Release 1.4 signs both products off with power and IR drop over the
+workload's traffic (plan page, Power and IR drop at sustained traffic).
+The locked limits of all four levels take power between two figures that
+the testbench's workload run prints, `traffic_start_ns` and
+`traffic_end_ns`, at the edges that sample the first and the last of its
+2,000 vector lines; that is the bench's only change, and `make
+test-power-window` shows the power check failing without it. Over the
+traffic the partitions draw about 32% more than over the whole run and
+keep their drops, which the SRAMs set, so part-14 and g1100-part-04 keep
+their layouts and were only signed off again. Both tops missed 1.5%
+(1.761% and 1.948%). Their grid is now taken up after detailed routing and
+built again with 2 um M8 and M9 straps and two M9 straps fed by each bump
+(floorplan page, Power grid under Top), so every cell and signal wire of
+the released tops stays (runs top-19 and g1100-top-06). At 1.0 GHz the
+dense M8 covers the partitions alone, since over the whole top it put
+`aclk` 15.5 ps ahead of `clk` at FF. Both ECOs were made again by their
+stages on the new tops (runs eco-09 and gap-05) with the same inputs. The
+measurement, the breakdown by group and kind, the maps of each drop and
+the mesh attempts are in `runs/power-14.rst`, and the release notes (in
+`doc/`) give the figures and the open items. All six configurations gave
+SIGNOFF PASS with `--record`, and every own check of both products passed
+on them.
+
+Releases 1.0 to 1.3 stay buildable from their release commits, and each
+signs off with the limits committed in it (those locked at its release).
+With release 1.4's locked files beside them their lock check fails.
 
 Release 1.3 lays the 1100 MHz grade out again as a new base with banks of
 spare cells, 42 in the partition and 8 at the top, placed by
@@ -231,12 +260,23 @@ page, A1 to A4).
 
 ## Closed and open
 
-Closed: every target in the table, at the default bars of the sign-off
-command and in the project's own checks, at both grades and on release
-1.3's base and ECO, and every ECO target, in the release run of commit
-33d78ef; `tb/pending` is empty. Open, each with its reason in the
-release notes:
+Closed: every target in the table, with power and IR drop over the
+traffic, at the default bars of the sign-off command and in the project's
+own checks, on both products of release 1.4 and their ECOs, and every ECO
+target, on the named runs; `tb/pending` is
+empty and no sign-off item is pending. Open, each with its reason in the release
+notes:
 
+- Small margins of release 1.4: the grade's top drops 1.471% against 1.5%
+  over the traffic, most of it on the partitions' M6 pin stripes between
+  the top's M7 joins; at 1.0 GHz `aclk`'s registers sit 14.7 ps (14.9 ps
+  on the ECO) before `clk`'s at FF against the clock check's 15 ps, since
+  a denser M8 over the `clk` trunk would push them past it.
+- The 1.0 GHz top's routed grid moved the lower ends of 38 VDD M7 straps
+  by 37 nm in the south strip, where no signal runs; the grade's grid
+  below M8 is the floorplan's exactly. The window understates continuous
+  transmission by 1 to 2% of power, since about 10% of its cycles carry
+  no symbols.
 - Surviving mutants, none observable at the ports within the interface:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
   hand-made mutants of the AXI slave's flag and response-code resets.
@@ -246,10 +286,7 @@ release notes:
   out glitches; the kit has no antenna rules and no LVS deck, so LVS
   traces metal and vias to the cells' pins; no analysis includes
   crosstalk.
-- Small margins: at 1.0 GHz `aclk`'s registers sit 14.7 ps before `clk`'s
-  at FF against the clock check's 15 ps (11.8 ps in release 1.2, 12.2 ps
-  in release 1.3); the grade's top drops 1.47% against 1.5% (1.475% in
-  release 1.3); release 1.2's partition keeps +8.6 ps of hold at FF and
+- Small margins of earlier releases: release 1.2's partition keeps +8.6 ps of hold at FF and
   +10.8 ps of setup at SS, release 1.3's +4.4 ps of setup on a scan
   input, and its ECO +9.3 ps of hold at FF; the partition's Liberty model
   is up to 7.0 ps optimistic on hold from the top's scan ports at 1.0 GHz,
@@ -298,7 +335,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
-| `make signoff` | in one lane, release 1.0's levels to GDS with the sign-off command on each and the project's own checks of the targets it doesn't measure, then the ECO of release 1.1 with its sign-off and checks; in the other, release 1.3's base (the 1100 MHz grade with spare banks) to GDS with its sign-off, own checks and hand-off set, then its metal-only ECO with its sign-off, checks, DRC draws and hand-off set |
+| `make signoff` | in one lane, the 1.0 GHz product: release 1.0's levels to GDS with the mesh of release 1.4, the sign-off command on each and the project's own checks of the targets it doesn't measure, the power window's bad case, then the ECO of release 1.1 with its sign-off, checks, power breakdown, DRC draws and hand-off set; in the other, the 1100 MHz product: release 1.3's base to GDS with the mesh of release 1.4, its sign-off, own checks and hand-off set, then its metal-only ECO with its sign-off, checks, power breakdown, DRC draws and hand-off set |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
 | `make function` | sign-off's lock, design, bench, mutants and coverage checks |
@@ -311,6 +348,9 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make function-1100`, `make early-1100` | the grade's lock, design and bench checks, and its early sign-off |
 | `make -f flow/flow.mk TARGET GRADE=1100 FLOW_CORES=4` | any layout target of the flow for the grade, at its pinned thread count |
 | `make early` | sign-off's early checks of both levels |
+| `make power-report`, `make power-report-1100` | each product's power over the traffic by group and kind and the map of each level's drop, from the sign-off folders, in `build/power/` |
+| `make test-power-window` | the partition's power check on a bench copy without the window's closing figure, which must fail |
+| `make -f flow/flow.mk top-mesh-picture` (with `GRADE=1100` for the grade) | a picture of the routed top's supply mesh, M7 to M9 |
 | `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
 The test command is `make test`.
