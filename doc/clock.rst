@@ -291,6 +291,15 @@ release 1.1's 0.3 ps. On the grade's layout ``aclk``'s registers are
 +8.4 ps from ``clk``'s at SS and -11.8 ps at FF, 3.2 ps inside the check
 (run g1100-top-03).
 
+The supply mesh of release 1.4 sits on M8 right over the trunk's M7 wires
+and adds to their capacitance. Over the whole 1.0 GHz top it made ``clk``'s
+registers 1.0 ps later at FF while ``aclk``'s stayed, and the check read
+-15.5 ps (run mesh-5 in ``runs/power-14.rst``). The 1.0 GHz top therefore
+gets the dense M8 over the partitions alone, where no trunk runs, and
+keeps -14.7 ps (run top-19, -14.9 ps on the ECO eco-09). The grade's top
+has the dense M8 everywhere and reads +7.2 ps at SS and -13.0 ps at FF
+(run g1100-top-06), 0.8 ps closer to the limit than release 1.3.
+
 Useful skew can do little here, about 15 ps at most. The window registers
 are the partition's input registers. Clocking them earlier gives the tap
 arrays behind them more time but takes the same time from the window bus,

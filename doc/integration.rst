@@ -63,6 +63,18 @@ figure                                                SS                   FF
 skew between the four partition clock pins            1.8 ps (1.8)         1.2 ps (1.3)
 ====================================================  ===================  ===================
 
+With the mesh of release 1.4 these figures moved by 0.4 ps at most, since
+the dense M8 lies over the partitions alone, away from the top's clock
+trunk (top's clock check, run eco-09, with run top-19 in brackets).
+
+====================================================  ===================  ===================
+figure                                                SS                   FF
+====================================================  ===================  ===================
+``clk`` insertion delay to the top's registers        436.7 ps (436.4)     245.5 ps (245.3)
+``aclk`` registers against ``clk`` registers          +6.5 ps (+6.8)       -14.9 ps (-14.7)
+skew between the four partition clock pins            1.8 ps (1.8)         1.2 ps (1.3)
+====================================================  ===================  ===================
+
 Resets
 ------
 
@@ -424,6 +436,12 @@ figure                                              release 1.2     base        
 skew between the four partition clock pins, SS                      0.7 ps          0.7 ps
 skew between the four partition clock pins, FF                      0.5 ps          0.5 ps
 ==================================================  ==============  ==============  ==============
+
+In release 1.4 the grade's top has a denser M8 over its whole area, which
+makes ``clk`` later at its top registers by 1.6 ps at SS and 1.0 ps at FF
+(runs g1100-top-06 and gap-05 give the same figures): insertion delay
+433.4 ps at SS and 243.9 ps at FF, ``aclk`` +7.2 ps and -13.0 ps from
+``clk``, and the partition clock pins 0.7 ps and 0.5 ps apart.
 
 The check allows 15 ps between ``aclk``'s and ``clk``'s registers, so
 2.8 ps are left at FF.
