@@ -99,8 +99,7 @@ the same layouts. ``make signoff`` still takes the six configurations in
 two lanes, now with the power window's bad case in the 1.0 GHz lane and
 the breakdown and IR maps of both products after their ECOs. The hand-off
 sets are made as in releases 1.1 and 1.3 (``make handoff``, ``make -f
-eco/sym_gap.mk gap-handoff``), and now hold the tops with the new mesh and
-their supply sources.
+eco/sym_gap.mk gap-handoff``), and now hold the tops with the new mesh.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
