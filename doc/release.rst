@@ -131,8 +131,9 @@ RTL, bench and cells:
   registers that drive them. The IR map's layer split agrees with
   sign-off's drop within 2 to 4%.
 - Releases 1.0 to 1.3 sign off only with the limits committed in their
-  release commits. With the locked files of release 1.4 beside them their
-  lock check fails, as it must.
+  release commits, which lack the power window, so a sign-off of one of
+  them with release 1.4's locked files beside its checkout fails the lock
+  check. No older release was built again in release 1.4.
 - No power recovery was made. Findings F3 to F8 of the design review stand
   for a later one.
 

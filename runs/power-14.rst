@@ -104,6 +104,10 @@ AXI, registers, tone, other    0.08        0.11           0.1%
 total                          145.45      160.77
 =============================  ==========  =============  ============
 
+By kind, the top's own cells and pattern SRAMs draw 8.92 mW internal,
+2.35 mW switching and 0.28 mW leakage at 1.0 GHz (top-18), and 9.74, 2.59
+and 0.28 mW in the grade (g1100-top-05), beside the partitions' runs above.
+
 The SRAMs are half of a partition and the tap arrays a quarter. The top's
 own cells draw 11.5 and 12.6 mW, less than a tenth of its total. The
 ECOs' tops differ from their bases by 0.03 mW or less (eco-08 11.57 mW,
@@ -186,8 +190,22 @@ partitions' pin stripes, which only denser M7 joins over the partitions
 or a partition grid change would shorten. The grade's top keeps 0.029% of
 margin.
 
+The new straps were priced before they were kept. M8 and M9 carry no
+signal at the top, and the mesh is built after detailed routing, so
+placement and global route are those of top-18 and g1100-top-05 (the
+grade's global-route database is byte for byte g1100-top-05's, and its
+final congestion report has no overflow, as recorded in
+``runs/g1100-04-05.rst``). What the straps cost
+shows only in extracted timing, through their capacitance to the M7
+wires below (the sign-off table below and the clock check above).
+
 Pictures of the mesh, M7 to M9: ``runs/g1100-top-05-mesh.png`` (before),
-``runs/g1100-top-06-mesh.png`` and ``runs/top-19-mesh.png`` (after).
+``runs/g1100-top-06-mesh.png`` and ``runs/top-19-mesh.png`` (after). The
+maps of the drop over the window, drawn by ``scripts/ir_map.py`` on
+sign-off's voltages (2 um bins, each partition a single point at its
+centre): ``runs/g1100-top-05-ir.png`` (before), ``runs/g1100-top-06-ir.png``
+(after) and ``runs/g1100-part-04-ir.png`` (the partition, worst at the
+four SRAMs).
 
 The ECOs
 --------

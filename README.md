@@ -21,8 +21,8 @@ section Releases below gives the runs of each release.
 
 The picture is the routed top of release 1.3's base, run g1100-top-05
 (`runs/g1100-top-05-routed.png`, drawn by `scripts/render_routed.tcl`),
-whose cells and signal wires release 1.4's g1100-top-06 and the metal-only
-ECO gap-05 keep. The supply mesh of release 1.4 is drawn in
+whose cells and signal wires release 1.4's g1100-top-06 keeps, and on
+which the metal-only ECO gap-05 reroutes 39 nets below M6. The supply mesh of release 1.4 is drawn in
 `runs/g1100-top-06-mesh.png` and `runs/top-19-mesh.png` (M7 to M9), beside
 the mesh it replaced in `runs/g1100-top-05-mesh.png`.
 `runs/g1100-part-04-routed.png` shows the routed partition, and the spare
@@ -113,7 +113,10 @@ on them.
 
 Releases 1.0 to 1.3 stay buildable from their release commits, and each
 signs off with the limits committed in it (those locked at its release).
-With release 1.4's locked files beside them their lock check fails.
+Those limits lack release 1.4's power window, so they differ from
+release 1.4's locked files, and a sign-off of an older release with those
+files beside its checkout fails the lock check. No older release was
+built again in release 1.4.
 
 Release 1.3 lays the 1100 MHz grade out again as a new base with banks of
 spare cells, 42 in the partition and 8 at the top, placed by
