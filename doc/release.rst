@@ -101,6 +101,20 @@ the breakdown and IR maps of both products after their ECOs. The hand-off
 sets are made as in releases 1.1 and 1.3 (``make handoff``, ``make -f
 eco/sym_gap.mk gap-handoff``), and now hold the tops with the new mesh.
 
+Release 1.4 is commit bd95132. Its release run was made from a clean
+checkout with an empty build folder and the specification's locked files
+beside it. ``make signoff`` passed all 53 steps in 317 min, with SIGNOFF
+PASS on all six configurations, power over the window, and every own
+check. ``--release`` passed on all six, each with its own ``--out``, and
+``signoff lock`` gave LOCK PASS. The hand-off sets of releases 1.0, 1.1
+and 1.3 passed their checksums; both partitions' routed DEF and Liberty
+views equal those of a build of release 1.3's commit 33d78ef byte for
+byte; every recorded figure came out again and equals the tables above
+(``runs/release-1.4.txt``, ``runs/signoff-release-1.4-*.txt``). The run
+took longer than the four hours aimed at, because its whole sign-off runs
+and DRC draws take turns on one lock; and the tops' DEFs were not compared
+byte for byte with the sign-off runs', whose build was lost before it.
+
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -111,6 +111,22 @@ the mesh attempts are in `runs/power-14.rst`, and the release notes (in
 SIGNOFF PASS with `--record`, and every own check of both products passed
 on them.
 
+Release 1.4 is commit bd95132. Its release run, from a clean checkout
+with an empty build folder and the specification's locked files beside
+it, passed `make signoff` (53 of 53 steps in 317 min, longer than the
+four hours aimed at, since the eight whole sign-off runs and four DRC
+draws take turns on one lock) with SIGNOFF PASS on all six configurations
+with power over the window and every own check, and `--release` passed on
+all six, each with its own `--out`; `signoff lock` gave LOCK PASS. The
+hand-off sets of 1.0, 1.1, 1.3's base and 1.3 were written and passed
+their checksums, both partitions' routed DEF and views came out byte for
+byte as in a build of release 1.3's commit, and every figure that
+`runs/signoff.csv` records came out again, equal to the table above
+(`runs/release-1.4.txt`, with excerpts of the release bars in
+`runs/signoff-release-1.4-*.txt`). The tops' DEFs were not compared byte
+for byte with those of the sign-off runs, whose build was lost before the
+release run.
+
 Releases 1.0 to 1.3 stay buildable from their release commits, and each
 signs off with the limits committed in it (those locked at its release).
 Those limits lack release 1.4's power window, so they differ from
