@@ -262,6 +262,7 @@ test:
 	  "release 1.3 early sign-off:$(STEP_MAKE) early-gap" \
 	  --lane function --cores 7 \
 	  "function:$(STEP_MAKE) function" \
+	  "operating table bad case:$(STEP_MAKE) test-operating-table" \
 	  "release 1.1 function:$(STEP_MAKE) function-eco" \
 	  --lane 1100 --cores 3 \
 	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \

@@ -124,8 +124,6 @@ index bb0471c..eaa84db 100644
      print(f"{count} valid DAC words written to {args.dac}")
      return 0
  
-diff --git a/model/test_model.py b/model/test_model.py
-index 8b0fc41..365ee70 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -1,5 +1,6 @@
@@ -135,7 +133,7 @@ index 8b0fc41..365ee70 100644
  import math
  import random
  import subprocess
-@@ -344,6 +345,158 @@ def test_workload_against_direct_formulas():
+@@ -344,6 +345,158 @@
              assert (got_i, got_q) == (expect_i, expect_q), (t, m)
  
  
@@ -291,6 +289,6 @@ index 8b0fc41..365ee70 100644
 +        model.Config(coefs=[0] * 48, qtaps=32, pre_q=(0, 32, 0))
 +
 +
- # default design
- 
- def test_hilbert_kernel_matches_reference_table():
+ def test_operating_workload_against_direct_formulas():
+     """The first 60 cycles of the operating workload, rebuilt sample by sample
+     from its own table and taps files."""

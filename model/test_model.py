@@ -344,6 +344,34 @@ def test_workload_against_direct_formulas():
             assert (got_i, got_q) == (expect_i, expect_q), (t, m)
 
 
+def test_operating_workload_against_direct_formulas():
+    """The first 60 cycles of the operating workload, rebuilt sample by sample
+    from its own table and taps files."""
+    sym = [int(line, 16) for line in (CASES / "operating_sym.hex").read_text().split()]
+    dac = [int(line, 16) for line in (CASES / "operating_dac.hex").read_text().split()]
+    table = [int(line, 16) for line in (CASES / "operating_corr.hex").read_text().split()]
+    taps = [model.signed_field(int(line, 16), 0, 6) for line in (CASES / "operating_pre.hex").read_text().split()]
+    assert len(table) == 64 and len(taps) == 6
+    assert len(sym) == 2000 and all((entry >> 32) & 1 for entry in sym)
+    fields = [f for word in table for f in model.correction_fields(word)]
+    assert min(fields) == -64 and max(fields) == 63
+    assert tuple(taps[:3]) != model.PRE_TAP_DEFAULT and tuple(taps[3:]) != model.PRE_TAP_DEFAULT
+    design = model.default_design()
+    cfg = model.Config(coefs=design.coefs, qtaps=design.qtaps, tone_freq=design.tone_freq,
+                       tone_amp=design.tone_amp, pre_i=tuple(taps[:3]), pre_q=tuple(taps[3:]),
+                       corr_table=table)
+    cycles = 60
+    levels = [-1] * 16
+    for entry in sym[:cycles]:
+        levels += model.decode_word(entry & 0xFFFFFFFF)
+    expected = direct_words(levels, cfg, table)
+    for t in range(1, cycles - 1):
+        word = dac[t - 1]
+        got_i = [model.signed_field(word, 6 * m, 6) for m in range(32)]
+        got_q = [model.signed_field(word, 192 + 6 * m, 6) for m in range(32)]
+        assert (got_i, got_q) == tuple(expected[t]), t
+
+
 # default design
 
 def test_hilbert_kernel_matches_reference_table():
@@ -402,6 +430,19 @@ def test_random_traffic_stays_inside_headroom():
 def test_generated_files_are_current(script):
     result = subprocess.run([sys.executable, str(REPO / script), "--check"], capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
+
+
+def test_generated_files_check_fails_on_a_stale_file(tmp_path, monkeypatch):
+    sys.path.insert(0, str(CASES))
+    import gen_vectors
+    for name, text in gen_vectors.files().items():
+        (tmp_path / name).write_text(text)
+    monkeypatch.setattr(gen_vectors, "HERE", tmp_path)
+    assert gen_vectors.main(["--check"]) == 0
+    words = (tmp_path / "operating_corr.hex").read_text().split()
+    words[5] = f"{int(words[5], 16) ^ 1:07x}"
+    (tmp_path / "operating_corr.hex").write_text("\n".join(words) + "\n")
+    assert gen_vectors.main(["--check"]) == 1
 
 
 def test_defaults_hex_matches_package():

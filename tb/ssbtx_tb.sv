@@ -520,6 +520,13 @@ module ssbtx_tb;
   logic [11:0]  workload_defaults [NUM_COEFS];
   string        workload_files [3] = '{"tests/cases/workload_sym.hex", "tests/cases/workload_dac.hex",
                                        "tests/cases/defaults.hex"};
+  // operating configuration of the workload run: the correction table's 64
+  // words and the pre-emphasis taps PRE_I[0..2], PRE_Q[0..2]
+  logic [27:0]  operating_corr [64];
+  logic [5:0]   operating_pre [6];
+  string        operating_files [5] = '{"tests/cases/operating_sym.hex", "tests/cases/operating_dac.hex",
+                                        "tests/cases/defaults.hex", "tests/cases/operating_corr.hex",
+                                        "tests/cases/operating_pre.hex"};
 
   initial begin
     stim_mode = STIM_BLANK;
@@ -2189,6 +2196,95 @@ module ssbtx_tb;
     loaded = 1'b1;
   endtask
 
+  // Reference vectors, correction table and taps of the workload run at the
+  // operating configuration, false when a file is missing or short
+  task automatic load_operating(output bit loaded);
+    int file;
+    loaded = 1'b0;
+    for (int i = 0; i < MAX_VECTOR; i++) begin
+      vector_sym[i] = '0;
+      vector_sym[i][36] = 1'b1;
+      vector_dac[i] = '0;
+      vector_dac[i][384] = 1'b1;
+    end
+    foreach (workload_defaults[i])
+      workload_defaults[i] = 12'hFFF;
+    foreach (operating_corr[w])
+      operating_corr[w] = 'x;
+    foreach (operating_pre[j])
+      operating_pre[j] = 'x;
+    foreach (operating_files[n]) begin
+      file = $fopen(operating_files[n], "r");
+      if (file == 0) begin
+        fail($sformatf("%s is missing", operating_files[n]));
+        return;
+      end
+      $fclose(file);
+    end
+    $readmemh(operating_files[0], vector_sym);
+    $readmemh(operating_files[1], vector_dac);
+    $readmemh(operating_files[2], workload_defaults);
+    $readmemh(operating_files[3], operating_corr);
+    $readmemh(operating_files[4], operating_pre);
+    vector_sym_count = 0;
+    while (vector_sym_count < MAX_VECTOR && !vector_sym[vector_sym_count][36])
+      vector_sym_count++;
+    vector_dac_count = 0;
+    while (vector_dac_count < MAX_VECTOR && !vector_dac[vector_dac_count][384])
+      vector_dac_count++;
+    if (vector_sym_count < 100 || vector_dac_count < 90) begin
+      fail($sformatf("operating vectors too short: %0d symbol cycles, %0d DAC words", vector_sym_count, vector_dac_count));
+      return;
+    end
+    foreach (operating_corr[w])
+      if ($isunknown(operating_corr[w])) begin
+        fail($sformatf("%s has no word %0d", operating_files[3], w));
+        return;
+      end
+    foreach (operating_pre[j])
+      if ($isunknown(operating_pre[j])) begin
+        fail($sformatf("%s has no tap %0d", operating_files[4], j));
+        return;
+      end
+    loaded = 1'b1;
+  endtask
+
+  // The operating configuration, written with the transmitter off: the
+  // correction table word by word (word w at copy address w mod 16, which
+  // writes all 16 copies), then the six pre-emphasis taps
+  task automatic configure_operating();
+    for (int w = 0; w < 64; w++)
+      write_reg(corr_addr(w % 16, w), {4'h0, operating_corr[w]});
+    for (int j = 0; j < 6; j++)
+      write_reg(A_PRE + 16'(4 * j), 32'($signed(operating_pre[j])));
+  endtask
+
+  // Words of operating_dac.hex from the word of line 1 on; returns the
+  // number of valid words among them
+  function automatic int compare_operating(int first, int words, string what);
+    int errors;
+    int valid_words;
+    logic [383:0] word;
+    errors = 0;
+    valid_words = 0;
+    for (int j = 0; j < words; j++) begin
+      int L;
+      L = first + 11 + j;
+      word = {obs_q[L], obs_i[L]};
+      if (obs_valid[L])
+        valid_words++;
+      if (!obs_valid[L] || word !== vector_dac[j][383:0]) begin
+        errors++;
+        if (errors <= 4)
+          fail($sformatf("%s word %0d (edge %0d): dac_valid %b\n    got      %h\n    expected %h",
+                         what, j, L, obs_valid[L], word, vector_dac[j][383:0]));
+      end
+    end
+    $display("%s: line 0 sampled at edge %0d, %0d reference words compared, %0d differ",
+             what, first, words, errors);
+    return valid_words;
+  endfunction
+
   // Play the first lines of the workload from the next cycle on; returns
   // the edge that sampled line 0
   task automatic play_workload(int lines, output int first);
@@ -2259,7 +2355,8 @@ module ssbtx_tb;
       $display("%s: first valid word at edge %0d equals the model", what, first_word);
   endfunction
 
-  // Sustained workload against the reference model's vectors
+  // Sustained workload at the operating configuration against the
+  // reference model's vectors
   task automatic test_workload();
     logic [31:0] data;
     int          first;
@@ -2268,7 +2365,7 @@ module ssbtx_tb;
     int          appear_edge;
     bit          loaded;
 
-    load_workload(loaded);
+    load_operating(loaded);
     if (!loaded)
       return;
 
@@ -2287,9 +2384,11 @@ module ssbtx_tb;
     wait_tone_idle();
     read_reg(A_STATUS);
 
-    // transmitter on with blank cycles, then the vectors from a known edge
+    // the operating configuration, then the transmitter on with the
+    // correction enabled and blank cycles, then the vectors from a known edge
     stim_mode = STIM_BLANK;
-    set_ctrl(TX);
+    configure_operating();
+    set_ctrl(TX | CORR);
     run_cycles(30);
     fork @(posedge clk) $display("FIGURE traffic_start_ns %0.3f", $realtime); join_none
     play_workload(vector_sym_count, first);
@@ -2317,7 +2416,7 @@ module ssbtx_tb;
     read_reg(A_DACCOUNT);
     checkpoint();
 
-    valid_words = compare_workload(first, vector_dac_count, "workload");
+    valid_words = compare_operating(first, vector_dac_count, "workload");
 
     appear_edge = -1;
     for (int L = impulse_edge; L < impulse_edge + 30; L++)

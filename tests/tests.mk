@@ -104,3 +104,34 @@ scan-sim-1100:
 
 reset-sim-1100:
 	$(MAKE) -C $(BUILD)/eco/tree reset-sim reset-sim-test RESET_DIR=$(abspath $(BUILD))/g1100/tests/reset
+
+# Bad case of the workload run at the operating configuration: with one
+# field of one word of the correction table file changed, the run must
+# fail its comparison with operating_dac.hex, so the bench is seen to take
+# the table from the file that the reference model used (design review
+# H1). Each run sits in a folder of its own holding a copy of tests/cases,
+# the unchanged copy first, which must pass. The simulator's exit code
+# does not carry the bench's verdict, so the verdict line and the
+# differing words are looked for in its log.
+OPERATING_BAD = $(BUILD)/tests/operating_table
+.PHONY: test-operating-table
+test-operating-table:
+	rm -rf $(OPERATING_BAD)
+	mkdir -p $(OPERATING_BAD)/good/tests/cases $(OPERATING_BAD)/bad/tests/cases
+	cp tests/cases/*.hex $(OPERATING_BAD)/good/tests/cases/
+	cp tests/cases/*.hex $(OPERATING_BAD)/bad/tests/cases/
+	$(PYTHON) -c "import sys; p = sys.argv[1]; w = open(p).read().split(); \
+	  w[21] = '%07x' % ((int(w[21], 16) & ~0x7f) | ((int(w[21], 16) + 1) & 0x7f)); \
+	  open(p, 'w').write('\n'.join(w) + '\n')" $(OPERATING_BAD)/bad/tests/cases/operating_corr.hex
+	! cmp -s tests/cases/operating_corr.hex $(OPERATING_BAD)/bad/tests/cases/operating_corr.hex
+	$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(OPERATING_BAD)/cells.v rtl/ssbtx_clock_gate.sv
+	$(PYTHON) -c "import json, os, sys; d = json.load(open('designs/ssbtx.json')); \
+	  print('\n'.join(os.path.abspath(f) for f in ['$(OPERATING_BAD)/cells.v'] + d['files'] + d['bench']['files']))" \
+	  > $(OPERATING_BAD)/files.f
+	cd $(OPERATING_BAD)/good && { $(call SIM_RUN,../files.f,ssbtx_tb,sim.log,+test=workload +period_ns=1) || true; }
+	grep 'reference words compared' $(OPERATING_BAD)/good/sim.log
+	grep -q '^BENCH PASS' $(OPERATING_BAD)/good/sim.log
+	cd $(OPERATING_BAD)/bad && { $(call SIM_RUN,../files.f,ssbtx_tb,sim.log,+test=workload +period_ns=1) || true; }
+	grep -m 4 'workload word' $(OPERATING_BAD)/bad/sim.log
+	grep -q '^BENCH FAIL' $(OPERATING_BAD)/bad/sim.log
+	grep -q 'reference words compared, [1-9][0-9]* differ' $(OPERATING_BAD)/bad/sim.log
