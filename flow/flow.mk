@@ -73,7 +73,9 @@ LATE_SETTINGS = ^\# Clock tree
 part_PLACE_SCRIPTS = $(filter-out flow/scripts/top_%,$(PLACE_SCRIPTS))
 top_PLACE_SCRIPTS = $(filter-out flow/scripts/part_%,$(PLACE_SCRIPTS))
 part_LATE_SCRIPTS = $(LATE_SCRIPTS)
-top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS)
+# A grade's own hooks of the top (flow/top/*_GRADE.tcl) count for that
+# grade alone, so that the other grade's stages stay as they are.
+top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS) $(if $(GRADE),$(wildcard flow/top/*_$(GRADE).tcl))
 
 # The top is placed on the partition's views, so new views clear its stages
 # as a change of its own settings does.
@@ -392,7 +394,26 @@ done
 endef
 
 .PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt check-bumps-top
-top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top $(if $(GRADE),check-spares-top)
+top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top $(if $(GRADE),check-spares-top) \
+  $(if $(filter 1100,$(GRADE)),check-part-straps check-route-top)
+
+# The grade's M7 straps over the partitions: the routed top after the step
+# against the same database before it, in the route stage, and the
+# router's own check of the whole final top, which must find no violation
+PART_STRAPS = python3 scripts/check_part_straps.py --lef $(top_LEFS)
+
+.PHONY: check-part-straps check-route-top
+check-part-straps:
+	mkdir -p $(TOP_CHECKS)
+	$(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(top_RESULTS)/5_2_route_straps.def \
+	  > $(TOP_CHECKS)/straps.txt || { cat $(TOP_CHECKS)/straps.txt; exit 1; }
+	cat $(TOP_CHECKS)/straps.txt
+
+check-route-top:
+	mkdir -p $(TOP_CHECKS)
+	$(call ROUTE_CHECK,$(top_WORK)/final.def,$(top_LEFS),$(TOP_CHECKS)/route_check.log) \
+	  || { $(call ROUTE_VIOLATIONS,$(TOP_CHECKS)/route_check.log); echo "FAIL router check of $(top_WORK)/final.def"; exit 1; }
+	echo "PASS router check of $(top_WORK)/final.def: no violation"
 
 # The committed supply sources must be the ones that the routed top gives.
 check-bumps-top:
@@ -500,6 +521,29 @@ test-top-checks:
 	  FLAT_NAME="func SS, bad case" FLAT_REPORT=$(TOP_CHECKS)/flat_bad_case.txt \
 	  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_bad_case.log 2>&1
 	grep -q '^FLAT FAIL' $(TOP_CHECKS)/flat_bad_case.log
+ifeq ($(GRADE),1100)
+	$(MAKE) -f flow/flow.mk test-part-straps
+endif
+
+# Bad cases of the grade's strap checks: an added VDD strap moved 0.6 um
+# west, onto the VSS strap beside it, must fail the comparison as a short
+# and the router's check; the base with one of its M7 straps left out must
+# fail the comparison as a shape missing.
+.PHONY: test-part-straps
+test-part-straps:
+	mkdir -p $(TOP_CHECKS)
+	awk '/^SPECIALNETS/{s=1} s && !done && /^ *NEW M7 544 / && $$9 + 0 >= 8016 && $$13 + 0 <= 137616 {$$8 -= 600; $$12 = "*"; done=1} \
+	  {print} END {if (!done) exit 1}' $(top_RESULTS)/5_2_route_straps.def > $(TOP_CHECKS)/straps_short.def
+	! $(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_short.def \
+	  > $(TOP_CHECKS)/straps_short.txt
+	grep -m 2 '^FAIL short' $(TOP_CHECKS)/straps_short.txt
+	! ( $(call ROUTE_CHECK,$(TOP_CHECKS)/straps_short.def,$(top_LEFS),$(TOP_CHECKS)/route_check_short.log) )
+	$(call ROUTE_VIOLATIONS,$(TOP_CHECKS)/route_check_short.log)
+	awk '/^SPECIALNETS/{s=1} s && !done && /^ *NEW M7 544 /{done=1; next} {print}' \
+	  $(top_RESULTS)/5_2_route_mesh.def > $(TOP_CHECKS)/straps_missing.def
+	! $(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_missing.def \
+	  > $(TOP_CHECKS)/straps_missing.txt
+	grep -m 1 'special shapes of the base are missing or moved' $(TOP_CHECKS)/straps_missing.txt
 
 # Abstract and timing views of the placed partition, so that the top can be
 # placed before the partition is routed. Each corner's view is written in a

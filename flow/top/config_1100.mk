@@ -25,3 +25,13 @@ export SPARE_SCAN_ENABLE = scan_en
 # floorplan. M9 as at 1.0 GHz.
 export TOP_MESH = 2.0 1.0 6.98 4.2 2.0 1.0 6.0 3.868
 export TOP_PART_MESH =
+# At the operating configuration the partitions draw more, and two thirds
+# of the top's drop lay on the partitions' M6 pin stripes between the M7
+# joins, 10.8 um apart. After the mesh, each partition gets a copy of every
+# core M7 strap that crosses it moved 5.4 um east, halfway to the next pair,
+# cut to the partition's outline, with that strap's vias to the M6 pins and
+# to M8 (flow/top/route_mesh_1100.tcl). A strap that would come within
+# 0.1 um of a signal shape on M7 is left out; signal wires over each
+# outline and a 0.5 um halo are listed in the route log.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_mesh_1100.tcl
+export TOP_PART_M7 = 5.4 0.1 0.5
