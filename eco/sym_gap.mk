@@ -115,7 +115,7 @@ gap-final:
 # and the spare report with the ECO's spares named as used), the floorplan
 # rules and the SLVT share
 GAP_TOP = GRADE=1100 FLOW_CORES=$(GAP_ROUTE_THREADS) top_WORK=$(GAP_WORK) top_RESULTS=$(GAP_RESULTS) \
-  SPARE_USED_top=$(GAP_ECO)/used.txt
+  SPARE_USED_top=$(GAP_ECO)/used.txt STRAPS_RESULTS=$(GAP_BASE_RESULTS)
 
 .PHONY: gap-checks gap-scan-sim gap-reset-sim gap-ir-check
 gap-checks:

@@ -400,12 +400,15 @@ top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-
 # The grade's M7 straps over the partitions: the routed top after the step
 # against the same database before it, in the route stage, and the
 # router's own check of the whole final top, which must find no violation
+# An ECO on the grade's top keeps its base's supply shapes and names the
+# base's route stage here.
 PART_STRAPS = python3 scripts/check_part_straps.py --lef $(top_LEFS)
+STRAPS_RESULTS ?= $(top_RESULTS)
 
 .PHONY: check-part-straps check-route-top
 check-part-straps:
 	mkdir -p $(TOP_CHECKS)
-	$(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(top_RESULTS)/5_2_route_straps.def \
+	$(PART_STRAPS) --base $(STRAPS_RESULTS)/5_2_route_mesh.def --new $(STRAPS_RESULTS)/5_2_route_straps.def \
 	  > $(TOP_CHECKS)/straps.txt || { cat $(TOP_CHECKS)/straps.txt; exit 1; }
 	cat $(TOP_CHECKS)/straps.txt
 
@@ -528,22 +531,28 @@ endif
 # Bad cases of the grade's strap checks: an added VDD strap moved 0.6 um
 # west, onto the VSS strap beside it, must fail the comparison as a short
 # and the router's check; the base with one of its M7 straps left out must
-# fail the comparison as a shape missing.
+# fail the comparison as a shape missing; an added via to the M6 pins
+# moved 2.7 um north, off its pin, must fail it as a via on no pin.
 .PHONY: test-part-straps
 test-part-straps:
 	mkdir -p $(TOP_CHECKS)
 	awk '/^SPECIALNETS/{s=1} s && !done && /^ *NEW M7 544 / && $$9 + 0 >= 8016 && $$13 + 0 <= 137616 {$$8 -= 600; $$12 = "*"; done=1} \
-	  {print} END {if (!done) exit 1}' $(top_RESULTS)/5_2_route_straps.def > $(TOP_CHECKS)/straps_short.def
-	! $(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_short.def \
+	  {print} END {if (!done) exit 1}' $(STRAPS_RESULTS)/5_2_route_straps.def > $(TOP_CHECKS)/straps_short.def
+	! $(PART_STRAPS) --base $(STRAPS_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_short.def \
 	  > $(TOP_CHECKS)/straps_short.txt
 	grep -m 2 '^FAIL short' $(TOP_CHECKS)/straps_short.txt
 	! ( $(call ROUTE_CHECK,$(TOP_CHECKS)/straps_short.def,$(top_LEFS),$(TOP_CHECKS)/route_check_short.log) )
 	$(call ROUTE_VIOLATIONS,$(TOP_CHECKS)/route_check_short.log)
 	awk '/^SPECIALNETS/{s=1} s && !done && /^ *NEW M7 544 /{done=1; next} {print}' \
-	  $(top_RESULTS)/5_2_route_mesh.def > $(TOP_CHECKS)/straps_missing.def
-	! $(PART_STRAPS) --base $(top_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_missing.def \
+	  $(STRAPS_RESULTS)/5_2_route_mesh.def > $(TOP_CHECKS)/straps_missing.def
+	! $(PART_STRAPS) --base $(STRAPS_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_missing.def \
 	  > $(TOP_CHECKS)/straps_missing.txt
 	grep -m 1 'special shapes of the base are missing or moved' $(TOP_CHECKS)/straps_missing.txt
+	awk '/^SPECIALNETS/{s=1} s && / ROUTED M7 544 .*\( [0-9]+ 8016 \)/{a=1} a && !done && / via6_7_/{$$9 += 2700; done=1} \
+	  {print} END {if (!done) exit 1}' $(STRAPS_RESULTS)/5_2_route_straps.def > $(TOP_CHECKS)/straps_via.def
+	! $(PART_STRAPS) --base $(STRAPS_RESULTS)/5_2_route_mesh.def --new $(TOP_CHECKS)/straps_via.def \
+	  > $(TOP_CHECKS)/straps_via.txt
+	grep -m 1 'on no VDD pin of' $(TOP_CHECKS)/straps_via.txt
 
 # Abstract and timing views of the placed partition, so that the top can be
 # placed before the partition is routed. Each corner's view is written in a

@@ -6,8 +6,9 @@ base's, no special wire or via of the base is missing or moved, every added
 special shape lies wholly inside a partition's outline on each of its
 layers, and no added shape overlaps or touches a shape of another net on its
 layer (signal wires and vias, and the other supply net's shapes), nor comes
-nearer than the layer's spacing on a routing layer, and no added wire comes
-nearer than that to a wire of the base on its layer, of any net. Prints what was added
+nearer than the layer's spacing on a routing layer, no added wire comes
+nearer than that to a wire of the base on its layer, of any net, and every
+added via's part on the partition's pin layer lies on a pin of its net. Prints what was added
 by partition, net and layer, and the nearest shape of another net."""
 
 import argparse
@@ -144,7 +145,7 @@ def outlines(design, technology, macro):
             index = words.index("(")
             x, y = int(words[index + 1]), int(words[index + 2])
             orientation = words[index + 4]
-            if orientation not in ("N", "S", "FN", "FS"):
+            if orientation != "N":
                 raise ValueError(f"{words[1]}: orientation {orientation}")
             found[words[1]] = (x, y, x + width, y + height)
     return found
@@ -236,6 +237,24 @@ def main(argv=None):
             kind = shape[1] if shape[0] == "wire" else "via " + shape[1]
             counts[(homes[0], net, kind)] += 1
             added_rects.extend((net, layer, rect) for layer, rect in rects)
+    # an added via's part on the partition's pin layer lands on a pin of its
+    # net, so that it never meets the partition's obstruction there
+    pins = defaultdict(list)
+    for name, box in boxes.items():
+        for net, shapes in technology.macros[args.macro]["pins"].items():
+            for layer, rect in shapes:
+                pins[(name, net, layer)].append((box[0] + rect[0], box[1] + rect[1], box[0] + rect[2], box[1] + rect[3]))
+    pin_layers = {layer for (_, _, layer) in pins}
+    for net, shapes in added.items():
+        for shape in shapes:
+            if shape[0] != "via":
+                continue
+            for layer, rect in shape_rects(shape, vias):
+                if layer not in pin_layers:
+                    continue
+                home = [name for name, box in boxes.items() if inside(rect, box)]
+                if home and not any(inside(rect, pin) for pin in pins[(home[0], net, layer)]):
+                    failures.append(f"{net}: added via {shape[1]} at {shape[2:]} has {layer} {rect} on no {net} pin of {home[0]}")
     for (home, net, kind), count in sorted(counts.items()):
         print(f"added over {home}: {net} {kind} x {count}")
 
