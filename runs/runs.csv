@@ -66,3 +66,13 @@ mesh-7,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M8 of 1.8 um every 10 um with t
 top-19,ssbtx,e73e83efef99,sign-off,44.1,0.0,10.2,,0,1393.6,,1.0 GHz: M8 of 2 um every 6 um over the partitions alone and the new M9 after detailed routing; every cell and signal wire of top-18; IR 1.312% over the window; aclk -14.7 ps at FF; sign-off passes and is recorded
 eco-09,ssbtx_format,8818c162c500,sign-off,44.5,0.0,10.2,0,0,1410.2,,DAC format ECO made again by its stage on top-19; eco-08's cells and nets; IR 1.312%; aclk -14.9 ps at FF; frozen 0 changes; sign-off passes and is recorded
 gap-05,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-06 with the same gates file; gap-04's cells and nets; hold at FF +8.0 ps (gap-04 +9.3); IR 1.471%; frozen 0 changes, 39 nets rerouted; sign-off passes and is recorded
+part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,,0,5384,48.4,release 1.5: the same layout signed off at the operating workload (correction on with the committed table; taps (-3 21 -5) and (-2 20 -4); every cycle valid); 34.44 mW (32.23 at the reset configuration); IR 0.373%; recorded
+g1100-part-04,ssbtx_part,a4eff0b01ccb,sign-off,4.4,0.0,13.4,,0,5351,48.1,release 1.5: the same layout signed off at the operating workload; 38.16 mW (35.66); IR 0.409%; recorded
+top-19,ssbtx,e73e83efef99,sign-off,44.0,0.0,10.1,,0,1393.6,,release 1.5: the same layout signed off at the operating workload; 154.30 mW (145.45); IR 1.402% (1.312%); meets 1.5% and keeps its grid; recorded
+eco-09,ssbtx_format,8818c162c500,sign-off,44.5,0.0,10.2,0,0,1410.2,,release 1.5: the same layout signed off at the operating workload; 154.32 mW; IR 1.402%; frozen 0 changes; recorded
+g1100-top-06,ssbtx,85fda34ee176,power and IR,,,,,,,,release 1.5 operating workload on the released layout: 170.77 mW; IR 1.574% and 1.472%; misses 1.5%; 65% of the drop on u_part0's M6 pin stripe to the nearest M7 join
+gap-05,ssbtx_1100_gap,8c78c869b84c,power and IR,,,,,,,,release 1.5 operating workload on the released layout: 170.77 mW; IR 1.574% and 1.472%; misses 1.5%
+m7-1,ssbtx,85fda34ee176,routed,,,,,662,,,grade: copies of every M7 strap crossing a partition 5.4 um east with copies of all its vias; router check 662 violations (192 M6 shorts of copied core M6 vias on the partitions' obstruction; a copy of the channel's extra VDD strap onto a core strap); not kept
+m7-2,ssbtx,85fda34ee176,routed,,,,,566,,,grade: vias to every M6 pin of the net and M8 vias only onto M8 of the net; IR 0.964% and 1.073%; router check 566 violations where one copy ran against a core strap; not kept
+g1100-top-07,ssbtx,85fda34ee176,sign-off,57.2,0.0,10.2,,0,1402.7,,grade: g1100-top-06 with 73 M7 straps over the partitions (1752 vias to M6 pins and 1314 to M8) laid after the mesh in free columns only; router check clean; COMPONENTS PINS NETS and every other shape as g1100-top-06; IR 0.964% and 1.073% at the operating workload; aclk -13.0 ps at FF; sign-off passes and is recorded
+gap-06,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-07 with the same gates file; gap-05's cells and nets; hold at FF +8.0 ps; IR 1.073%; frozen 0 changes, 39 nets rerouted; sign-off passes and is recorded

@@ -1,8 +1,8 @@
 name,figure,value
 ssbtx,bench_latency_cycles,11
 ssbtx,bench_symbols_per_cycle,16
-ssbtx,bench_traffic_end_ns,4084.5
-ssbtx,bench_traffic_start_ns,2085.5
+ssbtx,bench_traffic_end_ns,5484.5
+ssbtx,bench_traffic_start_ns,3485.5
 ssbtx,cell_area_um2,1393.6
 ssbtx,core_area_um2,64305.4
 ssbtx,die_area_um2,65673.8
@@ -11,15 +11,15 @@ ssbtx,exceptions,8
 ssbtx,hold_slack_ns,0.010149
 ssbtx,max_delays_ns,1
 ssbtx,period_ns,1
-ssbtx,power_mw,145.447
+ssbtx,power_mw,154.295
 ssbtx,setup_slack_ns,0.044047
 ssbtx,synth_cells,4109
 ssbtx,timed_endpoints,7026
 ssbtx,wire_length_um,118786
 ssbtx_1100,bench_latency_cycles,11
 ssbtx_1100,bench_symbols_per_cycle,16
-ssbtx_1100,bench_traffic_end_ns,3727.82
-ssbtx_1100,bench_traffic_start_ns,1908.72
+ssbtx_1100,bench_traffic_end_ns,5001.81
+ssbtx_1100,bench_traffic_start_ns,3182.72
 ssbtx_1100,cell_area_um2,1402.7
 ssbtx_1100,core_area_um2,64305.4
 ssbtx_1100,die_area_um2,65673.8
@@ -28,15 +28,15 @@ ssbtx_1100,exceptions,8
 ssbtx_1100,hold_slack_ns,0.010177
 ssbtx_1100,max_delays_ns,1
 ssbtx_1100,period_ns,0.909
-ssbtx_1100,power_mw,160.775
+ssbtx_1100,power_mw,170.775
 ssbtx_1100,setup_slack_ns,0.057192
 ssbtx_1100,synth_cells,4172
 ssbtx_1100,timed_endpoints,7062
 ssbtx_1100,wire_length_um,122072
 ssbtx_1100_gap,bench_latency_cycles,11
 ssbtx_1100_gap,bench_symbols_per_cycle,16
-ssbtx_1100_gap,bench_traffic_end_ns,3727.82
-ssbtx_1100_gap,bench_traffic_start_ns,1908.72
+ssbtx_1100_gap,bench_traffic_end_ns,5001.81
+ssbtx_1100_gap,bench_traffic_start_ns,3182.72
 ssbtx_1100_gap,cell_area_um2,1402.7
 ssbtx_1100_gap,core_area_um2,64305.4
 ssbtx_1100_gap,die_area_um2,65673.8
@@ -45,15 +45,15 @@ ssbtx_1100_gap,exceptions,8
 ssbtx_1100_gap,hold_slack_ns,0.007987
 ssbtx_1100_gap,max_delays_ns,1
 ssbtx_1100_gap,period_ns,0.909
-ssbtx_1100_gap,power_mw,160.776
+ssbtx_1100_gap,power_mw,170.775
 ssbtx_1100_gap,setup_slack_ns,0.057502
 ssbtx_1100_gap,synth_cells,4234
 ssbtx_1100_gap,timed_endpoints,7064
 ssbtx_1100_gap,wire_length_um,122398
 ssbtx_format,bench_latency_cycles,11
 ssbtx_format,bench_symbols_per_cycle,16
-ssbtx_format,bench_traffic_end_ns,4096.5
-ssbtx_format,bench_traffic_start_ns,2097.5
+ssbtx_format,bench_traffic_end_ns,5496.5
+ssbtx_format,bench_traffic_start_ns,3497.5
 ssbtx_format,cell_area_um2,1410.22
 ssbtx_format,core_area_um2,64305.4
 ssbtx_format,die_area_um2,65673.8
@@ -62,15 +62,15 @@ ssbtx_format,exceptions,8
 ssbtx_format,hold_slack_ns,0.01015
 ssbtx_format,max_delays_ns,1
 ssbtx_format,period_ns,1
-ssbtx_format,power_mw,145.472
+ssbtx_format,power_mw,154.32
 ssbtx_format,setup_slack_ns,0.044486
 ssbtx_format,synth_cells,4152
 ssbtx_format,timed_endpoints,7046
 ssbtx_format,wire_length_um,120595
 ssbtx_part,bench_latency_cycles,11
 ssbtx_part,bench_symbols_per_cycle,16
-ssbtx_part,bench_traffic_end_ns,4084.5
-ssbtx_part,bench_traffic_start_ns,2085.5
+ssbtx_part,bench_traffic_end_ns,5484.5
+ssbtx_part,bench_traffic_start_ns,3485.5
 ssbtx_part,cell_area_um2,5383.8
 ssbtx_part,core_area_um2,11953.6
 ssbtx_part,die_area_um2,12436.2
@@ -78,15 +78,15 @@ ssbtx_part,excepted_endpoints,0
 ssbtx_part,exceptions,2
 ssbtx_part,hold_slack_ns,0.013473
 ssbtx_part,period_ns,1
-ssbtx_part,power_mw,32.2269
+ssbtx_part,power_mw,34.4357
 ssbtx_part,setup_slack_ns,0.013069
 ssbtx_part,synth_cells,29204
 ssbtx_part,timed_endpoints,13476
 ssbtx_part,wire_length_um,228594
 ssbtx_part_1100,bench_latency_cycles,11
 ssbtx_part_1100,bench_symbols_per_cycle,16
-ssbtx_part_1100,bench_traffic_end_ns,3727.82
-ssbtx_part_1100,bench_traffic_start_ns,1908.72
+ssbtx_part_1100,bench_traffic_end_ns,5001.81
+ssbtx_part_1100,bench_traffic_start_ns,3182.72
 ssbtx_part_1100,cell_area_um2,5350.93
 ssbtx_part_1100,core_area_um2,11953.6
 ssbtx_part_1100,die_area_um2,12436.2
@@ -94,7 +94,7 @@ ssbtx_part_1100,excepted_endpoints,0
 ssbtx_part_1100,exceptions,2
 ssbtx_part_1100,hold_slack_ns,0.013376
 ssbtx_part_1100,period_ns,0.909
-ssbtx_part_1100,power_mw,35.6646
+ssbtx_part_1100,power_mw,38.1608
 ssbtx_part_1100,setup_slack_ns,0.004387
 ssbtx_part_1100,synth_cells,28270
 ssbtx_part_1100,timed_endpoints,13560
