@@ -19,9 +19,11 @@ SIGNOFF ?= signoff
 # is synchronized by content, so a second run leaves files in use alone.
 ECO_TREE_UPDATE = mkdir -p $(BUILD)/eco && flock $(BUILD)/eco/tree.lock $(MAKE) -f eco/eco.mk eco-tree
 
-# Whole sign-off runs take turns across the lanes of make signoff, because
-# each one runs its checks side by side on most of the machine. A step's
-# time then includes its wait.
+# The DRC draws of the two ECOs take turns across the lanes of make
+# signoff, because each starts two sign-off runs side by side. The other
+# whole sign-off runs go on in both lanes at once: taking turns made
+# release 1.4's run 317 min long, and two side by side finish sooner on
+# this machine. A step's time includes any wait.
 SIGNOFF_TURN = flock $(BUILD)/signoff.lock
 
 all: synth place-part
@@ -288,12 +290,12 @@ signoff:
 	  --lane release \
 	  "synthesis:$(STEP_MAKE) synth" \
 	  "partition layout:$(STEP_MAKE) -f flow/flow.mk part-handoff" \
-	  "partition sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
+	  "partition sign-off:$(SIGNOFF) run signoff/ssbtx_part.toml --out $(BUILD)/signoff/ssbtx_part" \
 	  "partition checks:$(STEP_MAKE) -f flow/flow.mk part-checks test-part-checks" \
-	  "power window bad case:$(SIGNOFF_TURN) $(STEP_MAKE) test-power-window" \
+	  "power window bad case:$(STEP_MAKE) test-power-window" \
 	  "top placement:$(STEP_MAKE) place-top" \
 	  "top layout:$(STEP_MAKE) -f flow/flow.mk top-final" \
-	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
+	  "top sign-off:$(SIGNOFF) run signoff/ssbtx.toml --out $(BUILD)/signoff/ssbtx" \
 	  "top checks:$(STEP_MAKE) -f flow/flow.mk top-checks test-top-checks check-floorplan-top" \
 	  "hand-off set:$(STEP_MAKE) handoff-1.0-set" \
 	  "Vt mix:$(STEP_MAKE) vt-check-routed test-vt-check" \
@@ -303,7 +305,7 @@ signoff:
 	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \
 	  "release 1.1 synthesis:$(STEP_MAKE) -f eco/eco.mk eco-synth" \
 	  "release 1.1 ECO layout:$(STEP_MAKE) -f eco/eco.mk eco-layout" \
-	  "release 1.1 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
+	  "release 1.1 sign-off:$(SIGNOFF) run signoff/ssbtx_format.toml --out $(BUILD)/signoff/ssbtx_format" \
 	  "release 1.1 checks:$(STEP_MAKE) -f eco/eco.mk eco-checks" \
 	  "release 1.1 IR drop of both levels:$(PYTHON) scripts/check_ir_total.py $(BUILD)/signoff/ssbtx_part/report.json $(BUILD)/signoff/ssbtx_format/report.json" \
 	  "release 1.1 power breakdown and IR maps:$(STEP_MAKE) power-report" \
@@ -314,11 +316,11 @@ signoff:
 	  --lane 1100 \
 	  "synthesis:$(STEP_MAKE) synth-1100" \
 	  "partition layout:$(STEP_MAKE) $(FLOW_1100) part-handoff" \
-	  "partition sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_part_1100.toml --out $(BUILD)/signoff/ssbtx_part_1100" \
+	  "partition sign-off:$(SIGNOFF) run signoff/ssbtx_part_1100.toml --out $(BUILD)/signoff/ssbtx_part_1100" \
 	  "partition checks:$(STEP_MAKE) $(FLOW_1100) part-checks test-part-checks check-floorplan-part" \
 	  "top placement:$(STEP_MAKE) place-top-1100" \
 	  "top layout:$(STEP_MAKE) $(FLOW_1100) top-final" \
-	  "top sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100.toml --out $(BUILD)/signoff/ssbtx_1100" \
+	  "top sign-off:$(SIGNOFF) run signoff/ssbtx_1100.toml --out $(BUILD)/signoff/ssbtx_1100" \
 	  "top checks:$(STEP_MAKE) $(FLOW_1100) top-checks test-top-checks check-floorplan-top" \
 	  "hand-off set:$(STEP_MAKE) $(FLOW_1100) level-handoff" \
 	  "Vt mix:$(STEP_MAKE) vt-check-1100" \
@@ -329,7 +331,7 @@ signoff:
 	  "release 1.3 model:$(STEP_MAKE) -f eco/sym_gap.mk gap-model-test" \
 	  "release 1.3 synthesis:$(STEP_MAKE) gap-synth equiv-gap" \
 	  "release 1.3 ECO layout:$(STEP_MAKE) -f eco/sym_gap.mk gap-layout test-gap-route test-gap-route-check" \
-	  "release 1.3 sign-off:$(SIGNOFF_TURN) $(SIGNOFF) run signoff/ssbtx_1100_gap.toml --out $(BUILD)/signoff/ssbtx_1100_gap" \
+	  "release 1.3 sign-off:$(SIGNOFF) run signoff/ssbtx_1100_gap.toml --out $(BUILD)/signoff/ssbtx_1100_gap" \
 	  "release 1.3 checks:$(STEP_MAKE) -f eco/sym_gap.mk gap-checks" \
 	  "release 1.3 IR drop of both levels:$(STEP_MAKE) -f eco/sym_gap.mk gap-ir-check" \
 	  "release 1.3 power breakdown and IR maps:$(STEP_MAKE) power-report-1100" \

@@ -9,8 +9,9 @@ were reviewed in the same way (A1 to A4, B1 to B5, C1 to C3), and so was
 the 1100 MHz speed grade after release 1.1 (D1 to D4), the spare banks
 and the metal-only ECO after release 1.2 (E1 to E5), and after release 1.3
 a power recovery of the 1.0 GHz product (F1 to F8) and the power and IR
-drop at sustained traffic (G1 to G6). Each table keeps the failing cases,
-the fix taken and the test or run that covers it.
+drop at sustained traffic (G1 to G6), and after release 1.4 the power and
+IR drop at the operating configuration (H1 to H3). Each table keeps the
+failing cases, the fix taken and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +406,41 @@ table states.
      - ``power/instances.tsv`` gives one figure per instance, so a flop's clock-pin power cannot be told apart from its data power.
      - Registers with their clock pins are one group of the breakdown.
      - the breakdown of release 1.4 (4.28 mW, 12% of the grade's partition)
+
+Power and IR drop at the operating configuration (release 1.5)
+--------------------------------------------------------------
+
+The plan of release 1.5, which moves the workload that gives sign-off its
+activity from the reset configuration to the operating one (correction on
+with a loaded table, pre-emphasis taps other than the identity, every cycle
+valid) and mends the grids that then miss, was reviewed in the same way.
+The reviewer, new to the plan, worked the bench's table loader, the users
+of the workload files, the top's M7 over the partitions and the time of
+``make signoff`` through it, and found the premise true: at the reset
+configuration the correction SRAMs are idle and one Booth row of the
+pre-emphasis is live. The plan was fixed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - ``load_corr_table`` draws its words and copy addresses with ``$urandom``, which the generator cannot reproduce and which gate-level simulation draws again at each of its three random starts, so the first DAC word of the workload already differs from the committed file in every configuration.
+     - The table's 64 words are ``tests/cases/operating_corr.hex``, drawn by ``tests/cases/gen_vectors.py`` from seed 20171 over the whole 7-bit range, and the bench reads it and writes it word by word (``load_operating``, ``configure_operating``). ``load_corr_table`` stays for the other runs.
+     - the workload run in the bench and in every gate-level start of all six configurations (sign-off runs part-14, g1100-part-04, top-19, eco-09, g1100-top-07 and gap-06 at the operating workload); the generator's check and its bad case in the model's tests; ``make test-operating-table``, which fails with one table field changed
+   * - H2
+     - serious
+     - The reset-configuration files have more users than ``reset_core``: the DAC format patch's ``format_steady`` (in ``ssbtx_format`` and the grade's configurations) and the model's test against direct formulas. Pointing the shared loader at new files, or giving it an argument, breaks their comparisons or the patch's hunks in four of six configurations.
+     - The operating files and their loader are new and separately named; ``workload_sym.hex``, ``workload_dac.hex``, ``load_workload`` and ``compare_workload`` are unchanged. The DAC format bench patch loses only its hunk in the workload run's comparison, which now calls ``compare_operating``; the ``SYM_GAP`` patch applies unchanged.
+     - CI's bench runs of the tree and of both patched trees (``make function``, ``function-eco``, ``function-gap``); ``format_steady`` in the sign-off of ``ssbtx_format`` and the grade's configurations
+   * - H3
+     - serious
+     - M7 over the partitions is routable at the top, and scan links between the south strip and the spare flops of the north channel were expected to cross partitions 1 and 2 on it. pdngen lays straps without looking at signal wires (RCX-0577 in mesh-2), and a comparison of COMPONENTS, NETS and the wiring below M7 would pass with a strap on a scan wire while failing on the new V6 cuts. Straps through the partitions' macro grid would also cut the core's full-height M7 at the partitions' edges.
+     - The routed top is queried first for every M7 signal shape over each outline and a 0.5 um halo, and straps are laid as special wires only inside the outlines and only in columns at least 0.1 um from any signal or supply shape, with the core's M7, the channels and the west region untouched (``flow/top/route_mesh_1100.tcl``). The router's check of the whole top, a trace of every added shape against the other nets' shapes, and a comparison of every special shape, COMPONENTS, PINS and NETS with the top before the step follow, then the top's clock check.
+     - the query in g1100-top-07's route log (177 signal shapes, all in the halos, none over an outline); ``check-part-straps``, ``check-route-top`` and their bad cases in the grade's top checks; the comparison with g1100-top-06's DEF; the clock check (``aclk`` -13.0 ps at FF, as on g1100-top-06); sign-off of g1100-top-07 and gap-06

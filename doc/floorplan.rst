@@ -246,6 +246,9 @@ M5     0.12        1.35        straps over each pattern SRAM
 M6     0.288       5.4         straps over the top's cells
 M7     0.544       10.8        straps over the whole die, joined to the
                                partitions' M6 pins
+M7     0.544       10.8        routed grade only: straps inside each
+                               partition's outline, 5.4 um east of the
+                               core's, joined to the M6 pins and to M8
 M8     1.6         10.0        mesh of the floorplan, 1.6 um within a pair;
                                at 1.0 GHz kept outside the partitions
 M9     1.6         10.0        mesh of the floorplan, 1.6 um within a pair
@@ -296,6 +299,28 @@ under it, which is two straps on the new mesh and one on the old.
 ``scripts/bump_sources.py`` writes these sources into
 ``signoff/ssbtx.bumps.toml`` and ``signoff/ssbtx_1100.bumps.toml`` from the
 routed DEF, 38 VDD bumps on 76 straps and 37 VSS bumps on 74.
+
+At the operating configuration (release 1.5) the grade's top missed its
+1.5% again, and two thirds of its drop lay on the partition's M6 pin
+stripes between the M7 joins, 10.8 um apart (timing page, IR drop). After
+the mesh, ``flow/top/route_mesh_1100.tcl`` lists every signal shape on M7
+over each partition's outline and a 0.5 um halo, and then lays, inside
+each outline, a copy of every core M7 strap that crosses the partition
+moved 5.4 um east, halfway to the next pair, so that the partitions have
+an M7 pair every 5.4 um. Each copy gets a via to every M6 pin of its net
+that it crosses, of the kind that joins the core's straps to them, and
+copies of its strap's vias to M8. A column that would come within 0.1 um
+of a signal or supply shape on M7 is left out. On g1100-top-07 no signal
+shape lies over an outline (the 177 listed lie in the halos, along the
+north edge, at the three clock branches south of partitions 1 to 3 and
+beside the west and east edges), and one column over partition 2 was left
+out because it would have run against the extra VDD strap that the grid
+lays in the channel west of it: 73 straps, 36 VDD and 37 VSS, with 1,752
+vias to the M6 pins and 1,314 to M8. The core's full-height straps, the
+channels and the west region keep every shape, and COMPONENTS, PINS and
+NETS are those of g1100-top-06 (``runs/power-15.rst``). The 1.0 GHz top
+meets its share without them and keeps its layout. The straps are drawn in
+``runs/g1100-top-07-m7.png`` beside ``runs/g1100-top-06-m7.png``.
 
 The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9 vias
 0.114 um, as the kit's rules need. Signals route on M2 to M7.

@@ -148,39 +148,45 @@ straps of its net that lie under it, and each such footprint is a source of
 the IR-drop analysis. The static drop is budgeted as 0.5% inside a
 partition and 1.5% at the top, 2% of the supply in all.
 
-For the supply and thermal design, take the figures over the traffic. They
-are averages over the 2,000 cycles of the testbench's workload vectors, of
-which about 90% carry symbols, so continuous transmission draws about 1 to
-2% more. Power is sign-off's at the typical corner, and the drops are on
-VDD, with VSS in brackets.
+For the supply and thermal design, take the figures at the operating
+configuration. They are averages over the 2,000 cycles of the testbench's
+workload vectors, run as a radio unit transmits: the correction on with a
+loaded table, pre-emphasis taps set for the DAC and modulator, and symbols
+in every cycle (test-case notes, Operating workload). Power is sign-off's
+at the typical corner, and the drops are on VDD, with VSS in brackets.
+Release 1.4's figures, over the same vectors at the reset configuration
+(correction off, taps (0, 16, 0), about 90% of the cycles carrying
+symbols), are given beside them.
 
-==============================  =====================  =====================
-figure over the traffic         1.0 GHz                1100 MHz grade
-==============================  =====================  =====================
-``ssbtx_part``, each            32.23 mW               35.66 mW
-pattern SRAMs, each             5.32 mW                5.84 mW
-top's own cells                 5.90 mW                6.45 mW
-``ssbtx``, all levels           145.45 mW              160.78 mW
-IR drop in a partition          0.370% (0.352%)        0.405% (0.385%)
-IR drop at the top              1.312% (1.199%)        1.471% (1.376%)
-sum of the two drops            1.682%                 1.876%
-runs                            part-14, top-19        g1100-part-04,
-                                                       g1100-top-06
-==============================  =====================  =====================
+==============================  =====================  =====================  =====================  =====================
+figure                          1.0 GHz                1100 MHz grade         1.0 GHz, release 1.4   1100 MHz, release 1.4
+==============================  =====================  =====================  =====================  =====================
+``ssbtx_part``, each            34.44 mW               38.16 mW               32.23 mW               35.66 mW
+pattern SRAMs, each             5.32 mW                5.84 mW                5.32 mW                5.84 mW
+top's own cells                 5.91 mW                6.46 mW                5.90 mW                6.45 mW
+``ssbtx``, all levels           154.30 mW              170.77 mW              145.45 mW              160.78 mW
+IR drop in a partition          0.373% (0.354%)        0.409% (0.387%)        0.370% (0.352%)        0.405% (0.385%)
+IR drop at the top              1.402% (1.281%)        0.964% (1.073%)        1.312% (1.199%)        1.471% (1.376%)
+sum of the two drops            1.775%                 1.482%                 1.682%                 1.876%
+runs                            part-14, top-19        g1100-part-04,         part-14, top-19        g1100-part-04,
+                                                       g1100-top-07                                  g1100-top-06
+==============================  =====================  =====================  =====================  =====================
 
 The top's figure holds the four partitions and the two pattern SRAMs, and
 the top's own cells are the rest. Each SRAM's figure is its Liberty energy
 over the window plus the fixed power that sign-off adds (2.5 mW for each
 256x32 and 1.2 mW for each 64x28 at 1.0 GHz, 2.75 and 1.32 mW in the
 grade). The SRAMs have typical-only views, so all of these figures are
-estimates.
-Both tops have the mesh of release 1.4 (floorplan page, Power grid), and
-the grade's top keeps 0.029 points of its 1.5%. The table gives the base
-tops. On the mesh of the floorplan the ECOs' tops were within 0.02 mW of
-their bases and had the same drops (runs eco-08 and gap-04).
+estimates. The sum adds the worse net of each level. The grade's top has
+M7 straps over the partitions from release 1.5 (floorplan page, Power grid
+under Top), which took its drop from 1.574% (1.472%) at the operating
+configuration to 0.964% (1.073%); at 1.0 GHz the top meets its share on
+release 1.4's grid and keeps 0.098 points. The ECOs' tops draw within
+0.03 mW of their bases and have the same drops (runs eco-09 and gap-06).
 
-The whole-run figures of releases 1.0 to 1.3 are lower, because nearly
-half of that run reads registers with the transmitter off: 24.4 mW and
+The figures of releases 1.0 to 1.3, taken over the whole run, are lower
+still, because nearly half of that run reads registers with the
+transmitter off: 24.4 mW and
 0.37% for the partition and 112.4 mW and 1.33% for the block at 1.0 GHz
 (runs part-14 and top-18), 27.0 mW and 0.405% and 124.2 mW and 1.475% in
 the grade (runs g1100-part-04 and g1100-top-05). Over the traffic the tops

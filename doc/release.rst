@@ -1,6 +1,151 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.5
+-----------
+
+What release 1.5 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 signs both products off with power and the static IR drop
+taken at the operating configuration (Plan, Power and IR drop at the
+operating configuration). Release 1.4's workload ran the reset
+configuration: the correction off, so its SRAMs' read data and terms never
+toggled, the pre-emphasis taps at the identity, with one Booth row live,
+and 195 of 2,000 vector lines without symbols. The workload run now loads
+a correction table, sets the taps of both rails and enables the
+correction, and plays symbols in every cycle. The partitions draw about
+7% more and keep their drops and layouts, and so does the 1.0 GHz top;
+the grade's top missed its 1.5% and gets M7 straps over its partitions,
+laid after routing in columns that no signal uses. No RTL, function,
+cell, signal wire, clock, budget or limit changes.
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench's ``workload`` run writes the 64 words of
+  ``tests/cases/operating_corr.hex`` word by word and the taps of
+  ``tests/cases/operating_pre.hex`` (``PRE_I`` = (-3, 21, -5), ``PRE_Q`` =
+  (-2, 20, -4)), writes ``CTRL`` = 3, and plays ``operating_sym.hex``,
+  valid in every cycle, against ``operating_dac.hex``. The generator
+  (``tests/cases/gen_vectors.py``) draws the table from seed 20171 over
+  the whole 7-bit range and writes the words from the reference model at
+  that configuration; the model's tests check the files against direct
+  formulas and see the generator's check fail on a stale table. The
+  loader and files of the reset configuration are unchanged for
+  ``reset_core``, ``format_steady`` and the model's test. The window
+  figures mean what they meant and now lie 1,400 cycles later in the run.
+- ``make test-operating-table`` (in CI) runs the workload outside
+  sign-off on a copy of the test cases, which must pass, and on one with a
+  table field changed, which must fail its comparison.
+- The DAC format bench patch loses its hunk in the workload run's
+  comparison, which now calls ``compare_operating``; the ``SYM_GAP``
+  patch applies unchanged. CI runs the bench of the tree and of both
+  patched trees.
+- The grade's top: after the mesh, ``flow/top/route_mesh_1100.tcl`` lists
+  the signal shapes on M7 over each partition and its halo and lays
+  copies of the core's M7 straps 5.4 um east inside each outline, with
+  vias to the M6 pins and to M8, in free columns only (floorplan page,
+  Power grid under Top). The grade's own hooks count in its stage hash
+  alone, so the 1.0 GHz levels keep their stages.
+- New own checks of the grade's top, each with its bad cases:
+  ``scripts/check_part_straps.py`` (``check-part-straps``) compares the
+  routed top before and after the step, and ``check-route-top`` runs the
+  router's check of the whole final top.
+- The ``SYM_GAP`` ECO is made again by its stage on the new base with the
+  same inputs and came out with the same cells and nets.
+- Every configuration is recorded again (``--record``).
+
+Runs ``runs/power-15.rst`` records the measurement on release 1.4's
+layouts, the breakdown beside release 1.4's, the maps, the query of M7
+over the partitions and the three strap attempts (m7-1, m7-2 and
+g1100-top-07).
+
+Verdicts and main figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off command (``signoff run CONFIG --record``) and the
+project's own checks on the named runs, in the working build of this
+release. Power and IR drop are at the operating configuration, with
+release 1.4's figures (the reset configuration) beside them; the drops
+are on VDD, with VSS in brackets.
+
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                                    1.0 GHz partition   1.0 GHz top         1.0 GHz ECO top     1100 partition      1100 top            1100 ECO top
+                                          (part-14)           (top-19)            (eco-09)            (g1100-part-04)     (g1100-top-07)      (gap-06)
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                                   SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30    SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30
+                                          checks              checks              checks              checks              checks              checks
+power at TT                               34.44 mW            154.30 mW, all      154.32 mW           38.16 mW            170.77 mW           170.77 mW
+                                                              levels
+power in release 1.4                      32.23 mW            145.45 mW           145.47 mW           35.66 mW            160.78 mW           160.78 mW
+IR drop                                   0.373% (0.354%)     1.402% (1.281%)     1.402% (1.281%)     0.409% (0.387%)     0.964% (1.073%)     0.964% (1.073%)
+IR drop in release 1.4                    0.370% (0.352%)     1.312% (1.199%)     1.312% (1.199%)     0.405% (0.385%)     1.471% (1.376%)     1.471% (1.376%)
+IR drop of both levels (own check)                            1.775%              1.775%                                  1.482%              1.482%
+setup at SS (ps)                          +13.1               +44.0               +44.5               +4.4                +57.2               +57.5
+hold at FF (ps)                           +13.5               +10.1               +10.2               +13.4               +10.2               +8.0
+flat setup at SS / hold at FF (own                            +14.2 / +10.8       +14.2 / +10.6                           +26.9 / +10.6       +26.9 / +10.6
+check, ps)
+``aclk`` against ``clk`` (own check)                          +6.8 ps at SS,      +6.5 ps at SS,                          +7.2 ps at SS,      +7.2 ps at SS,
+                                                              -14.7 ps at FF      -14.9 ps at FF                          -13.0 ps at FF      -13.0 ps at FF
+clock slew at TT (ps)                     28.1                25.5                25.5                27.1                36.2                36.2
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+
+On release 1.4's layout the grade's top read 1.574% (1.472%) at the
+operating configuration, and so did its ECO gap-05 (runs g1100-top-06 and
+gap-05 in ``runs/power-15.rst``). Every other figure is that of release
+1.4: the partitions and the 1.0 GHz levels did not change, and the grade's
+top keeps its cells, signal wires, coverage, mutants, scan chains, trunk
+layers and clock gates. The SRAMs have typical-only views and enter the
+analysis as fixed power, so power, the drops and the paths through the
+SRAMs are estimates.
+
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above come from the sign-off of part-14, g1100-part-04,
+top-19, eco-09, g1100-top-07 and gap-06, each recorded with ``--record``
+(``runs/signoff-part-14-operating.txt``,
+``runs/signoff-g1100-part-04-operating.txt``,
+``runs/signoff-top-19-operating.txt``,
+``runs/signoff-eco-09-operating.txt``, ``runs/signoff-g1100-top-07.txt``,
+``runs/signoff-gap-06.txt``), and from every own check of both products
+on the same build. ``make signoff`` takes the six configurations in two
+lanes as before, now with the grade's strap checks among the top checks.
+The hand-off sets are made as in release 1.4 and hold the grade's top
+with its new straps.
+
+The release run is made from a clean checkout of the commit that first
+holds these notes, with an empty build folder and the specification's
+locked files beside it, and is recorded after it in
+``runs/release-1.5.txt``. Until that record lands, release 1.5 has no
+release run, and release 1.4 (commit bd95132) is the last release that
+has one.
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty, and no locked limit misstates the requirements.
+Besides the open items of releases 1.1, 1.3 and 1.4, which hold for the
+same RTL, bench and cells:
+
+- The 1.0 GHz top keeps 0.098 points of its 1.5% (1.402%) on release
+  1.4's grid; its ``aclk`` registers sit 14.7 ps (14.9 ps on the ECO)
+  ahead of ``clk``'s at FF against the clock check's 15 ps. gap-06 keeps
+  +8.0 ps of hold at FF.
+- The grade's M7 straps leave out one column over partition 2, which
+  would have run against a VDD strap of the grid in the channel west of
+  it, off the 10.8 um pitch.
+- The IR map's walk from the worst VSS node of g1100-top-07 took the
+  segment with the most current at each step whatever its direction and
+  did not follow the current (its layers add to 24.0 mV against 7.5 mV),
+  so only VDD's drop is split by layer.
+- The strap check as first written passed m7-1 and m7-2, which the
+  router's check failed; it now holds vias to the pins and wires to their
+  own net's spacing, and the router's check stays beside it.
+- Power figures are estimates at TT: glitches are left out and the SRAMs
+  enter as Liberty energy and fixed power.
+
 Release 1.4
 -----------
 

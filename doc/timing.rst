@@ -519,3 +519,52 @@ or a change of the partition grid would lower.
 
 All of these figures are estimates, because the SRAMs have typical-only
 views and enter the analysis as fixed power.
+
+From release 1.5 the workload run that gives these checks their activity
+runs the operating configuration: the correction on with a loaded table,
+pre-emphasis taps other than the identity, and symbols in every cycle
+(plan, Power and IR drop at the operating configuration; test-case notes,
+Operating workload). With ``CORR_EN`` at 0 the correction SRAMs' read data,
+the correction registers and the correction's share of the sample sums
+never toggled, and with the identity taps only one Booth row of each
+pre-emphasis filter was live. The plan estimated 4 to 8% more in the
+partitions, 1.5 to 3 mW, most of it in the pre-emphasis and the sample
+sums, and scaled the tops with the partitions, which draw 89% of their
+power: 1.53 to 1.59% at the grade's top, a miss, and 1.36 to 1.42% at the
+1.0 GHz top. Sign-off at TT then measured, over the same window of 2,000
+vector lines (drop on VDD, with VSS in brackets):
+
+==========================  ===============  ===============  ===============  =====  ======================
+level and figure            reset            operating        operating, M7    limit  runs
+                            configuration    configuration    over the
+                            (release 1.4)                     partitions
+==========================  ===============  ===============  ===============  =====  ======================
+1.0 GHz partition, power    32.23 mW         34.44 mW         as laid out             part-14
+1.0 GHz partition, drop     0.370% (0.352%)  0.373% (0.354%)  as laid out      0.5%
+1.0 GHz top, power          145.45 mW        154.30 mW        as laid out             top-19
+1.0 GHz top, drop           1.312% (1.199%)  1.402% (1.281%)  as laid out      1.5%
+1.0 GHz, both drops         1.682%           1.775%           as laid out      2%
+1100 partition, power       35.66 mW         38.16 mW         as laid out             g1100-part-04
+1100 partition, drop        0.405% (0.385%)  0.409% (0.387%)  as laid out      0.5%
+1100 top, power             160.78 mW        170.77 mW        170.77 mW               g1100-top-06,
+                                                                                      g1100-top-07
+1100 top, drop              1.471% (1.376%)  1.574% (1.472%)  0.964% (1.073%)  1.5%
+1100, both drops            1.876%           1.983%           1.482%           2%
+==========================  ===============  ===============  ===============  =====  ======================
+
+The partitions drew 6.8 and 7.0% more, within the estimate: the
+pre-emphasis 1.6 to 1.8 mW more, the sample sums 0.24 mW, the registers
+0.2 mW and the correction SRAMs' read data about 0.1 mW, while the tap
+arrays stayed within 0.03 mW (breakdown in ``runs/power-15.rst``). Their
+drops moved by 0.004 points, since the SRAMs' own M4 bars still set them.
+The tops grew with their partitions, by 6.1 and 6.2%, and the grade's top
+read 1.574% against the estimate's 1.53 to 1.59%. Its map put 65% of the
+drop (7.34 of 11.02 mV) on ``u_part0``'s M6 pin stripe from the centre,
+where the analysis injects the partition's current, to the nearest M7
+join, 23% on M8 and the rest on M7 and the vias. The grade's top therefore
+got an M7 pair every 5.4 um over the partitions, inside their outlines
+(floorplan page, Power grid under Top), which took the M6 share to 3.40
+mV and the drop to 0.964% on VDD; the worst is now VSS at 1.073%, which
+leaves 0.43 points of the top's 1.5%. The own check adds the worse net of
+each level, 0.409% and 1.073%, to 1.482% against 2%. The 1.0 GHz top
+keeps 0.098 points and its layout.

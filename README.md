@@ -7,10 +7,12 @@ stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
 per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
 filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
 100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
-identical hardened partitions. This is release 1.4: both products signed
-off with power and IR drop taken over the workload's traffic, where nearly
-half of the old whole-run average was idle register reads, and both tops'
-supply mesh strengthened after routing to hold the drop at that current.
+identical hardened partitions. This is release 1.5: both products signed
+off with power and IR drop taken over the workload's traffic at the
+operating configuration (correction on with a loaded table, pre-emphasis
+taps set, symbols in every cycle), where release 1.4 ran the reset
+configuration, and the 1100 MHz grade's top given M7 straps over its
+partitions after routing to hold the drop at that current.
 The products are release 1.1's, at 1.0 GHz (16 GBd, 32 GS/s) with the DAC
 data format select `DAC_FORMAT` made as a functional ECO, and release
 1.3's, the 1100 MHz speed grade (909 ps, 17.6 GBd, 35.2 GS/s) with banks of
@@ -21,8 +23,11 @@ section Releases below gives the runs of each release.
 
 The picture is the routed top of release 1.3's base, run g1100-top-05
 (`runs/g1100-top-05-routed.png`, drawn by `scripts/render_routed.tcl`),
-whose cells and signal wires release 1.4's g1100-top-06 keeps, and on
-which the metal-only ECO gap-05 reroutes 39 nets below M6. The supply mesh of release 1.4 is drawn in
+whose cells and signal wires release 1.4's g1100-top-06 and release 1.5's
+g1100-top-07 keep, and on which the metal-only ECO gap-06 reroutes 39 nets
+below M6. Release 1.5's M7 straps over the grade's partitions are drawn in
+`runs/g1100-top-07-m7.png` beside `runs/g1100-top-06-m7.png` (M7 and V6
+alone). The supply mesh of release 1.4 is drawn in
 `runs/g1100-top-06-mesh.png` and `runs/top-19-mesh.png` (M7 to M9), beside
 the mesh it replaced in `runs/g1100-top-05-mesh.png`.
 `runs/g1100-part-04-routed.png` shows the routed partition, and the spare
@@ -35,39 +40,43 @@ release 1.0's top in `runs/top-18-routed.png`, release 1.1's ECO in
 
 ## Targets
 
-The columns are release 1.4's two products. The 1.0 GHz product is the
+The columns are release 1.5's two products. The 1.0 GHz product is the
 partition of release 1.0 (run part-14) with release 1.0's top laid out
-again with the new mesh (run top-19) and the DAC format ECO made on it
-(run eco-09), the ECO's figure in brackets where it differs. The 1100 MHz
-product is release 1.3's base partition (g1100-part-04), its top with the
-new mesh (g1100-top-06) and the metal-only ECO on it (gap-05). The
+again with release 1.4's mesh (run top-19) and the DAC format ECO made on
+it (run eco-09), the ECO's figure in brackets where it differs; all three
+layouts are release 1.4's, signed off again at the operating workload.
+The 1100 MHz product is release 1.3's base partition (g1100-part-04), its
+top with release 1.4's mesh and release 1.5's M7 straps over the
+partitions (g1100-top-07) and the metal-only ECO on it (gap-06). Power and
+IR drop are at the operating configuration, with release 1.4's figures
+(the reset configuration) beside them. The
 grade's specification is the same but for the clock (909 ps,
 `aclk` 1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
 
-| target | specification | 1.0 GHz (release 1.4) | run | 1100 MHz (release 1.4) | run |
+| target | specification | 1.0 GHz (release 1.5) | run | 1100 MHz (release 1.5) | run |
 |---|---|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-09's sign-off | 16 | bench `+test=workload` in g1100-top-06's and gap-05's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-09's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-05's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +44.1 ps (+44.5), hold +10.2 ps, with the partitions by their views; flat across both levels: setup +14.2 ps (+14.2), hold +10.8 ps (+10.6) | part-14, top-19, eco-09 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +57.2 ps (+57.5), hold +10.2 ps (+8.0); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-06, gap-05 sign-off and flat check |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-19, eco-09 sign-off | met at both levels and on the ECO; clock slew at most 27.1 ps (partition), 36.2 ps (top) | g1100-part-04, g1100-top-06, gap-05 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-19 checks | 97.2%, 96.6% | g1100-part-04, g1100-top-06 checks |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-09's sign-off | 16 | bench `+test=workload` in g1100-top-07's and gap-06's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-09's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-06's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +44.0 ps (+44.5), hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps (+14.2), hold +10.8 ps (+10.6) | part-14, top-19, eco-09 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +57.2 ps (+57.5), hold +10.2 ps (+8.0); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-07, gap-06 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-19, eco-09 sign-off | met at both levels and on the ECO; clock slew at most 27.1 ps (partition), 36.2 ps (top) | g1100-part-04, g1100-top-07, gap-06 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-19 checks | 97.2%, 96.6% | g1100-part-04, g1100-top-07 checks |
 | clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF (ECO: +6.5 ps, -14.9 ps) | top-19, eco-09 clock check | +7.2 ps at SS, -13.0 ps at FF (the same on the ECO) | g1100-top-06, gap-05 clock check |
-| power over the workload's traffic, TT | reported | 32.23 mW a partition, 145.45 mW in all levels (145.47); over the whole run of release 1.1 24.40 and 112.38 mW | part-14, top-19, eco-09 sign-off | 35.66 mW a partition, 160.78 mW in all levels (the same with the ECO); over the whole run of release 1.3 26.99 and 124.15 mW | g1100-part-04, g1100-top-06, gap-05 sign-off |
-| static IR drop over the traffic | 2% per rail, 0.5% partition + 1.5% top | 0.370% + 1.312% = 1.682% (the same with the ECO); release 1.1 read 0.37% + 1.33% over the whole run and 1.761% at the top over the traffic | part-14, top-19, eco-09 sign-off and own IR check; top-18 and eco-08 measured again | 0.405% + 1.471% = 1.876% (the same with the ECO); release 1.3 read 0.405% + 1.475% over the whole run and 1.948% at the top over the traffic | g1100-part-04, g1100-top-06, gap-05 sign-off and own IR check; g1100-top-05 and gap-04 measured again |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF (ECO: +6.5 ps, -14.9 ps) | top-19, eco-09 clock check | +7.2 ps at SS, -13.0 ps at FF (the same on the ECO) | g1100-top-07, gap-06 clock check |
+| power over the workload's traffic at the operating configuration, TT | reported | 34.44 mW a partition, 154.30 mW in all levels (154.32); release 1.4 (reset configuration) 32.23 and 145.45 mW | part-14, top-19, eco-09 sign-off | 38.16 mW a partition, 170.77 mW in all levels (the same with the ECO); release 1.4 35.66 and 160.78 mW | g1100-part-04, g1100-top-07, gap-06 sign-off |
+| static IR drop over the traffic at the operating configuration | 2% per rail, 0.5% partition + 1.5% top | 0.373% + 1.402% = 1.775% (the same with the ECO); release 1.4 0.370% + 1.312% = 1.682% | part-14, top-19, eco-09 sign-off and own IR check | 0.409% + 1.073% (VSS; VDD 0.964%) = 1.482% (the same with the ECO); release 1.4 0.405% + 1.471% = 1.876%, and 1.574% at the top on release 1.4's layout at the operating configuration, which missed 1.5% | g1100-part-04, g1100-top-07, gap-06 sign-off and own IR check; g1100-top-06 and gap-05 measured |
 | partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-19, eco-09 sign-off goals | the same | g1100-part-04, g1100-top-06, gap-05 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-19, eco-09 channel check | the same | g1100-top-06, gap-05 channel check |
-| SLVT share | 32% at most | 5.8% partition, 9.0% top (ECO 8.9%), routed | part-14, top-19 (own check) | 10.4% partition, 10.3% top, routed | g1100-part-04, g1100-top-06 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | top-19, eco-09 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-06 and gap-05 scan simulations |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-19, eco-09 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-06, gap-05 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-19, eco-09 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-06, gap-05 sign-off; `runs/gap-hand-mutants.txt` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-19, eco-09 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-06, gap-05 sign-off; DRC draws of the ECO in the release run |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count with the ECO | part-14, eco-09 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-06, gap-05 sign-off |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-19, eco-09 sign-off goals | the same | g1100-part-04, g1100-top-07, gap-06 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-19, eco-09 channel check | the same | g1100-top-07, gap-06 channel check |
+| SLVT share | 32% at most | 5.8% partition, 9.0% top (ECO 8.9%), routed | part-14, top-19 (own check) | 10.4% partition, 10.3% top, routed | g1100-part-04, g1100-top-07 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | top-19, eco-09 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-07 and gap-06 scan simulations |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-19, eco-09 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-07, gap-06 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-19, eco-09 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-07, gap-06 sign-off; `runs/gap-hand-mutants.txt` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-19, eco-09 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-07, gap-06 sign-off; DRC draws of the ECO in the release run |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count with the ECO | part-14, eco-09 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-07, gap-06 sign-off |
 
-The ECOs' own targets, from their sign-off on release 1.4's tops: release
+The ECOs' own targets, from their sign-off on release 1.5's tops: release
 1.1's (`signoff/ssbtx_format.toml`, run eco-09) on top-19, and release
-1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-05) on g1100-top-06. Both
+1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-06) on g1100-top-07. Both
 came out with the cells and nets of their release runs, eco-08 and
 gap-04.
 
@@ -87,6 +96,35 @@ the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
 ## Releases
+
+Release 1.5 signs both products off at the operating configuration (plan
+page, Power and IR drop at the operating configuration). The testbench's
+workload run, the activity of every power and IR check, now loads the
+correction table of `tests/cases/operating_corr.hex` word by word, sets
+the pre-emphasis taps of `tests/cases/operating_pre.hex` ((-3, 21, -5) and
+(-2, 20, -4)), writes `CTRL` with `TX_EN` and `CORR_EN`, and plays
+vectors valid in every cycle against the reference model's words; the
+generator draws the table from a fixed seed over the whole 7-bit range,
+so the model, the bench and every gate-level start use the same table.
+The reset-configuration files and their loader stay for their other
+users, the DAC format bench patch loses one hunk and checks what it
+checked, and `make test-operating-table` shows the run failing with one
+table field changed. The partitions drew 6.8 and 7.0% more, mostly in the
+pre-emphasis, and kept their drops and layouts; the 1.0 GHz top read
+1.402% and kept its layout. The grade's top read 1.574% on release 1.4's
+layout, two thirds of it on the partitions' M6 pin stripes between M7
+joins. After listing every signal shape on M7 over the partitions (none
+lies over an outline), its route stage now lays an M7 pair every 5.4 um
+inside each partition's outline, joined to the M6 pins and to M8, in free
+columns only, with every other shape, cell and signal wire kept (run
+g1100-top-07, floorplan page, Power grid under Top); the drop is now
+0.964% (VDD) and 1.073% (VSS). The `SYM_GAP` ECO was made again by its
+stage on that top (run gap-06). The measurement, breakdown, maps, the
+query and the three strap attempts are in `runs/power-15.rst`. All six
+configurations gave SIGNOFF PASS with `--record`, and every own check of
+both products passed on them, in the working build of this release; the
+release run from a clean checkout of the release commit has not been
+made (Closed and open).
 
 Release 1.4 signs both products off with power and IR drop over the
 workload's traffic (plan page, Power and IR drop at sustained traffic).
@@ -280,22 +318,28 @@ page, A1 to A4).
 ## Closed and open
 
 Closed: every target in the table, with power and IR drop over the
-traffic, at the default bars of the sign-off command and in the project's
-own checks, on both products of release 1.4 and their ECOs, and every ECO
-target, on the named runs; `tb/pending` is
-empty and no sign-off item is pending. Open, each with its reason in the release
-notes:
+traffic at the operating configuration, at the default bars of the
+sign-off command and in the project's own checks, on both products of
+release 1.5 and their ECOs, and every ECO target, on the named runs, in
+the working build of this release; `tb/pending` is empty and no sign-off
+item is pending. Open, each with its reason in the release notes:
 
-- Small margins of release 1.4: the grade's top drops 1.471% against 1.5%
-  over the traffic, most of it on the partitions' M6 pin stripes between
-  the top's M7 joins; at 1.0 GHz `aclk`'s registers sit 14.7 ps (14.9 ps
-  on the ECO) before `clk`'s at FF against the clock check's 15 ps, since
-  a denser M8 over the `clk` trunk would push them past it.
-- The 1.0 GHz top's routed grid moved the lower ends of 38 VDD M7 straps
-  by 37 nm in the south strip, where no signal runs; the grade's grid
-  below M8 is the floorplan's exactly. The window understates continuous
-  transmission by 1 to 2% of power, since about 10% of its cycles carry
-  no symbols.
+- Release 1.5 has no release run yet: `make signoff` from a clean checkout
+  of a release commit, `--release` on each configuration, the hand-off
+  sets of that run and the comparison of its figures with this page were
+  not made, and how long `make signoff` takes with the longer workload
+  (release 1.4's took 317 min) is not measured. Until then release 1.4
+  (commit bd95132) is the last release with a release run.
+- Small margins: the 1.0 GHz top drops 1.402% against 1.5% at the
+  operating configuration, on release 1.4's grid; at 1.0 GHz `aclk`'s
+  registers sit 14.7 ps (14.9 ps on the ECO) before `clk`'s at FF against
+  the clock check's 15 ps; gap-06 keeps +8.0 ps of hold at FF.
+- The grade's M7 straps leave out one column over partition 2, beside a
+  VDD strap of the grid in the channel west of it. The IR map's walk from
+  the worst VSS node of g1100-top-07 does not follow the current (its
+  layers add to 24.0 mV against 7.5 mV), so only VDD's drop is split by
+  layer. The 1.0 GHz top's routed grid moved the lower ends of 38 VDD M7
+  straps by 37 nm in the south strip, where no signal runs.
 - Surviving mutants, none observable at the ports within the interface:
   partition 4, 6 and 108 (control), top 10 and 112 (control), and
   hand-made mutants of the AXI slave's flag and response-code resets.
