@@ -515,3 +515,69 @@ their release commits, and each signs off with the limits committed in it,
 which are those locked at its release. A power recovery of either product
 will be planned only from the breakdown of release 1.4, by group and kind,
 with goals that its measured shares support.
+
+Power and IR drop at the operating configuration (release 1.5)
+--------------------------------------------------------------
+
+Release 1.4's workload ran the reset configuration: ``CTRL`` = 1, so the
+correction SRAMs were enabled only for configuration accesses and every
+correction term was zero; the pre-emphasis taps at (0, 16, 0), so one
+Booth row of each filter was live; and 195 of the 2,000 vector lines
+without ``sym_valid``. A radio unit transmits with the correction on, the
+taps set for the DAC and modulator, and symbols in every cycle. Release
+1.5 takes power and the drop at that configuration, on both products, and
+mends the grids that then miss. It changes no RTL and no function. The
+design review page lists the findings of its review (H1 to H3).
+
+Workload
+~~~~~~~~
+
+The workload run loads a correction table of 64 words, sets the taps of
+both rails and writes ``CTRL`` with ``TX_EN`` and ``CORR_EN``, all with
+the transmitter off and before the traffic, then plays 2,000 vector lines
+valid in every cycle. The table, taps, symbols and expected words are new
+files in ``tests/cases`` (``operating_*.hex``) that the generator writes
+from the reference model, the table drawn from a fixed seed over the whole
+7-bit range, and a loader of their own reads them; the files and loader of
+the reset configuration stay as they are for the core reset run, the DAC
+format's ``format_steady`` and the model's test against direct formulas.
+The configuration is stated once, in the test-case notes. The window
+figures keep their meaning and lie 1,400 cycles later in the run, after
+the table and tap writes: 3485.5 to 5484.5 ns at 1.0 GHz, 3182.72 to
+5001.81 ns in the grade.
+
+Estimate and measurement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over release 1.4's window of the grade's partition (35.66 mW), the
+data-dependent groups (tap arrays 9.31, pre-emphasis 1.78, sample sums
+0.60, registers with clock pins 4.28 mW) were expected to gain with the
+valid cycles, and the correction and the taps to add toggling of their
+own: 1.5 to 3 mW, 4 to 8%, in all. The tops scale with their partitions,
+which draw 89% of their power, so the grade's top was expected at 1.53 to
+1.59%, a miss, and the 1.0 GHz top at 1.36 to 1.42%. Measured on release
+1.4's layouts (timing page, IR drop), the partitions drew 6.8 and 7.0%
+more, almost all of it in the pre-emphasis and the sample sums, and kept
+their drops; the 1.0 GHz top read 1.402% and the grade's 1.574%.
+
+Grid
+~~~~
+
+Two thirds of the grade's top drop lay on the partitions' M6 pin stripes
+between the top's M7 joins, 10.8 um apart. M7 over the partitions is
+routable at the top, so the routed top is first queried for every signal
+shape on M7 over each partition and its halo, and straps are laid as
+special wires inside the outlines and only in free columns, leaving the
+core's full-height M7, the channels and the west region as they are. The
+router's check, a trace of the added shapes against the other nets and a
+comparison of every other shape and of the components, pins and nets with
+the top before the step follow, then the top's clock check. If free
+columns had not been enough, the grade's top would have been laid out
+again with the denser M7 in the floorplan's grid, and the ECO inputs that
+name base instances or nets found again by query. The query found no
+signal over any outline, and the straps (run g1100-top-07) took the drop
+to 0.964% (1.073% on VSS). Grid settings are per grade, so the 1.0 GHz
+levels and both partitions keep their layouts byte for byte, and the
+``SYM_GAP`` ECO is made again by its stage on the new base (run gap-06).
+Every configuration is recorded again, since every power figure moved by
+6 to 7%.
