@@ -115,12 +115,21 @@ lanes as before, now with the grade's strap checks among the top checks.
 The hand-off sets are made as in release 1.4 and hold the grade's top
 with its new straps.
 
-The release run is made from a clean checkout of the commit that first
-holds these notes, with an empty build folder and the specification's
-locked files beside it, and is recorded after it in
-``runs/release-1.5.txt``. Until that record lands, release 1.5 has no
-release run, and release 1.4 (commit bd95132) is the last release that
-has one.
+Release 1.5 is commit 433a1ff. Its release run was made from a clean
+checkout with an empty build folder and the specification's locked files
+beside it. ``make signoff`` passed all 53 steps in 111 min, with SIGNOFF
+PASS on all six configurations at the operating workload and every own
+check; its two lanes now run their sign-offs side by side, and only the
+ECOs' DRC draws take turns. ``--release`` passed on all six, each with its
+own ``--out``, and ``signoff lock`` gave LOCK PASS. The hand-off sets of
+releases 1.0, 1.1 and 1.3 passed their checksums; the routed DEF of all
+six levels and the partitions' Liberty views equal those of the working
+build byte for byte, and top-19's and eco-09's equal release 1.4's as
+built at the start of this release's work; every recorded figure came out
+again and equals the tables above (``runs/release-1.5.txt``,
+``runs/signoff-release-1.5-*.txt``). A CI run of the release commit
+passed 25 steps of 25 in 1108 s beside it. The plan page's release 1.5
+section was added after the release commit.
 
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,6 +154,9 @@ same RTL, bench and cells:
   own net's spacing, and the router's check stays beside it.
 - Power figures are estimates at TT: glitches are left out and the SRAMs
   enter as Liberty energy and fixed power.
+- No older release was built again in release 1.5. The locked limits did
+  not change, so release 1.4's commit still meets the lock, but its bench
+  takes the reset configuration's activity.
 
 Release 1.4
 -----------

@@ -122,9 +122,22 @@ g1100-top-07, floorplan page, Power grid under Top); the drop is now
 stage on that top (run gap-06). The measurement, breakdown, maps, the
 query and the three strap attempts are in `runs/power-15.rst`. All six
 configurations gave SIGNOFF PASS with `--record`, and every own check of
-both products passed on them, in the working build of this release; the
-release run from a clean checkout of the release commit has not been
-made (Closed and open).
+both products passed on them.
+
+Release 1.5 is commit 433a1ff. Its release run, from a clean checkout
+with an empty build folder and the specification's locked files beside
+it, passed `make signoff` (53 of 53 steps in 111 min, now that the two
+lanes' sign-off runs go on side by side and only the ECOs' DRC draws take
+turns) with SIGNOFF PASS on all six configurations at the operating
+workload and every own check, and `--release` passed on all six, each
+with its own `--out`; `signoff lock` gave LOCK PASS. The hand-off sets of
+1.0, 1.1, 1.3's base and 1.3 were written and passed their checksums, the
+routed DEF of all six levels and the partitions' views came out byte for
+byte as in the working build of the sign-off runs, and every figure that
+`runs/signoff.csv` records came out again, equal to the table above
+(`runs/release-1.5.txt`, with excerpts of the release bars in
+`runs/signoff-release-1.5-*.txt`). The plan page's release 1.5 section
+was added after the release commit.
 
 Release 1.4 signs both products off with power and IR drop over the
 workload's traffic (plan page, Power and IR drop at sustained traffic).
@@ -320,16 +333,10 @@ page, A1 to A4).
 Closed: every target in the table, with power and IR drop over the
 traffic at the operating configuration, at the default bars of the
 sign-off command and in the project's own checks, on both products of
-release 1.5 and their ECOs, and every ECO target, on the named runs, in
-the working build of this release; `tb/pending` is empty and no sign-off
+release 1.5 and their ECOs, and every ECO target, on the named runs and
+again in the release run; `tb/pending` is empty and no sign-off
 item is pending. Open, each with its reason in the release notes:
 
-- Release 1.5 has no release run yet: `make signoff` from a clean checkout
-  of a release commit, `--release` on each configuration, the hand-off
-  sets of that run and the comparison of its figures with this page were
-  not made, and how long `make signoff` takes with the longer workload
-  (release 1.4's took 317 min) is not measured. Until then release 1.4
-  (commit bd95132) is the last release with a release run.
 - Small margins: the 1.0 GHz top drops 1.402% against 1.5% at the
   operating configuration, on release 1.4's grid; at 1.0 GHz `aclk`'s
   registers sit 14.7 ps (14.9 ps on the ECO) before `clk`'s at FF against
