@@ -265,6 +265,7 @@ test:
 	  --lane function --cores 7 \
 	  "function:$(STEP_MAKE) function" \
 	  "operating table bad case:$(STEP_MAKE) test-operating-table" \
+	  "SLVERR read data bad case:$(STEP_MAKE) test-slverr-data" \
 	  "release 1.1 function:$(STEP_MAKE) function-eco" \
 	  --lane 1100 --cores 3 \
 	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \

@@ -59,6 +59,7 @@ module ssbtx_axi_slave (
   logic take_read;
   logic go;
   logic finish;
+  logic err;
 
   assign idle = ~(ready_w | ready_r | decide | req | s_axi_bvalid | s_axi_rvalid);
   assign take_write = s_axi_awvalid & s_axi_wvalid;
@@ -71,6 +72,12 @@ module ssbtx_axi_slave (
   // The core reset wins over an answer sampled at the same edge, because
   // the reset may already have undone what the answer reports.
   assign finish = (decide & hs & (hs_rst | core_rst)) | (req & (core_rst | core_ack));
+
+  // An access that finishes now ends with SLVERR on these terms, and a read
+  // that does returns 0 on the same terms, whatever the core's answer
+  // register still holds: a handshake that saw the core reset can finish
+  // at an edge that no longer does.
+  assign err = hs_rst | core_rst | core_err;
 
   // control
   always_ff @(posedge aclk) begin
@@ -98,7 +105,7 @@ module ssbtx_axi_slave (
       if (finish) begin
         s_axi_bvalid <= req_write;
         s_axi_rvalid <= ~req_write;
-        resp_err <= hs_rst | core_rst | core_err;
+        resp_err <= err;
       end else begin
         if (s_axi_bready) begin
           s_axi_bvalid <= 1'b0;
@@ -123,7 +130,7 @@ module ssbtx_axi_slave (
       end
     end
     if (finish) begin
-      s_axi_rdata <= core_rst ? 32'd0 : core_rdata;
+      s_axi_rdata <= err ? 32'd0 : core_rdata;
     end
   end
 

@@ -2879,6 +2879,16 @@ module ssbtx_tb;
     set_ctrl(0);
   endtask
 
+  function automatic bit reads_kind(int kind);
+    return kind == 2 || kind == 3 || kind == 5;
+  endfunction
+
+  // The access's handshake was the last aclk edge at which the core reset
+  // was in effect: the next aclk edge no longer sees it
+  function automatic bit last_reset_edge(axi_result_t res);
+    return !res.dropped && res.acc >= 4 && in_reset[res.acc] && !in_reset[res.acc + 2];
+  endfunction
+
   // One access of the rst_n pulse sweep
   task automatic pulse_access(input int kind, input int offset, output axi_result_t res);
     case (kind)
@@ -2897,6 +2907,7 @@ module ssbtx_tb;
     axi_result_t res;
     int          span [6];
     int          cut [2][6];
+    int          last_edge [5];
     int          phase;
     int          start;
     string       names [6] = '{"COEF write", "TONE_AMP write", "COEF read", "CTRL read",
@@ -2904,6 +2915,8 @@ module ssbtx_tb;
 
     foreach (cut[p, k])
       cut[p][k] = 0;
+    foreach (last_edge[k])
+      last_edge[k] = 0;
     load_pattern(0, 15);
     wait_tone_idle();
 
@@ -2923,6 +2936,10 @@ module ssbtx_tb;
         stim_mode = STIM_RANDOM;
         set_ctrl(TX | SRC_PRBS);
         run_cycles(14);
+        // The access before the swept one reads a register that is not
+        // zero, so that the slave's answer register holds nonzero data
+        // and a read that ends with SLVERR can't return 0 by chance.
+        read_reg(d[0] ? A_ID : A_PARAMS);
         fork
           begin
             if (d < 0)
@@ -2940,12 +2957,43 @@ module ssbtx_tb;
           phase = rec_aclk[reset_start - 2] ? 1 : 0;
           cut[phase][kind]++;
         end
+        if (reads_kind(kind) && last_reset_edge(res))
+          last_edge[0]++;
         case (kind)
           0, 2: read_reg(coef_addr(9));
           1: read_reg(A_AMP);
           3: read_reg(A_CTRL);
           default: read_reg(pattern_addr(3));
         endcase
+      end
+    end
+
+    // Core resets of two to five rst_n cycles, each swept over a read of
+    // each kind so that its handshake falls on every aclk edge around the
+    // end of the reset, after a read of a register that is not zero.
+    for (int cycles = 2; cycles <= 5; cycles++) begin
+      for (int kind = 2; kind < 6; kind++) begin
+        if (!reads_kind(kind))
+          continue;
+        for (int d = -(cycles + 6); d <= 1; d++) begin
+          wait_tone_idle();
+          read_reg(d[0] ? A_PARAMS : A_ID);
+          fork
+            begin
+              if (d < 0)
+                run_cycles(-d);
+              pulse_access(kind, d, res);
+            end
+            begin
+              if (d > 0)
+                run_cycles(d);
+              pulse_core_reset(cycles);
+              read_reg(A_STATUS);
+            end
+          join
+          if (last_reset_edge(res))
+            last_edge[cycles - 1]++;
+        end
       end
     end
 
@@ -2961,6 +3009,11 @@ module ssbtx_tb;
                names[kind], cut[1][kind], cut[0][kind]);
       if (cut[0][kind] == 0 || cut[1][kind] == 0)
         fail($sformatf("bench: no one-cycle rst_n pulse at each aclk phase cut an outstanding %s", names[kind]));
+    end
+    for (int k = 0; k < 5; k++) begin
+      $display("reset_pulse: reads accepted at the last aclk edge of a %0d-cycle core reset: %0d", k + 1, last_edge[k]);
+      if (last_edge[k] == 0)
+        fail($sformatf("bench: no read accepted at the last aclk edge of a %0d-cycle core reset", k + 1));
     end
     if (first_status_reads == 0)
       fail("bench: no STATUS read landed in the first cycle after a core reset");
@@ -3117,6 +3170,8 @@ module ssbtx_tb;
       write_reg(corr_addr(0, target), {4'h0, random_corr()});
     end
     for (int d = 0; d < read_time + 10; d++) begin
+      // a read of a register that is not zero comes before the swept read
+      read_reg(d[0] ? A_ID : A_PARAMS);
       fork
         read_access(corr_addr(d % 16, target), res);
         begin

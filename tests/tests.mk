@@ -135,3 +135,36 @@ test-operating-table:
 	grep -m 4 'workload word' $(OPERATING_BAD)/bad/sim.log
 	grep -q '^BENCH FAIL' $(OPERATING_BAD)/bad/sim.log
 	grep -q 'reference words compared, [1-9][0-9]* differ' $(OPERATING_BAD)/bad/sim.log
+
+# Bad case of the SLVERR read data (interface page, AXI4-Lite slave: every
+# read that ends with SLVERR returns 0): a copy of the RTL whose slave
+# zeroes the read data on the finishing edge's core reset alone, as
+# release 1.5 did, must fail the bench's core reset run. There a read whose
+# handshake is the last aclk edge that sees the core reset finishes with
+# SLVERR at an edge that no longer does, after a read of ID or PARAMS has
+# left nonzero data in the core's answer register. The simulator's exit
+# code does not carry the bench's verdict, so the lines are looked for in
+# its log, and the run of the unchanged RTL must pass.
+SLVERR_BAD = $(BUILD)/tests/slverr_data
+.PHONY: test-slverr-data
+test-slverr-data:
+	rm -rf $(SLVERR_BAD)
+	mkdir -p $(SLVERR_BAD)/good $(SLVERR_BAD)/bad/rtl
+	cp -r tests $(SLVERR_BAD)/good/
+	cp -r tests $(SLVERR_BAD)/bad/
+	cp rtl/*.sv $(SLVERR_BAD)/bad/rtl/
+	sed -i 's/s_axi_rdata <= err ? 32.d0 : core_rdata;/s_axi_rdata <= core_rst ? 32'"'"'d0 : core_rdata;/' \
+	  $(SLVERR_BAD)/bad/rtl/ssbtx_axi_slave.sv
+	! cmp -s rtl/ssbtx_axi_slave.sv $(SLVERR_BAD)/bad/rtl/ssbtx_axi_slave.sv
+	$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(SLVERR_BAD)/cells.v rtl/ssbtx_clock_gate.sv
+	$(PYTHON) -c "import json, os; d = json.load(open('designs/ssbtx.json')); \
+	  print('\n'.join(os.path.abspath(f) for f in ['$(SLVERR_BAD)/cells.v'] + d['files'] + d['bench']['files']))" \
+	  > $(SLVERR_BAD)/good/files.f
+	sed 's|^$(abspath rtl)/|$(abspath $(SLVERR_BAD))/bad/rtl/|' $(SLVERR_BAD)/good/files.f > $(SLVERR_BAD)/bad/files.f
+	grep -q '/bad/rtl/ssbtx_axi_slave.sv$$' $(SLVERR_BAD)/bad/files.f
+	cd $(SLVERR_BAD)/good && { $(call SIM_RUN,files.f,ssbtx_tb,sim.log,+test=reset_core +period_ns=1) || true; }
+	grep 'last aclk edge' $(SLVERR_BAD)/good/sim.log
+	grep -q '^BENCH PASS' $(SLVERR_BAD)/good/sim.log
+	cd $(SLVERR_BAD)/bad && { $(call SIM_RUN,files.f,ssbtx_tb,sim.log,+test=reset_core +period_ns=1) || true; }
+	grep -m 4 'ended with SLVERR and returned' $(SLVERR_BAD)/bad/sim.log
+	grep -q '^BENCH FAIL' $(SLVERR_BAD)/bad/sim.log
