@@ -21,10 +21,15 @@ net addr4_n      u_bridge.cmd_addr\[4\]$_DFFE_PP_ QN
 net addr5_n      u_bridge.cmd_addr\[5\]$_DFFE_PP_ QN
 # ~req from behind the hold buffer that the bridge's own paths use, since
 # the path from this aclk register to the flag needs the same delay to
-# meet hold at FF with the 30 ps between the clocks
-net request_n    hold6519 Y
-net dropped      _05363_ Y
-net reset_n      _04947_ Y
+# meet hold at FF with the 30 ps between the clocks. This net and the next
+# two are named by cells of the base's synthesis and repair, which a new
+# base renames: hold5330 ends the hold chain from u_axi_slave.req's QN
+# into the bridge (its loads are the bridge's inverter and OA331),
+# _05343_ inverts u_bridge.dropped's QN, and _04929_ inverts
+# ~stage2 | stretch of u_reset_sync, that is ~core_rst.
+net request_n    hold5330 Y
+net dropped      _05343_ Y
+net reset_n      _04929_ Y
 net rdata2_old   u_regs.answer_rdata\[2\]$_DFFE_PP_ D
 
 # Buffers carry the nets that run from one bank to another, which a

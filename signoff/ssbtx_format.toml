@@ -92,23 +92,25 @@ except = [
   "u_dac_gather.offset_copy[1]$_DFF_P_",
   "u_dac_gather.offset_copy[2]$_DFF_P_",
   "u_dac_gather.offset_copy[3]$_DFF_P_",
-  # released cells that drove only the old cones
-  "_05259_",
-  "_05305_",
-  "_05308_",
-  "_05309_",
-  "_05310_",
-  "_05311_",
-  "_05323_",
-  "_05336_",
-  "_05582_",
-  "_05583_",
-  "_07319_",
-  "_07323_",
-  "rebuffer3425",
-  "rebuffer4275",
-  "rebuffer688",
+  # released cells that drove only the old cones, as the ECO stage lists
+  # them in its cell record on the release's routed top
+  "_05261_",
+  "_05274_",
+  "_05276_",
+  "_05277_",
+  "_05288_",
+  "_05302_",
+  "_05894_",
+  "_05895_",
+  "_07279_",
+  "_07283_",
+  "load_slew4988",
+  "rebuffer687",
   "rebuffer689",
+  "rebuffer3379",
+  "rebuffer4822",
+  "rebuffer4823",
+  "remap5290",
 ]
 reason = "functional ECO of release 1.1: the changed registers' cones are replaced, the released cells that only the old cones used are removed, and no released cell moves"
 

@@ -42,9 +42,11 @@ estimates_after_extraction
 set_routing_layers -clock M6-M7
 
 # Floorplan
-set partitions [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ssbtx_part"} {set inst} else continue
-}]]
+# In name order, so that u_part0 stands west: the handles' own strings sort
+# by where the objects lie in memory.
+set partitions [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ssbtx_part"} {$inst getName} else continue
+}]] {$block findInst $name}]
 set part_box [[lindex $partitions 0] getBBox]
 set south_top [microns [$part_box yMin]]
 set north_bottom [microns [$part_box yMax]]
