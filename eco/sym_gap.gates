@@ -8,7 +8,10 @@
 # read & gap on top of its old input.
 
 # existing nets, by a pin of the base layout that is on them
-net valid_n      u_source.valid_q$_DFF_P_ QN
+# valid_n from behind the repair's buffer on u_source.valid_q's QN: on
+# release 1.6's base that flop is an RVT SDFHx1, and its QN with the ECO's
+# branch reached 83.7 ps at SS against 80 (run gap-07)
+net valid_n      rebuffer1206 Y
 net active_n     u_source.active_q$_SDFF_PP0_ QN
 net source0_n    u_source.source_q\[0\]$_DFF_P_ QN
 net source1_n    u_source.source_q\[1\]$_DFF_P_ QN
@@ -42,7 +45,10 @@ gate set_n       NAND2 data_on valid_n
 gate set_far     BUF   set_n
 
 # STATUS read in its answer cycle
-gate pair        NOR2  exec_n local_n
+# local_n through a bank buffer: the paired AOI22 that takes this NOR2
+# loaded u_regs.op_local's QN to 81.5 ps at SS (same run)
+gate local_buf   BUF   local_n
+gate pair        NOR2  exec_n local_buf
 gate addr32      NOR2  addr3_n addr2_n
 gate pair32_n    NAND2 pair addr32
 gate write5_n    NAND2 write_n addr5_n

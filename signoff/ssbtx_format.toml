@@ -110,7 +110,7 @@ except = [
   "rebuffer3379",
   "rebuffer4822",
   "rebuffer4823",
-  "remap5290",
+  "remap5303",
 ]
 reason = "functional ECO of release 1.1: the changed registers' cones are replaced, the released cells that only the old cones used are removed, and no released cell moves"
 

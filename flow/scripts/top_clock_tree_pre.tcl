@@ -393,4 +393,12 @@ foreach tap $taps {
   lappend core_registers {*}[tree_sinks [output_net $tap]]
 }
 estimate_parasitics -placement
-balance $axi_tap [list [mean_arrival $core_registers max] [mean_arrival $core_registers min]]
+
+# The routed and extracted top puts aclk's registers later against clk's
+# than these estimates do, by TOP_ACLK_SHIFT: slow, then fast, in ps. The
+# target is moved by as much the other way, so that the routed layout
+# comes out where the balance aims. Without it both corners count alike.
+lassign [expr {[info exists ::env(TOP_ACLK_SHIFT)] ? $::env(TOP_ACLK_SHIFT) : {0 0}}] shift_late shift_early
+puts [format "aclk target moved by %.1f ps slow and %.1f ps fast against the routed shift" [expr {-$shift_late}] [expr {-$shift_early}]]
+balance $axi_tap [list [expr {[mean_arrival $core_registers max] - $shift_late}] \
+  [expr {[mean_arrival $core_registers min] - $shift_early}]]

@@ -66,6 +66,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_pre.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_post.tcl
+# The routed tops put aclk's registers 1.4 ps later at SS and 5.3 to 5.6 ps
+# earlier at FF against clk's than the tree step's estimates (top-19,
+# top-20), and the DAC format ECO's new clk sinks 0.3 ps earlier still, so
+# eco-10 missed the clock check's 15 ps at FF (-15.2 ps). The balance takes
+# that shift off its target.
+export TOP_ACLK_SHIFT = 1.4 -5.5
 export TOP_SDC = $(SDC_FILE)
 
 # The router's own fragment that has estimates follow the extraction rules

@@ -35,3 +35,9 @@ export TOP_PART_MESH =
 # outline and a 0.5 um halo are listed in the route log.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_mesh_1100.tcl
 export TOP_PART_M7 = 5.4 0.1 0.5
+
+# Clock tree
+# The grade's top balances aclk on the estimates alone, as when it was
+# signed off (g1100-top-08: +6.3 ps at SS and -13.5 ps at FF routed, against
+# +6.3 and -7.8 estimated).
+export TOP_ACLK_SHIFT = 0 0
