@@ -300,6 +300,22 @@ keeps -14.7 ps (run top-19, -14.9 ps on the ECO eco-09). The grade's top
 has the dense M8 everywhere and reads +7.2 ps at SS and -13.0 ps at FF
 (run g1100-top-06), 0.8 ps closer to the limit than release 1.3.
 
+The tops of release 1.6, laid out again from the mended netlists, brought
+out two faults of the top's clock hook. It took the partitions in the
+order of their database handles' strings, which follows where the objects
+lie in memory; on the new 1.0 GHz netlist that order hung partition 1's
+trunk line on partition 3, and the check read 19.4 ps between the top's
+and the partitions' registers at SS (run top-20). The hook now sorts the
+names. And the tap balance aims at placement estimates, while the routed
+tops put ``aclk``'s registers 1.4 ps later at SS and 5.3 to 5.6 ps earlier
+at FF against ``clk``'s (runs top-19 and top-21; g1100-top-08 0.0 and
+5.7 ps); with the DAC format ECO's new ``clk`` sinks the ECO read
+-15.2 ps at FF (run eco-10). The 1.0 GHz top's balance now takes that
+shift off its target (``TOP_ACLK_SHIFT`` in ``flow/top/config.mk``) and
+reads +12.9 ps at SS and -12.2 ps at FF (run top-22; +12.5 ps and
+-12.3 ps on the ECO eco-11). The grade keeps the plain balance and its
+layout, -13.5 ps at FF (run g1100-top-08).
+
 Useful skew can do little here, about 15 ps at most. The window registers
 are the partition's input registers. Clocking them earlier gives the tap
 arrays behind them more time but takes the same time from the window bus,

@@ -10,7 +10,9 @@ the 1100 MHz speed grade after release 1.1 (D1 to D4), the spare banks
 and the metal-only ECO after release 1.2 (E1 to E5), and after release 1.3
 a power recovery of the 1.0 GHz product (F1 to F8) and the power and IR
 drop at sustained traffic (G1 to G6), and after release 1.4 the power and
-IR drop at the operating configuration (H1 to H3). Each table keeps the
+IR drop at the operating configuration (H1 to H3), and after release 1.5
+the mend of the SLVERR read data and the layouts it brought (J1 to J5).
+Each table keeps the
 failing cases, the fix taken and the test or run that covers it.
 
 .. list-table::
@@ -444,3 +446,45 @@ pre-emphasis is live. The plan was fixed as the table states.
      - M7 over the partitions is routable at the top, and scan links between the south strip and the spare flops of the north channel were expected to cross partitions 1 and 2 on it. pdngen lays straps without looking at signal wires (RCX-0577 in mesh-2), and a comparison of COMPONENTS, NETS and the wiring below M7 would pass with a strap on a scan wire while failing on the new V6 cuts. Straps through the partitions' macro grid would also cut the core's full-height M7 at the partitions' edges.
      - The routed top is queried first for every M7 signal shape over each outline and a 0.5 um halo, and straps are laid as special wires only inside the outlines and only in columns at least 0.1 um from any signal or supply shape, with the core's M7, the channels and the west region untouched (``flow/top/route_mesh_1100.tcl``). The router's check of the whole top, a trace of every added shape against the other nets' shapes, and a comparison of every special shape, COMPONENTS, PINS and NETS with the top before the step follow, then the top's clock check.
      - the query in g1100-top-07's route log (177 signal shapes, all in the halos, none over an outline); ``check-part-straps``, ``check-route-top`` and their bad cases in the grade's top checks; the comparison with g1100-top-06's DEF; the clock check (``aclk`` -13.0 ps at FF, as on g1100-top-06); sign-off of g1100-top-07 and gap-06
+
+SLVERR read data (release 1.6)
+------------------------------
+
+The mend of release 1.6 and the layouts that it brings were worked
+through case by case in the same way: the slave's terms, the bench's
+sweeps, and each stage that names something of the tops laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - serious
+     - A read whose handshake is the last ``aclk`` edge at which a core reset is in effect finishes at the next ``aclk`` edge, which no longer sees the reset. Its code takes ``hs_rst`` and is SLVERR, but its data took ``core_rst ? 0 : core_rdata`` and returned the core answer register, which no reset clears. The bench's sweeps wrote ``CTRL`` before every swept access, and a write leaves that register at 0, so its check of SLVERR data could not fail.
+     - One term, ``err = hs_rst | core_rst | core_err``, gives the code and zeroes the data, so a read that ends with SLVERR returns 0 whatever the answer register holds. The access before each swept read reads ``ID`` or ``PARAMS``; resets of two to five cycles are swept over each kind of read, and the run fails unless each length from one to five puts a read's handshake on the reset's last ``aclk`` edge.
+     - bench ``reset_core`` and ``reset_corr`` in all six configurations; ``make test-slverr-data``, which fails with release 1.5's select; hand-made mutants of the term (``runs/slverr-hand-mutants.txt``); ``runs/slverr-read-data.txt``
+   * - J2
+     - serious
+     - The top's clock hook sorted the partitions by the strings of their database handles, which follow where the objects lie in memory. On the mended netlist partition 1's trunk line ran to partition 3, and the top's registers sat 19.4 ps from the partitions' at SS and ``aclk``'s +24.9 ps from ``clk``'s (limits 15 ps).
+     - The hook sorts the names and looks the instances up. The grade's top, where the order had come out right, is byte for byte as before.
+     - the top's clock check of run top-20 (failing) and top-21 (top registers 1.4 ps from the partitions' at SS, ``aclk`` +7.7 ps and -14.9 ps); the DEF of g1100-top-08 before and after the change
+   * - J3
+     - serious
+     - A top laid out again renames its synthesized gates, repair buffers and router nets (case in the release 1.4 table above). On the new grade base the ``SYM_GAP`` gates file's three named nets existed and the mapping and the ECO route passed, but none of them was the net that it named on release 1.5's base: ``_05363_`` was an OA332 where an inverter of ``u_bridge.dropped`` had stood, ``_04947_`` an inverter of ``u_pattern.next_addr[1]`` and ``hold6519`` a hold buffer on an AND2's output. The ECO's equivalence check at sign-off is what would have caught the joins. The DAC format ECO removes other cells, which its ``[frozen]`` exceptions name, and the top route trial named nets without M6 wiring.
+     - The gates file names the new base's cells for ``~req`` behind the bridge's hold chain, ``dropped`` and ``~core_rst``, found by tracing from the registers that the comment names; the format ECO's exceptions list the 17 cells that its stage removes on top-22; the trial names nets of g1100-top-08 with M6 wiring.
+     - sign-off's equiv and frozen checks of eco-11 and gap-08 (and of eco-10 and gap-07 before them); the trial route of ``eco_route_top.edits`` on g1100-top-08 (ECO ROUTE PASS)
+   * - J4
+     - minor
+     - On top-21 ``aclk``'s registers sat -14.9 ps from ``clk``'s at FF, and the DAC format ECO's five new ``clk`` sinks took eco-10 to -15.2 ps, past the clock check's 15 ps. The tap's balance aims at placement estimates, and the routed tops put ``aclk`` 1.4 ps later at SS and 5.3 to 5.6 ps earlier at FF than the estimates (top-19, top-21; g1100-top-08 0.0 and 5.7 ps), while one more delay buffer moves SS about twice as far as FF, so the routed pair cannot be centred after the fact.
+     - The 1.0 GHz top's balance takes that shift off its target (``TOP_ACLK_SHIFT`` = 1.4 -5.5 in ``flow/top/config.mk``). The grade sets 0 0 and keeps its layout (-13.5 ps at FF).
+     - the top's clock check of top-22 (+12.9 ps at SS, -12.2 ps at FF) and eco-11 (+12.5 ps, -12.3 ps); g1100-top-08's DEF unchanged by the setting
+   * - J5
+     - minor
+     - On the new grade base ``u_source.valid_q`` is an RVT SDFHx1 where release 1.5's was LVT, and the ``SYM_GAP`` ECO's branches from its QN and from ``u_regs.op_local``'s, into an OAI21 16 um away and a paired AOI22, reached 83.7 and 81.5 ps at SS against the 80 ps limit (sign-off electrical of run gap-07).
+     - ``valid_n`` is taken behind the buffer that repair had already put on that QN (``rebuffer1206``), and ``local_n`` passes a spare BUF2 of bank 01 before the AOI22. No cell moves; 21 spares are used where 20 were.
+     - sign-off electrical of run gap-08 (worst 76.4 ps at SS, at ``spare_02_oai21/B``)

@@ -321,6 +321,10 @@ channels and the west region keep every shape, and COMPONENTS, PINS and
 NETS are those of g1100-top-06 (``runs/power-15.rst``). The 1.0 GHz top
 meets its share without them and keeps its layout. The straps are drawn in
 ``runs/g1100-top-07-m7.png`` beside ``runs/g1100-top-06-m7.png``.
+Release 1.6's grade top, laid out again from the mended netlist (run
+g1100-top-08), lists 181 signal shapes on M7, none over an outline, and
+gets the same 73 straps with 3,066 vias, the same column over partition 2
+left out.
 
 The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9 vias
 0.114 um, as the kit's rules need. Signals route on M2 to M7.

@@ -75,6 +75,18 @@ figure                                                SS                   FF
 skew between the four partition clock pins            1.8 ps (1.8)         1.2 ps (1.3)
 ====================================================  ===================  ===================
 
+Release 1.6 lays the tops out again, and the 1.0 GHz top's ``aclk``
+balance now aims at the shift that routing brings (clock page): top's
+clock check, run eco-11, with run top-22 in brackets.
+
+====================================================  ===================  ===================
+figure                                                SS                   FF
+====================================================  ===================  ===================
+``clk`` insertion delay to the top's registers        436.7 ps (436.4)     246.0 ps (245.8)
+``aclk`` registers against ``clk`` registers          +12.5 ps (+12.9)     -12.3 ps (-12.2)
+skew between the four partition clock pins            1.6 ps (1.8)         1.4 ps (1.5)
+====================================================  ===================  ===================
+
 Resets
 ------
 
@@ -83,8 +95,16 @@ synchronizer. The core reset is asserted from the second ``clk`` edge that
 samples ``rst_n`` low, lasts at least two ``clk`` cycles even for a
 one-cycle pulse, and ends at the third edge after ``rst_n`` is sampled high.
 It clears the datapath and every register, mutes the DAC outputs and
-ignores ``sym_``. AXI accesses to core resources during it end with SLVERR.
-SRAM contents are kept.
+ignores ``sym_``. AXI accesses to core resources during it end with SLVERR,
+and a read that does returns 0. SRAM contents are kept.
+
+Releases 1.0 to 1.5 break that last rule in one case: a read whose
+handshake is the last ``aclk`` edge at which the core reset is in effect
+ends with SLVERR but returns the data of the core's previous answer (the
+last register or memory word read through the slave, 0 after a write, or
+after power-up whatever the answer register powered up with). A driver
+that ignores the data of every SLVERR response is not affected. Release
+1.6 returns 0 there as everywhere else.
 
 ``aresetn`` may be asserted at any time, as the AXI rules allow, and must be
 released synchronously to ``aclk``. It must stay low for at least three
@@ -163,13 +183,13 @@ figure                          1.0 GHz                1100 MHz grade         1.
 ==============================  =====================  =====================  =====================  =====================
 ``ssbtx_part``, each            34.44 mW               38.16 mW               32.23 mW               35.66 mW
 pattern SRAMs, each             5.32 mW                5.84 mW                5.32 mW                5.84 mW
-top's own cells                 5.91 mW                6.46 mW                5.90 mW                6.45 mW
-``ssbtx``, all levels           154.30 mW              170.77 mW              145.45 mW              160.78 mW
+top's own cells                 5.98 mW                6.32 mW                5.90 mW                6.45 mW
+``ssbtx``, all levels           154.36 mW              170.63 mW              145.45 mW              160.78 mW
 IR drop in a partition          0.373% (0.354%)        0.409% (0.387%)        0.370% (0.352%)        0.405% (0.385%)
-IR drop at the top              1.402% (1.281%)        0.964% (1.073%)        1.312% (1.199%)        1.471% (1.376%)
+IR drop at the top              1.402% (1.280%)        0.964% (1.073%)        1.312% (1.199%)        1.471% (1.376%)
 sum of the two drops            1.775%                 1.482%                 1.682%                 1.876%
-runs                            part-14, top-19        g1100-part-04,         part-14, top-19        g1100-part-04,
-                                                       g1100-top-07                                  g1100-top-06
+runs                            part-14, top-22        g1100-part-04,         part-14, top-19        g1100-part-04,
+                                                       g1100-top-08                                  g1100-top-06
 ==============================  =====================  =====================  =====================  =====================
 
 The top's figure holds the four partitions and the two pattern SRAMs, and
@@ -182,7 +202,10 @@ M7 straps over the partitions from release 1.5 (floorplan page, Power grid
 under Top), which took its drop from 1.574% (1.472%) at the operating
 configuration to 0.964% (1.073%); at 1.0 GHz the top meets its share on
 release 1.4's grid and keeps 0.098 points. The ECOs' tops draw within
-0.03 mW of their bases and have the same drops (runs eco-09 and gap-06).
+0.03 mW of their bases and have the same drops (runs eco-11 and gap-08).
+The figures are release 1.6's; release 1.5's layouts read 154.30 and
+170.77 mW with the same drops to 0.001 points (runs top-19 and
+g1100-top-07).
 
 The figures of releases 1.0 to 1.3, taken over the whole run, are lower
 still, because nearly half of that run reads registers with the

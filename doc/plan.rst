@@ -581,3 +581,44 @@ levels and both partitions keep their layouts byte for byte, and the
 ``SYM_GAP`` ECO is made again by its stage on the new base (run gap-06).
 Every configuration is recorded again, since every power figure moved by
 6 to 7%.
+
+SLVERR read data (release 1.6)
+------------------------------
+
+The interface page has every read that ends with SLVERR return 0. The
+slave's read data register zeroed its data on the core reset as seen at
+the edge that finishes the access, while the response code also took the
+handshake edge's view of the reset (``hs_rst``) and the core's error. A
+read accepted at the last ``aclk`` edge of a core reset therefore ended
+with SLVERR and the core answer register's stale data. The mend gives the
+code and the data one term, ``err = hs_rst | core_rst | core_err``. The
+core already zeroes its answer register when it raises its error, so the
+``core_err`` term changes no reachable output; it is kept so that the
+data follow the code term for term.
+
+Test
+~~~~
+
+The bench's check that an SLVERR read returns 0 stood, but its sweeps
+wrote ``CTRL`` before each swept access, which leaves the answer register
+at 0. The access before each swept read now reads ``ID`` or ``PARAMS``,
+the core reset sweep adds resets of two to five cycles over each kind of
+read, and the run counts, for each length, the reads whose handshake was
+the reset's last ``aclk`` edge, failing if any count is 0. Run on release
+1.5's RTL the core reset run fails 33 times and the correction reset run
+once; ``make test-slverr-data`` keeps that bad case in CI.
+
+Layout
+~~~~~~
+
+The slave sits at the top, so the partitions keep their netlists and
+layouts byte for byte and the tops are laid out again with release 1.5's
+flow. Every ECO input that names a base cell or net is looked up again on
+the new bases (design review, J3): the ``SYM_GAP`` gates file's hold
+buffer and two gates, the DAC format ECO's frozen exceptions and the top
+route trial's nets. The tops' own clock check is read before sign-off, and
+sign-off's equivalence and frozen checks of both ECOs before the long
+runs. Laid out again, the 1.0 GHz top and its ECO showed two faults of the
+clock hook that release 1.5's layouts had hidden: the partitions' order,
+and an ``aclk`` balance that left 0.1 ps of the clock check at FF (design
+review, J2 and J4).

@@ -1,6 +1,156 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.6
+-----------
+
+What release 1.6 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 mends the AXI4-Lite slave's read data on SLVERR (interface
+page, AXI4-Lite slave: "Every read that ends with SLVERR returns 0"). In
+releases 1.0 to 1.5 the read data register took ``core_rst ? 0 :
+core_rdata`` at the edge that finishes the access, while the response
+code took ``hs_rst | core_rst | core_err``. A read whose handshake was the
+last ``aclk`` edge at which a core reset was in effect finished at the
+next ``aclk`` edge, which no longer saw the reset: its code was SLVERR and
+its data the core answer register's, which no reset clears and which
+still held the previous core answer (``ID``, ``PARAMS`` or any earlier
+read's data; after power-up, whatever the register powered up with).
+Reads accepted at earlier edges of a reset returned 0, and writes at the
+same edge were refused and changed nothing. The fault was in all three
+RTL trees: release 1.0's, the DAC format ECO's and the ``SYM_GAP`` ECO's,
+at 1.0 GHz and at 909 ps.
+
+The mend is in the RTL that every configuration is built from, so both
+products are laid out again: the partitions, whose RTL did not change,
+come out byte for byte as release 1.5's (part-14 and g1100-part-04), the
+tops are new layouts of the mended netlists with release 1.5's flow
+(top-22 and g1100-top-08, with release 1.4's mesh and, on the grade,
+release 1.5's M7 straps), and both ECOs are made again by their stages
+on them (eco-11 and gap-08). No function other than the SLVERR read data,
+no budget, limit or interface changes.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/ssbtx_axi_slave.sv``: one term, ``err = hs_rst | core_rst |
+  core_err``, gives the response code and zeroes ``s_axi_rdata`` at the
+  finishing edge, where the data took ``core_rst ? 0 : core_rdata``. The
+  core already zeroes its answer register when it raises ``core_err``, so
+  that term changes no output; it keeps the data on exactly the terms of
+  the code.
+- The bench's ``reset_core`` run reads ``ID`` or ``PARAMS`` before each
+  access of its one-cycle pulse sweep, adds resets of two to five cycles
+  swept over each kind of read after such a read, and fails unless each
+  length from one to five put a read's handshake on the reset's last
+  ``aclk`` edge (9, 6, 6, 6 and 6 reads). ``reset_corr`` reads ``ID`` or
+  ``PARAMS`` before each correction read under a core reset. On release
+  1.5's RTL the two runs fail 33 times and once, each a read that ended
+  with SLVERR and returned ``ID`` or ``PARAMS`` (``runs/slverr-read-data.txt``).
+  Both ECO bench patches apply unchanged.
+- ``make test-slverr-data`` (in CI) runs ``reset_core`` on the RTL, which
+  must pass, and on a copy with release 1.5's select, which must fail.
+- Nine hand-made mutants of the term were run through every bench run:
+  eight are killed, and the one that leaves ``core_err`` out of the data's
+  zeroing is equivalent (``runs/slverr-hand-mutants.txt``).
+- ``flow/scripts/top_clock_tree_pre.tcl`` takes the partitions in name
+  order; it took them in the order of their database handles' strings,
+  which on the new 1.0 GHz netlist hung partition 1's trunk line on
+  partition 3 (run top-20). The grade's top came out byte for byte the
+  same with the change.
+- The 1.0 GHz top's ``aclk`` balance aims at its target less the shift
+  that the routed tops show against the tree step's estimates
+  (``TOP_ACLK_SHIFT`` = 1.4 -5.5 ps in ``flow/top/config.mk``): with the
+  plain balance the DAC format ECO read -15.2 ps at FF (run eco-10 on
+  top-21). The grade sets 0 0 and keeps its layout.
+- ``eco/sym_gap.gates`` names the new base's hold buffer on ``~req``
+  (``hold5330``), its inverter of ``u_bridge.dropped`` (``_05343_``) and
+  of the core reset (``_04929_``); the old names were other cells there.
+  ``signoff/ssbtx_format.toml`` lists the 17 cells that the DAC format
+  ECO's stage removes on the new top, and ``tests/cases/eco_route_top.edits``
+  names nets of the new base with M6 wiring.
+- On the new grade base the ``SYM_GAP`` ECO's joins to the QN of
+  ``u_source.valid_q`` (an RVT flop there) and of ``u_regs.op_local``
+  reached 83.7 and 81.5 ps at SS against 80 (run gap-07). The gates file
+  now takes ``valid_n`` behind ``rebuffer1206``, the repair's buffer on
+  that QN, and passes ``local_n`` through a spare BUF2 before the paired
+  AOI22: 21 spares and 40 nets, worst slew 76.4 ps (run gap-08).
+
+Verdicts and main figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off command (``signoff run CONFIG --record``) and the
+project's own checks on the named runs, in the working build of this
+release. Power and IR drop are at the operating configuration; the drops
+are on VDD, with VSS in brackets.
+
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                                    1.0 GHz partition   1.0 GHz top         1.0 GHz ECO top     1100 partition      1100 top            1100 ECO top
+                                          (part-14)           (top-22)            (eco-11)            (g1100-part-04)     (g1100-top-08)      (gap-08)
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                                   SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30    SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30
+                                          checks              checks              checks              checks              checks              checks
+power at TT                               34.44 mW            154.36 mW, all      154.38 mW           38.16 mW            170.63 mW           170.63 mW
+                                                              levels
+power in release 1.5                      34.44 mW            154.30 mW           154.32 mW           38.16 mW            170.77 mW           170.77 mW
+IR drop                                   0.373% (0.354%)     1.402% (1.280%)     1.402% (1.280%)     0.409% (0.387%)     0.964% (1.073%)     0.964% (1.073%)
+IR drop of both levels (own check)                            1.775%              1.775%                                  1.482%              1.482%
+setup at SS (ps)                          +13.1               +42.8               +24.7               +4.4                +36.0               +36.6
+hold at FF (ps)                           +13.5               +9.1                +9.0                +13.4               +10.0               +10.0
+flat setup at SS / hold at FF (own                            +14.2 / +10.2       +14.1 / +10.2                           +26.9 / +8.0        +26.9 / +8.0
+check, ps)
+``aclk`` against ``clk`` (own check)                          +12.9 ps at SS,     +12.5 ps at SS,                         +6.3 ps at SS,      +6.4 ps at SS,
+                                                              -12.2 ps at FF      -12.3 ps at FF                          -13.5 ps at FF      -13.4 ps at FF
+clock slew at TT (ps)                     28.1                32.9                33.2                27.1                36.4                36.4
+synthesized cells                         29,204              4,083               4,166               28,270              4,148               4,229
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+
+The partitions' layouts and views are byte for byte release 1.5's, and
+their sign-off gave release 1.5's figures again. The tops lost setup
+against release 1.5's (+44.0 and +57.2 ps) but meet it, the DAC format
+ECO at +24.7 ps, and their drops moved by less than 0.001 points. Every
+other figure is in the README's targets table. The SRAMs have
+typical-only views and enter the analysis as fixed power, so power, the
+drops and the paths through the SRAMs are estimates.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+The figures above come from the sign-off of part-14, g1100-part-04,
+top-22, eco-11, g1100-top-08 and gap-08, each recorded with ``--record``
+(``runs/signoff-part-14-1.6.txt``, ``runs/signoff-g1100-part-04-1.6.txt``,
+``runs/signoff-top-22.txt``, ``runs/signoff-eco-11.txt``,
+``runs/signoff-g1100-top-08.txt``, ``runs/signoff-gap-08.txt``), and from
+every own check of both products on the same build. The runs table lists
+the layouts that were not kept: top-20 (partition order), top-21 and
+eco-10 (``aclk`` at FF) and gap-07 (slew). ``make signoff`` is unchanged.
+
+Open items of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty, and no locked limit misstates the requirements.
+Besides the open items of releases 1.1 and 1.3 to 1.5, which hold for the
+same bench and flow:
+
+- The mutant that leaves ``core_err`` out of the data's zeroing survives
+  every bench run and is equivalent (``runs/slverr-hand-mutants.txt``);
+  sign-off's own draw took no mutant in the new term.
+- The 1.0 GHz top's ``aclk`` balance rests on a shift measured on three
+  routed tops, not on a model of routing; it leaves 2.1 ps of the clock
+  check at SS on top-22 (2.5 ps on the ECO). The grade's top keeps the
+  plain balance and 1.5 ps at FF.
+- The ``SYM_GAP`` gates file and the DAC format ECO's frozen exceptions
+  name cells of their bases' synthesis and repair. On a base laid out
+  again the names can stand for other cells, and the mapping, the route
+  and the route's own checks pass; only sign-off's equivalence and frozen
+  checks catch it. They were traced again for release 1.6 by a netlist
+  query that the repository does not hold.
+- The tops lost setup against release 1.5: the DAC format ECO keeps
+  +24.7 ps at SS (+44.5 ps on eco-09), and the grade's top +36.0 ps.
+- Releases 1.0 to 1.5 keep the fault in their RTL and layouts; none of
+  them was built again.
+
 Release 1.5
 -----------
 

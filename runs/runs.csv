@@ -65,7 +65,7 @@ mesh-6,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M9 and the bumps' feed alone; I
 mesh-7,ssbtx,e73e83efef99,routed,,,,,,,,1.0 GHz: M8 of 1.8 um every 10 um with the new M9; IR 1.494% and aclk -14.9 ps; not kept
 top-19,ssbtx,e73e83efef99,sign-off,44.1,0.0,10.2,,0,1393.6,,1.0 GHz: M8 of 2 um every 6 um over the partitions alone and the new M9 after detailed routing; every cell and signal wire of top-18; IR 1.312% over the window; aclk -14.7 ps at FF; sign-off passes and is recorded
 eco-09,ssbtx_format,8818c162c500,sign-off,44.5,0.0,10.2,0,0,1410.2,,DAC format ECO made again by its stage on top-19; eco-08's cells and nets; IR 1.312%; aclk -14.9 ps at FF; frozen 0 changes; sign-off passes and is recorded
-gap-05,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-06 with the same gates file; gap-04's cells and nets; hold at FF +8.0 ps (gap-04 +9.3); IR 1.471%; frozen 0 changes, 39 nets rerouted; sign-off passes and is recorded
+gap-05,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-06 with the same gates file; gap-04's cells and nets; hold at FF +8.0 ps (gap-04 +9.3); IR 1.471%; frozen 0 changes; 39 nets rerouted; sign-off passes and is recorded
 part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,,0,5384,48.4,release 1.5: the same layout signed off at the operating workload (correction on with the committed table; taps (-3 21 -5) and (-2 20 -4); every cycle valid); 34.44 mW (32.23 at the reset configuration); IR 0.373%; recorded
 g1100-part-04,ssbtx_part,a4eff0b01ccb,sign-off,4.4,0.0,13.4,,0,5351,48.1,release 1.5: the same layout signed off at the operating workload; 38.16 mW (35.66); IR 0.409%; recorded
 top-19,ssbtx,e73e83efef99,sign-off,44.0,0.0,10.1,,0,1393.6,,release 1.5: the same layout signed off at the operating workload; 154.30 mW (145.45); IR 1.402% (1.312%); meets 1.5% and keeps its grid; recorded
@@ -75,4 +75,14 @@ gap-05,ssbtx_1100_gap,8c78c869b84c,power and IR,,,,,,,,release 1.5 operating wor
 m7-1,ssbtx,85fda34ee176,routed,,,,,662,,,grade: copies of every M7 strap crossing a partition 5.4 um east with copies of all its vias; router check 662 violations (192 M6 shorts of copied core M6 vias on the partitions' obstruction; a copy of the channel's extra VDD strap onto a core strap); not kept
 m7-2,ssbtx,85fda34ee176,routed,,,,,566,,,grade: vias to every M6 pin of the net and M8 vias only onto M8 of the net; IR 0.964% and 1.073%; router check 566 violations where one copy ran against a core strap; not kept
 g1100-top-07,ssbtx,85fda34ee176,sign-off,57.2,0.0,10.2,,0,1402.7,,grade: g1100-top-06 with 73 M7 straps over the partitions (1752 vias to M6 pins and 1314 to M8) laid after the mesh in free columns only; router check clean; COMPONENTS PINS NETS and every other shape as g1100-top-06; IR 0.964% and 1.073% at the operating workload; aclk -13.0 ps at FF; sign-off passes and is recorded
-gap-06,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-07 with the same gates file; gap-05's cells and nets; hold at FF +8.0 ps; IR 1.073%; frozen 0 changes, 39 nets rerouted; sign-off passes and is recorded
+gap-06,ssbtx_1100_gap,8c78c869b84c,sign-off,57.5,0.0,8.0,,0,1402.7,,SYM_GAP ECO made again by its stage on g1100-top-07 with the same gates file; gap-05's cells and nets; hold at FF +8.0 ps; IR 1.073%; frozen 0 changes; 39 nets rerouted; sign-off passes and is recorded
+top-20,ssbtx,9827c6454f3c,routed,,,,,,,,release 1.6: the mended netlist laid out with release 1.5's flow; the clock hook took the partitions in the order of their handles' strings and hung partition 1's trunk line on partition 3: top registers 19.4 ps from the partitions' at SS and aclk +24.9 ps (clock check fails); not kept
+top-21,ssbtx,9827c6454f3c,routed,,,,,,,,release 1.6: the hook sorts the partitions by name; clock check passes (aclk +7.7 ps at SS and -14.9 ps at FF); its ECO eco-10 fails it; not kept
+eco-10,ssbtx_format,ae8755ab16eb,ECO route,,,,,,,,DAC format ECO by its stage on top-21: 142 cells added and 17 removed; equivalence and frozen pass; aclk -15.2 ps at FF against 15 (clock check fails); not kept
+part-14,ssbtx_part,8b8d9ab2e3fa,sign-off,13.1,0.0,13.5,,0,5384,48.4,release 1.6: the same layout and views (byte for byte) signed off again beside the new tops; the same figures; recorded
+g1100-part-04,ssbtx_part,a4eff0b01ccb,sign-off,4.4,0.0,13.4,,0,5351,48.1,release 1.6: the same layout and views (byte for byte) signed off again beside the new tops; the same figures; recorded
+top-22,ssbtx,9827c6454f3c,sign-off,42.8,0.0,9.1,,0,1425.1,,release 1.6: the mended netlist with the partitions by name and aclk's balance aimed at its target less TOP_ACLK_SHIFT (1.4 -5.5 ps); aclk +12.9 ps at SS and -12.2 ps at FF; flat +14.2 / +10.2 ps; 154.36 mW; IR 1.402% (1.280%); sign-off passes and is recorded
+eco-11,ssbtx_format,ae8755ab16eb,sign-off,24.7,0.0,9.0,0,0,1442.2,,release 1.6: DAC format ECO made by its stage on top-22; 142 cells added and 17 removed (listed in the frozen exceptions); 272 nets rerouted; aclk +12.5 ps and -12.3 ps; IR 1.402%; sign-off passes and is recorded
+g1100-top-08,ssbtx,37203d151915,sign-off,36.0,0.0,10.0,,0,1375.5,,release 1.6: the grade's mended netlist with release 1.5's flow (mesh; 73 M7 straps with 3066 vias; 181 M7 signal shapes listed and none over an outline); the same DEF before and after the partition-order change; aclk +6.3 ps and -13.5 ps; flat +26.9 / +8.0 ps; 170.63 mW; IR 0.964% (1.073%); sign-off passes and is recorded
+gap-07,ssbtx_1100_gap,33cc72c71df9,sign-off,38.1,0.0,10.0,,0,1375.5,,SYM_GAP ECO on g1100-top-08 with the gates file's three base cells traced again (hold5330 _05343_ _04929_); equivalence and frozen pass; electrical fails: u_source.valid_q's QN (RVT on this base) at 83.7 ps and u_regs.op_local's at 81.5 ps at SS against 80; not kept
+gap-08,ssbtx_1100_gap,33cc72c71df9,sign-off,36.6,0.0,10.0,,0,1375.5,,release 1.6: SYM_GAP ECO on g1100-top-08 with valid_n behind rebuffer1206 and local_n through a spare BUF2; 21 spares; 40 nets rerouted (20 new; 15 joined; 4 cut; 1 rerouted); worst slew 76.4 ps at SS; aclk +6.4 ps and -13.4 ps; IR 1.073%; frozen 0 changes; sign-off passes and is recorded

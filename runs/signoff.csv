@@ -3,70 +3,70 @@ ssbtx,bench_latency_cycles,11
 ssbtx,bench_symbols_per_cycle,16
 ssbtx,bench_traffic_end_ns,5484.5
 ssbtx,bench_traffic_start_ns,3485.5
-ssbtx,cell_area_um2,1393.6
+ssbtx,cell_area_um2,1425.12
 ssbtx,core_area_um2,64305.4
 ssbtx,die_area_um2,65673.8
 ssbtx,excepted_endpoints,4
 ssbtx,exceptions,8
-ssbtx,hold_slack_ns,0.010149
+ssbtx,hold_slack_ns,0.00911
 ssbtx,max_delays_ns,1
 ssbtx,period_ns,1
-ssbtx,power_mw,154.295
-ssbtx,setup_slack_ns,0.044047
-ssbtx,synth_cells,4109
+ssbtx,power_mw,154.357
+ssbtx,setup_slack_ns,0.042827
+ssbtx,synth_cells,4083
 ssbtx,timed_endpoints,7026
-ssbtx,wire_length_um,118786
+ssbtx,wire_length_um,120830
 ssbtx_1100,bench_latency_cycles,11
 ssbtx_1100,bench_symbols_per_cycle,16
 ssbtx_1100,bench_traffic_end_ns,5001.81
 ssbtx_1100,bench_traffic_start_ns,3182.72
-ssbtx_1100,cell_area_um2,1402.7
+ssbtx_1100,cell_area_um2,1375.48
 ssbtx_1100,core_area_um2,64305.4
 ssbtx_1100,die_area_um2,65673.8
 ssbtx_1100,excepted_endpoints,4
 ssbtx_1100,exceptions,8
-ssbtx_1100,hold_slack_ns,0.010177
+ssbtx_1100,hold_slack_ns,0.010021
 ssbtx_1100,max_delays_ns,1
 ssbtx_1100,period_ns,0.909
-ssbtx_1100,power_mw,170.775
-ssbtx_1100,setup_slack_ns,0.057192
-ssbtx_1100,synth_cells,4172
+ssbtx_1100,power_mw,170.633
+ssbtx_1100,setup_slack_ns,0.035967
+ssbtx_1100,synth_cells,4148
 ssbtx_1100,timed_endpoints,7062
-ssbtx_1100,wire_length_um,122072
+ssbtx_1100,wire_length_um,120596
 ssbtx_1100_gap,bench_latency_cycles,11
 ssbtx_1100_gap,bench_symbols_per_cycle,16
 ssbtx_1100_gap,bench_traffic_end_ns,5001.81
 ssbtx_1100_gap,bench_traffic_start_ns,3182.72
-ssbtx_1100_gap,cell_area_um2,1402.7
+ssbtx_1100_gap,cell_area_um2,1375.48
 ssbtx_1100_gap,core_area_um2,64305.4
 ssbtx_1100_gap,die_area_um2,65673.8
 ssbtx_1100_gap,excepted_endpoints,4
 ssbtx_1100_gap,exceptions,8
-ssbtx_1100_gap,hold_slack_ns,0.007987
+ssbtx_1100_gap,hold_slack_ns,0.010018
 ssbtx_1100_gap,max_delays_ns,1
 ssbtx_1100_gap,period_ns,0.909
-ssbtx_1100_gap,power_mw,170.775
-ssbtx_1100_gap,setup_slack_ns,0.057502
-ssbtx_1100_gap,synth_cells,4234
+ssbtx_1100_gap,power_mw,170.634
+ssbtx_1100_gap,setup_slack_ns,0.036627
+ssbtx_1100_gap,synth_cells,4229
 ssbtx_1100_gap,timed_endpoints,7064
-ssbtx_1100_gap,wire_length_um,122398
+ssbtx_1100_gap,wire_length_um,120935
 ssbtx_format,bench_latency_cycles,11
 ssbtx_format,bench_symbols_per_cycle,16
 ssbtx_format,bench_traffic_end_ns,5496.5
 ssbtx_format,bench_traffic_start_ns,3497.5
-ssbtx_format,cell_area_um2,1410.22
+ssbtx_format,cell_area_um2,1442.22
 ssbtx_format,core_area_um2,64305.4
 ssbtx_format,die_area_um2,65673.8
 ssbtx_format,excepted_endpoints,4
 ssbtx_format,exceptions,8
-ssbtx_format,hold_slack_ns,0.01015
+ssbtx_format,hold_slack_ns,0.008967
 ssbtx_format,max_delays_ns,1
 ssbtx_format,period_ns,1
-ssbtx_format,power_mw,154.32
-ssbtx_format,setup_slack_ns,0.044486
-ssbtx_format,synth_cells,4152
+ssbtx_format,power_mw,154.384
+ssbtx_format,setup_slack_ns,0.024695
+ssbtx_format,synth_cells,4166
 ssbtx_format,timed_endpoints,7046
-ssbtx_format,wire_length_um,120595
+ssbtx_format,wire_length_um,122844
 ssbtx_part,bench_latency_cycles,11
 ssbtx_part,bench_symbols_per_cycle,16
 ssbtx_part,bench_traffic_end_ns,5484.5

@@ -7,12 +7,16 @@ stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
 per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
 filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
 100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
-identical hardened partitions. This is release 1.5: both products signed
-off with power and IR drop taken over the workload's traffic at the
-operating configuration (correction on with a loaded table, pre-emphasis
-taps set, symbols in every cycle), where release 1.4 ran the reset
-configuration, and the 1100 MHz grade's top given M7 straps over its
-partitions after routing to hold the drop at that current.
+identical hardened partitions. This is release 1.6: the AXI4-Lite
+slave's read data mended so that every read that ends with SLVERR returns
+0, as the interface page states (releases 1.0 to 1.5 could return the
+previous core answer for a read accepted at the last `aclk` edge of a
+core reset), both tops laid out again from the mended netlists with
+release 1.5's flow and both ECOs made again on them. Since release 1.5 both
+products are signed off with power and IR drop taken over the workload's
+traffic at the operating configuration (correction on with a loaded
+table, pre-emphasis taps set, symbols in every cycle), and the 1100 MHz
+grade's top has M7 straps over its partitions laid after routing.
 The products are release 1.1's, at 1.0 GHz (16 GBd, 32 GS/s) with the DAC
 data format select `DAC_FORMAT` made as a functional ECO, and release
 1.3's, the 1100 MHz speed grade (909 ps, 17.6 GBd, 35.2 GS/s) with banks of
@@ -21,11 +25,13 @@ section Releases below gives the runs of each release.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the routed top of release 1.3's base, run g1100-top-05
-(`runs/g1100-top-05-routed.png`, drawn by `scripts/render_routed.tcl`),
-whose cells and signal wires release 1.4's g1100-top-06 and release 1.5's
-g1100-top-07 keep, and on which the metal-only ECO gap-06 reroutes 39 nets
-below M6. Release 1.5's M7 straps over the grade's partitions are drawn in
+The picture is the routed top of release 1.6's grade, run g1100-top-08
+(`runs/g1100-top-08-routed.png`, drawn by `scripts/render_routed.tcl`),
+on which the metal-only ECO gap-08 reroutes 40 nets below M6; the 1.0 GHz
+top of release 1.6 is drawn in `runs/top-22-routed.png`. The grade's top
+of releases 1.3 to 1.5 is drawn in `runs/g1100-top-05-routed.png`, whose
+cells and signal wires release 1.4's g1100-top-06 and release 1.5's
+g1100-top-07 kept. Release 1.5's M7 straps over the grade's partitions are drawn in
 `runs/g1100-top-07-m7.png` beside `runs/g1100-top-06-m7.png` (M7 and V6
 alone). The supply mesh of release 1.4 is drawn in
 `runs/g1100-top-06-mesh.png` and `runs/top-19-mesh.png` (M7 to M9), beside
@@ -40,55 +46,52 @@ release 1.0's top in `runs/top-18-routed.png`, release 1.1's ECO in
 
 ## Targets
 
-The columns are release 1.5's two products. The 1.0 GHz product is the
-partition of release 1.0 (run part-14) with release 1.0's top laid out
-again with release 1.4's mesh (run top-19) and the DAC format ECO made on
-it (run eco-09), the ECO's figure in brackets where it differs; all three
-layouts are release 1.4's, signed off again at the operating workload.
-The 1100 MHz product is release 1.3's base partition (g1100-part-04), its
-top with release 1.4's mesh and release 1.5's M7 straps over the
-partitions (g1100-top-07) and the metal-only ECO on it (gap-06). Power and
-IR drop are at the operating configuration, with release 1.4's figures
-(the reset configuration) beside them. The
+The columns are release 1.6's two products. The 1.0 GHz product is the
+partition of release 1.0 (run part-14, byte for byte release 1.5's) with
+the mended top laid out again with release 1.4's mesh (run top-22) and
+the DAC format ECO made on it (run eco-11), the ECO's figure in brackets
+where it differs. The 1100 MHz product is release 1.3's base partition
+(g1100-part-04, byte for byte release 1.5's), the mended top laid out
+again with release 1.4's mesh and release 1.5's M7 straps over the
+partitions (g1100-top-08) and the metal-only ECO on it (gap-08). Power and
+IR drop are at the operating configuration. The
 grade's specification is the same but for the clock (909 ps,
 `aclk` 1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
 
-| target | specification | 1.0 GHz (release 1.5) | run | 1100 MHz (release 1.5) | run |
+| target | specification | 1.0 GHz (release 1.6) | run | 1100 MHz (release 1.6) | run |
 |---|---|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-09's sign-off | 16 | bench `+test=workload` in g1100-top-07's and gap-06's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-09's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-06's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +44.0 ps (+44.5), hold +10.1 ps, with the partitions by their views; flat across both levels: setup +14.2 ps (+14.2), hold +10.8 ps (+10.6) | part-14, top-19, eco-09 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +57.2 ps (+57.5), hold +10.2 ps (+8.0); flat: setup +26.9 ps, hold +10.6 ps (the same on the ECO) | g1100-part-04, g1100-top-07, gap-06 sign-off and flat check |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 25.5 ps (top) | part-14, top-19, eco-09 sign-off | met at both levels and on the ECO; clock slew at most 27.1 ps (partition), 36.2 ps (top) | g1100-part-04, g1100-top-07, gap-06 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 96.4% | part-14, top-19 checks | 97.2%, 96.6% | g1100-part-04, g1100-top-07 checks |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-11's sign-off | 16 | bench `+test=workload` in g1100-top-08's and gap-08's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-11's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-08's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +42.8 ps (+24.7), hold +9.1 ps (+9.0), with the partitions by their views; flat across both levels: setup +14.2 ps (+14.1), hold +10.2 ps (+10.2) | part-14, top-22, eco-11 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +36.0 ps (+36.6), hold +10.0 ps (+10.0); flat: setup +26.9 ps, hold +8.0 ps (the same on the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 32.9 ps (top) | part-14, top-22, eco-11 sign-off | met at both levels and on the ECO (worst signal 76.4 ps on the ECO); clock slew at most 27.1 ps (partition), 36.4 ps (top) | g1100-part-04, g1100-top-08, gap-08 sign-off |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 95.5% | part-14, top-22 checks | 97.2%, 94.7% | g1100-part-04, g1100-top-08 checks |
 | clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +6.8 ps at SS, -14.7 ps at FF (ECO: +6.5 ps, -14.9 ps) | top-19, eco-09 clock check | +7.2 ps at SS, -13.0 ps at FF (the same on the ECO) | g1100-top-07, gap-06 clock check |
-| power over the workload's traffic at the operating configuration, TT | reported | 34.44 mW a partition, 154.30 mW in all levels (154.32); release 1.4 (reset configuration) 32.23 and 145.45 mW | part-14, top-19, eco-09 sign-off | 38.16 mW a partition, 170.77 mW in all levels (the same with the ECO); release 1.4 35.66 and 160.78 mW | g1100-part-04, g1100-top-07, gap-06 sign-off |
-| static IR drop over the traffic at the operating configuration | 2% per rail, 0.5% partition + 1.5% top | 0.373% + 1.402% = 1.775% (the same with the ECO); release 1.4 0.370% + 1.312% = 1.682% | part-14, top-19, eco-09 sign-off and own IR check | 0.409% + 1.073% (VSS; VDD 0.964%) = 1.482% (the same with the ECO); release 1.4 0.405% + 1.471% = 1.876%, and 1.574% at the top on release 1.4's layout at the operating configuration, which missed 1.5% | g1100-part-04, g1100-top-07, gap-06 sign-off and own IR check; g1100-top-06 and gap-05 measured |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +12.9 ps at SS, -12.2 ps at FF (ECO: +12.5 ps, -12.3 ps) | top-22, eco-11 clock check | +6.3 ps at SS, -13.5 ps at FF (ECO: +6.4 ps, -13.4 ps) | g1100-top-08, gap-08 clock check |
+| power over the workload's traffic at the operating configuration, TT | reported | 34.44 mW a partition, 154.36 mW in all levels (154.38 mW with the ECO) | part-14, top-22, eco-11 sign-off | 38.16 mW a partition, 170.63 mW in all levels (170.63 mW with the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off |
+| static IR drop over the traffic at the operating configuration | 2% per rail, 0.5% partition + 1.5% top | 0.373% + 1.402% = 1.775% (the same with the ECO) | part-14, top-22, eco-11 sign-off and own IR check | 0.409% + 1.073% (VSS; VDD 0.964%) = 1.482% (the same with the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off and own IR check |
 | partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-19, eco-09 sign-off goals | the same | g1100-part-04, g1100-top-07, gap-06 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-19, eco-09 channel check | the same | g1100-top-07, gap-06 channel check |
-| SLVT share | 32% at most | 5.8% partition, 9.0% top (ECO 8.9%), routed | part-14, top-19 (own check) | 10.4% partition, 10.3% top, routed | g1100-part-04, g1100-top-07 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 156 on `clk` (top); 72 chains, 14,004 flops, flushed through the routed netlists | top-19, eco-09 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-07 and gap-06 scan simulations |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-19, eco-09 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-07, gap-06 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top) | part-14, top-19, eco-09 sign-off | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed | g1100-part-04, g1100-top-07, gap-06 sign-off; `runs/gap-hand-mutants.txt` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-19, eco-09 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-07, gap-06 sign-off; DRC draws of the ECO in the release run |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,152 synthesized cells; 29,015 and 4,139 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,199 in all levels on that count with the ECO | part-14, eco-09 sign-off | 28,270 and 4,172 synthesized cells (ECO 4,234); 28,126 and 4,159 with buffers and ties aside (ECO 4,221); 116,663 in all levels on that count (ECO 116,725) | g1100-part-04, g1100-top-07, gap-06 sign-off |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-22, eco-11 sign-off goals | the same | g1100-part-04, g1100-top-08, gap-08 sign-off goals |
+| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-22, eco-11 channel check | the same | g1100-top-08, gap-08 channel check |
+| SLVT share | 32% at most | 5.8% partition, 6.8% top (ECO 6.7%), routed | part-14, top-22, eco-11 (own check) | 10.4% partition, 7.9% top (the same on the ECO), routed | g1100-part-04, g1100-top-08, gap-08 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 154 on `clk` (top; 153 to 156 on the ECO); 72 chains, 13,999 flops (14,004 with the ECO), flushed through the routed netlists | top-22, eco-11 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-08 and gap-08 scan simulations |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-22, eco-11 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-08, gap-08 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top); 9 hand-made mutants of the SLVERR data term, 8 killed and 1 equivalent | part-14, top-22, eco-11 sign-off; `runs/slverr-hand-mutants.txt` | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed in release 1.3 | g1100-part-04, g1100-top-08, gap-08 sign-off; `runs/gap-hand-mutants.txt` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-22, eco-11 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-08, gap-08 sign-off; DRC draws of the ECO in the release run |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,083 synthesized cells; 29,015 and 4,070 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,130 in all levels on that count (ECO: 4,166 and 4,153 cells, 120,213 in all levels) | part-14, top-22, eco-11 sign-off | 28,270 and 4,148 synthesized cells (ECO 4,229); 28,126 and 4,135 with buffers and ties aside (ECO 4,216); 116,639 in all levels on that count (ECO 116,720) | g1100-part-04, g1100-top-08, gap-08 sign-off |
 
-The ECOs' own targets, from their sign-off on release 1.5's tops: release
-1.1's (`signoff/ssbtx_format.toml`, run eco-09) on top-19, and release
-1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-06) on g1100-top-07. Both
-came out with the cells and nets of their release runs, eco-08 and
-gap-04.
+The ECOs' own targets, from their sign-off on release 1.6's tops: release
+1.1's (`signoff/ssbtx_format.toml`, run eco-11) on top-22, and release
+1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-08) on g1100-top-08.
 
 | ECO target | release 1.1 goal | measured | release 1.3 goal | measured |
 |---|---|---|---|---|
 | latency | 11 cycles | 11 | 11 cycles | 11 |
 | throughput | 16 symbols a cycle | 16 | 16 symbols a cycle | 16 |
 | cells of the routed top moved | 0 | 0 | 0 | 0 |
-| cells added | at most 300 | 134 | 0 | 0 |
-| cells removed | listed with a reason | 16 | 0 | 0 |
+| cells added | at most 300 | 142 | 0 | 0 |
+| cells removed | listed with a reason | 17 | 0 | 0 |
 | cells resized | no goal | 0 | 0 | 0 |
-| frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 288 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 39 nets rerouted, masks of M2 to M5 and V1 to V4 changed |
+| frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 272 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 40 nets rerouted on 21 spares, masks of M2 to M5 and V1 to V4 changed |
 | every limit of the routed top | met again | SIGNOFF PASS, 30 checks, and every own check | met again | SIGNOFF PASS, 30 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
@@ -96,6 +99,37 @@ the named run. Paths through the SRAMs rest on their typical-only timing
 views, so those figures are estimates.
 
 ## Releases
+
+Release 1.6 mends the AXI4-Lite slave's read data (interface page,
+AXI4-Lite slave: every read that ends with SLVERR returns 0). The slave
+zeroed its read data on the core reset as the finishing edge saw it, while
+the response code also took the handshake edge's view of the reset, so a
+read accepted at the last `aclk` edge of a core reset ended with SLVERR
+and the core answer register's stale data, in the RTL of every
+configuration. The code and the data now take one term, `hs_rst | core_rst
+| core_err`. The bench's core reset sweeps read `ID` or `PARAMS` before
+each swept read and add resets of two to five cycles; on release 1.5's RTL
+they fail 34 times (`runs/slverr-read-data.txt`), `make test-slverr-data`
+keeps that bad case in CI, and nine hand-made mutants of the term are all
+killed but one that no port can tell apart
+(`runs/slverr-hand-mutants.txt`). The partitions come out byte for byte
+as release 1.5's. The tops were laid out again from the mended netlists
+with release 1.5's flow, which brought out two faults of the top's clock
+hook (clock page): it ordered the partitions by their handles' strings
+(run top-20), and its `aclk` balance left the DAC format ECO 0.2 ps past
+the clock check at FF (run eco-10 on top-21); the hook now sorts the
+names, and the 1.0 GHz top's balance takes off its target the shift that
+routing brings (run top-22, +12.9 ps and -12.2 ps). The grade's top
+(g1100-top-08) keeps the plain balance, release 1.5's mesh and M7 straps.
+The `SYM_GAP` gates file names three cells of the base, which the new
+base renamed, so they were traced again, and so were the DAC format
+ECO's removed cells that its frozen exceptions list; both ECOs were made
+again by their stages (runs eco-11 and gap-08). On the new grade base two
+register outputs that the `SYM_GAP` ECO joins broke the 80 ps slew limit
+at SS (run gap-07), and the ECO now takes one from behind a repair buffer
+and the other through a spare buffer. All six configurations gave SIGNOFF
+PASS with `--record`, and every own check of both products passed on
+them (release notes, release 1.6).
 
 Release 1.5 signs both products off at the operating configuration (plan
 page, Power and IR drop at the operating configuration). The testbench's
@@ -338,9 +372,20 @@ again in the release run; `tb/pending` is empty and no sign-off
 item is pending. Open, each with its reason in the release notes:
 
 - Small margins: the 1.0 GHz top drops 1.402% against 1.5% at the
-  operating configuration, on release 1.4's grid; at 1.0 GHz `aclk`'s
-  registers sit 14.7 ps (14.9 ps on the ECO) before `clk`'s at FF against
-  the clock check's 15 ps; gap-06 keeps +8.0 ps of hold at FF.
+  operating configuration, on release 1.4's grid; `aclk`'s registers sit
+  12.9 ps after `clk`'s at SS on the 1.0 GHz top (12.5 ps on the ECO) and
+  13.5 ps before them at FF on the grade's, against the clock check's
+  15 ps; the grade's flat hold at FF is +8.0 ps. The 1.0 GHz top's `aclk`
+  balance rests on a shift measured on three routed tops
+  (`TOP_ACLK_SHIFT`), not on a model of it.
+- The `SYM_GAP` gates file and the DAC format ECO's frozen exceptions name
+  cells of their bases' synthesis and repair, and a base laid out again
+  renames them: on release 1.6's new grade base all three named nets
+  existed and were other cells, and the mapping and route passed. They
+  were traced again from the registers that the file's comment names, by
+  a netlist query outside the ECO stage that the repository does not
+  hold; only sign-off's equivalence check of the ECO would have caught a
+  wrong join.
 - The grade's M7 straps leave out one column over partition 2, beside a
   VDD strap of the grid in the channel west of it. The IR map's walk from
   the worst VSS node of g1100-top-07 does not follow the current (its
@@ -404,7 +449,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
+| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, the bad cases of the operating table and of the SLVERR read data (`make test-operating-table`, `make test-slverr-data`), synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
 | `make signoff` | in one lane, the 1.0 GHz product: release 1.0's levels to GDS with the mesh of release 1.4, the sign-off command on each and the project's own checks of the targets it doesn't measure, the power window's bad case, then the ECO of release 1.1 with its sign-off, checks, power breakdown, DRC draws and hand-off set; in the other, the 1100 MHz product: release 1.3's base to GDS with the mesh of release 1.4, its sign-off, own checks and hand-off set, then its metal-only ECO with its sign-off, checks, power breakdown, DRC draws and hand-off set |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
