@@ -126,6 +126,15 @@ every own check of both products on the same build. The runs table lists
 the layouts that were not kept: top-20 (partition order), top-21 and
 eco-10 (``aclk`` at FF) and gap-07 (slew). ``make signoff`` is unchanged.
 
+Release 1.6 is commit 7ed3756. Its release run, from a clean checkout
+with an empty build folder and the locked files beside it, passed all 53
+steps of ``make signoff`` in 172 min with SIGNOFF PASS on all six
+configurations and every own check, ``signoff lock`` gave LOCK PASS, the
+hand-off sets passed their checksums, and the six routed DEFs and the
+partitions' views equal the working build's byte for byte
+(``runs/release-1.6.txt``). The release bars (``--release``) were not run
+on this release. CI on the release commit passed 26 of 26 steps.
+
 Open items of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -150,6 +159,8 @@ same bench and flow:
   +24.7 ps at SS (+44.5 ps on eco-09), and the grade's top +36.0 ps.
 - Releases 1.0 to 1.5 keep the fault in their RTL and layouts; none of
   them was built again.
+- The release bars (``signoff run --release``) were not run on release
+  1.6.
 
 Release 1.5
 -----------

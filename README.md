@@ -120,7 +120,8 @@ hook (clock page): it ordered the partitions by their handles' strings
 the clock check at FF (run eco-10 on top-21); the hook now sorts the
 names, and the 1.0 GHz top's balance takes off its target the shift that
 routing brings (run top-22, +12.9 ps and -12.2 ps). The grade's top
-(g1100-top-08) keeps the plain balance, release 1.5's mesh and M7 straps.
+(g1100-top-08) keeps the plain balance, release 1.4's mesh and release
+1.5's M7 straps.
 The `SYM_GAP` gates file names three cells of the base, which the new
 base renamed, so they were traced again, and so were the DAC format
 ECO's removed cells that its frozen exceptions list; both ECOs were made
@@ -130,6 +131,16 @@ at SS (run gap-07), and the ECO now takes one from behind a repair buffer
 and the other through a spare buffer. All six configurations gave SIGNOFF
 PASS with `--record`, and every own check of both products passed on
 them (release notes, release 1.6).
+
+Release 1.6 is commit 7ed3756. Its release run, from a clean checkout
+with an empty build folder and the specification's locked files beside
+it, passed `make signoff` (53 of 53 steps in 172 min) with SIGNOFF PASS
+on all six configurations and every own check; `signoff lock` gave LOCK
+PASS, the four hand-off sets passed their checksums, and all six routed
+DEFs and the partitions' views came out byte for byte as in the working
+build of the sign-off runs (`runs/release-1.6.txt`). The release bars
+(`signoff run --release`) were not run on release 1.6. A CI run of the
+release commit passed 26 of 26 steps beside it.
 
 Release 1.5 signs both products off at the operating configuration (plan
 page, Power and IR drop at the operating configuration). The testbench's
