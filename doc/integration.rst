@@ -91,9 +91,8 @@ Resets
 ------
 
 ``rst_n`` may be asserted and released at any time. It passes a two-stage
-synchronizer. The core reset is asserted from the second ``clk`` edge that
-samples ``rst_n`` low, lasts at least two ``clk`` cycles even for a
-one-cycle pulse, and ends at the third edge after ``rst_n`` is sampled high.
+synchronizer, and the core reset lasts at least two ``clk`` cycles even for
+a one-cycle pulse; the interface page gives its edges (Clocks and resets).
 It clears the datapath and every register, mutes the DAC outputs and
 ignores ``sym_``. AXI accesses to core resources during it end with SLVERR,
 and a read that does returns 0. SRAM contents are kept.

@@ -26,11 +26,12 @@ The two clocks come from one source and are timed together, so every path
 between them is a single-cycle path of 1 ns. The testbench runs ``clk`` at
 1.0 ns and ``aclk`` at 2.0 ns with coincident rising edges.
 
-``rst_n`` passes through a two-stage synchronizer. The core reset is
-asserted from the second ``clk`` edge that samples ``rst_n`` low, and is
-held for at least two ``clk`` cycles, so that an ``aclk`` edge always sees
-it. It ends at the third ``clk`` edge after ``rst_n`` is sampled high. A
-one-cycle pulse on ``rst_n`` therefore gives a core reset of two cycles.
+``rst_n`` passes through a two-stage synchronizer. With e the first
+``clk`` edge that samples ``rst_n`` low and h the first that samples it
+high, the core reset is in effect at the ``clk`` edges e + 2 to h + 2. It
+therefore lasts at least two ``clk`` cycles, so that an ``aclk`` edge
+always sees it, and a one-cycle pulse on ``rst_n`` (h = e + 1) gives a
+core reset of two cycles.
 
 ``aresetn`` may fall at any time and must rise synchronously to ``aclk``,
 as the AXI rules allow. It passes a two-stage ``aclk`` synchronizer of the
@@ -175,22 +176,25 @@ All ports are on ``aclk``. Address bits 1:0 are ignored. The slave handles
 one access at a time. It offers to take a write when it samples both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` high while idle, raising
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and a read
-likewise with ``s_axi_arready``. The access is accepted at the next edge,
-its handshake, where valid and ready are both high; the request reaches the
-core one ``aclk`` cycle later. When a read and a write are both waiting while the
-slave is idle, the write is accepted first. A read that is accepted after a
-write's response returns the written value.
+likewise with ``s_axi_arready``. It is idle again from the edge after
+the one at which the master takes its response. The access is accepted at
+the next edge, its handshake, where valid and ready are both high; the
+request reaches the core one ``aclk`` cycle later. When a read and a write
+are both waiting while the slave is idle, the write is accepted first. A
+read that is accepted after a write's response returns the written value.
 
 Writes are not posted. The response of a write is given only after the core
 has applied it in every partition, and the response of a read carries the
 core's answer. The time from acceptance to response is not fixed. It is
 at most 24 ``aclk`` cycles for a register, and at most 48 for a write of
-``TONE_FREQ`` or ``TONE_AMP``, which waits for the tone constants.
+``TONE_FREQ`` or ``TONE_AMP``, which waits for the tone constants. The
+first access after an AXI reset that cut an access still running in the
+core waits for that access, and may take up to 48 ``aclk`` cycles more.
 
 An access ends with SLVERR, and a refused write changes nothing, when:
 
-* the core is in reset when the access is accepted, or a core reset
-  begins while it is outstanding;
+* a core reset is in effect at an ``aclk`` edge from the access's
+  handshake to the edge after which its response valid rises;
 * the address is not in the register map, or is read-only and written;
 * the correction table is accessed while ``CTRL.CORR_EN`` is 1;
 * the pattern memory is accessed while ``CTRL.SOURCE`` selects the pattern;
@@ -200,10 +204,9 @@ A write to the correction table or the pattern memory that a core reset
 cuts may already have reached some or all of the SRAMs, and is answered
 with SLVERR. A register write cut in the same way may have acted before
 the reset, which returns the register to its reset value in any case,
-except ``DAC_FORMAT``, which then holds the old or the new value. A
-core reset that begins at the edge of a response may end that access with
-either code. Every read that ends with SLVERR returns 0. SRAM contents are
-otherwise kept through every reset.
+except ``DAC_FORMAT``, which then holds the old or the new value. Every
+read that ends with SLVERR returns 0. SRAM contents are otherwise kept
+through every reset.
 
 AXI reset
 ~~~~~~~~~
@@ -312,7 +315,9 @@ address   name          type  reset       contents
                                           read that returns it
 0x0010    PRBS_SEED     RW    0x1FFF      bits 12:0, the PRBS13Q state, in use
                                           from two cycles after the response at
-                                          the latest; zero is refused
+                                          the latest; zero is refused; a read
+                                          returns the seed last written, not
+                                          the running state
 0x0014    PATTERN_LEN   RW    0x1FF       bits 8:0, index of the last word
                                           replayed
 0x0018    TONE_FREQ     RW    default     bits 3:0, f
@@ -335,7 +340,8 @@ address   name          type  reset       contents
                                           signed, e0 to e2 of the I rail
 0x020C    PRE_Q[j]      RW    0,16,0      0x020C + 4j, the same for Q
 0x1000    CORR          RW    none        0x1000 + 0x100c + 4w, copy c = 0 to
-                                          15 and word w = 0 to 63, bits 27:0
+                                          15 and word w = 0 to 63, bits 27:0;
+                                          bits 31:28 read 0
 0x2000    PATTERN       RW    none        0x2000 + 4w, word w = 0 to 511
 ========  ============  ====  ==========  ========================================
 
@@ -465,8 +471,10 @@ rule for configuration writes while transmitting, below.
   the source is PRBS13Q and the transmitter is enabled. ``sym_valid`` is
   ignored.
 * Pattern: word 0 to word ``PATTERN_LEN`` in a loop, one word a cycle,
-  through the same decoding. Replay starts at word 0 in the first cycle with
-  the source selected and the transmitter enabled. ``sym_valid`` is ignored.
+  through the same decoding. A ``PATTERN_LEN`` written below the word
+  being replayed sends replay on to word 0 after that word. Replay starts
+  at word 0 in the first cycle with the source selected and the
+  transmitter enabled. ``sym_valid`` is ignored.
 
 Clearing ``CTRL.TX_EN`` makes every later cycle blank, and ``dac_valid``
 falls when the last word sampled while enabled has left. Setting it starts
@@ -490,7 +498,9 @@ cycles), and the write response waits for it, within the bound of 48
 ``aclk`` cycles even when a recomputation after a reset is still running.
 ``TONE_BUSY`` reads 1 in an access presented in the first ``aclk`` cycle
 after a core reset ends. DAC words that leave before TONE_BUSY has fallen,
-plus 12 cycles, may use old or new constants.
+plus 12 cycles, may use old or new constants. A core reset clears the
+constants, so after it the old constants are zero and such words can lack
+the carrier; software sets ``TX_EN`` once ``TONE_BUSY`` reads 0.
 
 Resets
 ------
@@ -514,7 +524,9 @@ AXI reset                  the AXI outputs are low from the edge at which
                            format included.
 both together              ``DAC_FORMAT`` is cleared (two's complement) at
                            every ``clk`` edge at which the core reset and
-                           the synchronized AXI reset are both in effect.
+                           the synchronized AXI reset are both in effect,
+                           the latter at the ``clk`` edges from the one
+                           before E3 through R + 3 (AXI reset above).
                            The muted words are 000000 at the latest from
                            the third ``clk`` edge after the later of the
                            core reset's second edge and E3 (AXI reset

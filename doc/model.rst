@@ -124,13 +124,14 @@ each step the tone amplitude follows the scale, as described next.
 Tone
 ~~~~
 
-The default tone is f = 0 with A = 265. At f = 0 the tone is a constant
-``tI`` = 264 on the I rail and ``tQ`` = 0, a carrier at the lower edge of
-the upper sideband that I + jQ occupies. Direct detection gives
-``|carrier + I + jQ|^2``, whose beat term is 2 x 264 x I, the raised-cosine
-PAM4 waveform itself. We plan a carrier-to-signal ratio of 10 dB, the
-carrier power over the mean power of xI + jxQ for independent equiprobable
-symbols. The amplitude is the one nearest that ratio, and gives 9.99 dB.
+The default tone is f = 0 with A = 269. At f = 0 the tone is a constant
+``tI`` = (269 x 511 + 256) >> 9 = 268 on the I rail and ``tQ`` = 0, a
+carrier at the lower edge of the upper sideband that I + jQ occupies.
+Direct detection gives ``|carrier + I + jQ|^2``, whose beat term is
+2 x 268 x I, the raised-cosine PAM4 waveform itself. The planned
+carrier-to-signal ratio is 10 dB, the carrier power over the mean power of
+xI + jxQ for independent equiprobable symbols. The amplitude is the one
+nearest that ratio, and gives 9.99 dB.
 
 The Hilbert filter can not follow the transform's jump from -j to +j at DC,
 where the raised cosine has its full spectral density, so the unwanted
