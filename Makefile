@@ -266,6 +266,7 @@ test:
 	  "function:$(STEP_MAKE) function" \
 	  "operating table bad case:$(STEP_MAKE) test-operating-table" \
 	  "SLVERR read data bad case:$(STEP_MAKE) test-slverr-data" \
+	  "SLVERR code bad case:$(STEP_MAKE) test-slverr-edge" \
 	  "release 1.1 function:$(STEP_MAKE) function-eco" \
 	  --lane 1100 --cores 3 \
 	  "release 1.1 model:$(STEP_MAKE) -f eco/eco.mk eco-model-test" \

@@ -1,6 +1,33 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+After release 1.6
+-----------------
+
+The RTL, the layouts and the hand-off sets are release 1.6's. The
+documents changed:
+
+- Reference model page, Tone: the default tone is A = 269 with
+  ``tI`` = 268; the text gave 265 and 264, the values for QTAPS = 32. The
+  table of defaults, the register's reset value and the headroom figure
+  were right.
+- Interface page: the core reset's edges (e + 2 to h + 2); the slave's
+  idle edge after a response; the SLVERR rule for a core reset, on
+  ``aclk`` edges from the handshake to the response edge, in place of a
+  sentence that left the response edge open; the extra wait of the first
+  access after an AXI reset that cut an access in the core; the constants
+  that a core reset clears and when software sets ``TX_EN``; the ``clk``
+  edges of the synchronized AXI reset in the clearing of ``DAC_FORMAT``;
+  ``PRBS_SEED`` reads, ``CORR`` bits 31:28, and a ``PATTERN_LEN`` written
+  below the word being replayed.
+
+The bench now requires SLVERR when the core reset is in effect at an
+access's response edge alone, where it took either code;
+``make test-slverr-edge`` (CI) keeps a bad copy of the slave that lets the
+core's answer win at that edge, which fails this bench and passes release
+1.6's (``runs/slverr-edge.txt``). Release 1.6's sign-off records were made
+with the earlier bench; no sign-off was run again.
+
 Release 1.6
 -----------
 

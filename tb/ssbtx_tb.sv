@@ -1383,8 +1383,10 @@ module ssbtx_tb;
     return addr[15:2] == A_FREQ[15:2] || addr[15:2] == A_AMP[15:2];
   endfunction
 
-  // 2: the core was in reset at acceptance or a core reset began before
-  // the response, 1: it began at the response edge, 0: no core reset
+  // A core reset ends an access with SLVERR exactly when it is in effect at
+  // an aclk edge from the handshake (acc) to the edge after which the
+  // response valid rises (resp). 2: in effect at an edge before resp,
+  // 1: at resp alone, 0: at none of them
   function automatic int reset_effect(int acc, int resp);
     for (int e = acc; e < resp; e++)
       if (in_reset[e])
@@ -1491,12 +1493,10 @@ module ssbtx_tb;
       fail($sformatf("write to %h: response code %b", addr, res.code));
       return;
     end
-    if (refuse || effect == 2)
+    if (refuse || effect != 0)
       expect_code = SLVERR;
     else
       expect_code = OKAY;
-    if (effect == 1 && !refuse)
-      expect_code = res.code;
     if (res.code !== expect_code) begin
       fail($sformatf("write of %h to %h (accepted at edge %0d, response at %0d, core reset %0d): %s, expected %s",
                      data, addr, res.acc, res.resp, effect,
@@ -1627,12 +1627,9 @@ module ssbtx_tb;
     bit          refuse;
     int          effect;
     int          word;
-    bit          known_previous;
-    logic [31:0] previous;
     logic [1:0]  expect_code;
 
     word = int'(addr[15:2]);
-    previous = expected_read(addr, known_previous);
     read_raw(addr, REG_LIMIT, res);
     refuse = refused(1'b0, addr, '0, shadow_at(res.resp, 2)[4:0]);
     if (res.dropped && res.resp < 0)
@@ -1646,12 +1643,10 @@ module ssbtx_tb;
       fail($sformatf("read of %h: response code %b", addr, res.code));
       return;
     end
-    if (refuse || effect == 2)
+    if (refuse || effect != 0)
       expect_code = SLVERR;
     else
       expect_code = OKAY;
-    if (effect == 1 && !refuse)
-      expect_code = res.code;
     if (res.code !== expect_code) begin
       fail($sformatf("read of %h (accepted at edge %0d, response at %0d, core reset %0d): %s, expected %s",
                      addr, res.acc, res.resp, effect,
@@ -1661,12 +1656,6 @@ module ssbtx_tb;
     if (res.code != OKAY) begin
       if (res.data !== '0)
         fail($sformatf("read of %h ended with SLVERR and returned %h, not 0", addr, res.data));
-      return;
-    end
-
-    if (effect == 1) begin
-      if (known_previous && res.data !== previous)
-        fail($sformatf("read of %h: %h, expected %h", addr, res.data, previous));
       return;
     end
 

@@ -168,3 +168,34 @@ test-slverr-data:
 	cd $(SLVERR_BAD)/bad && { $(call SIM_RUN,files.f,ssbtx_tb,sim.log,+test=reset_core +period_ns=1) || true; }
 	grep -m 4 'ended with SLVERR and returned' $(SLVERR_BAD)/bad/sim.log
 	grep -q '^BENCH FAIL' $(SLVERR_BAD)/bad/sim.log
+
+# Bad case of the SLVERR code at the response edge (interface page, AXI4-Lite
+# slave: a core reset ends an access with SLVERR exactly when it is in
+# effect at an aclk edge from the handshake to the edge after which the
+# response valid rises): a copy of the RTL whose slave lets the core's
+# answer win over a core reset sampled at the same edge must fail the
+# bench's core reset run with an access that got OKAY where the reset was
+# in effect at its response edge alone ("core reset 1"), and the run of
+# the unchanged RTL must pass.
+SLVERR_EDGE_BAD = $(BUILD)/tests/slverr_edge
+.PHONY: test-slverr-edge
+test-slverr-edge:
+	rm -rf $(SLVERR_EDGE_BAD)
+	mkdir -p $(SLVERR_EDGE_BAD)/good $(SLVERR_EDGE_BAD)/bad/rtl
+	cp -r tests $(SLVERR_EDGE_BAD)/good/
+	cp -r tests $(SLVERR_EDGE_BAD)/bad/
+	cp rtl/*.sv $(SLVERR_EDGE_BAD)/bad/rtl/
+	sed -i 's/assign err = hs_rst | core_rst | core_err;/assign err = hs_rst | (core_rst \& ~(req \& core_ack)) | core_err;/' \
+	  $(SLVERR_EDGE_BAD)/bad/rtl/ssbtx_axi_slave.sv
+	! cmp -s rtl/ssbtx_axi_slave.sv $(SLVERR_EDGE_BAD)/bad/rtl/ssbtx_axi_slave.sv
+	$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --output $(SLVERR_EDGE_BAD)/cells.v rtl/ssbtx_clock_gate.sv
+	$(PYTHON) -c "import json, os; d = json.load(open('designs/ssbtx.json')); \
+	  print('\n'.join(os.path.abspath(f) for f in ['$(SLVERR_EDGE_BAD)/cells.v'] + d['files'] + d['bench']['files']))" \
+	  > $(SLVERR_EDGE_BAD)/good/files.f
+	sed 's|^$(abspath rtl)/|$(abspath $(SLVERR_EDGE_BAD))/bad/rtl/|' $(SLVERR_EDGE_BAD)/good/files.f > $(SLVERR_EDGE_BAD)/bad/files.f
+	grep -q '/bad/rtl/ssbtx_axi_slave.sv$$' $(SLVERR_EDGE_BAD)/bad/files.f
+	cd $(SLVERR_EDGE_BAD)/good && { $(call SIM_RUN,files.f,ssbtx_tb,sim.log,+test=reset_core +period_ns=1) || true; }
+	grep -q '^BENCH PASS' $(SLVERR_EDGE_BAD)/good/sim.log
+	cd $(SLVERR_EDGE_BAD)/bad && { $(call SIM_RUN,files.f,ssbtx_tb,sim.log,+test=reset_core +period_ns=1) || true; }
+	grep -m 4 'core reset 1): OKAY, expected SLVERR' $(SLVERR_EDGE_BAD)/bad/sim.log
+	grep -q '^BENCH FAIL' $(SLVERR_EDGE_BAD)/bad/sim.log

@@ -100,6 +100,15 @@ views, so those figures are estimates.
 
 ## Releases
 
+After release 1.6 the interface and reference model pages were corrected
+and completed where a reader had to guess (release notes, after release
+1.6), with the RTL unchanged. The bench now requires SLVERR whenever the
+core reset is in effect at an access's response edge, where it took
+either code before; `make test-slverr-edge` (CI) shows a slave that lets
+the core's answer win at that edge failing it, which release 1.6's bench
+passed (`runs/slverr-edge.txt`). Release 1.6's sign-off records were made
+with the earlier bench.
+
 Release 1.6 mends the AXI4-Lite slave's read data (interface page,
 AXI4-Lite slave: every read that ends with SLVERR returns 0). The slave
 zeroed its read data on the core reset as the finishing edge saw it, while
@@ -378,7 +387,7 @@ page, A1 to A4).
 Closed: every target in the table, with power and IR drop over the
 traffic at the operating configuration, at the default bars of the
 sign-off command and in the project's own checks, on both products of
-release 1.5 and their ECOs, and every ECO target, on the named runs and
+release 1.6 and their ECOs, and every ECO target, on the named runs and
 again in the release run; `tb/pending` is empty and no sign-off
 item is pending. Open, each with its reason in the release notes:
 
@@ -460,7 +469,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, the bad cases of the operating table and of the SLVERR read data (`make test-operating-table`, `make test-slverr-data`), synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
+| `make test` | the CI suite, in three lanes side by side: model tests, grade check, lock, design, bench, mutants and coverage, the bad cases of the operating table, of the SLVERR read data and of the SLVERR code at the response edge (`make test-operating-table`, `make test-slverr-data`, `make test-slverr-edge`), synthesis, equivalence, partition placement with its checks, scan and reset simulations, early sign-off of both levels, the patched tree's model tests, lock, design and bench, the 1100 MHz grade's synthesis, lock, design, bench and early sign-off, and release 1.3's tree, model tests, synthesis, equivalence, early sign-off, lock, design and bench |
 | `make signoff` | in one lane, the 1.0 GHz product: release 1.0's levels to GDS with the mesh of release 1.4, the sign-off command on each and the project's own checks of the targets it doesn't measure, the power window's bad case, then the ECO of release 1.1 with its sign-off, checks, power breakdown, DRC draws and hand-off set; in the other, the 1100 MHz product: release 1.3's base to GDS with the mesh of release 1.4, its sign-off, own checks and hand-off set, then its metal-only ECO with its sign-off, checks, power breakdown, DRC draws and hand-off set |
 | `make synth` | synthesis of both levels |
 | `make place-part`, `make place-top` | layout through detailed placement |
