@@ -509,14 +509,13 @@ Resets
 event                      outcome
 =========================  ==============================================
 core reset                 every register but ``DAC_FORMAT`` returns to
-                           its reset value, the
-                           datapath is cleared to blank symbols,
-                           ``dac_valid`` is 0 and the DAC ports carry the
-                           zero of the format in use from its second edge
-                           on, and
-                           ``sym_`` is ignored. Every outstanding AXI access
-                           ends with SLVERR, as does every access accepted
-                           during the reset. The AXI port keeps working.
+                           its reset value, the datapath is cleared to
+                           blank symbols, ``dac_valid`` is 0 and the DAC
+                           ports carry the zero of the format in use from
+                           its second edge on, and ``sym_`` is ignored.
+                           AXI accesses end with SLVERR as the AXI4-Lite
+                           slave section states, and the AXI port keeps
+                           working.
 AXI reset                  the AXI outputs are low from the edge at which
                            the synchronized reset acts (AXI reset above),
                            a pending answer is dropped, and the core keeps
