@@ -436,7 +436,11 @@ item is pending. Open, each with its reason in the release notes:
   same data is not seen; the clearing of `DAC_FORMAT` by both resets is
   accepted within seven edges where the interface states three, which
   release 1.3's patched bench tightens to the interface's edges. The
-  grade runs the same bench at 909 ps.
+  AXI reset runs cut coefficient accesses only and hold the first access
+  after the reset to its own response bound, so the 48 extra `aclk`
+  cycles that the interface allows it after a cut access still running
+  in the core are neither reached nor granted. The grade runs the same
+  bench at 909 ps.
 - Flow: results repeat exactly only at the pinned thread counts, 8 for
   releases 1.0 and 1.1 and 4 for the grade and its ECO.
 
