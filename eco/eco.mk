@@ -84,7 +84,7 @@ eco-layout: eco-route
 # aclk to clk balance at both corners, flat timing with the partitions,
 # bump sources) with their bad cases, the floorplan and scan rules, and the
 # SLVT share.
-ECO_TOP = top_WORK=$(ECO_WORK) top_RESULTS=$(ECO_RESULTS)
+ECO_TOP = top_WORK=$(ECO_WORK) top_RESULTS=$(ECO_RESULTS) CLOCK_SLEW_SIGNOFF_top=$(BUILD)/signoff/ssbtx_format
 
 .PHONY: eco-checks eco-model-test
 eco-checks:

@@ -49,7 +49,7 @@ GAP_LEFS = $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x32.lef $(BUILD)/g1100/flow/
 ORFS_gap = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config_1100.mk) WORK_HOME=$(GAP_WORK) \
   NUM_CORES=$(GAP_ROUTE_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  SYNTH_NETLIST_FILES=$(abspath $(GAP_NETLIST)) SDC_FILE=$(abspath constraints/ssbtx_1100_flow.sdc)
+  SYNTH_NETLIST_FILES=$(abspath $(GAP_NETLIST)) SDC_FILE=$(abspath constraints/ssbtx_1100_flow.sdc) CLOCK_SLEW_TARGET_PS=
 
 .PHONY: gap-plan gap-layout gap-final
 
@@ -64,7 +64,7 @@ gap-plan:
 GAP_LAYOUT_INPUTS = $(GAP_BASE)/final.def $(GAP_BASE_RESULTS)/6_final.sdc $(GAP_ECO)/edits.txt \
   scripts/eco_splice.py scripts/def_wiring.py scripts/check_eco_route.py flow/scripts/eco_route.tcl \
   scripts/eco_load.tcl eco/sym_gap_route.mk flow/top/config_1100.mk flow/top/config.mk \
-  $(wildcard flow/scripts/top_final_*.tcl)
+  $(wildcard flow/scripts/top_final_*.tcl) flow/scripts/final_clock_slew.tcl
 
 gap-layout: gap-plan
 	mkdir -p $(GAP_RESULTS)
@@ -115,6 +115,7 @@ gap-final:
 # and the spare report with the ECO's spares named as used), the floorplan
 # rules and the SLVT share
 GAP_TOP = GRADE=1100 FLOW_CORES=$(GAP_ROUTE_THREADS) top_WORK=$(GAP_WORK) top_RESULTS=$(GAP_RESULTS) \
+  CLOCK_SLEW_SIGNOFF_top=$(BUILD)/signoff/ssbtx_1100_gap \
   SPARE_USED_top=$(GAP_ECO)/used.txt STRAPS_RESULTS=$(GAP_BASE_RESULTS)
 
 .PHONY: gap-checks gap-scan-sim gap-reset-sim gap-ir-check

@@ -75,7 +75,8 @@ top_PLACE_SCRIPTS = $(filter-out flow/scripts/part_%,$(PLACE_SCRIPTS))
 part_LATE_SCRIPTS = $(LATE_SCRIPTS)
 # A grade's own hooks of the top (flow/top/*_GRADE.tcl) count for that
 # grade alone, so that the other grade's stages stay as they are.
-top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS) $(if $(GRADE),$(wildcard flow/top/*_$(GRADE).tcl))
+# The clock slew step of the final stage serves both levels.
+top_LATE_SCRIPTS = $(TOP_LATE_SCRIPTS) flow/scripts/final_clock_slew.tcl $(if $(GRADE),$(wildcard flow/top/*_$(GRADE).tcl))
 
 # The top is placed on the partition's views, so new views clear its stages
 # as a change of its own settings does.
@@ -235,7 +236,7 @@ done
 endef
 
 .PHONY: part-checks check-trunk-part check-clock-part check-utilization-part test-part-checks
-part-checks: check-trunk-part check-clock-part check-utilization-part $(if $(GRADE),check-spares-part)
+part-checks: check-trunk-part check-clock-part check-clock-slew-part check-utilization-part $(if $(GRADE),check-spares-part)
 
 check-trunk-part:
 	mkdir -p $(PART_CHECKS)
@@ -247,6 +248,65 @@ check-clock-part:
 
 check-utilization-part:
 	$(CHECK_UTILIZATION) --def $(part_WORK)/final.def
+
+# Clock slew of a routed level: every pin on a clock path, from each clock
+# port through buffers, inverters and clock gates to the clock pins of
+# registers, SRAMs and partitions, within the specification's clock slew
+# limit (clock_slew_ps of the level's locked limits), which the SDC sets on
+# clock paths, in each sign-off mode at both corners, with the parasitics
+# that sign-off extracted for the level (its folder, CLOCK_SLEW_SIGNOFF_part
+# or _top). Sign-off's electrical check holds every pin to the signal limit
+# alone and reports no figure against the clock-path one, so this check
+# stands in for that part of it; it runs after the level's sign-off.
+part_MODE_SDCS = constraints/ssbtx_part$(GRADE_SDC)_func.sdc constraints/ssbtx_part_shift.sdc
+top_MODE_SDCS = constraints/ssbtx$(GRADE_SDC)_func.sdc constraints/ssbtx_shift.sdc
+part_LIMITS = signoff/ssbtx_part$(GRADE_SDC).limits.toml
+top_LIMITS = signoff/ssbtx$(GRADE_SDC).limits.toml
+CLOCK_SLEW_LIMIT = $(shell sed -n 's/^clock_slew_ps *= *\([0-9.]*\).*/\1/p' $($(1)_LIMITS))
+CLOCK_SLEW_SIGNOFF_part ?= $(BUILD)/signoff/ssbtx_part$(GRADE_SDC)
+CLOCK_SLEW_SIGNOFF_top ?= $(BUILD)/signoff/ssbtx$(GRADE_SDC)
+
+# $(1) level, $(2) database in its results folder, $(3) sign-off folder
+# whose parasitics/SS.spef and FF.spef are read, $(4) report stem; fails
+# unless every mode passes at both corners
+define CLOCK_SLEW_CHECK
+mkdir -p $($(1)_WORK)/checks; \
+failed=0; \
+for sdc in $($(1)_MODE_SDCS); do \
+  for corner in slow fast; do \
+    stem=$(4)_$$(basename $$sdc .sdc)_$$corner; \
+    $(ORFS_$(1)) run RUN_SCRIPT=$(abspath scripts/clock_slew_report.tcl) RUN_LOG_NAME_STEM=$$stem CORNERS=$$corner \
+      CLOCK_DB=$(2) CLOCK_SPEF=$(abspath $(3))/parasitics/$$(case $$corner in slow) echo SS;; *) echo FF;; esac).spef \
+      CLOCK_MODE_SDC=$(abspath .)/$$sdc CLOCK_SLEW_PS="$(call CLOCK_SLEW_LIMIT,$(1))" \
+      CLOCK_SLEW_REPORT=$($(1)_WORK)/checks/$$stem.txt > $($(1)_WORK)/checks/$$stem.log 2>&1; \
+    grep '^CLOCK SLEW' $($(1)_WORK)/checks/$$stem.log; \
+    grep -q "^CLOCK SLEW PASS mode" $($(1)_WORK)/checks/$$stem.log || failed=1; \
+  done; \
+done; \
+test $$failed = 0
+endef
+
+.PHONY: check-clock-slew-part check-clock-slew-top test-clock-slew-part test-clock-slew-top
+check-clock-slew-part check-clock-slew-top: check-clock-slew-%:
+	$(call CLOCK_SLEW_CHECK,$*,6_final.odb,$(CLOCK_SLEW_SIGNOFF_$*),clock_slew)
+
+# Its bad cases: the routed level with the first buffer on the clock
+# port's net swapped for the kit's weakest buffer, whose footprint is
+# another but whose pins the parasitics still name, must fail on the pins'
+# slew, and the level with parasitics that hold no net must fail on them.
+test-clock-slew-part test-clock-slew-top: test-clock-slew-%:
+	mkdir -p $($*_WORK)/checks
+	$(ORFS_$*) run RUN_SCRIPT=$(abspath scripts/clock_slew_bad_case.tcl) RUN_LOG_NAME_STEM=clock_slew_bad_case \
+	  CLOCK_PORT=clk > $($*_WORK)/checks/clock_slew_bad_case.log 2>&1
+	grep 'swapped for' $($*_WORK)/checks/clock_slew_bad_case.log
+	! ( $(call CLOCK_SLEW_CHECK,$*,clock_slew_bad_case.odb,$(CLOCK_SLEW_SIGNOFF_$*),clock_slew_bad_case) )
+	grep -q '^CLOCK SLEW FAIL pins' $($*_WORK)/checks/clock_slew_bad_case_ssbtx$(if $(filter part,$*),_part)$(GRADE_SDC)_func_slow.log
+	mkdir -p $($*_WORK)/checks/no_wires/parasitics
+	for corner in SS FF; do \
+	  awk '/^\*D_NET/{exit} {print}' $(CLOCK_SLEW_SIGNOFF_$*)/parasitics/$$corner.spef > $($*_WORK)/checks/no_wires/parasitics/$$corner.spef || exit 1; \
+	done
+	! ( $(call CLOCK_SLEW_CHECK,$*,6_final.odb,$($*_WORK)/checks/no_wires,clock_slew_no_wires) )
+	grep -q '^CLOCK SLEW FAIL parasitics' $($*_WORK)/checks/clock_slew_no_wires_ssbtx$(if $(filter part,$*),_part)$(GRADE_SDC)_func_slow.log
 
 # Spare banks of the grade's levels: their cells, the reach of the
 # partition's grid over every site, and that repair left them tied and
@@ -263,8 +323,10 @@ check-spares-part check-spares-top: check-spares-%:
 	  $(if $(SPARE_USED_$*),--eco-used $(SPARE_USED_$*)) --report $($*_WORK)/checks/spares.txt
 
 # Each check must fail on its bad case: the routed partition with its
-# trunk moved onto M3, a register clocked straight from the port, and the
-# placed partition before the tree and repairs.
+# trunk moved onto M3, a register clocked straight from the port, the
+# placed partition before the tree and repairs, the clock port's first
+# buffer swapped for the weakest, and sign-off's parasitics cut down to
+# their header.
 test-part-checks:
 	mkdir -p $(PART_CHECKS)
 	sed -e 's/^\( *\(+ ROUTED\|NEW\)\) M[56] /\1 M3 /' $(part_WORK)/final.def > $(PART_CHECKS)/trunk_bad_case.def
@@ -276,6 +338,7 @@ test-part-checks:
 	grep -q '^CLOCK FAIL spread' $(PART_CHECKS)/clock_bad_case_slow.log
 	! $(CHECK_UTILIZATION) --def $(part_WORK)/placed.def > $(PART_CHECKS)/utilization_bad_case.log
 	grep -q '^FAIL utilization' $(PART_CHECKS)/utilization_bad_case.log
+	$(MAKE) -f flow/flow.mk test-clock-slew-part
 	$(if $(GRADE),$(MAKE) -f tests/spares.mk test-check-spares SPARES_DEF=$(part_WORK)/final.def SPARES_LEFS="$(part_LEFS)")
 
 # Top from the clock tree to the merged GDS
@@ -394,7 +457,7 @@ done
 endef
 
 .PHONY: top-checks check-channels-top check-trunk-top check-clock-top check-clock-top-grt check-bumps-top
-top-checks: check-channels-top check-trunk-top check-clock-top check-flat check-bumps-top $(if $(GRADE),check-spares-top) \
+top-checks: check-channels-top check-trunk-top check-clock-top check-clock-slew-top check-flat check-bumps-top $(if $(GRADE),check-spares-top) \
   $(if $(filter 1100,$(GRADE)),check-part-straps check-route-top)
 
 # The grade's M7 straps over the partitions: the routed top after the step
@@ -498,8 +561,9 @@ port-slack:
 # Each of the top's checks must fail on its bad case: partition 3 moved
 # 6 um east, which widens its channel to 11 um; the trunk moved onto M3;
 # aclk's registers clocked without their delay line; the partitions'
-# wires at 30 times their capacitance; and the die 30 um taller, which adds
-# a row to the bump grid.
+# wires at 30 times their capacitance; the die 30 um taller, which adds
+# a row to the bump grid; the clock port's first buffer swapped for the
+# weakest; and sign-off's parasitics cut down to their header.
 .PHONY: test-top-checks
 test-top-checks:
 	mkdir -p $(TOP_CHECKS)
@@ -524,6 +588,7 @@ test-top-checks:
 	  FLAT_NAME="func SS, bad case" FLAT_REPORT=$(TOP_CHECKS)/flat_bad_case.txt \
 	  $(STA) -no_splash -threads $(FLOW_CORES) -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_bad_case.log 2>&1
 	grep -q '^FLAT FAIL' $(TOP_CHECKS)/flat_bad_case.log
+	$(MAKE) -f flow/flow.mk test-clock-slew-top
 ifeq ($(GRADE),1100)
 	$(MAKE) -f flow/flow.mk test-part-straps
 endif
