@@ -59,6 +59,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+# An SRAM whose nearest free leaf buffer is farther than this gets the
+# strongest buffer (clock_tree_post.tcl).
+export SRAM_CLOCK_FAR_UM = 30
+# The driver of a tree net that feeds SRAM buffers is sized up until the
+# net's estimated slew at SS is within this (clock_tree_post.tcl).
+export SRAM_FEED_SLEW_PS = 40
 export PART_SDC = $(SDC_FILE)
 export CLOCK_TRUNK_LAYERS = M5-M6
 
@@ -78,4 +84,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_post.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
 export CLOCK_VT_PS = 5.0
 export CLOCK_GATE_PS = 10.0
+# Then every clock net with a pin over this slew at SS has its driver
+# brought in by threshold voltage (final_clock_slew.tcl), 3 ps inside the
+# specification's 50 ps.
+export CLOCK_SLEW_TARGET_PS = 47.0
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

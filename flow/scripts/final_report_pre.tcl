@@ -271,4 +271,6 @@ dict for {name group} $pins {
       [llength $swapped] [[lindex $step 0] getName] $offset $slow $fast_offset $fast]
   }
 }
+# Clock slew, last, on the clock tree as the swaps above left it
+source $::env(FLOW_SCRIPTS)/final_clock_slew.tcl
 file delete $spef

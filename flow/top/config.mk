@@ -66,6 +66,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_pre.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_post.tcl
+# Longest wire between two cells of the tap trees (top_clock_tree_pre.tcl)
+export TOP_TREE_WIRE_UM = 60
 # The routed tops put aclk's registers 1.4 ps later at SS and 5.3 to 5.6 ps
 # earlier at FF against clk's than the tree step's estimates (top-19,
 # top-20), and the DAC format ECO's new clk sinks 0.3 ps earlier still, so
@@ -102,4 +104,8 @@ export TOP_PART_MESH = 2.0 1.0 6.0 1.0
 # Final
 export ADDITIONAL_GDS = $(PART_VIEWS)/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report_pre.tcl
+# Every clock net with a pin over this slew at SS has its driver brought in
+# by threshold voltage (final_clock_slew.tcl), 3 ps inside the
+# specification's 50 ps.
+export CLOCK_SLEW_TARGET_PS = 47.0
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report_post.tcl
