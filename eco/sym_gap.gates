@@ -8,10 +8,10 @@
 # read & gap on top of its old input.
 
 # existing nets, by a pin of the base layout that is on them
-# valid_n from behind the repair's buffer on u_source.valid_q's QN: on
-# release 1.6's base that flop is an RVT SDFHx1, and its QN with the ECO's
-# branch reached 83.7 ps at SS against 80 (run gap-07)
-net valid_n      rebuffer1206 Y
+# valid_n from behind the repair's buffer on u_source.valid_q's QN: that
+# flop is an RVT SDFHx1 on the base, and a QN of one with the ECO's branch
+# on it reached 83.7 ps at SS against 80 (run gap-07)
+net valid_n      rebuffer1207 Y
 net active_n     u_source.active_q$_SDFF_PP0_ QN
 net source0_n    u_source.source_q\[0\]$_DFF_P_ QN
 net source1_n    u_source.source_q\[1\]$_DFF_P_ QN
@@ -26,11 +26,11 @@ net addr5_n      u_bridge.cmd_addr\[5\]$_DFFE_PP_ QN
 # the path from this aclk register to the flag needs the same delay to
 # meet hold at FF with the 30 ps between the clocks. This net and the next
 # two are named by cells of the base's synthesis and repair, which a new
-# base renames: hold5330 ends the hold chain from u_axi_slave.req's QN
+# base renames: hold5424 ends the hold chain from u_axi_slave.req's QN
 # into the bridge (its loads are the bridge's inverter and OA331),
 # _05343_ inverts u_bridge.dropped's QN, and _04929_ inverts
 # ~stage2 | stretch of u_reset_sync, that is ~core_rst.
-net request_n    hold5330 Y
+net request_n    hold5424 Y
 net dropped      _05343_ Y
 net reset_n      _04929_ Y
 net rdata2_old   u_regs.answer_rdata\[2\]$_DFFE_PP_ D

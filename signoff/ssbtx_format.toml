@@ -104,13 +104,11 @@ except = [
   "_05895_",
   "_07279_",
   "_07283_",
-  "load_slew4988",
   "rebuffer687",
   "rebuffer689",
-  "rebuffer3379",
-  "rebuffer4822",
-  "rebuffer4823",
-  "remap5303",
+  "rebuffer3407",
+  "rebuffer4119",
+  "rebuffer4613",
 ]
 reason = "functional ECO of release 1.1: the changed registers' cones are replaced, the released cells that only the old cones used are removed, and no released cell moves"
 
