@@ -106,9 +106,8 @@ except = [
   "_07283_",
   "rebuffer687",
   "rebuffer689",
-  "rebuffer3407",
-  "rebuffer4119",
-  "rebuffer4613",
+  "rebuffer3404",
+  "rebuffer4191",
 ]
 reason = "functional ECO of release 1.1: the changed registers' cones are replaced, the released cells that only the old cones used are removed, and no released cell moves"
 

@@ -72,7 +72,13 @@ export CLOCK_TRUNK_LAYERS = M5-M6
 # Hold is repaired 15 ps past zero, for the top's flat timing, which reads
 # hold inside a block a few picoseconds worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired 10 ps past zero. With the clock slew changes of release
+# 1.7 the partition came out with fewer hold buffers than before, at 47.9%
+# of the core after routing against the specification's floor of 48% (run
+# part-17); a hold margin of 20 ps reached 48.0% with +1.9 ps of setup left
+# (run part-18), and this margin 48.6% with +16.0 ps (run part-19), both on
+# the flow's extraction.
+export SETUP_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_pre.tcl

@@ -19,3 +19,8 @@ export SPARE_SCAN_ENABLE = scan_en
 # clock's at SS (run g1100-part-02), so an early branch is handled as well
 # as a late one.
 export CLOCK_FREE_VT_PS = 5.0
+
+# Repair
+# Setup is repaired to zero, as release 1.3 laid the base out; the base
+# meets the utilization floor without the 1.0 GHz layout's margin.
+export SETUP_SLACK_MARGIN = 0
