@@ -293,7 +293,8 @@ check-clock-slew-part check-clock-slew-top: check-clock-slew-%:
 # Its bad cases: the routed level with the first buffer on the clock
 # port's net swapped for the kit's weakest buffer, whose footprint is
 # another but whose pins the parasitics still name, must fail on the pins'
-# slew, and the level with parasitics that hold no net must fail on them.
+# slew, and the level with sign-off's parasitics less those of the tree's
+# nets (clknet_*) must fail on those nets' drivers.
 test-clock-slew-part test-clock-slew-top: test-clock-slew-%:
 	mkdir -p $($*_WORK)/checks
 	$(ORFS_$*) run RUN_SCRIPT=$(abspath scripts/clock_slew_bad_case.tcl) RUN_LOG_NAME_STEM=clock_slew_bad_case \
@@ -303,7 +304,9 @@ test-clock-slew-part test-clock-slew-top: test-clock-slew-%:
 	grep -q '^CLOCK SLEW FAIL pins' $($*_WORK)/checks/clock_slew_bad_case_ssbtx$(if $(filter part,$*),_part)$(GRADE_SDC)_func_slow.log
 	mkdir -p $($*_WORK)/checks/no_wires/parasitics
 	for corner in SS FF; do \
-	  awk '/^\*D_NET/{exit} {print}' $(CLOCK_SLEW_SIGNOFF_$*)/parasitics/$$corner.spef > $($*_WORK)/checks/no_wires/parasitics/$$corner.spef || exit 1; \
+	  awk '/^\*NAME_MAP/{map=1} map && /^\*[0-9]+ /{name[$$1]=$$2} /^\*PORTS/{map=0} \
+	    /^\*D_NET/{skip = name[$$2] ~ /^clknet_/} !skip{print} /^\*END/{skip=0}' \
+	    $(CLOCK_SLEW_SIGNOFF_$*)/parasitics/$$corner.spef > $($*_WORK)/checks/no_wires/parasitics/$$corner.spef || exit 1; \
 	done
 	! ( $(call CLOCK_SLEW_CHECK,$*,6_final.odb,$($*_WORK)/checks/no_wires,clock_slew_no_wires) )
 	grep -q '^CLOCK SLEW FAIL parasitics' $($*_WORK)/checks/clock_slew_no_wires_ssbtx$(if $(filter part,$*),_part)$(GRADE_SDC)_func_slow.log
@@ -325,8 +328,8 @@ check-spares-part check-spares-top: check-spares-%:
 # Each check must fail on its bad case: the routed partition with its
 # trunk moved onto M3, a register clocked straight from the port, the
 # placed partition before the tree and repairs, the clock port's first
-# buffer swapped for the weakest, and sign-off's parasitics cut down to
-# their header.
+# buffer swapped for the weakest, and sign-off's parasitics without the
+# clock tree's nets.
 test-part-checks:
 	mkdir -p $(PART_CHECKS)
 	sed -e 's/^\( *\(+ ROUTED\|NEW\)\) M[56] /\1 M3 /' $(part_WORK)/final.def > $(PART_CHECKS)/trunk_bad_case.def
@@ -563,7 +566,7 @@ port-slack:
 # aclk's registers clocked without their delay line; the partitions'
 # wires at 30 times their capacitance; the die 30 um taller, which adds
 # a row to the bump grid; the clock port's first buffer swapped for the
-# weakest; and sign-off's parasitics cut down to their header.
+# weakest; and sign-off's parasitics without the clock tree's nets.
 .PHONY: test-top-checks
 test-top-checks:
 	mkdir -p $(TOP_CHECKS)

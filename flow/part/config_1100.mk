@@ -21,6 +21,6 @@ export SPARE_SCAN_ENABLE = scan_en
 export CLOCK_FREE_VT_PS = 5.0
 
 # Repair
-# Setup is repaired to zero, as release 1.3 laid the base out; the base
-# meets the utilization floor without the 1.0 GHz layout's margin.
+# Setup is repaired to zero; the grade's base meets the utilization floor
+# without the 1.0 GHz layout's margin (48.2%, run g1100-part-05).
 export SETUP_SLACK_MARGIN = 0

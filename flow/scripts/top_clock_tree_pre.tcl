@@ -252,10 +252,10 @@ foreach size {4 6f 8 12f 16f 24} {
     lappend tree_cells BUFx${size}_ASAP7_75t_$flavor
   }
 }
-# A tree wire longer than TOP_TREE_WIRE_UM gets a repeater: the north
-# channel's tree ran one 98 um M6 wire from its first buffer to its west
-# half, whose far end read 51.8 ps of slew at SS with sign-off's parasitics,
-# over the 50 ps clock limit, where the estimates gave 40.
+# A tree wire longer than TOP_TREE_WIRE_UM gets a repeater. The estimates
+# read the slew at the far end of a long tree wire some 10 ps lower than
+# sign-off's parasitics do, so a long wire that the builder sizes to the
+# 50 ps clock limit can break it once routed.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -apply_ndr none \
   -distance_between_buffers $::env(TOP_TREE_WIRE_UM)
 
