@@ -18,7 +18,10 @@ net source1_n    u_source.source_q\[1\]$_DFF_P_ QN
 net exec_n       u_regs.exec$_SDFF_PP0_ QN
 net local_n      u_regs.op_local$_DFFE_PP_ QN
 net write_n      u_bridge.cmd_write$_DFFE_PP_ QN
-net addr2_n      u_bridge.cmd_addr\[2\]$_DFFE_PP_ QN
+# addr2_n from behind the repair's buffer on u_bridge.cmd_addr[2]'s QN:
+# that flop is an RVT SDFHx1, and its QN with the ECO's branch on it read
+# 84.4 ps at SS against 80 (run gap-09)
+net addr2_n      rebuffer845 Y
 net addr3_n      u_bridge.cmd_addr\[3\]$_DFFE_PP_ QN
 net addr4_n      u_bridge.cmd_addr\[4\]$_DFFE_PP_ QN
 net addr5_n      u_bridge.cmd_addr\[5\]$_DFFE_PP_ QN
@@ -57,7 +60,11 @@ gate read_n      NAND2 read_high addr4_n
 gate read_far    BUF   read_n
 
 # clear unless the bridge has dropped the request
-gate kept        NOR2  dropped request_n
+# dropped through a bank buffer: the spare that takes this NOR2 is an
+# AOI22 with both pins of a pair on each input, and with both on
+# _05343_'s output that inverter's loads read 80.5 ps at SS (run gap-09)
+gate dropped_buf BUF   dropped
+gate kept        NOR2  dropped_buf request_n
 gate kept_n      INV   kept
 gate clear       NOR2  read_far kept_n
 
