@@ -60,13 +60,35 @@ SRAM clock pins
 
 The tree builder would put the SRAMs on a macro tree of their own, balanced
 apart from the registers. So their clock pins are disconnected before the
-tree is built and reconnected after it: each SRAM gets its own BUFx12,
+tree is built and reconnected after it: each SRAM gets its own buffer,
 placed beside the nearest leaf buffer of the free clock and fed from that
 buffer's input net. The SRAM clock pin loads 25 fF at the end of a wire of
-10 to 32 um, so the buffer must be strong, and BUFx12 has the smallest input
-load among the strong buffers. With a BUFx12f, which has twice that input
-load, the free clock's registers lagged the datapath's by 10.3 ps at SS (run
-part-09), and by 6 ps with the BUFx12.
+10 to 42 um, so the buffer must be strong. It is a BUFx12, which has the
+smallest input load among the strong buffers, or, where that leaf buffer
+stands more than 30 um from the pin (``SRAM_CLOCK_FAR_UM``), a BUFx24, since
+the wire's own load then comes on top. With a BUFx12f, which has twice the
+BUFx12's input load, the free clock's registers lagged the datapath's by
+10.3 ps at SS (run part-09), and by 6 ps with the BUFx12. In the 1.0 GHz
+partition SRAM 0 stands 41.9 um from its leaf buffer; with a BUFx12 its
+clock pin read 57.6 ps of slew at SS on the flow's extraction, and 49.4 ps
+with that BUFx12 in SLVT (run part-15), against the 50 ps clock limit.
+
+The tree builder sizes the net that feeds an SRAM buffer without that
+buffer and its wire. So the hook then sizes the net's driver up, in its own
+threshold voltage, until the net's estimated slew at SS is within 40 ps
+(``SRAM_FEED_SLEW_PS``), before it repairs timing, so that the repair and
+the router see the tree as it stays. In run part-19 that took the driver
+that feeds SRAMs 0 and 1 from BUFx4f to BUFx6f (53.8 to 38.9 ps estimated)
+and the one that feeds SRAMs 2 and 3 from BUFx2 to BUFx3 (51.8 to 37.0 ps);
+in the grade's g1100-part-05 one of three such drivers, from BUFx5 to BUFx6f
+(48.2 to 39.5 ps).
+Without that step the slew step of the final stage (below) brought the
+first of those drivers to SLVT after routing, which clocked the registers
+below it earlier than the repair had seen, and an input path captured
+there, into ``u_cfg.index[5]``, missed setup by 1.8 ps on the flow's
+extraction (run part-16). On the nets that
+feed SRAM buffers the placement's estimates lay within 3 ps of the flow's
+extraction of the routed partition, either way (run part-16).
 
 The SRAMs receive the clock about 35 ps after the registers at SS and 12 ps
 after them at FF. That costs hold at their inputs, whose hold time is
@@ -119,9 +141,28 @@ other gate was late. With the FF limit set to 2 ps the hook undid that
 swap (``runs/part-14.rst``).
 
 Sign-off reads a clock latency of 264 ps, a skew of 18 ps and a port skew
-of 11 ps, with at most 28 ps of slew at a clock pin (run part-13). The timing views of the
+of 11 ps, with at most 28 ps of slew at a clock pin at TT (run part-13). The timing views of the
 routed partition carry its insertion delay (``max_clock_tree_path``), which
 the top balances its own registers to.
+
+Clock slew on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold every pin on a clock path to the specification's
+50 ps (``set_max_transition -clock_path``, from the long-life grade
+fragment). The tree builder aims at that limit with its own estimates, and
+the SRAM buffers, which it does not see, drive 25 fF each. So the final
+stage's hook ends with a slew step (``flow/scripts/final_clock_slew.tcl``),
+after the gate balance: on the extracted layout it finds every clock net
+with a pin over 47 ps at SS (``CLOCK_SLEW_TARGET_PS``, 3 ps inside the
+limit for what sign-off's own extraction adds) and swaps its driver to the
+next faster flavor of the same size, RVT to LVT and LVT to SLVT, timing the
+slews again after each round, until no pin is over or no driver of one has
+a faster flavor. The footprint and pins stay, so placement and routing do
+too. In run part-19 it took the four SRAM buffers to LVT, and the worst
+clock pin at SS, SRAM 0's, from 48.7 to 46.0 ps on the flow's extraction;
+in g1100-part-05 it took the four SRAM buffers to LVT too, and the worst
+pin from 49.6 to 41.5 ps.
 
 Constraints after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,7 +183,7 @@ net, which for a window register runs through a deep buffer tree.
 Checks
 ~~~~~~
 
-Two of the partition's own checks cover the tree. ``make -f flow/flow.mk
+Three of the partition's own checks cover the tree. ``make -f flow/flow.mk
 check-trunk-part`` runs ``scripts/check_clock_trunk.py`` on the routed DEF:
 at least 90% of the wire of the trunk, which is every clock net that drives
 a buffer, an inverter or a clock gate, must lie on M5 and M6. Run part-13
@@ -152,11 +193,23 @@ FF and writes the table above. Every register must lie within 30 ps of the
 registers' mean arrival, the limit that sign-off sets for the registers on
 port paths, every SRAM within 50 ps (5% of the period), and the registers
 behind each clock gate within 10 ps, on the mean, of those on the free
-clock.
+clock. ``make -f flow/flow.mk check-clock-slew-part`` runs
+``scripts/clock_slew_report.tcl`` after the partition's sign-off, in both
+sign-off modes at SS and FF, with the parasitics that sign-off extracted:
+every pin on a clock path, from the clock port through buffers and clock
+gates to the clock pins of registers and SRAMs, must lie within the
+specification's clock slew limit (``clock_slew_ps`` of the locked limits,
+50 ps), and the mode's constraints must set that limit on clock paths.
+Sign-off's electrical check holds every pin to the 80 ps signal limit alone
+and gives no figure against the clock-path limit, and its clock check
+measures clock pins at TT, so this check stands in for that part of the
+specification (timing page, The long-life grade).
 
 ``make -f flow/flow.mk test-part-checks`` shows that each check fails on a
-bad case: the routed DEF with its trunk moved to M3, and the routed database
-with one register clocked straight from the port.
+bad case: the routed DEF with its trunk moved to M3, the routed database
+with one register clocked straight from the port, the routed database with
+the clock port's first buffer swapped for a BUFx2, and sign-off's
+parasitics without those of the clock tree's nets (``clknet_*``).
 
 Top
 ---
@@ -205,7 +258,18 @@ channel, and in the west region one for the free registers, one for each
 clock gate and one for each SRAM, each beside what it clocks. The tree
 builder builds trees only below the taps (``clock_tree_synthesis
 -clk_nets``), so the trunk stays as drawn. In global routing the nets that
-drive cells of the tree keep to M6 and M7.
+drive cells of the tree keep to M6 and M7. No wire between two cells of a
+tap's tree is longer than 60 um (``TOP_TREE_WIRE_UM``): laid out again on
+the partitions of release 1.7 without that bound, the 1.0 GHz top's north
+channel tree ran one 98 um M6 wire from its first buffer, a BUFx6f in SLVT,
+to the buffer of its west half, whose input read 51.8 ps of slew at SS with
+sign-off's parasitics (run top-23). The same wire of release 1.6's top
+read 50.6 ps with sign-off's parasitics, 44.2 ps with the flow's extraction
+and 39.6 ps on the tree builder's estimates (run top-22). With the bound the worst clock
+pin of that top reads 46.1 ps, at the trunk's first buffers on the clock
+port's net (runs top-24 and top-25), and the grade's top 46.0 ps there
+(g1100-top-09). The final stage's slew step, as in the partition,
+found no clock net of either top over 47 ps on the flow's extraction.
 
 Balance
 ~~~~~~~
@@ -256,7 +320,10 @@ clock pins must lie within 10 ps of each other, the mean of the top's core
 registers within 15 ps of the partitions' registers, every core register
 and SRAM clock pin within 30 ps of that mean (the limit that sign-off sets
 for registers on port paths), and the mean of the ``aclk`` registers within
-15 ps of it. ``make -f flow/flow.mk check-trunk-top`` runs
+15 ps of it. ``make -f flow/flow.mk check-clock-slew-top`` holds every
+pin on a path of either clock to the 50 ps clock slew limit at SS and FF,
+as the partition's check does, with the top's sign-off parasitics and the
+partitions by their views. ``make -f flow/flow.mk check-trunk-top`` runs
 ``scripts/check_top_trunk.py``: at least 90% of the trunk wire of both
 clocks together must lie on M6 and M7. ``aclk`` alone has 56 um of trunk,
 a delay line whose pin stubs on M2 to M5 leave 79% on M6 and M7.
@@ -264,8 +331,9 @@ a delay line whose pin stubs on M2 to M5 leave 79% on M6 and M7.
 ``make -f flow/flow.mk test-top-checks`` shows that these checks, the
 channel check and the flat timing fail on their bad cases: partition 3
 moved 6 um east, the trunk moved to M3, the ``aclk`` registers clocked
-without their delay line, and the partitions' wires at 30 times their
-capacitance.
+without their delay line, the partitions' wires at 30 times their
+capacitance, the clock port's first buffer swapped for a BUFx2, and
+sign-off's parasitics without those of the clock tree's nets.
 
 1100 MHz speed grade
 --------------------

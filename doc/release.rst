@@ -1,11 +1,176 @@
 Release notes: Sleet-SSBTX
 ==========================
 
+Release 1.7
+-----------
+
+What release 1.7 is
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 holds every pin on a clock path to the specification's 50 ps
+clock slew at SS. The long-life grade fragment sets that limit on clock
+paths (``set_max_transition -clock_path 50``), but sign-off's electrical
+check holds every pin, clock pins too, to the 80 ps signal limit, and its
+clock check reads clock-pin slew at TT, so release 1.6's layouts passed
+sign-off with clock pins over the limit at SS: with the flow's extraction
+ten pins of the 1.0 GHz partition, worst SRAM 0's clock pin at 57.6 ps
+(part-14), and one of the grade's partition, an SRAM buffer's output at
+50.0 ps (g1100-part-04); with sign-off's parasitics a tree buffer's input
+in the 1.0 GHz top's north channel at 50.6 ps (top-22)
+(``runs/clock-slew-1.6.txt``). Those three levels, and the 1.0 GHz ECO
+made on top-22, broke the limit.
+
+The RTL, the constraints, the limits and the bench are unchanged. All six
+levels are laid out again: both partitions with the new SRAM clock buffers
+and slew step (part-19 and g1100-part-05), both tops on the new
+partitions' views with the bound on tree wires (top-25 and g1100-top-09),
+and both ECOs by their stages on the new tops (eco-12 and gap-10). The
+documents and the bench changes made after release 1.6 (below) are part
+of this release.
+
+What changed
+~~~~~~~~~~~~
+
+- ``scripts/clock_slew_report.tcl`` (``make -f flow/flow.mk
+  check-clock-slew-part``, ``check-clock-slew-top``) holds every pin on a
+  clock path, from the clock ports through buffers, inverters and clock
+  gates to the clock pins of registers, SRAMs and partitions, to the
+  specification's 50 ps (``clock_slew_ps`` of the locked limits), in both
+  sign-off modes at SS and FF, with the parasitics of the level's sign-off
+  run, and fails unless the mode's constraints set that limit on clock
+  paths and every clock driver has parasitics. It runs in each level's own
+  checks and so in both ECOs' checks. Its bad cases (in
+  ``test-part-checks`` and ``test-top-checks``) swap the clock port's first
+  buffer for a BUFx2, which must fail on the pins, and leave the clock
+  tree's nets out of sign-off's parasitics, which must fail on their
+  drivers.
+- ``flow/scripts/clock_tree_post.tcl``: an SRAM more than 30 um from the
+  nearest free leaf buffer (``SRAM_CLOCK_FAR_UM``) gets a BUFx24 where the
+  others keep a BUFx12, and the driver of each tree net that feeds SRAM
+  buffers is sized up, in its own flavor, until the net's estimated slew at
+  SS is within 40 ps (``SRAM_FEED_SLEW_PS``), before the repair.
+- ``flow/scripts/final_clock_slew.tcl``, the last step of both levels'
+  final hooks: every clock net with a pin over 47 ps at SS on the extracted
+  layout (``CLOCK_SLEW_TARGET_PS``) has its driver swapped to the next
+  faster flavor of the same size, which keeps placement and routing. The
+  metal-only ECO's final stage sets no target and only reports; the DAC
+  format ECO's runs the step on its own layout.
+- ``flow/scripts/top_clock_tree_pre.tcl``: no wire between two cells of a
+  tap's tree is longer than 60 um (``TOP_TREE_WIRE_UM``).
+- ``flow/part/config.mk``: the 1.0 GHz partition repairs setup 10 ps past
+  zero (``SETUP_SLACK_MARGIN``), to stay at the 48% utilization floor after
+  routing; the grade keeps zero in ``flow/part/config_1100.mk``.
+- ``eco/sym_gap.gates`` names the new grade base's repair buffer on
+  ``u_source.valid_q``'s QN (``rebuffer1207``) and the end of its hold
+  chain on ``~req`` (``hold5424``); ``_05343_`` and ``_04929_`` are still
+  the inverters of ``u_bridge.dropped`` and of the core reset. On that base
+  the ECO's joins to ``u_bridge.cmd_addr[2]``'s QN and to ``_05343_``'s
+  output read 84.4 and 80.5 ps at SS against 80 (run gap-09), so
+  ``addr2_n`` now comes from behind ``rebuffer845``, the repair's buffer on
+  that QN, and ``dropped`` passes a bank BUF2 before the AOI22 that takes
+  the NOR2: 22 spares and 41 nets rerouted, worst signal slew 74.1 ps
+  (run gap-10).
+  ``signoff/ssbtx_format.toml`` lists the 14 cells that the DAC format
+  ECO's stage removes on the new top, and the spare-bank route trials
+  (``tests/cases/eco_route_*.edits``) name nets of the new grade bases.
+
+Verdicts and main figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off command (``signoff run CONFIG --record``) and the
+project's own checks on the named runs, in the working build of this
+release. Power and IR drop are at the operating configuration; the drops
+are on VDD, with VSS in brackets. Clock slew at SS is the own check's, with
+sign-off's parasitics; at TT it is sign-off's clock check's.
+
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                                    1.0 GHz partition   1.0 GHz top         1.0 GHz ECO top     1100 partition      1100 top            1100 ECO top
+                                          (part-19)           (top-25)            (eco-12)            (g1100-part-05)     (g1100-top-09)      (gap-10)
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                                   SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30    SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 30
+                                          checks              checks              checks              checks              checks              checks
+clock slew at SS, worst pin (ps)          46.5                46.1                46.1                41.6                46.0                46.0
+clock slew at TT (ps)                     29.3                26.7                27.0                27.9                38.5                38.5
+worst signal slew at SS (ps)              77.3                65.0                67.6                70.2                56.7                74.1
+power at TT                               34.58 mW            154.61 mW, all      154.64 mW           37.92 mW            169.52 mW           169.52 mW
+                                                              levels
+IR drop                                   0.416% (0.354%)     1.408% (1.286%)     1.408% (1.286%)     0.409% (0.387%)     0.958% (1.066%)     0.958% (1.066%)
+IR drop of both levels (own check)                            1.824%              1.824%                                  1.475%              1.475%
+setup at SS (ps)                          +17.1               +73.0               +42.8               +3.9                +63.0               +63.0
+hold at FF (ps)                           +11.5               +8.7                +8.7                +13.3               +10.1               +10.1
+flat setup at SS / hold at FF (own                            +23.2 / +9.0        +23.2 / +9.0                            +23.3 / +9.2        +23.3 / +9.2
+check, ps)
+``aclk`` against ``clk`` (own check)                          +11.9 ps at SS,     +11.7 ps at SS,                         +6.5 ps at SS,      +6.5 ps at SS,
+                                                              -12.2 ps at FF      -12.3 ps at FF                          -12.9 ps at FF      -12.8 ps at FF
+utilization after routing                 48.6%                                                       48.2%
+SLVT share (own check)                    6.4%                10.7%               10.6%               7.7%                14.8%               14.8%
+========================================  ==================  ==================  ==================  ==================  ==================  ==================
+
+Against release 1.6 the partitions gained setup at 1.0 GHz (+13.1 to
++17.1 ps) and lost 0.5 ps at the grade, lost up to 2 ps of hold, and their
+drops rose (0.373% to 0.416% at 1.0 GHz); both tops gained setup, and
+their hold moved by less than 0.5 ps. The synthesized netlists, cell counts, coverage,
+mutants and scan chains are release 1.6's. The SRAMs have typical-only
+views and enter the analysis as fixed power, so power, the drops and the
+paths through the SRAMs are estimates.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+The figures above come from the sign-off of part-19, g1100-part-05,
+top-25, eco-12, g1100-top-09 and gap-10, each recorded with ``--record``
+(``runs/signoff-part-19.txt``, ``runs/signoff-g1100-part-05.txt``,
+``runs/signoff-top-25.txt``, ``runs/signoff-eco-12.txt``,
+``runs/signoff-g1100-top-09.txt``, ``runs/signoff-gap-10.txt``), and from
+every own check of both products on the same build (each level's checks
+with their bad cases, both ECOs' checks, flat timing, scan and reset
+simulations, the SLVT share and the IR totals). The first sign-off of
+top-25 started before part-19's own run had passed, so its levels check
+failed and its power left the partitions out; it was run again. The runs
+table lists the layouts that were not kept: part-15 to part-18, top-23,
+top-24 and gap-09. part-19 built in a fresh build folder from the
+netlist came out byte for byte as in the working build, and
+g1100-part-05 came out byte for byte again after the settings of both
+grades changed. CI on the layout and check changes passed 27 of 27 steps.
+
+Open items of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pending`` is empty, and no locked limit misstates the requirements.
+Besides the open items of releases 1.1 and 1.3 to 1.6, which hold for the
+same bench and flow:
+
+- Sign-off's electrical check does not hold clock pins to the SDC's
+  clock-path limit, and its clock check reads clock slew at TT. The limit
+  at SS and FF rests on the own check, which reads sign-off's parasitics
+  and the mode's sign-off constraints but times them in a session of its
+  own; only pins that it reaches from a clock port through buffers,
+  inverters and clock gates are held to 50 ps.
+- The flow's extraction reads some clock pins' slew lower than sign-off's
+  parasitics do: 6.4 ps lower at the long tree wire of top-22, 0.1 to
+  0.6 ps at the partitions' SRAM clock pins of release 1.7. The final slew step aims at
+  47 ps on the flow's extraction, and the top's tree-wire bound rests on
+  the one case measured; neither is a model of the difference.
+- The margins to the clock limit at SS are 3.5 to 3.9 ps on the 1.0 GHz
+  levels: the partition's SRAM 0 clock pin at 46.5 ps and the tops' first
+  trunk buffers at 46.1 ps, which the clock port's specified driver sets.
+- The 1.0 GHz partition meets the 48% utilization floor through the
+  upsizing of a 10 ps setup margin (48.6%); without it, the release 1.7
+  clock changes left it at 47.9%.
+- The ``SYM_GAP`` gates file and the DAC format ECO's frozen exceptions
+  again name cells of the new bases, traced by a netlist query outside the
+  repository, and the ECO takes two more nets from behind a buffer
+  (``addr2_n``) or through a bank buffer (``dropped``) to keep the 80 ps
+  signal limit on this base.
+- Release 1.7 has no release run: its layouts and sign-off runs are those
+  of the working build, and ``make signoff`` from a clean checkout was not
+  run on it.
+
 After release 1.6
 -----------------
 
-The RTL, the layouts and the hand-off sets are release 1.6's. The
-documents changed:
+These changes came after release 1.6 and are part of release 1.7; the RTL
+is unchanged. The documents changed:
 
 - Reference model page, Tone: the default tone is A = 269 with
   ``tI`` = 268; the text gave 265 and 264, the values for QTAPS = 32. The
@@ -26,7 +191,7 @@ access's response edge alone, where it took either code;
 ``make test-slverr-edge`` (CI) keeps a bad copy of the slave that lets the
 core's answer win at that edge, which fails this bench and passes release
 1.6's (``runs/slverr-edge.txt``). Release 1.6's sign-off records were made
-with the earlier bench; no sign-off was run again.
+with the earlier bench; release 1.7's with this one.
 
 Release 1.6
 -----------

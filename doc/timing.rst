@@ -92,6 +92,13 @@ max transition, signal nets            80 ps     the specification; the kit allo
 max transition, clock nets             50 ps     the specification
 =====================================  ========  ==========================================
 
+Sign-off's electrical check holds every pin to the 80 ps signal limit and
+reports no figure against the 50 ps limit on clock paths, and its clock
+check reads clock-pin slew at TT. The clock limit is therefore held at SS
+and FF, in both modes, by the own checks ``make -f flow/flow.mk
+check-clock-slew-part`` and ``check-clock-slew-top``, with the parasitics
+of the level's sign-off run (clock page, Checks).
+
 The script only tightens. It writes nothing and exits with 1 when a
 slow-corner library is not characterized at 0.63 V and 100 C or not in ps
 and fF, when a slew would exceed the kit's smallest ``max_transition`` or a

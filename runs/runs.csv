@@ -86,3 +86,16 @@ eco-11,ssbtx_format,ae8755ab16eb,sign-off,24.7,0.0,9.0,0,0,1442.2,,release 1.6: 
 g1100-top-08,ssbtx,37203d151915,sign-off,36.0,0.0,10.0,,0,1375.5,,release 1.6: the grade's mended netlist with release 1.5's flow (mesh; 73 M7 straps with 3066 vias; 181 M7 signal shapes listed and none over an outline); the same DEF before and after the partition-order change; aclk +6.3 ps and -13.5 ps; flat +26.9 / +8.0 ps; 170.63 mW; IR 0.964% (1.073%); sign-off passes and is recorded
 gap-07,ssbtx_1100_gap,33cc72c71df9,sign-off,38.1,0.0,10.0,,0,1375.5,,SYM_GAP ECO on g1100-top-08 with the gates file's three base cells traced again (hold5330 _05343_ _04929_); equivalence and frozen pass; electrical fails: u_source.valid_q's QN (RVT on this base) at 83.7 ps and u_regs.op_local's at 81.5 ps at SS against 80; not kept
 gap-08,ssbtx_1100_gap,33cc72c71df9,sign-off,36.6,0.0,10.0,,0,1375.5,,release 1.6: SYM_GAP ECO on g1100-top-08 with valid_n behind rebuffer1206 and local_n through a spare BUF2; 21 spares; 40 nets rerouted (20 new; 15 joined; 4 cut; 1 rerouted); worst slew 76.4 ps at SS; aclk +6.4 ps and -13.4 ps; IR 1.073%; frozen 0 changes; sign-off passes and is recorded
+part-15,ssbtx_part,8b8d9ab2e3fa,routed,,,,,,,,release 1.7 trial: release 1.6's flow with the final clock slew step (CLOCK_SLEW_TARGET_PS 47) alone; SRAM 0's clock pin (BUFx12 beside a leaf buffer 41.9 um away) 57.6 ps at SS on the flow's extraction and 49.4 ps with its buffer in SLVT; 7 drivers swapped; not kept
+part-16,ssbtx_part,8b8d9ab2e3fa,routed,-1.8,-1.8,,,,,,release 1.7 trial: SRAM 0 on a BUFx24 (SRAM_CLOCK_FAR_UM 30); the final step took the driver feeding SRAMs 0 and 1 to SLVT after routing and u_cfg.index[5] missed setup by 1.8 ps on the flow's extraction; worst clock pin 47.3 ps; not kept
+part-17,ssbtx_part,8b8d9ab2e3fa,sign-off,13.4,0.0,14.5,,0,5324.7,47.9,release 1.7 trial: drivers feeding SRAM buffers sized to 40 ps estimated before the repair (BUFx4f to BUFx6f and BUFx2 to BUFx3); the final step took the four SRAM buffers to LVT; worst clock pin 45.5 ps (flow); sign-off fails goals: utilization 47.929% against 48; not kept
+part-18,ssbtx_part,8b8d9ab2e3fa,routed,1.9,0.0,,,,5339.1,48.0,release 1.7 trial: part-17 with HOLD_SLACK_MARGIN 20; utilization 48.0% (own check); setup +1.9 ps on the flow's extraction; not kept
+part-19,ssbtx_part,8b8d9ab2e3fa,sign-off,17.1,0.0,11.5,,0,5404.8,48.6,release 1.7: part-17 with SETUP_SLACK_MARGIN 10 (hold margin 15); the same feed sizing and four SRAM buffers to LVT; worst clock pin at SS 46.5 ps with sign-off's parasitics (own check); IR 0.416% (VDD); 34.58 mW; sign-off passes and is recorded
+g1100-part-05,ssbtx_part,a4eff0b01ccb,sign-off,3.9,0.0,13.3,,0,5355.4,48.2,release 1.7: release 1.7's flow at 909 ps (feed sizing BUFx5 to BUFx6f on one net; four SRAM buffers to LVT; zero setup margin); worst clock pin at SS 41.6 ps with sign-off's parasitics (own check); IR 0.409%; 37.92 mW; sign-off passes and is recorded
+top-23,ssbtx,9827c6454f3c,routed,,,,,,,,release 1.7 trial: the top on part-17's views with release 1.6's tap trees; the north tree's 98 um M6 wire from clkbuf_0 (BUFx6f SLVT) to clkbuf_1_0_0 read 51.8 ps at SS with sign-off's parasitics (signoff --only electrical and the own check); not kept
+top-24,ssbtx,9827c6454f3c,routed,,,,,,,,release 1.7 trial: tap-tree wires bounded to 60 um (TOP_TREE_WIRE_UM) on part-17's views; worst clock pin 46.1 ps at SS with sign-off's parasitics; not kept (the partition was laid out again)
+top-25,ssbtx,9827c6454f3c,sign-off,73.0,0.0,8.7,,0,1331.6,,release 1.7: the top on part-19's views with tap-tree wires bounded to 60 um; worst clock pin at SS 46.1 ps (own check, sign-off's parasitics); aclk +11.9 ps at SS and -12.2 ps at FF; flat +23.2 / +9.0 ps; 154.61 mW; IR 1.408% (1.286%); a first sign-off started before part-19's passed and failed levels (power without the partitions); the second passes and is recorded
+eco-12,ssbtx_format,ae8755ab16eb,sign-off,42.8,0.0,8.7,,0,1348.7,,release 1.7: DAC format ECO made by its stage on top-25; 139 cells added and 14 removed (listed in the frozen exceptions); 300 nets rerouted; its final slew step swapped nothing; aclk +11.7 ps and -12.3 ps; IR 1.408%; sign-off passes and is recorded
+g1100-top-09,ssbtx,37203d151915,sign-off,63.0,0.0,10.1,,0,1320.3,,release 1.7: the grade's top on g1100-part-05's views with tap-tree wires bounded to 60 um, release 1.4's mesh and release 1.5's M7 straps; worst clock pin at SS 46.0 ps; aclk +6.5 ps and -12.9 ps; flat +23.3 / +9.2 ps; 169.52 mW; IR 0.958% (1.066%); sign-off passes and is recorded
+gap-09,ssbtx_1100_gap,33cc72c71df9,sign-off,,,,,,,,release 1.7 trial: SYM_GAP ECO on g1100-top-09 with the gates file's names traced again (rebuffer1207 hold5424 _05343_ _04929_); electrical fails: u_bridge.cmd_addr[2]'s QN at 84.4 ps and _05343_'s output at 80.5 ps at SS against 80; run stopped; not kept
+gap-10,ssbtx_1100_gap,33cc72c71df9,sign-off,63.0,0.0,10.1,,0,1320.3,,release 1.7: SYM_GAP ECO on g1100-top-09 with addr2_n behind rebuffer845 and dropped through a spare BUF2; 22 spares; 41 nets rerouted; worst signal slew 74.1 ps at SS; worst clock pin 46.0 ps; aclk +6.5 ps and -12.8 ps; IR 1.066%; frozen 0 changes; sign-off passes and is recorded

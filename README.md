@@ -7,12 +7,19 @@ stalls). I is the Nyquist-shaped pulse and Q its Hilbert transform, with a
 per-symbol pattern correction, a carrier tone and a three-tap pre-emphasis
 filter per rail. It is built on ASAP7 for the long-life grade (SS, 0.63 V,
 100 C, 6% end-of-life derate on top of 5% OCV) as a top level and four
-identical hardened partitions. This is release 1.6: the AXI4-Lite
-slave's read data mended so that every read that ends with SLVERR returns
-0, as the interface page states (releases 1.0 to 1.5 could return the
-previous core answer for a read accepted at the last `aclk` edge of a
-core reset), both tops laid out again from the mended netlists with
-release 1.5's flow and both ECOs made again on them. Since release 1.5 both
+identical hardened partitions. This is release 1.7: every pin on a
+clock path within the specification's 50 ps clock slew at SS, which
+release 1.6's layouts broke (an SRAM clock pin of the 1.0 GHz partition at
+57.6 ps, a tree buffer of the 1.0 GHz top at 50.6 ps;
+`runs/clock-slew-1.6.txt`) and sign-off's
+electrical check does not hold clock pins to (it holds them to the 80 ps
+signal limit). All six levels are laid out again with a stronger SRAM
+clock buffer where its wire is long, the tree nets that feed SRAM buffers
+sized before the repair, a final slew step by threshold voltage and a
+bound on the length of the top's tree wires, both ECOs are made again on
+the new tops, and an own check holds the clock limit with sign-off's
+parasitics. Release 1.6 mended the AXI4-Lite slave's read data, so that
+every read that ends with SLVERR returns 0. Since release 1.5 both
 products are signed off with power and IR drop taken over the workload's
 traffic at the operating configuration (correction on with a loaded
 table, pre-emphasis taps set, symbols in every cycle), and the 1100 MHz
@@ -25,18 +32,21 @@ section Releases below gives the runs of each release.
 
 ![Routed top: west region with the two pattern SRAMs, four partitions in a row over the DAC strip, clock and configuration wires in the channels](doc/layout.png)
 
-The picture is the routed top of release 1.6's grade, run g1100-top-08
-(`runs/g1100-top-08-routed.png`, drawn by `scripts/render_routed.tcl`),
-on which the metal-only ECO gap-08 reroutes 40 nets below M6; the 1.0 GHz
-top of release 1.6 is drawn in `runs/top-22-routed.png`. The grade's top
-of releases 1.3 to 1.5 is drawn in `runs/g1100-top-05-routed.png`, whose
-cells and signal wires release 1.4's g1100-top-06 and release 1.5's
-g1100-top-07 kept. Release 1.5's M7 straps over the grade's partitions are drawn in
-`runs/g1100-top-07-m7.png` beside `runs/g1100-top-06-m7.png` (M7 and V6
-alone). The supply mesh of release 1.4 is drawn in
-`runs/g1100-top-06-mesh.png` and `runs/top-19-mesh.png` (M7 to M9), beside
-the mesh it replaced in `runs/g1100-top-05-mesh.png`.
-`runs/g1100-part-04-routed.png` shows the routed partition, and the spare
+The picture is the routed top of release 1.7's grade, run g1100-top-09
+(`runs/g1100-top-09-routed.png`, drawn by `scripts/render_routed.tcl`),
+on which the metal-only ECO gap-10 reroutes nets below M6; the 1.0 GHz top
+of release 1.7 is drawn in `runs/top-25-routed.png`, and the routed
+partitions in `runs/part-19-routed.png` and `runs/g1100-part-05-routed.png`.
+Release 1.6's tops are drawn in `runs/g1100-top-08-routed.png` and
+`runs/top-22-routed.png`. The grade's top of releases 1.3 to 1.5 is drawn
+in `runs/g1100-top-05-routed.png`, whose cells and signal wires release
+1.4's g1100-top-06 and release 1.5's g1100-top-07 kept. Release 1.5's M7
+straps over the grade's partitions are drawn in `runs/g1100-top-07-m7.png`
+beside `runs/g1100-top-06-m7.png` (M7 and V6 alone). The supply mesh of
+release 1.4 is drawn in `runs/g1100-top-06-mesh.png` and
+`runs/top-19-mesh.png` (M7 to M9), beside the mesh it replaced in
+`runs/g1100-top-05-mesh.png`. `runs/g1100-part-04-routed.png` shows
+release 1.3's routed partition, and the spare
 banks are drawn in `runs/g1100-top-05-spares.png` and
 `runs/g1100-part-04-spares.png`. Earlier releases are drawn the same way:
 release 1.0's top in `runs/top-18-routed.png`, release 1.1's ECO in
@@ -46,52 +56,52 @@ release 1.0's top in `runs/top-18-routed.png`, release 1.1's ECO in
 
 ## Targets
 
-The columns are release 1.6's two products. The 1.0 GHz product is the
-partition of release 1.0 (run part-14, byte for byte release 1.5's) with
-the mended top laid out again with release 1.4's mesh (run top-22) and
-the DAC format ECO made on it (run eco-11), the ECO's figure in brackets
-where it differs. The 1100 MHz product is release 1.3's base partition
-(g1100-part-04, byte for byte release 1.5's), the mended top laid out
-again with release 1.4's mesh and release 1.5's M7 straps over the
-partitions (g1100-top-08) and the metal-only ECO on it (gap-08). Power and
-IR drop are at the operating configuration. The
-grade's specification is the same but for the clock (909 ps,
-`aclk` 1818 ps) and the SRAM power of the IR budget (1.32 and 2.75 mW).
+The columns are release 1.7's two products. The 1.0 GHz product is
+release 1.1's function with both levels laid out again with the clock
+slew changes (runs part-19 and top-25, release 1.4's mesh) and the DAC
+format ECO made on that top (run eco-12), the ECO's figure in brackets
+where it differs. The 1100 MHz product is release 1.3's base with spare
+banks laid out again the same way (g1100-part-05, and g1100-top-09 with
+release 1.4's mesh and release 1.5's M7 straps over the partitions) and the
+metal-only ECO on it (gap-10). Power and IR drop are at the operating
+configuration. The grade's specification is the same but for the clock
+(909 ps, `aclk` 1818 ps) and the SRAM power of the IR budget (1.32 and
+2.75 mW).
 
-| target | specification | 1.0 GHz (release 1.6) | run | 1100 MHz (release 1.6) | run |
+| target | specification | 1.0 GHz (release 1.7) | run | 1100 MHz (release 1.7) | run |
 |---|---|---|---|---|---|
-| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-11's sign-off | 16 | bench `+test=workload` in g1100-top-08's and gap-08's sign-off |
-| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-11's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-08's sign-off |
-| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +13.1 ps, hold +13.5 ps; top: setup +42.8 ps (+24.7), hold +9.1 ps (+9.0), with the partitions by their views; flat across both levels: setup +14.2 ps (+14.1), hold +10.2 ps (+10.2) | part-14, top-22, eco-11 sign-off; flat timing in their checks | partition: setup +4.4 ps, hold +13.4 ps; top: setup +36.0 ps (+36.6), hold +10.0 ps (+10.0); flat: setup +26.9 ps, hold +8.0 ps (the same on the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off and flat check |
-| maximum transition | 80 ps signal, 50 ps clock | met at both levels (sign-off electrical); clock slew at most 28.1 ps (partition), 32.9 ps (top) | part-14, top-22, eco-11 sign-off | met at both levels and on the ECO (worst signal 76.4 ps on the ECO); clock slew at most 27.1 ps (partition), 36.4 ps (top) | g1100-part-04, g1100-top-08, gap-08 sign-off |
-| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 95.5% | part-14, top-22 checks | 97.2%, 94.7% | g1100-part-04, g1100-top-08 checks |
-| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -5.5 to +3.4 ps at SS, +1.6 to +6.4 ps at FF | part-14 clock check | -4.8 to +2.1 ps at SS, +0.9 to +6.8 ps at FF | g1100-part-04 clock check |
-| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +12.9 ps at SS, -12.2 ps at FF (ECO: +12.5 ps, -12.3 ps) | top-22, eco-11 clock check | +6.3 ps at SS, -13.5 ps at FF (ECO: +6.4 ps, -13.4 ps) | g1100-top-08, gap-08 clock check |
-| power over the workload's traffic at the operating configuration, TT | reported | 34.44 mW a partition, 154.36 mW in all levels (154.38 mW with the ECO) | part-14, top-22, eco-11 sign-off | 38.16 mW a partition, 170.63 mW in all levels (170.63 mW with the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off |
-| static IR drop over the traffic at the operating configuration | 2% per rail, 0.5% partition + 1.5% top | 0.373% + 1.402% = 1.775% (the same with the ECO) | part-14, top-22, eco-11 sign-off and own IR check | 0.409% + 1.073% (VSS; VDD 0.964%) = 1.482% (the same with the ECO) | g1100-part-04, g1100-top-08, gap-08 sign-off and own IR check |
-| partition utilization | 48% after routing | 48.4% | part-14 (sign-off and own check) | 48.1% | g1100-part-04 (sign-off and own check) |
-| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-14, top-22, eco-11 sign-off goals | the same | g1100-part-04, g1100-top-08, gap-08 sign-off goals |
-| top channels | 10 um at most | 10 um north, 4.986 um between partitions | top-22, eco-11 channel check | the same | g1100-top-08, gap-08 channel check |
-| SLVT share | 32% at most | 5.8% partition, 6.8% top (ECO 6.7%), routed | part-14, top-22, eco-11 (own check) | 10.4% partition, 7.9% top (the same on the ECO), routed | g1100-part-04, g1100-top-08, gap-08 |
-| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 154 on `clk` (top; 153 to 156 on the ECO); 72 chains, 13,999 flops (14,004 with the ECO), flushed through the routed netlists | top-22, eco-11 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-08 and gap-08 scan simulations |
-| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-14, top-22, eco-11 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-04, g1100-top-08, gap-08 sign-off |
-| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top); 9 hand-made mutants of the SLVERR data term, 8 killed and 1 equivalent | part-14, top-22, eco-11 sign-off; `runs/slverr-hand-mutants.txt` | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed in release 1.3 | g1100-part-04, g1100-top-08, gap-08 sign-off; `runs/gap-hand-mutants.txt` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-14, top-22, eco-11 sign-off; DRC draws of the ECO in the release run | pass at both levels and on the ECO | g1100-part-04, g1100-top-08, gap-08 sign-off; DRC draws of the ECO in the release run |
-| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,083 synthesized cells; 29,015 and 4,070 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,130 in all levels on that count (ECO: 4,166 and 4,153 cells, 120,213 in all levels) | part-14, top-22, eco-11 sign-off | 28,270 and 4,148 synthesized cells (ECO 4,229); 28,126 and 4,135 with buffers and ties aside (ECO 4,216); 116,639 in all levels on that count (ECO 116,720) | g1100-part-04, g1100-top-08, gap-08 sign-off |
+| throughput | 16 symbols a cycle | 16 | bench `+test=workload` in eco-12's sign-off | 16 | bench `+test=workload` in g1100-top-09's and gap-10's sign-off |
+| latency, symbol port to DAC port | 14 cycles at most | 11 | bench `+test=workload` in eco-12's sign-off | 11 (10.0 ns) | bench `+test=workload` in gap-10's sign-off |
+| core clock at SS, 0.63 V, 100 C with the grade's derates (1.113 late cell, 5% nets, 0.95 early), hold at FF | 1.0 GHz; 1100 MHz for the grade | partition: setup +17.1 ps, hold +11.5 ps; top: setup +73.0 ps (+42.8), hold +8.7 ps (+8.7), with the partitions by their views; flat across both levels: setup +23.2 ps (+23.2), hold +9.0 ps (+9.0) | part-19, top-25, eco-12 sign-off; flat timing in their checks | partition: setup +3.9 ps, hold +13.3 ps; top: setup +63.0 ps (the same on the ECO), hold +10.1 ps; flat: setup +23.3 ps, hold +9.2 ps (the same on the ECO) | g1100-part-05, g1100-top-09, gap-10 sign-off and flat check |
+| maximum transition | 80 ps signal, 50 ps clock | signal: met at both levels and on the ECO (sign-off electrical; worst 77.3 ps in the partition); clock at SS, own check with sign-off's parasitics: at most 46.5 ps (partition, SRAM 0's clock pin), 46.1 ps (top and ECO); at TT sign-off reads at most 29.3 ps and 26.7 ps (27.0) | part-19, top-25, eco-12 sign-off and clock slew check | signal: met at both levels and on the ECO (worst 74.1 ps on the ECO); clock at SS: at most 41.6 ps (partition), 46.0 ps (top and ECO); at TT 27.9 ps and 38.5 ps | g1100-part-05, g1100-top-09, gap-10 sign-off and clock slew check |
+| clock trunk layers | 90% on M5-M6 (partition), M6-M7 (top) | 98.5%, 95.9% | part-19, top-25 checks | 97.3%, 96.3% | g1100-part-05, g1100-top-09 checks |
+| clock gates balanced | registers behind each gate within 10 ps of the free clock's | -2.8 to +3.4 ps at SS, +2.0 to +7.4 ps at FF | part-19 clock check | -4.3 to +4.0 ps at SS, +1.8 to +5.1 ps at FF | g1100-part-05 clock check |
+| `clk` and `aclk` at the top | `aclk`'s tree built to `clk`'s insertion delay (own check: within 15 ps) | +11.9 ps at SS, -12.2 ps at FF (ECO: +11.7 ps, -12.3 ps) | top-25, eco-12 clock check | +6.5 ps at SS, -12.9 ps at FF (ECO: +6.5 ps, -12.8 ps) | g1100-top-09, gap-10 clock check |
+| power over the workload's traffic at the operating configuration, TT | reported | 34.58 mW a partition, 154.61 mW in all levels (154.64 mW with the ECO) | part-19, top-25, eco-12 sign-off | 37.92 mW a partition, 169.52 mW in all levels (169.52 mW with the ECO) | g1100-part-05, g1100-top-09, gap-10 sign-off |
+| static IR drop over the traffic at the operating configuration | 2% per rail, 0.5% partition + 1.5% top | 0.416% + 1.408% = 1.824% (VDD; the same with the ECO) | part-19, top-25, eco-12 sign-off and own IR check | 0.409% + 1.066% (VSS; VDD 0.958%) = 1.475% (the same with the ECO) | g1100-part-05, g1100-top-09, gap-10 sign-off and own IR check |
+| partition utilization | 48% after routing | 48.6% | part-19 (sign-off and own check) | 48.2% | g1100-part-05 (sign-off and own check) |
+| outline | frozen at RTL freeze | 95.958 x 129.600 um and 444.896 x 147.616 um (65,674 um2) | part-19, top-25, eco-12 sign-off goals | the same | g1100-part-05, g1100-top-09, gap-10 sign-off goals |
+| top channels | 10 um at most | met (the outline and partition places of release 1.0: 10 um north, 4.986 um between partitions) | top-25, eco-12 channel check | the same | g1100-top-09, gap-10 channel check |
+| SLVT share | 32% at most | 6.4% partition, 10.7% top (ECO 10.6%), routed | part-19, top-25, eco-12 (own check) | 7.7% partition, 14.8% top (the same on the ECO), routed | g1100-part-05, g1100-top-09, gap-10 |
+| scan chains | 250 flops at most | 200 and 201 (partition), 91 on `aclk` and 153 to 154 on `clk` (top; 153 to 156 on the ECO); 72 chains, 13,999 flops (14,004 with the ECO), flushed through the routed netlists | top-25, eco-12 scan simulation | 203 and 204 (partition), 91 on `aclk` and 155 on `clk` (top), the spare flops included; 72 chains, 14,180 flops, flushed through the routed netlists of the base and of the ECO | g1100-top-09 and gap-10 scan simulations |
+| coverage | 90% of lines and branches | 100% lines; 98.5% (partition), 99.5% (top) branches | part-19, top-25, eco-12 sign-off | 100% lines; 98.5% (partition), 99.5% (top and ECO) branches | g1100-part-05, g1100-top-09, gap-10 sign-off |
+| mutants | 85% caught, 70% in control | 93.3% and 95.0% (partition), 96.7% and 95.0% (top); 9 hand-made mutants of the SLVERR data term, 8 killed and 1 equivalent | part-19, top-25, eco-12 sign-off; `runs/slverr-hand-mutants.txt` | 93.3% and 95.0% (partition), 96.7% and 95.0% (top and ECO); 19 hand-made mutants of the flag, all killed in release 1.3 | g1100-part-05, g1100-top-09, gap-10 sign-off; `runs/gap-hand-mutants.txt` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels and on the ECO | part-19, top-25, eco-12 sign-off | pass at both levels and on the ECO | g1100-part-05, g1100-top-09, gap-10 sign-off |
+| size | about 30,000 cells a partition and about 4,100 at the top (the top's estimate corrected from 11,000 at the freeze); the ceilings are 60,000 and 8,200, twice each, and sign-off's size bar 1.5 times them | 29,204 and 4,083 synthesized cells; 29,015 and 4,070 with buffers and ties aside, as sign-off's size check counts them (QTAPS = 28); 120,130 in all levels on that count (ECO: 4,166 and 4,153 cells, 120,213 in all levels) | part-19, top-25, eco-12 sign-off | 28,270 and 4,148 synthesized cells (ECO 4,229); 28,126 and 4,135 with buffers and ties aside (ECO 4,216); 116,639 in all levels on that count (ECO 116,720) | g1100-part-05, g1100-top-09, gap-10 sign-off |
 
-The ECOs' own targets, from their sign-off on release 1.6's tops: release
-1.1's (`signoff/ssbtx_format.toml`, run eco-11) on top-22, and release
-1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-08) on g1100-top-08.
+The ECOs' own targets, from their sign-off on release 1.7's tops: release
+1.1's (`signoff/ssbtx_format.toml`, run eco-12) on top-25, and release
+1.3's (`signoff/ssbtx_1100_gap.toml`, run gap-10) on g1100-top-09.
 
 | ECO target | release 1.1 goal | measured | release 1.3 goal | measured |
 |---|---|---|---|---|
 | latency | 11 cycles | 11 | 11 cycles | 11 |
 | throughput | 16 symbols a cycle | 16 | 16 symbols a cycle | 16 |
 | cells of the routed top moved | 0 | 0 | 0 | 0 |
-| cells added | at most 300 | 142 | 0 | 0 |
-| cells removed | listed with a reason | 17 | 0 | 0 |
+| cells added | at most 300 | 139 | 0 | 0 |
+| cells removed | listed with a reason | 14 | 0 | 0 |
 | cells resized | no goal | 0 | 0 | 0 |
-| frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 272 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 40 nets rerouted on 21 spares, masks of M2 to M5 and V1 to V4 changed |
+| frozen | ports, pins, pin order, outline, placement and clock tree kept | kept; 300 nets rerouted | ports, pins, pin order, outline and base layers kept, every wire and via from V5 to M9 held | 0 changes; 41 nets rerouted on 22 spares, masks of M2 to M5 and V1 to V4 changed |
 | every limit of the routed top | met again | SIGNOFF PASS, 30 checks, and every own check | met again | SIGNOFF PASS, 30 checks, and every own check |
 
 Every figure is from the sign-off command or the project's own scripts on
@@ -100,14 +110,32 @@ views, so those figures are estimates.
 
 ## Releases
 
-After release 1.6 the interface and reference model pages were corrected
-and completed where a reader had to guess (release notes, after release
-1.6), with the RTL unchanged. The bench now requires SLVERR whenever the
-core reset is in effect at an access's response edge, where it took
-either code before; `make test-slverr-edge` (CI) shows a slave that lets
-the core's answer win at that edge failing it, which release 1.6's bench
-passed (`runs/slverr-edge.txt`). Release 1.6's sign-off records were made
-with the earlier bench.
+Release 1.7 holds every pin on a clock path to the specification's 50 ps
+clock slew at SS (release notes, release 1.7). Sign-off's electrical check
+holds clock pins to the 80 ps signal limit only and its clock check reads
+clock slew at TT, so release 1.6's partitions and 1.0 GHz top passed
+sign-off with clock pins over 50 ps at SS (`runs/clock-slew-1.6.txt`). The
+own check `make -f flow/flow.mk check-clock-slew-part` and
+`check-clock-slew-top` (in each level's checks and both ECOs') now holds
+the limit in both modes at SS and FF with sign-off's parasitics, and fails
+on its two bad cases. The flow gives an SRAM more than 30 um from its leaf
+buffer a BUFx24, sizes the tree nets that feed SRAM buffers before the
+repair, ends the final stage with a slew step that swaps the drivers of
+clock nets over 47 ps to a faster flavor of the same footprint, and
+bounds the top's tap-tree wires to 60 um (clock page). The 1.0 GHz
+partition repairs setup 10 ps past zero, which keeps it over the 48%
+utilization floor. All six levels were laid out again (part-19,
+g1100-part-05, top-25, g1100-top-09) and both ECOs made again by their
+stages (eco-12, gap-10); the gates file takes two more nets from behind a
+buffer or through a bank buffer to keep the 80 ps signal limit on the new
+grade base (run gap-09 broke it). All six configurations gave SIGNOFF PASS
+with `--record`, and the own checks of both products passed on them; the
+release notes give the figures and what was not run. Release 1.7 also
+holds the documents and the bench change made after release 1.6: the
+interface and reference model pages were corrected and completed where a
+reader had to guess, and the bench requires SLVERR whenever the core
+reset is in effect at an access's response edge, where it took either
+code before (`make test-slverr-edge`, `runs/slverr-edge.txt`).
 
 Release 1.6 mends the AXI4-Lite slave's read data (interface page,
 AXI4-Lite slave: every read that ends with SLVERR returns 0). The slave
@@ -387,25 +415,39 @@ page, A1 to A4).
 Closed: every target in the table, with power and IR drop over the
 traffic at the operating configuration, at the default bars of the
 sign-off command and in the project's own checks, on both products of
-release 1.6 and their ECOs, and every ECO target, on the named runs and
-again in the release run; `tb/pending` is empty and no sign-off
-item is pending. Open, each with its reason in the release notes:
+release 1.7 and their ECOs, and every ECO target, on the named runs of
+the working build; `tb/pending` is empty and no sign-off item is pending.
+Open, each with its reason in the release notes:
 
-- Small margins: the 1.0 GHz top drops 1.402% against 1.5% at the
+- The 50 ps clock slew limit is not judged by the sign-off command, whose
+  electrical check holds clock pins to the 80 ps signal limit and whose
+  clock check reads clock slew at TT; it rests on the own clock slew check
+  with sign-off's parasitics. The flow's final slew step aims at 47 ps on
+  the flow's own extraction, which read a long top tree wire of release
+  1.6 6.4 ps lower than sign-off's parasitics (`runs/clock-slew-1.6.txt`).
+  The margins at SS are 3.5 ps (the 1.0 GHz partition's SRAM 0 clock pin,
+  46.5 ps) and 3.9 to 4.0 ps at the tops' first trunk buffers.
+- The 1.0 GHz partition meets the 48% utilization floor (48.6%) through
+  the upsizing of a 10 ps setup margin; with no margin it filled 47.9%
+  (run part-17).
+- Release 1.7 has no release run: `make signoff` from a clean checkout
+  was not run on it, and its figures are those of the working build.
+- Small margins: the 1.0 GHz top drops 1.408% against 1.5% at the
   operating configuration, on release 1.4's grid; `aclk`'s registers sit
-  12.9 ps after `clk`'s at SS on the 1.0 GHz top (12.5 ps on the ECO) and
-  13.5 ps before them at FF on the grade's, against the clock check's
-  15 ps; the grade's flat hold at FF is +8.0 ps. The 1.0 GHz top's `aclk`
-  balance rests on a shift measured on three routed tops
-  (`TOP_ACLK_SHIFT`), not on a model of it.
+  11.9 ps after `clk`'s at SS on the 1.0 GHz top (11.7 ps on the ECO) and
+  12.9 ps before them at FF on the grade's, against the clock check's
+  15 ps; flat hold at FF is +9.0 ps at 1.0 GHz and +9.2 ps on the grade.
+  The 1.0 GHz top's `aclk` balance rests on a shift measured on three
+  routed tops (`TOP_ACLK_SHIFT`), not on a model of it.
 - The `SYM_GAP` gates file and the DAC format ECO's frozen exceptions name
   cells of their bases' synthesis and repair, and a base laid out again
-  renames them: on release 1.6's new grade base all three named nets
-  existed and were other cells, and the mapping and route passed. They
-  were traced again from the registers that the file's comment names, by
-  a netlist query outside the ECO stage that the repository does not
-  hold; only sign-off's equivalence check of the ECO would have caught a
-  wrong join.
+  renames them. For release 1.7 they were traced again on the new bases
+  from the registers that the file's comment names, by a netlist query
+  outside the ECO stage that the repository does not hold; only
+  sign-off's equivalence and frozen checks of the ECOs would catch a
+  wrong name. On the new grade base two more of the ECO's joins broke the
+  80 ps signal limit (run gap-09), and the gates file takes them from
+  behind a repair buffer or through a bank buffer.
 - The grade's M7 straps leave out one column over partition 2, beside a
   VDD strap of the grid in the channel west of it. The IR map's walk from
   the worst VSS node of g1100-top-07 does not follow the current (its
@@ -490,6 +532,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make power-report`, `make power-report-1100` | each product's power over the traffic by group and kind and the map of each level's drop, from the sign-off folders, in `build/power/` |
 | `make test-power-window` | the partition's power check on a bench copy without the window's closing figure, which must fail |
 | `make -f flow/flow.mk top-mesh-picture` (with `GRADE=1100` for the grade) | a picture of the routed top's supply mesh, M7 to M9 |
+| `make -f flow/flow.mk check-clock-slew-part`, `check-clock-slew-top` (with `GRADE=1100 FLOW_CORES=4` for the grade) | every pin on a clock path of the routed level within the 50 ps clock slew limit in both sign-off modes at SS and FF, with the parasitics of the level's sign-off run; in the levels' checks of `make signoff`, and their bad cases in `test-part-checks` and `test-top-checks` |
 | `make -f flow/flow.mk port-slack` | worst slack through the partitions' pins, flat and through the partition's timing model, at SS and FF |
 
 The test command is `make test`.
